@@ -1,0 +1,25 @@
+// ============================================================================
+// rsm_sync.sv    Two-flop synchroniser
+// ============================================================================
+
+module rsm_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] stage1;
+  logic [WIDTH-1:0] stage2;
+
+  // No reset on purpose. The handshake relies on these flops carrying the
+  // far side's state through a reset of the near side.
+  always_ff @(posedge clk) begin
+    stage1 <= d;
+    stage2 <= stage1;
+  end
+
+  assign q = stage2;
+
+endmodule
