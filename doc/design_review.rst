@@ -1,0 +1,179 @@
+..
+   ============================================================================
+   design_review.rst    Review findings on the rsm plan and their fixes
+   ============================================================================
+
+======================================
+rsm message reassembler: design review
+======================================
+
+1. Scope
+========
+
+The plan was reviewed twice before design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it and recomputed its budgets. The first review gave R1 to R14
+and the second R15 to R20. Every finding was fixed in the plan, and the
+specification carries the fix.
+
+2. Findings
+===========
+
+Each finding is listed below with its failing case, its severity, the fix and
+the bench run (``+test=NAME``) or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A first header far from the reset value of ``next_seq``, or a message
+       lost on both lines, left the window stuck and the channel dropped all
+       later traffic.
+     - serious
+     - A channel starts unsynchronised and its first header sets
+       ``next_seq``. Headers ahead of the window wait at the merge, and the
+       channel resynchronises with one gap record.
+     - window
+   * - R2
+     - Short messages behind one long message of the same channel fell beyond
+       the window and were dropped.
+     - serious
+     - Headers ahead of the window are held and the line stalls. The traffic
+       envelope without stalls is stated.
+     - window
+   * - R3
+     - A late copy judged in C1 against the old ``next_seq`` reached C2 after
+       the clear and reopened its message, which was then sent twice while a
+       later one was lost.
+     - serious
+     - C1 repeats the window test against the current ``next_seq``, the
+       context is cleared exactly one cycle after the advance, and C1 to C2
+       never stalls. An assertion holds the order.
+     - race
+   * - R4
+     - The ager freed the slots of a complete message that egress was still
+       reading, so one slot entered the free list twice.
+     - serious
+     - The ager frees only incomplete, unpicked contexts. The head timeout
+       frees nothing.
+     - timeout
+   * - R5
+     - After a reset of one domain, the ring handshake repeated the last
+       access or performed one that nobody issued.
+     - serious
+     - The handshake synchronisers are not reset, the core loads its
+       acknowledge from the synchronised request during its reset, and the
+       ring node issues no request while the core is in reset (completed by
+       R20).
+     - resets
+   * - R6
+     - Registers behind a closed clock gate missed the synchronous reset, so
+       the free list lost slots and ``out_tvalid`` stayed high.
+     - serious
+     - Every clock gate is also opened by its domain's reset, and the minimum
+       reset length counts the gate's latch cycle.
+     - resets
+   * - R7
+     - Egress lost two cycles between messages, so one-beat messages left at
+       a third of line rate.
+     - serious
+     - Egress issues ahead of ``next_seq`` and retires in order.
+     - backlog
+   * - R8
+     - A line writing in order stalled behind egress reads of the same bank
+       pair until its buffer filled.
+     - serious
+     - Each line writes the oldest buffered beats whose banks are free, one
+       for each row per cycle.
+     - workload
+   * - R9
+     - With every beat 0 in an even bank, lone beats collided with egress
+       reads and cost about 10% of line rate.
+     - serious
+     - Beat k of slot s lies in bank (s + k) mod 16, and a line writes one
+       beat to each row per cycle.
+     - rates
+   * - R10
+     - One-beat fragments on both lines offered two headers per cycle, and
+       copies took pipeline slots before being found, which halved each line.
+     - serious
+     - The merge drops late headers and known copies before the pipeline.
+       The bound for distinct fragments on both lines is stated.
+     - rates
+   * - R11
+     - The window test read literally was empty near the 2\ :sup:`32` wrap.
+     - minor
+     - The test is the modular difference, late from 2\ :sup:`31`.
+     - window
+   * - R12
+     - Both lines landed fragments of one message in one cycle, one increment
+       was lost, and the message never became ready.
+     - minor
+     - The landed count takes both landings.
+     - race
+   * - R13
+     - The spine between the bank rows had too few tracks for five 128-bit
+       buses.
+     - minor
+     - Each line's write buses run on M6 over their own bank row, and the
+       spine carries the read bus alone.
+     - flow: global route
+   * - R14
+     - The two-port macros drew about 4.8 mW each with free-running clocks,
+       against 1.5 mW.
+     - minor
+     - Their read and write clocks are gated by their enables.
+     - sign-off: power
+   * - R15
+     - A message lost on both lines hung the block, because the complete
+       messages behind it never aged and the head timeout never fired.
+     - serious
+     - Every occupied context ages. Complete and picked contexts are only
+       exempt from being freed.
+     - window
+   * - R16
+     - A header held ahead was dropped as a duplicate in the cycle in which
+       the window opened for it, since the retired message's received bits
+       were still set.
+     - serious
+     - The merge tests the window against ``next_seq`` delayed by one cycle,
+       which changes with the context clear.
+     - window
+   * - R17
+     - A line that stopped in mid-fragment left an accepted fragment that
+       never landed, which blocked its channel and then both lines.
+     - serious
+     - Each line times its open fragment, pads it on expiry, sets the error
+       flag and discards its beats up to the next ``tlast``.
+     - timeout
+   * - R18
+     - Resynchronising at once on an ahead header discarded a burst that the
+       slower line was still delivering.
+     - serious
+     - A channel resynchronises only with no occupied context and none of its
+       headers in the pipeline, and only when both lines hold an ahead
+       header or the held header has waited for the timeout.
+     - window
+   * - R19
+     - A header that passed C1 just before its absent message timed out found
+       an empty context in C2 and opened a message behind ``next_seq``.
+     - serious
+     - C2 drops as late a header that ``next_seq`` passed while it was in C1,
+       and any header for a timed-out context.
+     - race
+   * - R20
+     - A request toggle loaded from the acknowledge during a ring reset
+       followed an acknowledge still in flight and repeated the access every
+       three ring cycles.
+     - serious
+     - The request is held through a ring reset and cleared only while the
+       ring node also sees the core in reset. Only the acknowledge loads from
+       the other side. The overlap rules for the reset pins cover the lag of
+       the ring node's view of the core reset.
+     - resets
