@@ -1,0 +1,886 @@
+// ============================================================================
+// rsm_ingress.sv    Line input, fragment queue, line buffer and bank writes
+// ============================================================================
+
+module rsm_ingress
+  import rsm_pkg::*;
+#(
+  parameter int LINE = 0
+)
+(
+  input  logic                          clk,
+  input  logic                          reset,
+  input  logic                          scan_en,
+
+  input  logic                          s_tvalid,
+  output logic                          s_tready,
+  input  logic [BEAT_W-1:0]             s_tdata,
+  // The byte count of a fragment follows from its header, so tkeep is not used
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [KEEP_W-1:0]             s_tkeep,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                          s_tlast,
+  input  logic [IN_USER_W-1:0]          s_tuser,
+
+  input  logic                          tick,
+  input  logic [AGE_W-1:0]              timeout,
+
+  output logic                          hdr_valid,
+  output header_t                       hdr,
+  output logic [TAG_W-1:0]              hdr_tag,
+  input  logic                          hdr_take,
+  input  drop_t                         hdr_drop,
+
+  input  logic                          verdict_valid,
+  input  logic [TAG_W-1:0]              verdict_tag,
+  input  verdict_t                      verdict,
+  input  logic [SLOT_W-1:0]             verdict_slot,
+  input  logic [CTX_W-1:0]              verdict_ctx,
+
+  input  logic [BANKS-1:0]              busy_in,
+  output logic [BANKS-1:0]              busy_out,
+  output logic [1:0]                    wr_valid,
+  output logic [1:0][BANK_W-1:0]        wr_bank,
+  output logic [1:0][ROW_W-1:0]         wr_row,
+  output logic [1:0][BEAT_W-1:0]        wr_data,
+
+  output logic                          land_valid,
+  output logic [CTX_W-1:0]              land_ctx,
+  output logic                          land_error,
+
+  output logic                          header_malformed,
+  output logic                          length_error,
+  output logic                          fragment_stalled
+);
+
+  localparam int DEPTH    = LINE_DEPTH;
+  localparam int POS_W    = $clog2(DEPTH);
+  localparam int TAGS     = 2 ** TAG_W;
+  localparam int BEAT_IDX = 5;
+  localparam int QUEUE    = 2;
+  localparam int QUEUE_W  = $clog2(QUEUE);
+
+  typedef enum logic [1:0] {
+    MODE_IDLE,
+    MODE_OPEN,
+    MODE_PAD,
+    MODE_DISCARD
+  } mode_t;
+
+  // Oldest requesting entry, counted from the head of the line buffer
+  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] request,
+                                              input logic [DEPTH-1:0] from_head);
+    logic [2*DEPTH-1:0] doubled;
+    logic [2*DEPTH-1:0] seen;
+    logic [2*DEPTH-1:0] first;
+    doubled = {request, request & from_head};
+    seen    = doubled;
+    for (int step = 1; step < 2 * DEPTH; step = step * 2) begin
+      seen = seen | (seen << step);
+    end
+    first = doubled & ~(seen << 1);
+    return first[DEPTH-1:0] | first[2*DEPTH-1:DEPTH];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  logic unit_enable;
+  logic unit_clk;
+  logic s_accept;
+  logic input_clk;
+
+  rsm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  rsm_clock_gate u_input_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (s_accept),
+    .scan_en   (scan_en),
+    .gated_clk (input_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // Input register
+  // --------------------------------------------------------------------------
+
+  logic                         in_valid;
+  logic [BEAT_W-1:0]            in_data;
+  logic                         in_last;
+  header_t                      in_header;
+  logic                         in_consume;
+
+  assign s_accept = s_tvalid & s_tready;
+
+  always_ff @(posedge input_clk) begin
+    in_data   <= s_tdata;
+    in_last   <= s_tlast;
+    in_header <= header_t'(s_tuser);
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= s_accept | (in_valid & !in_consume);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header checks
+  // --------------------------------------------------------------------------
+
+  logic [LENGTH_W-5:0]          last_word;
+  logic [INDEX_W-1:0]           final_index;
+  logic                         header_ok;
+  logic [BEAT_IDX-1:0]          header_last;
+
+  // A consistent header has count = ceil(length / 512). The message's last
+  // 16-byte word then gives the index of the final fragment and its last beat.
+  assign last_word   = (LENGTH_W-4)'((in_header.length - LENGTH_W'(1)) >> 4);
+  assign final_index = last_word[8:5];
+
+  assign header_ok = (in_header.length != '0)
+                   && !last_word[9]
+                   && (in_header.count == {1'b0, final_index} + COUNT_W'(1))
+                   && (in_header.index <= final_index);
+
+  assign header_last = (in_header.index == final_index) ? last_word[4:0] : '1;
+
+  // --------------------------------------------------------------------------
+  // State
+  // --------------------------------------------------------------------------
+
+  mode_t                        mode;
+  logic                         pad_discard;
+  logic [TAG_W-1:0]             cur_tag;
+  logic [BEAT_IDX-1:0]          cur_beat;
+  logic [BEAT_IDX-1:0]          cur_last;
+  logic                         cur_accepted;
+  logic                         cur_dropped;
+  logic [SLOT_W-1:0]            cur_slot;
+  logic [AGE_W-1:0]             stall_timer;
+  logic [TAG_W-1:0]             alloc_ptr;
+
+  logic [TAGS-1:0]              frag_live;
+  logic [TAGS-1:0]              frag_error;
+  logic [CTX_W-1:0]             frag_ctx [TAGS];
+
+  logic [DEPTH-1:0]             buf_valid;
+  logic [DEPTH-1:0]             buf_zero;
+  logic [BEAT_W-1:0]            buf_data [DEPTH];
+  logic [POS_W:0]               head;
+  logic [POS_W:0]               tail;
+
+  logic [QUEUE-1:0]             queue_valid;
+  header_t                      queue_header [QUEUE];
+  logic [TAG_W-1:0]             queue_tag [QUEUE];
+  logic [QUEUE_W-1:0]           queue_read;
+  logic [QUEUE_W-1:0]           queue_write;
+
+  // --------------------------------------------------------------------------
+  // Verdicts and merge drops
+  // --------------------------------------------------------------------------
+
+  logic                         verdict_accept;
+  logic                         verdict_reject;
+  logic                         merge_drop;
+  logic [TAG_W-1:0]             merge_drop_tag;
+  logic                         cur_open;
+  logic                         drop_cur;
+  logic                         cur_gone;
+
+  assign verdict_accept = verdict_valid && (verdict == VERDICT_ACCEPT);
+  assign verdict_reject = verdict_valid && (verdict != VERDICT_ACCEPT);
+
+  // A merge drop takes effect a cycle late, because hdr_take comes at the end
+  // of the merge's classification. Beats stored meanwhile are freed with the
+  // rest of the fragment.
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      merge_drop <= 1'b0;
+    end else begin
+      merge_drop <= hdr_valid && hdr_take && (hdr_drop != DROP_NONE);
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    merge_drop_tag <= hdr_tag;
+  end
+
+  assign cur_open = (mode == MODE_OPEN) || (mode == MODE_PAD);
+  assign drop_cur = cur_open && ((verdict_reject && (verdict_tag == cur_tag))
+                              || (merge_drop && (merge_drop_tag == cur_tag)));
+  assign cur_gone = cur_dropped || drop_cur;
+
+  // --------------------------------------------------------------------------
+  // Fragment framing
+  // --------------------------------------------------------------------------
+
+  logic [POS_W:0]               span;
+  logic                         buffer_room;
+  logic                         queue_room;
+  logic                         starved;
+  logic                         stall_expired;
+  mode_t                        mode_after_pad;
+
+  mode_t                        mode_next;
+  logic                         pad_discard_next;
+  logic [BEAT_IDX-1:0]          cur_beat_next;
+  logic                         store;
+  logic                         store_zero;
+  logic [BEAT_IDX-1:0]          store_beat;
+  logic [TAG_W-1:0]             store_tag;
+  logic                         allocate;
+  logic                         close_cur;
+  logic                         set_error;
+  logic                         malformed_event;
+  logic                         length_event;
+  logic                         stall_event;
+
+  assign span        = tail - head;
+  assign buffer_room = (span != (POS_W + 1)'(DEPTH));
+  assign queue_room  = !queue_valid[queue_write];
+
+  // The timer runs only while this line is ready and its parser sends nothing
+  assign starved       = (mode == MODE_OPEN) && !in_valid && s_tready && !s_tvalid;
+  assign stall_expired = starved && (stall_timer >= timeout);
+
+  always_comb begin
+    if (pad_discard) begin
+      mode_after_pad = MODE_DISCARD;
+    end else begin
+      mode_after_pad = MODE_IDLE;
+    end
+  end
+
+  always_comb begin
+    mode_next        = mode;
+    pad_discard_next = pad_discard;
+    cur_beat_next    = cur_beat;
+    in_consume       = 1'b0;
+    store            = 1'b0;
+    store_zero       = 1'b0;
+    store_beat       = cur_beat;
+    store_tag        = cur_tag;
+    allocate         = 1'b0;
+    close_cur        = 1'b0;
+    set_error        = 1'b0;
+    malformed_event  = 1'b0;
+    length_event     = 1'b0;
+    stall_event      = 1'b0;
+
+    case (mode)
+
+      // header beat
+      MODE_IDLE: begin
+        if (in_valid && !header_ok) begin
+          in_consume      = 1'b1;
+          malformed_event = 1'b1;
+          if (!in_last) begin
+            mode_next = MODE_DISCARD;
+          end
+        end else if (in_valid && !frag_live[alloc_ptr] && queue_room && buffer_room) begin
+          in_consume    = 1'b1;
+          allocate      = 1'b1;
+          store         = 1'b1;
+          store_beat    = '0;
+          store_tag     = alloc_ptr;
+          cur_beat_next = BEAT_IDX'(1);
+          if (header_last == '0) begin
+            if (!in_last) begin
+              set_error    = 1'b1;
+              length_event = 1'b1;
+              mode_next    = MODE_DISCARD;
+            end
+          end else if (in_last) begin
+            set_error        = 1'b1;
+            length_event     = 1'b1;
+            pad_discard_next = 1'b0;
+            mode_next        = MODE_PAD;
+          end else begin
+            mode_next = MODE_OPEN;
+          end
+        end
+      end
+
+      // payload beats
+      MODE_OPEN: begin
+        if (in_valid && (cur_gone || buffer_room)) begin
+          in_consume    = 1'b1;
+          store         = !cur_gone;
+          cur_beat_next = cur_beat + BEAT_IDX'(1);
+          if (cur_beat == cur_last) begin
+            close_cur = 1'b1;
+            if (in_last) begin
+              mode_next = MODE_IDLE;
+            end else begin
+              set_error    = 1'b1;
+              length_event = 1'b1;
+              mode_next    = MODE_DISCARD;
+            end
+          end else if (in_last) begin
+            set_error        = 1'b1;
+            length_event     = 1'b1;
+            pad_discard_next = 1'b0;
+            mode_next        = MODE_PAD;
+          end
+        end else if (stall_expired) begin
+          set_error        = 1'b1;
+          stall_event      = 1'b1;
+          pad_discard_next = 1'b1;
+          mode_next        = MODE_PAD;
+        end
+      end
+
+      // zero beats up to the expected length while the input register waits
+      MODE_PAD: begin
+        if (cur_gone) begin
+          close_cur = 1'b1;
+          mode_next = mode_after_pad;
+        end else if (buffer_room) begin
+          store         = 1'b1;
+          store_zero    = 1'b1;
+          cur_beat_next = cur_beat + BEAT_IDX'(1);
+          if (cur_beat == cur_last) begin
+            close_cur = 1'b1;
+            mode_next = mode_after_pad;
+          end
+        end
+      end
+
+      // rest of a malformed, overlong or stalled fragment
+      MODE_DISCARD: begin
+        if (in_valid) begin
+          in_consume = 1'b1;
+          if (in_last) begin
+            mode_next = MODE_IDLE;
+          end
+        end
+      end
+
+      default: begin
+        mode_next = MODE_IDLE;
+      end
+
+    endcase
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      mode         <= MODE_IDLE;
+      pad_discard  <= 1'b0;
+      cur_tag      <= '0;
+      cur_beat     <= '0;
+      cur_last     <= '0;
+      cur_accepted <= 1'b0;
+      cur_dropped  <= 1'b0;
+      cur_slot     <= '0;
+      alloc_ptr    <= '0;
+      stall_timer  <= '0;
+    end else begin
+      mode        <= mode_next;
+      pad_discard <= pad_discard_next;
+      cur_beat    <= cur_beat_next;
+
+      if (allocate) begin
+        cur_tag      <= alloc_ptr;
+        cur_last     <= header_last;
+        cur_accepted <= 1'b0;
+        cur_dropped  <= 1'b0;
+        alloc_ptr    <= alloc_ptr + TAG_W'(1);
+      end else begin
+        if (verdict_accept && (verdict_tag == cur_tag)) begin
+          cur_accepted <= 1'b1;
+          cur_slot     <= verdict_slot;
+        end
+        if (drop_cur) begin
+          cur_dropped <= 1'b1;
+        end
+      end
+
+      if ((mode != MODE_OPEN) || s_accept) begin
+        stall_timer <= '0;
+      end else if (starved && tick && (stall_timer != '1)) begin
+        stall_timer <= stall_timer + AGE_W'(1);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Header queue and offer register
+  // --------------------------------------------------------------------------
+
+  logic                         offer_free;
+  logic                         offer_from_queue;
+  logic                         offer_load;
+  logic                         offer_clk;
+  logic                         queue_push;
+  header_t                      offer_header;
+  logic [TAG_W-1:0]             offer_tag;
+
+  assign offer_free       = !hdr_valid || hdr_take;
+  assign offer_from_queue = queue_valid[queue_read];
+  assign offer_load       = offer_free && (offer_from_queue || allocate);
+  assign queue_push       = allocate && !(offer_free && !offer_from_queue);
+
+  assign offer_header = offer_from_queue ? queue_header[queue_read] : in_header;
+  assign offer_tag    = offer_from_queue ? queue_tag[queue_read] : alloc_ptr;
+
+  rsm_clock_gate u_offer_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (offer_load),
+    .scan_en   (scan_en),
+    .gated_clk (offer_clk)
+  );
+
+  always_ff @(posedge offer_clk) begin
+    hdr     <= offer_header;
+    hdr_tag <= offer_tag;
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      hdr_valid   <= 1'b0;
+      queue_valid <= '0;
+      queue_read  <= '0;
+      queue_write <= '0;
+    end else begin
+      if (offer_free) begin
+        hdr_valid <= offer_from_queue || allocate;
+      end
+      if (offer_free && offer_from_queue) begin
+        queue_valid[queue_read] <= 1'b0;
+        queue_read              <= queue_read + QUEUE_W'(1);
+      end
+      if (queue_push) begin
+        queue_valid[queue_write] <= 1'b1;
+        queue_write              <= queue_write + QUEUE_W'(1);
+      end
+    end
+  end
+
+  for (genvar q = 0; q < QUEUE; q++) begin : g_queue
+    logic             write_here;
+    logic             queue_clk;
+    header_t          held_header;
+    logic [TAG_W-1:0] held_tag;
+
+    assign write_here = queue_push && (queue_write == QUEUE_W'(q));
+
+    rsm_clock_gate u_queue_gate (
+      .clk       (clk),
+      .reset     (reset),
+      .enable    (write_here),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      held_header <= in_header;
+      held_tag    <= alloc_ptr;
+    end
+
+    assign queue_header[q] = held_header;
+    assign queue_tag[q]    = held_tag;
+  end
+
+  // --------------------------------------------------------------------------
+  // Line buffer entries
+  // --------------------------------------------------------------------------
+
+  logic                         store_accepted;
+  logic [SLOT_W-1:0]            store_slot;
+  logic [DEPTH-1:0]             from_head;
+  logic [DEPTH-1:0]             store_here;
+  logic [DEPTH-1:0]             verdict_hit;
+  logic [DEPTH-1:0]             drop_hit;
+  logic [DEPTH-1:0]             entry_ready;
+  logic [DEPTH-1:0]             entry_south;
+  logic [DEPTH-1:0]             entry_written;
+  logic [DEPTH-1:0]             land_match;
+  logic [DEPTH-1:0]             land_remaining;
+  logic [BANKS-1:0]             entry_bank_hot [DEPTH];
+  logic [ROW_W-1:0]             entry_row [DEPTH];
+  logic [DEPTH-1:0]             pick [2];
+  logic [1:0]                   write;
+  logic [TAG_W-1:0]             land_tag;
+
+  assign store_accepted = !allocate && (cur_accepted || (verdict_accept && (verdict_tag == cur_tag)));
+  assign store_slot     = cur_accepted ? cur_slot : verdict_slot;
+  assign from_head      = ~((DEPTH'(1) << head[POS_W-1:0]) - DEPTH'(1));
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                entry_clk;
+    logic                slot_clk;
+    logic                valid;
+    logic                accepted;
+    logic [SLOT_W-1:0]   slot;
+    logic [TAG_W-1:0]    tag;
+    logic [BEAT_IDX-1:0] beat;
+    logic                zero;
+    logic [BEAT_W-1:0]   data;
+    logic [SLOT_W-1:0]   slot_now;
+    logic [BANK_W-1:0]   bank;
+
+    assign store_here[e]  = store && (tail[POS_W-1:0] == POS_W'(e));
+    assign verdict_hit[e] = verdict_accept && valid && !accepted && (tag == verdict_tag);
+    assign drop_hit[e]    = valid && ((verdict_reject && (tag == verdict_tag))
+                                   || (merge_drop && (tag == merge_drop_tag)));
+    assign entry_ready[e] = valid && (accepted || verdict_hit[e]);
+
+    // Beat k of slot s goes to bank (s + k) mod 16, row {s, k[4]}
+    assign slot_now       = accepted ? slot : verdict_slot;
+    assign bank           = slot_now[BANK_W-1:0] + beat[BANK_W-1:0];
+    assign entry_south[e] = slot_now[0] ^ beat[0];
+    assign entry_row[e]   = {slot_now, beat[BEAT_IDX-1]};
+
+    always_comb begin
+      entry_bank_hot[e]       = '0;
+      entry_bank_hot[e][bank] = 1'b1;
+    end
+
+    assign entry_written[e]  = (write[0] && pick[0][e]) || (write[1] && pick[1][e]);
+    assign land_match[e]     = valid && (tag == land_tag);
+    assign land_remaining[e] = land_match[e] && !pick[0][e] && !pick[1][e];
+
+    // Payload, tag and beat number are written once, when the beat enters
+    rsm_clock_gate u_entry_gate (
+      .clk       (clk),
+      .reset     (reset),
+      .enable    (store_here[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= in_data;
+      tag  <= store_tag;
+      beat <= store_beat;
+      zero <= store_zero;
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (reset) begin
+        valid    <= 1'b0;
+        accepted <= 1'b0;
+      end else if (store_here[e]) begin
+        valid    <= 1'b1;
+        accepted <= store_accepted;
+      end else if (entry_written[e] || drop_hit[e]) begin
+        valid    <= 1'b0;
+        accepted <= 1'b0;
+      end else if (verdict_hit[e]) begin
+        accepted <= 1'b1;
+      end
+    end
+
+    // The slot arrives with the beat or later with its verdict
+    rsm_clock_gate u_slot_gate (
+      .clk       (clk),
+      .reset     (reset),
+      .enable    (store_here[e] | verdict_hit[e]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot <= store_here[e] ? store_slot : verdict_slot;
+    end
+
+    assign buf_valid[e] = valid;
+    assign buf_zero[e]  = zero;
+    assign buf_data[e]  = data;
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank write scheduling
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0]             pick_bank_hot [2];
+  logic [1:0]                   land_held;
+
+  // Port 0 writes the north row of even banks, port 1 the south row of odd
+  // banks. Each port takes the oldest ready beat of its row and holds the
+  // write for a cycle when egress or line A has the bank. Searching past a
+  // busy bank would put busy_in in front of the priority and the data select,
+  // which line B cannot afford after line A's picks.
+  for (genvar r = 0; r < 2; r++) begin : g_port
+    localparam logic [BANKS-1:0] ROW_BANKS = (r == 0) ? 16'h5555 : 16'haaaa;
+
+    logic [DEPTH-1:0]  candidate;
+    logic [DEPTH-1:0]  chosen;
+    logic              any;
+    logic [BANKS-1:0]  bank_hot;
+    logic [BANK_W-1:0] bank;
+    logic [ROW_W-1:0]  row;
+    logic [BEAT_W-1:0] data;
+    logic              port_clk;
+    logic              valid_q;
+    logic [BANK_W-1:0] bank_q;
+    logic [ROW_W-1:0]  row_q;
+    logic [BEAT_W-1:0] data_q;
+
+    for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
+      assign candidate[e] = entry_ready[e] && (entry_south[e] == 1'(r));
+    end
+
+    assign chosen  = oldest(candidate, from_head);
+    assign any     = |candidate;
+    assign pick[r] = chosen;
+
+    always_comb begin
+      bank_hot = '0;
+      row      = '0;
+      data     = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        bank_hot = bank_hot | ({BANKS{chosen[e]}} & entry_bank_hot[e] & ROW_BANKS);
+        row      = row | ({ROW_W{chosen[e]}} & entry_row[e]);
+        data     = data | ({BEAT_W{chosen[e] & !buf_zero[e]}} & buf_data[e]);
+      end
+    end
+
+    always_comb begin
+      bank = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_hot[b]) begin
+          bank = bank | BANK_W'(b);
+        end
+      end
+    end
+
+    assign write[r]         = any && !(|(bank_hot & busy_in));
+    assign pick_bank_hot[r] = bank_hot;
+    assign land_held[r]     = !write[r] && (|(chosen & land_match));
+
+    // write registers
+    rsm_clock_gate u_port_gate (
+      .clk       (clk),
+      .reset     (reset),
+      .enable    (any),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      data_q <= data;
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (reset) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= write[r];
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      bank_q <= bank;
+      row_q  <= row;
+    end
+
+    assign wr_valid[r] = valid_q;
+    assign wr_bank[r]  = bank_q;
+    assign wr_row[r]   = row_q;
+    assign wr_data[r]  = data_q;
+  end
+
+  // A held pick lies on a bank already in busy_in, so busy_out stays exact
+  assign busy_out = busy_in | pick_bank_hot[0] | pick_bank_hot[1];
+
+  // --------------------------------------------------------------------------
+  // Landing
+  // --------------------------------------------------------------------------
+
+  logic                         land_now;
+  logic [TAG_W-1:0]             land_tag_next;
+
+  // Fragments land in the order they arrived. The fragment at land_tag lands
+  // once it is closed and this cycle's writes leave none of its beats behind.
+  // A held write keeps its beat, and is checked apart to keep busy_in off the
+  // longer path through the entries.
+  assign land_now = frag_live[land_tag]
+                 && !(cur_open && (cur_tag == land_tag))
+                 && !(|land_remaining)
+                 && !(|land_held);
+
+  // Released fragments ahead of it are passed over two per cycle
+  always_comb begin
+    land_tag_next = land_tag;
+    if ((land_tag != alloc_ptr) && !frag_live[land_tag]) begin
+      land_tag_next = land_tag + TAG_W'(1);
+      if ((land_tag_next != alloc_ptr) && !frag_live[land_tag_next]) begin
+        land_tag_next = land_tag + TAG_W'(2);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      land_tag   <= '0;
+      land_valid <= 1'b0;
+    end else begin
+      land_valid <= land_now;
+      if (land_now) begin
+        land_tag <= land_tag + TAG_W'(1);
+      end else begin
+        land_tag <= land_tag_next;
+      end
+    end
+  end
+
+  // The verdict may arrive in the landing cycle of a one-beat fragment
+  always_ff @(posedge unit_clk) begin
+    if (verdict_accept && (verdict_tag == land_tag)) begin
+      land_ctx <= verdict_ctx;
+    end else begin
+      land_ctx <= frag_ctx[land_tag];
+    end
+    land_error <= frag_error[land_tag];
+  end
+
+  // --------------------------------------------------------------------------
+  // Line buffer pointers
+  // --------------------------------------------------------------------------
+
+  logic [POS_W:0]               head_next;
+  logic [POS_W:0]               head_second;
+
+  // The head passes over up to two freed entries per cycle
+  assign head_second = head + (POS_W + 1)'(1);
+
+  always_comb begin
+    head_next = head;
+    if ((head != tail) && !buf_valid[head[POS_W-1:0]]) begin
+      head_next = head_second;
+      if ((head_second != tail) && !buf_valid[head_second[POS_W-1:0]]) begin
+        head_next = head + (POS_W + 1)'(2);
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      head <= '0;
+      tail <= '0;
+    end else begin
+      head <= head_next;
+      if (store) begin
+        tail <= tail + (POS_W + 1)'(1);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Fragment table
+  // --------------------------------------------------------------------------
+
+  for (genvar t = 0; t < TAGS; t++) begin : g_fragment
+    logic             live;
+    logic             error;
+    logic [CTX_W-1:0] ctx;
+    logic             own;
+    logic             release_now;
+    logic             accept_here;
+
+    assign own         = allocate && (alloc_ptr == TAG_W'(t));
+    assign accept_here = verdict_accept && (verdict_tag == TAG_W'(t));
+
+    // A dropped fragment stays live until its last beat has passed the input
+    always_comb begin
+      release_now = (land_now && (land_tag == TAG_W'(t)))
+                 || (close_cur && cur_gone && (cur_tag == TAG_W'(t)));
+      if (!(cur_open && (cur_tag == TAG_W'(t)) && !close_cur)) begin
+        release_now = release_now
+                   || (verdict_reject && (verdict_tag == TAG_W'(t)))
+                   || (merge_drop && (merge_drop_tag == TAG_W'(t)));
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (reset) begin
+        live <= 1'b0;
+      end else if (own) begin
+        live <= 1'b1;
+      end else if (release_now) begin
+        live <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (own) begin
+        error <= set_error;
+      end else if (set_error && !allocate && (cur_tag == TAG_W'(t))) begin
+        error <= 1'b1;
+      end
+      if (accept_here) begin
+        ctx <= verdict_ctx;
+      end
+    end
+
+    assign frag_live[t]  = live;
+    assign frag_error[t] = error;
+    assign frag_ctx[t]   = ctx;
+  end
+
+  // --------------------------------------------------------------------------
+  // Flow control and events
+  // --------------------------------------------------------------------------
+
+  logic [POS_W:0]               tail_next;
+  logic [TAG_W-1:0]             alloc_next;
+  logic [QUEUE_W-1:0]           queue_write_next;
+  logic                         ready_next;
+
+  assign tail_next        = tail + (POS_W + 1)'(store);
+  assign alloc_next       = alloc_ptr + TAG_W'(allocate);
+  assign queue_write_next = queue_write + QUEUE_W'(queue_push);
+
+  // Ready promises room for the beat in the input register and one more,
+  // judged before this cycle's frees.
+  assign ready_next = (mode_next != MODE_PAD)
+                   && ((tail_next - head_next) <= (POS_W + 1)'(DEPTH - 2))
+                   && !frag_live[alloc_next]
+                   && !queue_valid[queue_write_next];
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      s_tready         <= 1'b0;
+      header_malformed <= 1'b0;
+      length_error     <= 1'b0;
+      fragment_stalled <= 1'b0;
+    end else begin
+      s_tready         <= ready_next;
+      header_malformed <= malformed_event;
+      length_error     <= length_event;
+      fragment_stalled <= stall_event;
+    end
+  end
+
+  assign unit_enable = s_tvalid | in_valid | (mode != MODE_IDLE) | (|frag_live)
+                     | (head != tail) | (land_tag != alloc_ptr) | (|wr_valid)
+                     | land_valid | !s_tready
+                     | header_malformed | length_error | fragment_stalled;
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (reset) !(store && !buffer_room));
+  assert property (@(posedge clk) disable iff (reset) !(s_accept && in_valid && !in_consume));
+  assert property (@(posedge clk) disable iff (reset) !(allocate && frag_live[alloc_ptr]));
+  assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_room));
+  assert property (@(posedge clk) disable iff (reset) !verdict_valid || frag_live[verdict_tag]);
+  assert property (@(posedge clk) disable iff (reset) !write[0] || ((pick_bank_hot[0] & busy_in) == '0));
+  assert property (@(posedge clk) disable iff (reset) !write[1] || ((pick_bank_hot[1] & busy_in) == '0));
+  assert property (@(posedge clk) disable iff (reset) (LINE != 0) || ((busy_in & (busy_in - 1'b1)) == '0));
+
+endmodule

@@ -1,0 +1,273 @@
+// ============================================================================
+// rsm_payload.sv    Payload banks, bank input multiplexers and read bus
+// ============================================================================
+
+module rsm_payload
+  import rsm_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    reset,
+  input  logic                                    scan_en,
+
+  input  logic                                    rd_valid,
+  input  logic [BANK_W-1:0]                       rd_bank,
+  input  logic [ROW_W-1:0]                        rd_row,
+  output logic [BEAT_W-1:0]                       rd_data,
+  output logic [BANKS-1:0]                        busy_read,
+
+  input  logic [LINES-1:0][1:0]                   wr_valid,
+  input  logic [LINES-1:0][1:0][BANK_W-1:0]       wr_bank,
+  input  logic [LINES-1:0][1:0][ROW_W-1:0]        wr_row,
+  input  logic [LINES-1:0][1:0][BEAT_W-1:0]       wr_data
+);
+
+  // --------------------------------------------------------------------------
+  // Read request
+  // --------------------------------------------------------------------------
+
+  logic                           unit_enable;
+  logic                           unit_clk;
+  logic [BANKS-1:0]               read_valid_q;
+  logic [BANKS-1:0]               data_select_q;
+
+  assign busy_read   = rd_valid ? (BANKS'(1) << rd_bank) : '0;
+  assign unit_enable = rd_valid | (|read_valid_q) | (|data_select_q);
+
+  rsm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      read_valid_q  <= '0;
+      data_select_q <= '0;
+    end else begin
+      read_valid_q  <= busy_read;
+      data_select_q <= read_valid_q;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Bank input multiplexers
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0]               bank_ce;
+  logic [BANKS-1:0]               bank_we;
+  logic [ROW_W-1:0]               bank_addr [BANKS];
+  logic [BEAT_W-1:0]              bank_wdata [BANKS];
+  logic [BEAT_W-1:0]              bank_rdata [BANKS];
+
+  // Even banks take the north port of each line, odd banks the south port.
+  // A read owns its bank for the cycle.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    localparam int PORT = b % 2;
+
+    logic             read_clk;
+    logic [ROW_W-1:0] read_row_q;
+    logic [LINES-1:0] hit;
+
+    // Input register beside the bank, loaded only for its own reads so that
+    // the sixteen copies stay apart in synthesis.
+    rsm_clock_gate u_read_gate (
+      .clk       (clk),
+      .reset     (reset),
+      .enable    (busy_read[b]),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      read_row_q <= rd_row;
+    end
+
+    for (genvar l = 0; l < LINES; l++) begin : g_line
+      assign hit[l] = wr_valid[l][PORT] && (wr_bank[l][PORT] == BANK_W'(b));
+    end
+
+    assign bank_ce[b] = read_valid_q[b] | (|hit);
+    assign bank_we[b] = !read_valid_q[b] & (|hit);
+
+    assign bank_addr[b] = read_valid_q[b] ? read_row_q
+                        : (({ROW_W{hit[0]}} & wr_row[0][PORT])
+                         | ({ROW_W{hit[1]}} & wr_row[1][PORT]));
+
+    assign bank_wdata[b] = ({BEAT_W{hit[0]}} & wr_data[0][PORT])
+                         | ({BEAT_W{hit[1]}} & wr_data[1][PORT]);
+
+    assert property (@(posedge clk) disable iff (reset) !(read_valid_q[b] && (|hit)));
+    assert property (@(posedge clk) disable iff (reset) !(&hit));
+  end
+
+  // --------------------------------------------------------------------------
+  // Banks
+  // --------------------------------------------------------------------------
+
+  rsm_bank u_bank_0 (
+    .clk   (clk),
+    .ce    (bank_ce[0]),
+    .we    (bank_we[0]),
+    .addr  (bank_addr[0]),
+    .wdata (bank_wdata[0]),
+    .rdata (bank_rdata[0])
+  );
+
+  rsm_bank u_bank_1 (
+    .clk   (clk),
+    .ce    (bank_ce[1]),
+    .we    (bank_we[1]),
+    .addr  (bank_addr[1]),
+    .wdata (bank_wdata[1]),
+    .rdata (bank_rdata[1])
+  );
+
+  rsm_bank u_bank_2 (
+    .clk   (clk),
+    .ce    (bank_ce[2]),
+    .we    (bank_we[2]),
+    .addr  (bank_addr[2]),
+    .wdata (bank_wdata[2]),
+    .rdata (bank_rdata[2])
+  );
+
+  rsm_bank u_bank_3 (
+    .clk   (clk),
+    .ce    (bank_ce[3]),
+    .we    (bank_we[3]),
+    .addr  (bank_addr[3]),
+    .wdata (bank_wdata[3]),
+    .rdata (bank_rdata[3])
+  );
+
+  rsm_bank u_bank_4 (
+    .clk   (clk),
+    .ce    (bank_ce[4]),
+    .we    (bank_we[4]),
+    .addr  (bank_addr[4]),
+    .wdata (bank_wdata[4]),
+    .rdata (bank_rdata[4])
+  );
+
+  rsm_bank u_bank_5 (
+    .clk   (clk),
+    .ce    (bank_ce[5]),
+    .we    (bank_we[5]),
+    .addr  (bank_addr[5]),
+    .wdata (bank_wdata[5]),
+    .rdata (bank_rdata[5])
+  );
+
+  rsm_bank u_bank_6 (
+    .clk   (clk),
+    .ce    (bank_ce[6]),
+    .we    (bank_we[6]),
+    .addr  (bank_addr[6]),
+    .wdata (bank_wdata[6]),
+    .rdata (bank_rdata[6])
+  );
+
+  rsm_bank u_bank_7 (
+    .clk   (clk),
+    .ce    (bank_ce[7]),
+    .we    (bank_we[7]),
+    .addr  (bank_addr[7]),
+    .wdata (bank_wdata[7]),
+    .rdata (bank_rdata[7])
+  );
+
+  rsm_bank u_bank_8 (
+    .clk   (clk),
+    .ce    (bank_ce[8]),
+    .we    (bank_we[8]),
+    .addr  (bank_addr[8]),
+    .wdata (bank_wdata[8]),
+    .rdata (bank_rdata[8])
+  );
+
+  rsm_bank u_bank_9 (
+    .clk   (clk),
+    .ce    (bank_ce[9]),
+    .we    (bank_we[9]),
+    .addr  (bank_addr[9]),
+    .wdata (bank_wdata[9]),
+    .rdata (bank_rdata[9])
+  );
+
+  rsm_bank u_bank_10 (
+    .clk   (clk),
+    .ce    (bank_ce[10]),
+    .we    (bank_we[10]),
+    .addr  (bank_addr[10]),
+    .wdata (bank_wdata[10]),
+    .rdata (bank_rdata[10])
+  );
+
+  rsm_bank u_bank_11 (
+    .clk   (clk),
+    .ce    (bank_ce[11]),
+    .we    (bank_we[11]),
+    .addr  (bank_addr[11]),
+    .wdata (bank_wdata[11]),
+    .rdata (bank_rdata[11])
+  );
+
+  rsm_bank u_bank_12 (
+    .clk   (clk),
+    .ce    (bank_ce[12]),
+    .we    (bank_we[12]),
+    .addr  (bank_addr[12]),
+    .wdata (bank_wdata[12]),
+    .rdata (bank_rdata[12])
+  );
+
+  rsm_bank u_bank_13 (
+    .clk   (clk),
+    .ce    (bank_ce[13]),
+    .we    (bank_we[13]),
+    .addr  (bank_addr[13]),
+    .wdata (bank_wdata[13]),
+    .rdata (bank_rdata[13])
+  );
+
+  rsm_bank u_bank_14 (
+    .clk   (clk),
+    .ce    (bank_ce[14]),
+    .we    (bank_we[14]),
+    .addr  (bank_addr[14]),
+    .wdata (bank_wdata[14]),
+    .rdata (bank_rdata[14])
+  );
+
+  rsm_bank u_bank_15 (
+    .clk   (clk),
+    .ce    (bank_ce[15]),
+    .we    (bank_we[15]),
+    .addr  (bank_addr[15]),
+    .wdata (bank_wdata[15]),
+    .rdata (bank_rdata[15])
+  );
+
+  // --------------------------------------------------------------------------
+  // Read bus
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    rd_data = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      rd_data = rd_data | ({BEAT_W{data_select_q[b]}} & bank_rdata[b]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Assertions
+  // --------------------------------------------------------------------------
+
+  for (genvar l = 0; l < LINES; l++) begin : g_port_check
+    assert property (@(posedge clk) disable iff (reset) !wr_valid[l][0] || !wr_bank[l][0][0]);
+    assert property (@(posedge clk) disable iff (reset) !wr_valid[l][1] || wr_bank[l][1][0]);
+  end
+
+endmodule
