@@ -68,9 +68,10 @@ class Beat:
 # ============================================================================
 
 class Line:
-    def __init__(self, name, stream):
+    def __init__(self, name, stream, landing_delay):
         self.name = name
         self.stream = deque(stream)
+        self.landing_delay = landing_delay
         self.current = None
         self.beat = 0
         self.input_register = None
@@ -78,6 +79,8 @@ class Line:
         self.headers = deque()
         self.tready = True
         self.stalls = 0
+        self.held = 0
+        self.lost = 0
         self.accepted_beats = 0
         self.first_cycle = None
         self.last_cycle = None
@@ -124,36 +127,42 @@ class Line:
         return (fragment.accepted and fragment.verdict_cycle < cycle and
                 beat.buffered < cycle)
 
-    def pick(self, cycle, busy):
-        # oldest eligible beat of each row whose bank is free, one landing
-        picks = []
-        landed = False
+    def choose(self, cycle, busy_read):
+        # oldest eligible beat of each row whose bank is not read, one landing
+        choices = []
+        landing = False
         for row in (0, 1):
             for beat in self.buffer:
-                if beat in picks or not self.eligible(beat, cycle):
+                if not self.eligible(beat, cycle):
                     continue
                 fragment = beat.fragment
                 slot = fragment.message.slots[fragment.index]
                 bank = bank_of(slot, beat.number)
-                if bank % 2 != row or busy & (1 << bank):
+                if bank % 2 != row or busy_read & (1 << bank):
                     continue
-                if fragment.written + 1 == fragment.beats and landed:
+                last = fragment.written + 1 == fragment.beats
+                if last and landing:
                     continue
-                picks.append(beat)
-                busy |= 1 << bank
-                fragment.written += 1
-                if fragment.written == fragment.beats:
-                    landed = True
-                    fragment.message.landed += 1
-                    if fragment.message.landed == len(fragment.message.fragments):
-                        fragment.message.ready_cycle = cycle + LAND_TO_READY
+                landing |= last
+                choices.append((beat, bank))
                 break
-        for beat in picks:
+        return choices
+
+    def commit(self, cycle, choices):
+        for beat, _ in choices:
+            fragment = beat.fragment
+            fragment.written += 1
+            if fragment.written == fragment.beats:
+                fragment.message.landed += 1
+                if fragment.message.landed == len(fragment.message.fragments):
+                    delay = LAND_TO_READY + self.landing_delay
+                    fragment.message.ready_cycle = cycle + delay
             self.buffer.remove(beat)
-        return busy, len(picks)
+        # a written beat keeps its buffer entry through the bank write cycle
+        self.held = len(choices)
 
     def update_ready(self):
-        occupied = len(self.buffer) + (1 if self.input_register else 0)
+        occupied = len(self.buffer) + self.held + (1 if self.input_register else 0)
         self.tready = LINE_BUFFER - occupied >= 2
 
 
@@ -307,7 +316,8 @@ class Skip:
 # ============================================================================
 
 def run(name, stream_a, stream_b, free_order=None, backlog=(), limit=200000):
-    lines = [Line("A", stream_a), Line("B", stream_b)]
+    # line B learns of a lost write a cycle later, so it lands a cycle later
+    lines = [Line("A", stream_a, 0), Line("B", stream_b, 1)]
     model = Reassembler(lines, free_order or list(range(SLOTS)), backlog)
     bank_use = 0
     cycle = 0
@@ -328,12 +338,20 @@ def run(name, stream_a, stream_b, free_order=None, backlog=(), limit=200000):
         model.merge(cycle)
         model.egress(cycle)
 
-        busy = model.busy_read
-        writes = 0
-        for line in lines:
-            busy, picked = line.pick(cycle, busy)
-            writes += picked
-        assert bin(busy).count("1") == bin(model.busy_read).count("1") + writes
+        # both lines choose alone, line A wins a shared bank, line B retries
+        first, second = (line.choose(cycle, model.busy_read) for line in lines)
+        taken = 0
+        for _, bank in first:
+            taken |= 1 << bank
+        kept = [choice for choice in second if not taken & (1 << choice[1])]
+        lines[1].lost += len(second) - len(kept)
+        lines[0].commit(cycle, first)
+        lines[1].commit(cycle, kept)
+
+        written = model.busy_read
+        for _, bank in first + kept:
+            assert not written & (1 << bank)
+            written |= 1 << bank
 
         for line in lines:
             line.store(cycle)
@@ -360,8 +378,8 @@ def run(name, stream_a, stream_b, free_order=None, backlog=(), limit=200000):
             span = line.last_cycle - line.first_cycle + 1
             rates.append(f"{line.name} {line.accepted_beats / span:.3f}")
     verdict = "STALL" if failures else "ok"
-    print(f"{name:<34} {cycle:>7} cycles   beats/cycle {'  '.join(rates):<22}"
-          f" egress {model.egress_beats:>6}   {verdict}")
+    print(f"{name:<38} {cycle:>7} cycles   beats/cycle {'  '.join(rates):<22}"
+          f" B lost {lines[1].lost:>5}   egress {model.egress_beats:>6}   {verdict}")
     for failure in failures:
         print(f"    {failure}")
     return not failures

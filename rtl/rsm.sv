@@ -118,8 +118,6 @@ module rsm
   logic      [LINES-1:0][1:0][ROW_W-1:0]     wr_row;
   logic      [LINES-1:0][1:0][BEAT_W-1:0]    wr_data;
   logic      [BANKS-1:0]                     busy_read;
-  logic      [BANKS-1:0]                     busy_a;
-  logic      [BANKS-1:0]                     busy_b;
 
   // bank reads
   logic                                      rd_valid;
@@ -213,8 +211,9 @@ module rsm
     .verdict        (verdict),
     .verdict_slot   (verdict_slot),
     .verdict_ctx    (verdict_ctx),
-    .busy_in        (busy_read),
-    .busy_out       (busy_a),
+    .busy_read      (busy_read),
+    .other_valid    (2'b00),
+    .other_bank     ('0),
     .wr_valid       (wr_valid[0]),
     .wr_bank        (wr_bank[0]),
     .wr_row         (wr_row[0]),
@@ -249,8 +248,9 @@ module rsm
     .verdict        (verdict),
     .verdict_slot   (verdict_slot),
     .verdict_ctx    (verdict_ctx),
-    .busy_in        (busy_a),
-    .busy_out       (busy_b),
+    .busy_read      (busy_read),
+    .other_valid    (wr_valid[0]),
+    .other_bank     (wr_bank[0]),
     .wr_valid       (wr_valid[1]),
     .wr_bank        (wr_bank[1]),
     .wr_row         (wr_row[1]),

@@ -37,8 +37,12 @@ module rsm_ingress
   input  logic [SLOT_W-1:0]             verdict_slot,
   input  logic [CTX_W-1:0]              verdict_ctx,
 
-  input  logic [BANKS-1:0]              busy_in,
-  output logic [BANKS-1:0]              busy_out,
+  input  logic [BANKS-1:0]              busy_read,
+  // Line A's write registers, seen by line B only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]                    other_valid,
+  input  logic [1:0][BANK_W-1:0]        other_bank,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [1:0]                    wr_valid,
   output logic [1:0][BANK_W-1:0]        wr_bank,
   output logic [1:0][ROW_W-1:0]         wr_row,
@@ -67,19 +71,14 @@ module rsm_ingress
     MODE_DISCARD
   } mode_t;
 
-  // Oldest requesting entry, counted from the head of the line buffer
-  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0] request,
-                                              input logic [DEPTH-1:0] from_head);
-    logic [2*DEPTH-1:0] doubled;
-    logic [2*DEPTH-1:0] seen;
-    logic [2*DEPTH-1:0] first;
-    doubled = {request, request & from_head};
-    seen    = doubled;
-    for (int step = 1; step < 2 * DEPTH; step = step * 2) begin
-      seen = seen | (seen << step);
+  // Oldest requesting entry, given for each entry the entries older than it
+  function automatic logic [DEPTH-1:0] oldest(input logic [DEPTH-1:0]            request,
+                                              input logic [DEPTH-1:0][DEPTH-1:0] ahead);
+    logic [DEPTH-1:0] first;
+    for (int e = 0; e < DEPTH; e++) begin
+      first[e] = request[e] && !(|(request & ahead[e]));
     end
-    first = doubled & ~(seen << 1);
-    return first[DEPTH-1:0] | first[2*DEPTH-1:DEPTH];
+    return first;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -499,24 +498,24 @@ module rsm_ingress
 
   logic                         store_accepted;
   logic [SLOT_W-1:0]            store_slot;
-  logic [DEPTH-1:0]             from_head;
   logic [DEPTH-1:0]             store_here;
   logic [DEPTH-1:0]             verdict_hit;
   logic [DEPTH-1:0]             drop_hit;
   logic [DEPTH-1:0]             entry_ready;
   logic [DEPTH-1:0]             entry_south;
-  logic [DEPTH-1:0]             entry_written;
+  logic [DEPTH-1:0]             entry_done;
   logic [DEPTH-1:0]             land_match;
   logic [DEPTH-1:0]             land_remaining;
   logic [BANKS-1:0]             entry_bank_hot [DEPTH];
   logic [ROW_W-1:0]             entry_row [DEPTH];
   logic [DEPTH-1:0]             pick [2];
+  logic [DEPTH-1:0]             pending [2];
+  logic [1:0]                   lost;
   logic [1:0]                   write;
   logic [TAG_W-1:0]             land_tag;
 
   assign store_accepted = !allocate && (cur_accepted || (verdict_accept && (verdict_tag == cur_tag)));
   assign store_slot     = cur_accepted ? cur_slot : verdict_slot;
-  assign from_head      = ~((DEPTH'(1) << head[POS_W-1:0]) - DEPTH'(1));
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                entry_clk;
@@ -548,9 +547,16 @@ module rsm_ingress
       entry_bank_hot[e][bank] = 1'b1;
     end
 
-    assign entry_written[e]  = (write[0] && pick[0][e]) || (write[1] && pick[1][e]);
-    assign land_match[e]     = valid && (tag == land_tag);
-    assign land_remaining[e] = land_match[e] && !pick[0][e] && !pick[1][e];
+    // A beat leaves its entry when its bank write is performed
+    assign entry_done[e] = (pending[0][e] && !lost[0]) || (pending[1][e] && !lost[1]);
+    assign land_match[e] = valid && (tag == land_tag);
+
+    // beats still to write for the landing fragment
+    if (LINE == 0) begin : g_land_pick
+      assign land_remaining[e] = land_match[e] && !entry_done[e] && !pick[0][e] && !pick[1][e];
+    end else begin : g_land_write
+      assign land_remaining[e] = land_match[e] && !entry_done[e];
+    end
 
     // Payload, tag and beat number are written once, when the beat enters
     rsm_clock_gate u_entry_gate (
@@ -575,7 +581,7 @@ module rsm_ingress
       end else if (store_here[e]) begin
         valid    <= 1'b1;
         accepted <= store_accepted;
-      end else if (entry_written[e] || drop_hit[e]) begin
+      end else if (entry_done[e] || drop_hit[e]) begin
         valid    <= 1'b0;
         accepted <= 1'b0;
       end else if (verdict_hit[e]) begin
@@ -605,46 +611,62 @@ module rsm_ingress
   // Bank write scheduling
   // --------------------------------------------------------------------------
 
+  logic [POS_W-1:0]             head_pos;
+  logic [DEPTH-1:0][DEPTH-1:0]  older;
   logic [BANKS-1:0]             pick_bank_hot [2];
-  logic [1:0]                   land_held;
+
+  // Age order from the head pointer
+  assign head_pos = head[POS_W-1:0];
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int other = 0; other < DEPTH; other++) begin
+        older[e][other] = (POS_W'(other) - head_pos) < (POS_W'(e) - head_pos);
+      end
+    end
+  end
 
   // Port 0 writes the north row of even banks, port 1 the south row of odd
-  // banks. Each port takes the oldest ready beat of its row and holds the
-  // write for a cycle when egress or line A has the bank. Searching past a
-  // busy bank would put busy_in in front of the priority and the data select,
-  // which line B cannot afford after line A's picks.
+  // banks. Each port takes the oldest ready beat of its row whose bank is not
+  // read next cycle. Only the entry select is registered here, and the beat is
+  // read out of its entry in the write cycle, so the 128-bit select stays off
+  // the busy_read path.
+  //
+  // Line A wins a bank that both lines write in one cycle. Line B compares its
+  // write registers with line A's in the write cycle, and a beat that lost
+  // stays in its entry and competes again in that same cycle.
   for (genvar r = 0; r < 2; r++) begin : g_port
     localparam logic [BANKS-1:0] ROW_BANKS = (r == 0) ? 16'h5555 : 16'haaaa;
 
     logic [DEPTH-1:0]  candidate;
     logic [DEPTH-1:0]  chosen;
-    logic              any;
     logic [BANKS-1:0]  bank_hot;
     logic [BANK_W-1:0] bank;
     logic [ROW_W-1:0]  row;
-    logic [BEAT_W-1:0] data;
-    logic              port_clk;
     logic              valid_q;
     logic [BANK_W-1:0] bank_q;
     logic [ROW_W-1:0]  row_q;
-    logic [BEAT_W-1:0] data_q;
+    logic [DEPTH-1:0]  pick_q;
+    logic [DEPTH-1:0]  select;
+    logic [BEAT_W-1:0] data;
 
     for (genvar e = 0; e < DEPTH; e++) begin : g_candidate
-      assign candidate[e] = entry_ready[e] && (entry_south[e] == 1'(r));
+      assign candidate[e] = entry_ready[e]
+                         && !entry_done[e]
+                         && (entry_south[e] == 1'(r))
+                         && !(|(entry_bank_hot[e] & busy_read & ROW_BANKS));
     end
 
-    assign chosen  = oldest(candidate, from_head);
-    assign any     = |candidate;
-    assign pick[r] = chosen;
+    assign chosen   = oldest(candidate, older);
+    assign pick[r]  = chosen;
+    assign write[r] = |candidate;
 
     always_comb begin
       bank_hot = '0;
       row      = '0;
-      data     = '0;
       for (int e = 0; e < DEPTH; e++) begin
         bank_hot = bank_hot | ({BANKS{chosen[e]}} & entry_bank_hot[e] & ROW_BANKS);
         row      = row | ({ROW_W{chosen[e]}} & entry_row[e]);
-        data     = data | ({BEAT_W{chosen[e] & !buf_zero[e]}} & buf_data[e]);
       end
     end
 
@@ -657,28 +679,16 @@ module rsm_ingress
       end
     end
 
-    assign write[r]         = any && !(|(bank_hot & busy_in));
     assign pick_bank_hot[r] = bank_hot;
-    assign land_held[r]     = !write[r] && (|(chosen & land_match));
 
-    // write registers
-    rsm_clock_gate u_port_gate (
-      .clk       (clk),
-      .reset     (reset),
-      .enable    (any),
-      .scan_en   (scan_en),
-      .gated_clk (port_clk)
-    );
-
-    always_ff @(posedge port_clk) begin
-      data_q <= data;
-    end
-
+    // pick registers
     always_ff @(posedge unit_clk) begin
       if (reset) begin
         valid_q <= 1'b0;
+        pick_q  <= '0;
       end else begin
         valid_q <= write[r];
+        pick_q  <= chosen;
       end
     end
 
@@ -687,14 +697,29 @@ module rsm_ingress
       row_q  <= row;
     end
 
+    // Loss to line A
+    if (LINE == 0) begin : g_first
+      assign lost[r] = 1'b0;
+    end else begin : g_second
+      assign lost[r] = valid_q && other_valid[r] && (bank_q == other_bank[r]);
+    end
+
+    // write data from the held entry, padding beats as zero
+    assign select = pick_q & ~buf_zero;
+
+    always_comb begin
+      data = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        data = data | ({BEAT_W{select[e]}} & buf_data[e]);
+      end
+    end
+
+    assign pending[r]  = pick_q;
     assign wr_valid[r] = valid_q;
     assign wr_bank[r]  = bank_q;
     assign wr_row[r]   = row_q;
-    assign wr_data[r]  = data_q;
+    assign wr_data[r]  = data;
   end
-
-  // A held pick lies on a bank already in busy_in, so busy_out stays exact
-  assign busy_out = busy_in | pick_bank_hot[0] | pick_bank_hot[1];
 
   // --------------------------------------------------------------------------
   // Landing
@@ -704,13 +729,12 @@ module rsm_ingress
   logic [TAG_W-1:0]             land_tag_next;
 
   // Fragments land in the order they arrived. The fragment at land_tag lands
-  // once it is closed and this cycle's writes leave none of its beats behind.
-  // A held write keeps its beat, and is checked apart to keep busy_in off the
-  // longer path through the entries.
+  // once it is closed and none of its beats is left to write. Line A counts
+  // this cycle's picks as written. Line B can lose a pick to line A, so it
+  // counts only the writes performed in this cycle and lands a cycle later.
   assign land_now = frag_live[land_tag]
                  && !(cur_open && (cur_tag == land_tag))
-                 && !(|land_remaining)
-                 && !(|land_held);
+                 && !(|land_remaining);
 
   // Released fragments ahead of it are passed over two per cycle
   always_comb begin
@@ -879,8 +903,13 @@ module rsm_ingress
   assert property (@(posedge clk) disable iff (reset) !(allocate && frag_live[alloc_ptr]));
   assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_room));
   assert property (@(posedge clk) disable iff (reset) !verdict_valid || frag_live[verdict_tag]);
-  assert property (@(posedge clk) disable iff (reset) !write[0] || ((pick_bank_hot[0] & busy_in) == '0));
-  assert property (@(posedge clk) disable iff (reset) !write[1] || ((pick_bank_hot[1] & busy_in) == '0));
-  assert property (@(posedge clk) disable iff (reset) (LINE != 0) || ((busy_in & (busy_in - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (reset) (pick_bank_hot[0] & busy_read) == '0);
+  assert property (@(posedge clk) disable iff (reset) (pick_bank_hot[1] & busy_read) == '0);
+  assert property (@(posedge clk) disable iff (reset) (pick[0] & pick[1]) == '0);
+  assert property (@(posedge clk) disable iff (reset) (store_here & buf_valid) == '0);
+  assert property (@(posedge clk) disable iff (reset) (pending[0] & pending[1]) == '0);
+  assert property (@(posedge clk) disable iff (reset) ((pending[0] | pending[1]) & ~buf_valid) == '0);
+  assert property (@(posedge clk) disable iff (reset) ((pick[0] | pick[1]) & entry_done) == '0);
+  assert property (@(posedge clk) disable iff (reset) (busy_read & (busy_read - 1'b1)) == '0);
 
 endmodule

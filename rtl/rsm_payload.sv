@@ -62,13 +62,15 @@ module rsm_payload
   logic [BEAT_W-1:0]              bank_rdata [BANKS];
 
   // Even banks take the north port of each line, odd banks the south port.
-  // A read owns its bank for the cycle.
+  // A read owns its bank for the cycle. Line A wins a bank that both lines
+  // write, and line B retries the beat that it loses.
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     localparam int PORT = b % 2;
 
     logic             read_clk;
     logic [ROW_W-1:0] read_row_q;
     logic [LINES-1:0] hit;
+    logic [LINES-1:0] win;
 
     // Input register beside the bank, loaded only for its own reads so that
     // the sixteen copies stay apart in synthesis.
@@ -88,18 +90,22 @@ module rsm_payload
       assign hit[l] = wr_valid[l][PORT] && (wr_bank[l][PORT] == BANK_W'(b));
     end
 
+    assign win[0] = hit[0];
+    assign win[1] = hit[1] && !hit[0];
+
     assign bank_ce[b] = read_valid_q[b] | (|hit);
     assign bank_we[b] = !read_valid_q[b] & (|hit);
 
     assign bank_addr[b] = read_valid_q[b] ? read_row_q
-                        : (({ROW_W{hit[0]}} & wr_row[0][PORT])
-                         | ({ROW_W{hit[1]}} & wr_row[1][PORT]));
+                        : (({ROW_W{win[0]}} & wr_row[0][PORT])
+                         | ({ROW_W{win[1]}} & wr_row[1][PORT]));
 
-    assign bank_wdata[b] = ({BEAT_W{hit[0]}} & wr_data[0][PORT])
-                         | ({BEAT_W{hit[1]}} & wr_data[1][PORT]);
+    assign bank_wdata[b] = ({BEAT_W{win[0]}} & wr_data[0][PORT])
+                         | ({BEAT_W{win[1]}} & wr_data[1][PORT]);
 
     assert property (@(posedge clk) disable iff (reset) !(read_valid_q[b] && (|hit)));
-    assert property (@(posedge clk) disable iff (reset) !(&hit));
+    assert property (@(posedge clk) disable iff (reset)
+                     !(&hit) || ((bank_addr[b] == wr_row[0][PORT]) && (bank_wdata[b] == wr_data[0][PORT])));
   end
 
   // --------------------------------------------------------------------------
