@@ -20,7 +20,7 @@ specification carries the fix.
 ===========
 
 Each finding is listed below with its failing case, its severity, the fix and
-the bench run (``+test=NAME``) or flow run that covers it.
+the bench run (``+test=NAME``), model or flow run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -89,23 +89,25 @@ the bench run (``+test=NAME``) or flow run that covers it.
      - A line writing in order stalled behind egress reads of the same bank
        pair until its buffer filled.
      - serious
-     - Each line writes the oldest buffered beats whose banks are free, one
-       for each row per cycle.
-     - workload
+     - Each line picks on its own the oldest ready beat of each row whose
+       bank egress does not read. Line A wins a bank that both lines write,
+       and line B retries the beat. Waiting for a busy bank and a split of
+       the banks by cycle were rejected on the scheduler model.
+     - workload, scheduler model
    * - R9
      - With every beat 0 in an even bank, lone beats collided with egress
        reads and cost about 10% of line rate.
      - serious
      - Beat k of slot s lies in bank (s + k) mod 16, and a line writes one
        beat to each row per cycle.
-     - rates
+     - rates, scheduler model
    * - R10
      - One-beat fragments on both lines offered two headers per cycle, and
        copies took pipeline slots before being found, which halved each line.
      - serious
      - The merge drops late headers and known copies before the pipeline.
        The bound for distinct fragments on both lines is stated.
-     - rates
+     - rates, scheduler model
    * - R11
      - The window test read literally was empty near the 2\ :sup:`32` wrap.
      - minor
@@ -115,7 +117,8 @@ the bench run (``+test=NAME``) or flow run that covers it.
      - Both lines landed fragments of one message in one cycle, one increment
        was lost, and the message never became ready.
      - minor
-     - The landed count takes both landings.
+     - The outstanding count of a context takes a landing from each line in
+       one cycle.
      - race
    * - R13
      - The spine between the bank rows had too few tracks for five 128-bit
@@ -156,9 +159,10 @@ the bench run (``+test=NAME``) or flow run that covers it.
      - Resynchronising at once on an ahead header discarded a burst that the
        slower line was still delivering.
      - serious
-     - A channel resynchronises only with no occupied context and none of its
-       headers in the pipeline, and only when both lines hold an ahead
-       header or the held header has waited for the timeout.
+     - A channel resynchronises only with no occupied context, none of its
+       headers in the pipeline and no in-window first copy on the other
+       line, and only when both lines hold an ahead header or the held
+       header has waited for the timeout.
      - window
    * - R19
      - A header that passed C1 just before its absent message timed out found
@@ -172,8 +176,9 @@ the bench run (``+test=NAME``) or flow run that covers it.
        followed an acknowledge still in flight and repeated the access every
        three ring cycles.
      - serious
-     - The request is held through a ring reset and cleared only while the
-       ring node also sees the core in reset. Only the acknowledge loads from
-       the other side. The overlap rules for the reset pins cover the lag of
-       the ring node's view of the core reset.
+     - The request is held through a ring reset alone. While the ring node
+       also sees the core in reset it clears the toggle, write flag, address
+       and data, so a clear that reaches a core already out of reset is a
+       read of CONTROL, which has no side effect. Only the acknowledge loads
+       from the other side.
      - resets

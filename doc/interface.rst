@@ -212,9 +212,19 @@ bits low.
 
 A beat is transferred at a rising edge of clk_core with ``tvalid`` and
 ``tready`` both high. ``tready`` is a register output and never depends on
-``tvalid`` in the same cycle. It is low while the core is in reset and while
-the line buffer is full (a line stall). Outside those cases a line takes one
-beat per cycle.
+``tvalid`` in the same cycle. It is high only while all of the following hold:
+
+* the core is out of reset, and not in its first cycle after a reset;
+* the 16-beat line buffer has room for two more beats;
+* the next entry of the 16-entry fragment table, which is used in turn, is
+  free (an entry is held by a fragment from its header until it has landed
+  or been dropped);
+* the header queue of the line has room (the line holds at most three headers
+  waiting for the merge);
+* the line is not padding a fragment (section 3.3).
+
+A line takes one beat per cycle while ``tready`` is high. The specification
+(section 8.3) gives the traffic in which ``tready`` stays high.
 
 3.3 Faults at the line
 ----------------------
@@ -235,18 +245,19 @@ message error flag is ``out_tuser.error`` of every beat of that message.
    * - ``tlast`` before the expected beat count
      - Fragment padded with zero beats to its expected count, message error
        flag set
-     - STATUS[10]
+     - STATUS[10], also when the fragment is dropped
    * - No ``tlast`` on the expected last beat
      - Fragment ends at its expected count, later beats discarded through the
        next ``tlast``, message error flag set
-     - STATUS[10]
+     - STATUS[10], also when the fragment is dropped
    * - Line silent while a fragment is open (specification, section 7.4)
      - Fragment padded with zero beats to its expected count, message error
        flag set, later beats discarded through the next ``tlast``
      - STATUS[11]
 
 Beats that are discarded are still accepted at the port. Headers inside
-discarded beats are not seen and not counted.
+discarded beats are not seen and not counted. While a fragment is padded,
+``tready`` is low.
 
 4. Egress
 =========
@@ -287,7 +298,7 @@ below.
      - Message length in bytes, 0 for a gap record
    * - [65:50]
      - timestamp
-     - Arrival stamp of the message (specification, section 6.3), 0 for a
+     - Arrival stamp of the message (specification, section 5.5), 0 for a
        gap record
 
 ``out_tkeep`` is 16'hFFFF on every beat but the last. On the last beat its low
@@ -326,9 +337,11 @@ A gap record is sent in three cases:
 * the channel resynchronised past a run of sequence numbers (count = new
   sequence number − old ``next_seq``, modulo 2\ :sup:`32`).
 
-Gap records are never merged, so a run of timed-out messages gives one record
-each. A resynchronisation gap record leaves before any message of the new
-window of its channel.
+Gap records of timed-out and missing messages are never merged, so a run of
+them gives one record each. A resynchronisation gap record leaves before any
+message of the new window of its channel. When a channel resynchronises a
+second time before its first record has been picked, one record covers both
+runs, from the first missing number up to the new ``next_seq``.
 
 4.3 Handshake
 -------------
@@ -393,7 +406,8 @@ The status codes are listed below.
    * - 2
      - Busy: an earlier access of this node is still outstanding, nothing done
    * - 3
-     - The core is in reset, nothing done
+     - Refused: the core is in reset, or a read result finds no result held,
+       nothing done
 
 5.2 Hop counting and transport
 ------------------------------
@@ -409,8 +423,8 @@ forwarded unchanged and not acted on.
 5.3 Target node
 ---------------
 
-The target node answers each op as shown below. Data passes unchanged except
-in a read result with status 1.
+The target node answers each op as shown below, taking the first row that
+applies. Data passes unchanged except in a read result with status 1.
 
 .. list-table::
    :header-rows: 1
@@ -420,36 +434,39 @@ in a read result with status 1.
      - Condition at the node
      - Status
      - Effect
-   * - write
-     - core out of reset, nothing outstanding
-     - 1
-     - Write to ``addr`` is issued to the core
-   * - read request
-     - core out of reset, nothing outstanding
-     - 1
-     - Read of ``addr`` is issued to the core
-   * - write, read request
+   * - any
+     - core in reset, as seen by the node
+     - 3
+     - None
+   * - any
      - an access outstanding
      - 2
      - None, the controller repeats the frame
    * - read result
-     - nothing outstanding
-     - 1
-     - Data word replaced with the data of the most recent read
-   * - read result
-     - an access outstanding
-     - 2
-     - None
-   * - any
-     - core in reset
+     - no read result held
      - 3
      - None
+   * - read result
+     - a read result held
+     - 1
+     - Data word replaced with the result
+   * - write
+     - otherwise
+     - 1
+     - Write to ``addr`` is issued to the core when word 1 passes
+   * - read request
+     - otherwise
+     - 1
+     - Read of ``addr`` is issued to the core when word 1 passes
 
-An access is outstanding from the clk_ring cycle in which word 1 of its frame
-is taken until its acknowledge returns. A read result sent to the node three or
-more clk_ring cycles after word 1 of the request passed it finds the access
-complete. A write does not change the data held for a read result. After a ring
-reset the held read data is 0.
+An access is outstanding from the clk_ring edge at which word 1 of its frame is
+taken until its acknowledge returns. With the nominal clocks the acknowledge
+is seen at the second clk_ring edge after word 1, and a completed read is held
+as a result from the third. A read result frame whose word 0 reaches the node
+at edge W + n, where word 1 of the read was taken at edge W, therefore gets
+status 2 for n ≤ 2, status 3 for n = 3 and status 1 for n ≥ 4. A held result is
+dropped when word 1 of the next accepted access passes, and by either reset.
+A read result after a write therefore gets status 3.
 
 6. Registers
 ============
@@ -593,8 +610,14 @@ Every header that a line classifies is counted exactly once, so for each line
 the header total is accepted + duplicate + late + malformed + its share of
 NO_SLOT.
 
-A read returns the register value at the start of the clk_core cycle in which
-the core performs it, so events of that cycle appear in the next read.
+Each event is registered in its unit and once more before the counters and
+STATUS. A counter or STATUS bit therefore changes at the end of the second
+clk_core cycle after the cycle in which its unit decides the event. For SENT,
+GAPS and STATUS[3:0] that is the cycle in which the last beat is transferred at
+the egress port, and for a drop or a verdict it is the cycle of the merge
+classification or of C2. A read returns the
+register value at the start of the clk_core cycle in which the core performs
+it.
 
 7. Where requests meet
 ======================
@@ -616,33 +639,48 @@ of the specification exclude the case, and an assertion in the RTL checks it.
        cycle (the respin changes the winner, specification section 14).
    * - Merge
      - Two issuable headers of different fragments
-     - The line that was not issued in the previous cycle goes first, the
-       other waits one cycle. Nothing is dropped.
+     - The line that was not issued in the previous cycle goes first, line A
+       when nothing was issued. The other waits. Nothing is dropped.
    * - Merge
      - One header dropped and one issued
      - Both lines are answered in the same cycle.
    * - Merge
-     - Two headers that need the first synchronisation of one channel
-     - One synchronises, line A first. The other is classified against the
-       new ``next_seq`` in the next cycle.
+     - First headers of one unsynchronised channel on both lines
+     - The header with the smaller sequence number synchronises the channel.
+       The other is classified against the new ``next_seq`` once the channel's
+       two-cycle hold after the synchronisation ends.
+   * - Merge
+     - Stored synchronisation of one line and a new header of the same
+       channel at the head of the other line
+     - The stored synchronisation is cancelled and decided again.
+   * - Merge
+     - Ahead headers of one channel with an empty window on both lines
+     - The header with the smaller sequence number resynchronises the
+       channel.
+   * - Merge
+     - Ahead header on one line and an in-window first copy of the same
+       channel on the other
+     - No resynchronisation. The in-window header is issued.
    * - Merge filter
      - Header classified while the other copy of its fragment is in the
-       merge register, C1 or C2
+       merge register, the C1 register or the verdict register
      - Dropped as a duplicate, whatever verdict the other copy then gets. If
        that copy is dropped in C2 (no slot), the fragment is lost on both
        lines.
-   * - Line fragment queue
+   * - Line fragment table
      - Merge drop and C2 verdict for the same line
      - Both are applied, to their own entries.
    * - Context state
-     - C2 header and ager timeout of one context
+     - C2 header and ager timeout of one context, or a timeout presented in
+       the cycle after C2 wrote the context
      - C2 wins. The timeout is refused and asked again later.
    * - Context state
      - C2 header and head gap of one context
-     - C2 wins. The message opens and no gap is made.
+     - C2 wins. The head gap is refused and asked again later.
    * - Context state
      - Synchronisation of a channel and a head gap of that channel
-     - The synchronisation wins. The head gap is refused.
+     - Cannot meet. A head gap needs an occupied context in the channel, and
+       a synchronisation needs none.
    * - Context state
      - C2 header and egress clear of one context
      - Cannot meet with a write. A header for a context being cleared is
@@ -650,13 +688,13 @@ of the specification exclude the case, and an assertion in the RTL checks it.
    * - Context state
      - Ager timeout and egress pick or clear
      - Cannot meet. The ager times out only incomplete, unpicked contexts.
-   * - Landed count, error flag
+   * - Outstanding count, error flag
      - Landings of line A and line B on one context
-     - Both count (+2). The error flag is the OR of both.
-   * - Landed count, error flag
+     - Both count. The error flag is the OR of both.
+   * - Outstanding count, error flag
      - A landing and a C2 accept on one context
      - Both apply.
-   * - Landed count, error flag
+   * - Outstanding count, error flag
      - A landing and an egress clear or ager free
      - Cannot meet. A context is cleared or freed only when all its accepted
        fragments have landed.
@@ -667,11 +705,19 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - Window tests in the merge and in C1 during an advance
      - The merge sees the new value one cycle after C1, in the cycle in which
        the old context reads clear.
+   * - Resynchronisation gap record
+     - A second resynchronisation of the channel before egress picks the
+       record
+     - One record covers both runs (section 4.2).
+   * - Resynchronisation gap record
+     - Egress pick of the record and a new resynchronisation of the channel
+     - The picked record leaves as it was, and the new one is posted as a
+       separate record.
    * - Free list
      - C2 pop, egress push and ager push
-     - All three happen. The pop takes the head, and the egress slot is queued
-       before the ager slot. A slot pushed in a cycle can be popped from the
-       next cycle on.
+     - All three happen. The pop takes the head, which is refilled with the
+       lowest free slot. A slot pushed in cycle T can be handed out from
+       cycle T+2.
    * - Free list
      - C2 pop with the list empty
      - The header is dropped as no-slot, even if a slot is pushed in that
@@ -680,14 +726,15 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - Egress and ager
      - Egress wins. The ager waits.
    * - Context macros
-     - C2 write and an egress or ager read of one row
+     - Write from the verdict register and an egress or ager read of one row
      - Cannot meet. Rows are read only for complete or timed-out contexts.
    * - Bank
      - Egress read and writes of line A and line B
-     - The read wins. Line A then picks from the free banks, and line B from
-       the banks that neither the read nor line A uses. A bank never takes two
-       accesses in one cycle. A write that loses is taken from another bank of
-       the same row or in a later cycle, without loss.
+     - The read wins, because the lines do not pick a bank that egress reads
+       in the write cycle. When line A and line B write one bank in one
+       cycle, line A's beat is written. Line B's beat stays in its buffer and
+       is retried from the same cycle, without loss. A bank never takes two
+       accesses in one cycle.
    * - Age of a context
      - Tick and open of one context
      - The open wins and the age is 0.
@@ -701,8 +748,8 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - STATUS set and ring clear of one bit
      - Set wins and the bit stays 1.
    * - Ring handshake
-     - Access issued and core reset
-     - See section 8.
+     - Access issued and a reset
+     - See section 8.3.
 
 The order of verdicts across lines, the order in which timed-out slots return
 to the free list, and the order of simultaneous ager and head-gap requests of
@@ -715,17 +762,20 @@ different contexts are free and not visible at the ports.
 -------------------
 
 ``rst_core_n`` and ``rst_ring_n`` are asynchronous and may be asserted alone or
-together. Their minimum lengths, and the rules for resets that overlap, are
-derived in the specification, section 10.3. At power-up both are applied
-together, because only a joint reset sets both sides of the ring handshake.
+together, at any time. Their common minimum length is derived in the
+specification, section 10.3. At power-up both are applied together, because
+only a joint reset sets both sides of the ring handshake.
+
+Each reset takes effect inside the block at the second or third rising edge of
+its own clock after the pin falls, and ends at the second or third edge after
+the pin rises. "In reset" below means this interval.
 
 8.2 Ports during and after a reset
 ----------------------------------
 
 A core reset alone clears the core and leaves the ring node running. A ring
 reset alone clears the ring node and leaves the core running with its register
-values. What each port shows is given below. "Sampled low" counts rising edges
-of the named clock at which the pin is low.
+values. What each port shows is given below.
 
 .. list-table::
    :header-rows: 1
@@ -735,24 +785,21 @@ of the named clock at which the pin is low.
      - Core reset (``rst_core_n``)
      - Ring reset (``rst_ring_n``)
    * - ``ina_tready``, ``inb_tready``
-     - Low from the second clk_core edge at which the pin is sampled low until
-       the reset has ended. High again within three clk_core cycles after the
-       pin rises. Beats accepted before ``tready`` fell are discarded.
+     - Low while the core is in reset and in the first clk_core cycle after
+       it. Beats accepted before the reset are discarded.
      - No effect.
    * - ``out_tvalid``
-     - Low from the second clk_core edge at which the pin is sampled low, and
-       after the reset until a message is ready. Beats not yet transferred are
-       lost.
+     - Low while the core is in reset, and after it until a message is ready.
+       Beats not yet transferred are lost.
      - No effect.
    * - ``ring_out_valid``, ``ring_out_data``
-     - Frames pass. Accesses to this node get status 3 from at most three
-       clk_ring cycles after the pin falls to at most four clk_ring cycles
+     - Frames pass. Accesses to this node get status 3 from at most four
+       clk_ring cycles after the pin falls until at most four clk_ring cycles
        after it rises.
-     - ``ring_out_valid`` low within three clk_ring cycles after the pin
-       falls, until the reset ends. Frames that arrive meanwhile are lost. A
-       frame cut by the reset may leave as one word, which nodes ignore. After
-       the reset the node takes a frame only after a cycle with
-       ``ring_in_valid`` low.
+     - ``ring_out_valid`` low from the first clk_ring edge in reset until the
+       reset ends. Frames that arrive meanwhile are lost. Words of a frame cut
+       by the reset leave or arrive as one-word frames, which no node
+       performs. After the reset the first valid word is taken as word 0.
    * - Registers
      - Back to their reset values. Counters and STATUS read 0.
      - Keep their values. Counters keep counting.
@@ -772,17 +819,23 @@ The outcome of an access that meets a reset is given below.
 
    * - Case
      - Outcome
-   * - Core reset alone, access in flight or accepted before the node saw the
-       reset
+   * - Core reset alone, access issued before the node saw the reset
      - The access is performed at most once. If it was performed, the reset
        then restores the register values. It is never performed after the
-       reset ends.
+       reset ends. A read result afterwards gets status 3.
+   * - Core reset alone, word 0 answered with status 1 and word 1 arriving
+       after the node saw the reset
+     - The access is not issued.
    * - Ring reset alone, access in flight
      - The held request survives the reset and the core performs it exactly
-       once. A later read result returns its data if it was a read.
-   * - Joint reset
+       once. A read result afterwards gets status 3.
+   * - Joint reset of at least the minimum length
      - Registers hold their reset values afterwards, no access is performed
        after it ends, and both handshake toggles end at 0.
+   * - Ring reset that starts while the node still sees the core in reset,
+       up to three clk_ring cycles after the core reset ends
+     - The core may perform one read of CONTROL after it has left reset. It
+       changes nothing at the ports, and no read result is held.
    * - Ring reset alone from an unknown state
      - The core may perform up to three accesses of unknown content before the
        toggles agree, so this is not a power-up reset.

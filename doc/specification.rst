@@ -48,7 +48,7 @@ Parameter              Value     Note
 ``SLOTS``              128       payload slots of 512 bytes (32 beats)
 ``BANKS``              16        fakeram_256x128, 256 rows of 128 bits
 ``FRAGS``              16        fragments per message, 8192 bytes at most
-``LINE_DEPTH``         16        line buffer beats, also fragment queue entries
+``LINE_DEPTH``         16        line buffer beats, also fragment table entries
 =====================  ========  ==============================================
 
 The requirements allow ``CONTEXTS`` of 32 after the first synthesis. The figures
@@ -71,30 +71,36 @@ synchronisers are reached only through the wrappers ``rsm_bank``,
    * - ``rsm_ingress`` (two)
      - Input register, header checks, line buffer, bank write scheduling,
        landing, line stall timer
-     - 16-beat line buffer, 16-entry fragment queue
+     - 16-beat line buffer, 16-entry fragment table, offer register and
+       2-entry header queue
    * - ``rsm_merge``
      - Classification, hold of headers ahead of the window,
-       resynchronisation, arbitration
-     - Merge register, wait timer of each line
+       synchronisation, arbitration
+     - Merge register, stored synchronisation and wait timer of each line,
+       ``last_winner``
    * - ``rsm_complete``
-     - C1 window test, C2 loop, landed counts, ``next_seq`` of each channel,
-       context macros
+     - C1 window test, C2 loop, outstanding counts, ``next_seq`` of each
+       channel, context macros
      - Context flops, slot map and context info macros
    * - ``rsm_freelist``
      - Free payload slots
-     - 128 x 7-bit FIFO in flops
+     - 128-bit free map and head register
    * - ``rsm_ager``
      - Tick prescaler, ages, context and head timeouts, slot release
      - 8-bit age of each context
    * - ``rsm_egress``
      - Channel scheduler, reads ahead of ``next_seq``, in-order retire
-     - Issue pointer of each channel, output skid buffer
+     - Issue pointer of each channel, read stages, output register and
+       4-entry skid buffer
    * - ``rsm_payload``
      - 16 banks, bank input registers, write multiplexers, read bus
      -
    * - ``rsm_regs``, ``rsm_ring_node``
      - Core registers and counters, ring transport and handshake
      -
+
+Every unit registers its event pulses, one cycle after the cause, and the
+register block registers them once more before the counters and STATUS.
 
 4. Merge and window
 ===================
@@ -116,12 +122,29 @@ alias, because the window holds exactly the 16 contexts of its channel.
 4.2 Synchronisation
 -------------------
 
-A channel is unsynchronised after a core reset, and again whenever it is
-disabled and holds no occupied context. The first header of an enabled,
-unsynchronised channel is issued with a synchronisation, which sets
-``next_seq`` to its sequence number. Only one synchronisation is made per
-cycle, line A first. A synchronisation loads ``next_seq`` and the merge's
-delayed copy (section 4.4) in the same cycle, because it clears no context.
+A channel is unsynchronised after a core reset. It becomes unsynchronised
+again when it is disabled, holds no occupied context and has no header in the
+merge register or the C1 register. The first header of an enabled,
+unsynchronised channel synchronises it, which sets ``next_seq`` to the
+header's sequence number. When both lines offer a first header of one channel,
+the one with the smaller sequence number is used, so that the other is not made
+late.
+
+A synchronisation, and a resynchronisation (section 4.5), is decided in one
+cycle and stored for its line. In the next cycle the merge checks its
+conditions again and issues the header into the merge register with
+``sync_valid``. The stored decision is cancelled when a new header of the same
+channel reaches the head of the other line in that cycle, and it is then made
+again. At most one synchronisation is issued per cycle.
+
+The completion unit loads ``next_seq`` one cycle after ``sync_valid``, while
+the header is in the merge register, and ``next_seq_delayed`` takes the new
+value one cycle later. The merge holds every header of the channel in the two
+cycles after it issues the synchronisation, so it never classifies a header
+against a ``next_seq_delayed`` older than the synchronisation. With the old
+value, headers of the new window could be judged late, for example across the
+2\ :sup:`32` wrap. The channel holds no occupied context at that point, so no
+clear is pending.
 
 4.3 Classification at the merge
 -------------------------------
@@ -130,49 +153,62 @@ In every cycle the merge classifies the head header of each line by the first
 rule below that applies:
 
 1. channel disabled: dropped as late;
-2. channel unsynchronised: issued with a synchronisation;
-3. late: dropped as late;
-4. in the window, with the fragment's received bit set, or with the same
-   {channel, seq, index} in the merge register, C1 or C2: dropped as a
-   duplicate;
-5. in the window: issuable;
-6. ahead: held at the head of its line (section 4.5).
+2. channel in the two cycles after a synchronisation: waits;
+3. channel unsynchronised: synchronisation (section 4.2);
+4. late: dropped as late;
+5. in the window, with the fragment's received bit set, or with the same
+   {channel, seq, index} in the merge register, the C1 register or the
+   verdict register: dropped as a duplicate;
+6. in the window: issuable;
+7. ahead: held at the head of its line (section 4.5).
 
 A dropped header is answered in the cycle of its classification and takes no
-pipeline slot, so both lines can be answered in one cycle. A held header is
-classified again in every cycle, and the headers behind it on its line wait,
-whatever their channel.
+pipeline slot, so both lines can be answered in one cycle. The line applies a
+merge drop one cycle later, and beats of the fragment stored in that cycle are
+freed with the rest. A held header is classified again in every cycle, and the
+headers behind it on its line wait, whatever their channel.
 
 4.4 Delayed ``next_seq``
 ------------------------
 
-The merge tests the window against ``next_seq`` delayed by one cycle. When
-egress advances ``next_seq`` at the end of cycle T−1, the old head context is
-cleared at the end of cycle T, so the merge sees the new window and the cleared
-received bits together from cycle T+1. With the current value, a header held
-ahead would enter the window in cycle T while the received bits of the retired
-message were still set, and every copy of it would be dropped as a duplicate.
-C1 tests against the current value.
+The merge tests the window against ``next_seq_delayed``, which follows
+``next_seq`` by one cycle. When egress advances ``next_seq`` at the end of
+cycle T−1, the old head context is cleared at the end of cycle T, so the merge
+sees the new window and the cleared received bits together from cycle T+1.
+With the current value, a header held ahead would enter the window in cycle T
+while the received bits of the retired message were still set, and every copy
+of it would be dropped as a duplicate. C1 tests against the current value.
 
 4.5 Held headers and resynchronisation
 --------------------------------------
 
 A header ahead of the window waits at the merge, and its line stalls once its
-buffer fills. The window moves when egress sends or the ager times out its
-head. The channel resynchronises to the held header only when all of the
-following hold:
+buffer or header queue fills. The window moves when egress sends its head or
+the ager times it out. The channel resynchronises to the held header only when
+all of the following hold:
 
 * no context of the channel is occupied (``channel_open`` = 0);
-* no header of the channel is in the merge register, C1 or C2;
+* no header of the channel is in the merge register, the C1 register or the
+  verdict register;
+* the other line holds no header of the channel in the window that is not a
+  duplicate;
 * both lines hold an ahead header of the channel at their heads, or the held
-  header has waited for ``TIMEOUT`` ticks (section 7.5).
+  header's wait timer has expired (section 7.5).
 
-The header is then issued with a resynchronisation. ``next_seq`` becomes its
-sequence number and one gap record of count (seq − old ``next_seq``) mod
-2\ :sup:`32` is posted for egress. When both lines hold ahead headers, the one
-with the smaller d is used, line A on equal d, so that the other header is not
-made late. Waiting for both lines keeps a slower line from losing a burst that
-it still delivers.
+``channel_open`` counts every context of the channel that is not EMPTY: OPEN,
+GAP_FREEING, GAP_READY, and a retired context until its clear one cycle after
+the advance. When both lines hold ahead headers, the one with the smaller
+sequence number is used. Waiting for both lines keeps a slower line from losing
+a burst that it still delivers.
+
+The resynchronisation sets ``next_seq`` to the header's sequence number and
+posts one gap record for egress. The completion unit takes the first missing
+number (the old ``next_seq``) in the cycle in which it applies the
+resynchronisation and computes the count, (seq − old ``next_seq``) mod
+2\ :sup:`32`, in the next cycle, when the record is posted. A second
+resynchronisation of the channel before egress has taken the record widens it.
+The record keeps its first missing number, and its count becomes the new
+``next_seq`` less that number.
 
 4.6 Arbitration
 ---------------
@@ -180,7 +216,12 @@ it still delivers.
 One header per cycle enters the merge register. Two headers of the same
 fragment in one cycle are a tie: line A is issued and line B is dropped as a
 duplicate. Between two issuable headers of different fragments, the line that
-was not issued in the previous cycle goes first.
+was not issued in the previous cycle goes first, and line A goes first when
+nothing was issued in the previous cycle.
+
+The merge keeps ``last_winner``, the line of the most recently issued header
+(line A after reset). It has no load in the base design. The respin's tie rule
+is built from it (section 14).
 
 5. Completion pipeline
 ======================
@@ -188,22 +229,22 @@ was not issued in the previous cycle goes first.
 5.1 Stages
 ----------
 
-The pipeline has two stages after the merge register and never stalls. C1
-repeats the window test against the current ``next_seq``, forms the context
-index and decodes it. A header found late or ahead in C1 goes on, marked late.
-C2 is the single-cycle loop. It reads the context flops, tests and sets the
-received bit, decides the verdict, pops a slot and writes everything back in
-the same cycle, so the next header sees the result without a bypass. The
-verdict, the slot map write and the context info write are registered at the
-end of C2.
+The pipeline has two stages after the merge and never stalls. C1 works on the
+merge register. It repeats the window test against the current ``next_seq``,
+forms the context index and decodes it into the C1 register. A header that is
+late or ahead, or whose message retires in that cycle (d = 0 while its channel
+advances), is marked late. C2 works on the C1 register and is the
+single-cycle loop. It reads the context flops, tests and sets the received bit,
+decides the verdict, pops a slot and writes everything back in the same cycle,
+so the next header sees the result without a bypass. The verdict, slot and
+context index are registered in the verdict register at the end of C2.
 
 5.2 Verdicts
 ------------
 
 C2 gives the first verdict below that applies:
 
-1. late, when the header was marked late in C1, or when ``next_seq`` of its
-   channel advanced while it was in C1 and it is now behind;
+1. late, when the header was marked late in C1;
 2. late, when the context is timed out (GAP_FREEING or GAP_READY);
 3. duplicate, when the context is open and the received bit is set;
 4. duplicate, when the context is open and the fragment count differs from
@@ -211,13 +252,14 @@ C2 gives the first verdict below that applies:
 5. no slot, when the free list is empty (nothing changes);
 6. accept.
 
-An accept pops the free list, sets the received bit and writes the slot into
-the fragment's byte of the slot map. An accept into an empty context opens it
-with the header's count and length, clears its landed count and error flag and
-writes the context info with the arrival stamp. The slot of fragment 0 is also
-kept in flops. The context is complete when its received bits equal the count.
-Verdicts other than accept drop the fragment, whose beats leave the line buffer
-without a bank access.
+Rule 1 also drops a header whose sequence number ``next_seq`` passed while the
+header was in C1, before it sets a bit or pops a slot. An accept pops the free
+list, sets the received bit and adds one to the context's outstanding count.
+An accept into an empty context opens it with the header's count and length and
+clears its error flag. The slot of fragment 0 is also kept in flops. The
+context is complete when its received bits equal the count. Verdicts other than
+accept drop the fragment, whose beats leave the line buffer without a bank
+access.
 
 The stored length is that of the first accepted fragment. A later fragment of
 the same count and another length is accepted, the message leaves with the
@@ -239,26 +281,78 @@ Each context holds the state below in flops.
        (gap record to send)
    * - received[16]
      - Fragments accepted
-   * - count, landed count
-     - Fragments of the message, fragments whose beats are all written
+   * - count
+     - Fragments of the message
+   * - outstanding
+     - Fragments accepted and not yet landed
    * - complete, picked, error
      - All fragments received, taken by egress, a fragment padded or cut
    * - slot0
      - Slot of fragment 0
 
-A context is occupied in every state but EMPTY. It is ready for egress when it
-is OPEN, complete, all accepted fragments have landed and it is not picked, or
-when it is GAP_READY and not picked. The landed count is needed because the
-completing header can pass C2 before an earlier fragment's beats are written.
+A context is occupied in every state but EMPTY, and it has landed when its
+outstanding count is zero. It is ready for egress when it is OPEN, complete,
+landed and not picked, or when it is GAP_READY and not picked. The outstanding
+count is needed because the completing header can pass C2 before an earlier
+fragment's beats are written. It takes a landing from each line and an accept
+in one cycle.
 
 5.4 Advance and clear
 ---------------------
 
 Egress retires the head message of a channel by adding one to its ``next_seq``
 at the end of a cycle. The old head context is cleared to EMPTY at the end of
-the next cycle exactly, and the merge's copy of ``next_seq`` changes with it.
-A late copy that passed C1 against the old value is late in C2 by verdict 1.
-An assertion holds this order.
+the next cycle exactly, and ``next_seq_delayed`` changes with it. A late copy
+that passed C1 against the old value is late in C2 by verdict 1. An assertion
+holds this order.
+
+5.5 Context memories
+--------------------
+
+The slot map and the context info are written one cycle after C2, from the
+verdict register. The slot map has one row per context in two macros,
+fragments 0 to 7 in the low macro and 8 to 15 in the high macro, with one byte
+for each fragment. The byte format is listed below.
+
+======  ==================================================================
+Bits    Content
+======  ==================================================================
+[7]     1 when the fragment was received
+[6:0]   Slot of the fragment
+======  ==================================================================
+
+The first accepted fragment of a message writes the whole row of both macros,
+with zero in every other byte, so marks left by the previous message are
+cleared. Later fragments write their own byte with the bit mask. The context
+info row is written when a context opens, and is laid out as shown below.
+
+==========  ==============================================================
+Bits        Content
+==========  ==============================================================
+[63:32]     seq
+[31:30]     channel
+[29:16]     length in bytes
+[15:0]      arrival stamp
+==========  ==============================================================
+
+The arrival stamp is a free-running 16-bit count of clk_core cycles, 0 in the
+first cycle after the core leaves reset, sampled in the cycle of the info
+write. Egress has the map read port first, and the ager uses it in cycles that
+egress leaves free. A row is never read in the cycle in which it is written
+(assertion).
+
+5.6 Free list
+-------------
+
+The free list is a 128-bit map of free slots and a head register that holds
+the next slot to hand out. C2 pops the head, and in the same cycle the lowest
+slot of the map refills it. Egress and the ager push one slot each per cycle
+into the map. After reset the head holds slot 0 and the map the rest, so slots
+are handed out 0, 1, 2 and so on. A slot pushed in cycle T can be handed out
+from cycle T+2. The list is empty when the head is empty, and a header that
+meets an empty list is dropped as no-slot even if a slot is pushed in that
+cycle. A map cannot hold a slot twice, and an assertion catches the push of a
+slot that is already free.
 
 6. Payload and egress
 =====================
@@ -269,46 +363,72 @@ An assertion holds this order.
 Beat k of slot s lies in bank (s + k) mod 16, row {s, k[4]}. Fragments start in
 every bank, and consecutive beats alternate between even and odd banks. The
 even banks form the north row and the odd banks the south row. Each line has
-one write port to each row.
+one write port to each row, and egress has one read port.
 
 6.2 Bank writes and landing
 ---------------------------
 
-In every cycle each line picks, for each row, the oldest accepted beat in its
-buffer whose bank is free, and registers the write. A bank is busy when egress
-reads it in the next cycle, and for line B also when line A picked it in this
-cycle. A fragment has landed when its last beat is written. The landing is
-registered with that write, at most one for each line per cycle, and the
-landed count of the context takes both lines' landings in one cycle.
+Each line picks its writes on its own. In every cycle it takes, for each row,
+the oldest accepted beat in its buffer whose bank egress does not read in the
+next cycle (``busy_read``). It registers a one-hot select of the buffer entry
+with the bank and row, and in the next cycle the write data is taken from the
+held entry and written. An entry is freed only when its write is performed.
+Padding beats are written as zero.
+
+Line A has priority at a bank. When both lines write one bank in one cycle, the
+payload writes line A's beat and drops line B's. Line B finds the loss itself in
+the write cycle by comparing its registered pick with line A's ``wr_valid`` and
+``wr_bank``, keeps the beat in its buffer, and can pick it again in that cycle.
+A bank takes at most one access per cycle (assertion).
+
+A fragment has landed when its last beat is written. Each line reports its
+landings in arrival order, at most one per cycle. Line A reports a landing with
+the pick of the last beat, at the end of the pick cycle. Line B reports it one
+cycle later, at the end of the write cycle, once the write is known to have
+been performed. The landing error flag marks a fragment that was padded or cut
+at the line.
 
 6.3 Egress
 ----------
 
-Egress keeps an issue pointer for each channel, equal to ``next_seq`` while
-the channel has nothing picked. A channel is eligible when it has a pending
-resynchronisation gap record, or when the context at its issue pointer is
-ready. Eligible channels are picked round robin by message.
-The pointer runs ahead of ``next_seq``, so the next message's first bank read
-follows the last read of the current one with no empty cycle. The slot of
-fragment 0 comes from flops, later fragments from the slot map, read one cycle
-before needed. A read request registered in one cycle returns its data three
-cycles later. The skid buffer holds at least the four beats in flight, so
-``out_tready`` low loses nothing.
+Egress keeps for each channel an issue pointer equal to ``next_seq`` plus the
+picks in flight, of which there are at most two. With nothing in flight the
+pointer follows ``next_seq`` one cycle late, which matters only after a
+resynchronisation. A channel is eligible when a resynchronisation gap record is
+pending for it, or when the context at its issue pointer is ready. Eligible
+channels are picked round robin by message. A pending resynchronisation gap
+record leaves before any message of its channel, and egress picks no message of
+that channel while the record is pending. The record is posted at least two
+cycles before the first message of the new window can be ready.
 
-Messages retire in order. After a message's last read is issued, or its gap
-record, egress frees each fragment's slot after the fragment's last beat is
-read, one per cycle, and retires the message (section 5.4). A
-resynchronisation gap record retires nothing, because ``next_seq`` has already
-moved.
+A pick is the first read of a message, and a gap record is picked without a
+read. One-beat messages can be picked in consecutive cycles, because the length
+is decoded from the info macro in the cycle after the pick. The slot of
+fragment 0 comes from flops. The slot of fragment j+1 is read from the slot map
+at beat 29 of fragment j. A read request registered at the end of a cycle is
+copied into the bank input register in the next cycle, the bank is read in the
+cycle after, and its data is on the read bus in the third cycle. The read bus
+is zero when no read is selected.
 
-The arrival stamp is a 16-bit counter of clk_core cycles, 0 in the first cycle
-after the core leaves reset. C2 stores its value when it opens a context.
+Egress counts the beats held between the read request and the pins: three read
+stages, the output register and four skid entries. A new read is issued only
+while fewer than five beats are held, so ``out_tready`` low never stops the
+read pipeline and no beat is lost.
+
+After a fragment's last beat is read, egress pushes its slot to the free list,
+one slot per cycle. It retires a message in the cycle in which it pushes the
+slot of its last fragment, never before the slots of all its fragments have
+been pushed, so a context is never cleared while it still holds a slot. A gap
+record of a timed-out context or of a missing head retires in the same way,
+without a slot. A resynchronisation gap record retires nothing, because
+``next_seq`` has already moved. Egress takes it with ``resync_gap_taken`` in
+the pick cycle and copies its fields at once.
 
 7. Timeouts
 ===========
 
-7.1 Tick
---------
+7.1 Tick and configuration
+--------------------------
 
 A prescaler raises ``tick`` for one cycle every ``TICK`` clk_core cycles (a
 value of 0 acts as 1). After a write to ``TICK`` the period in progress may end
@@ -318,44 +438,66 @@ its count reaches ``TIMEOUT``, so an expiry comes between
 timer starts. The reset values (64 ticks of 256 cycles) give 16,384 cycles, or
 18.2 µs. A ``TIMEOUT`` of 0 expires every timer at once and is meant for test.
 
+The shortest expiry must be longer than the largest A/B skew plus the pipeline
+depth, or a message that the slower line still delivers can become a gap and
+its late copies are dropped. The skew here runs from the first copy of a
+message's first fragment at a port to the last copy of any of its fragments at
+the other port, and the pipeline depth is the 5 cycles from the port to the
+verdict (section 8.1).
+
 7.2 Ages
 --------
 
-Each context has an 8-bit age that is cleared when the context opens and adds
-one on every tick while the context is occupied, complete or not, saturating at
-255. A complete message that waits behind a lost one therefore ages, which is
-what lets the head timeout of section 7.3 fire.
+Each context has an 8-bit age that adds one on every tick while the context is
+occupied, complete or not, and saturates at 255. The age is cleared when the
+completion unit reports the open (``open_valid``, one cycle after C2), and in
+that cycle the context is not counted as expired. A complete message that waits
+behind a lost one therefore ages, which lets the head timeout of section 7.3
+fire.
 
 7.3 Context and head timeouts
 -----------------------------
 
 A context times out when it is OPEN, incomplete and not picked, its age is at
-least ``TIMEOUT`` and all its accepted fragments have landed. The ager takes
-one at a time, lowest index first. The context becomes GAP_FREEING, the ager
-reads its slot map and returns one slot per cycle to the free list, and the
-context becomes GAP_READY. The ager never frees a complete or picked context.
+least ``TIMEOUT`` and it has landed. The ager takes one at a time, lowest index
+first. A channel's head times out when the context at ``next_seq`` is EMPTY and
+some occupied context of the channel has an age of at least ``TIMEOUT``, lowest
+channel first. Both requests are registered, and the completion unit checks
+them again in the cycle in which they are presented:
 
-A channel's head times out when the context at ``next_seq`` is EMPTY and some
-occupied context of the channel has an age of at least ``TIMEOUT``. The head
-context becomes GAP_READY and nothing is freed.
+* a context timeout is refused when C2 writes that context in that cycle or
+  wrote it in the previous cycle;
+* a head gap is refused when the channel then has no occupied context, when
+  the head context is occupied, or when the header in C2 is for the head
+  context.
+
+A refused request is made again later. An accepted context timeout makes the
+context GAP_FREEING. The ager then reads its slot map row in every cycle in
+which egress leaves the port free, returns one slot per cycle to the free list,
+lowest fragment first, and pulses ``freed_valid`` after the last, which makes
+the context GAP_READY. No new context timeout is requested during a release. An
+accepted head gap makes the head context GAP_READY and frees nothing. The ager
+never frees a complete or picked context.
 
 7.4 Line stall
 --------------
 
-Each line times its open fragment. The timer runs while a fragment has begun
-and not ended, ``tready`` is high and no beat is transferred. A transfer, or a
-cycle with ``tready`` low, clears it, so a stall caused by the block itself is
-never counted against the line. On expiry the fragment is padded with zero
-beats to its expected count and its message error flag is set, and the line
-discards beats up to and including the next ``tlast``. The padded fragment
+Each line times its open fragment. The timer counts ticks only while a
+fragment has begun and not ended, ``tready`` is high, the input register is
+empty and ``tvalid`` is low. It is cleared by every transfer and when the
+fragment ends, and holds its count otherwise, so a stall caused by the block
+itself is never counted against the line. On expiry the fragment is padded with
+zero beats to its expected count and its message error flag is set, and the
+line discards beats up to and including the next ``tlast``. The padded fragment
 lands, so its context can complete or time out.
 
 7.5 Held header wait
 --------------------
 
-Each line times the header held at its head. The timer starts when the header
-is first held ahead and is cleared when the head changes or is no longer ahead.
-Its expiry allows the resynchronisation of section 4.5.
+Each line has a wait timer for its head header. It counts ticks only while the
+header waits ahead of an empty window of an enabled, synchronised channel, and
+it is cleared in every other cycle, so it restarts for each header. Its expiry
+allows the resynchronisation of section 4.5.
 
 8. Rates and sizes
 ==================
@@ -365,22 +507,22 @@ Its expiry allows the resynchronisation of section 4.5.
 
 The latency target is 12 cycles from the accepted last beat of a
 single-fragment message to ``out_tvalid`` of its first beat, with no contention.
-The budget below takes 11. Each step's result is registered at the end of its
-cycle.
+The budget below is for a message that lands from line A. Each step's result is
+registered at the end of its cycle.
 
 =====  ========================================================================
 Cycle  Step
 =====  ========================================================================
 0      Last (only) beat accepted at the port
 1      Input register, header checks, beat into the line buffer, header into
-       the fragment queue
-2      Merge classification against delayed ``next_seq``, arbitration, merge
+       the offer register
+2      Merge classification against ``next_seq_delayed``, arbitration, merge
        register
-3      C1 window test against current ``next_seq``, context index, decode
-4      C2 loop, verdict, map and info writes
-5      Line sees the verdict and picks the beat for its row, write register,
-       landing registered
-6      Bank write, landed count updated
+3      C1 window test against ``next_seq``, context index, decode
+4      C2 loop, verdict register
+5      Line sees the verdict and picks the beat for its row, map and info
+       writes, line A registers the landing
+6      Bank write from the held entry, outstanding count updated
 7      Egress sees the context ready, picks the channel, registers the read
        with the slot from flops
 8      Read request masks the bank for the lines' picks, bank input register
@@ -390,34 +532,38 @@ Cycle  Step
 11     ``out_tvalid`` high
 =====  ========================================================================
 
-One cycle is spare. Because fragment 0's slot is held in flops, a
+Line B registers its landing at the end of cycle 6, after the write, so a
+message whose last fragment lands from line B reaches ``out_tvalid`` in cycle
+12. The target is therefore met from either line, with one cycle spare from
+line A and none from line B. Because fragment 0's slot is held in flops, a
 single-fragment message needs no slot map read.
 
 8.2 Line buffer depth
 ---------------------
 
-A beat is written into the line buffer at the end of cycle 1 and picked for its
-bank in cycle 5, so every beat waits four cycles for its verdict. The
-registered ``tready`` stays high only while at least two entries are free, for
-the beat in the input register and the one that can pass the port while
-``tready`` falls, so 14 entries can hold waiting beats. The occupancy of a line
-at full rate is built up as shown below.
+A beat is written into the line buffer at the end of cycle 1 and leaves it when
+its bank write is performed at the end of cycle 6, so every beat holds its
+entry for five cycles. The registered ``tready`` stays high only while at least
+two entries are free, for the beat in the input register and the one that can
+pass the port while ``tready`` falls. The occupancy of a line at full rate is
+built up as shown below.
 
 =================================================  =====
 Cause                                              Beats
 =================================================  =====
-Verdict latency, cycles 2 to 5                     4
+Verdict and write, cycles 2 to 6                   5
 One cycle lost to the other line at the merge      1
-One cycle lost to a busy bank                      1
+One cycle lost to a busy bank, or to line A        1
 Entries kept free behind ``tready``                2
-**Total**                                          **8**
+**Total**                                          **9**
 =================================================  =====
 
-Sixteen beats leave 8 spare for bursts in which both lines offer first copies
-(section 8.3). A depth of 8 would leave no room beyond one lost arbitration and
-one busy bank. The
-fragment queue also has 16 entries, so one-beat fragments fill the buffer and
-the queue together.
+Sixteen beats leave 7 spare. The fragment table also has 16 entries, one for
+each fragment from its header to its landing, and a line holds at most three
+headers for the merge, in the offer register and the 2-entry header queue.
+``tready`` is high only while the buffer, the fragment table and the header
+queue all have room. For one-beat fragments the header queue is the tighter
+limit (section 8.3).
 
 8.3 Header rate and traffic envelope
 ------------------------------------
@@ -427,7 +573,8 @@ headers and copies before they use it. When both lines carry one feed, a copy
 is caught whatever its delay behind the first copy:
 
 * in the same cycle by the tie rule;
-* one to three cycles later by the match against the merge register, C1 or C2;
+* one to three cycles later by the match against the merge register, the C1
+  register or the verdict register;
 * later by the received bit, or as late once the message has retired.
 
 Only first copies are issued, at the fragment rate of the leading line, which
@@ -435,19 +582,19 @@ is one per cycle at most for any fragment length. No line stalls while all of
 the following hold:
 
 * first copies from both lines together stay within one per cycle, allowing
-  bursts of up to 16 cycles in which both lines offer one;
+  bursts of up to 4 cycles in which both lines offer one;
 * every channel's headers stay within 16 messages of its ``next_seq``;
 * the messages open or waiting for egress fit in the 128 payload slots.
 
 The first bound is exceeded when both lines deliver distinct one-beat
 fragments at once, for example when the leading line loses a burst that the
-other line fills while the leading line goes on. The merge then alternates,
-each line is held to one header every two cycles, and each buffer grows by half
-a beat per cycle. After about 16 such cycles ``tready`` falls on one line and
-then on the other, and the lines run in turn at half rate or better. Nothing is
-dropped, and the stall ends when the excess ends. Fragments of two or more beats
-cannot exceed the bound, since two lines then offer one header per cycle at
-most.
+other line fills while the leading line goes on. The merge then alternates and
+each line is held to one header every two cycles, so its headers back up in
+the offer register and the header queue. A burst of 5 cycles stalls one line,
+and in longer bursts both lines stall in turn and run at half rate or better.
+Nothing is dropped, and the stall ends when the excess ends. Fragments of two or
+more beats cannot exceed the bound, since two lines then offer one header per
+cycle at most.
 
 When the second bound is broken, for example by a long message followed by
 short ones on its channel, the line with the ahead header stalls until the
@@ -460,13 +607,28 @@ the windows fill and the lines stall, or for large messages the slots run out.
 
 Each line receives at most one beat per cycle, and consecutive beats alternate
 between the rows, so a line needs half a write per row per cycle against the
-one write per row per cycle of its ports. Egress reads one beat per cycle and
-has priority, so it never loses a cycle. A line's pick in a row is blocked only
-when every accepted beat it holds for that row lies in a busy bank, which is at
-most two banks of the row for line B and one for line A. Because a line picks
-any free beat and has twice the write rate it needs, a blocked cycle is made up
-in the next one, which is the one beat of the budget in section 8.2. A bank
-takes at most one access per cycle (an assertion checks it).
+one write per row per cycle of its ports. Egress reads one beat per cycle,
+announces each read a cycle ahead, and never loses a cycle. A line's pick in a
+row is blocked only when every ready beat it holds for that row lies in the
+bank being read. Line B also loses a write when line A writes the same bank in
+the same cycle. Because each line can write at twice its arrival rate, a lost
+write is made up in the next cycle, which is the one beat of the budget in
+section 8.2.
+
+The rule was chosen with the cycle model of the bank scheduler (models
+document, section 5), which follows both lines and egress beat by beat. With
+the rule as built, both lines and egress carry 1.000 beats per cycle on the R8,
+R9 and R10 patterns of the design review and on the workload, with the free
+list in order and shuffled. The two other rules that were tried are listed
+below with their result on R9 with a shuffled free list.
+
+=========================================================  ============  =============================
+Rule                                                       Beats/cycle   Result
+=========================================================  ============  =============================
+Each line picks alone, line A wins a shared bank (built)   1.000         no stall
+A line waits while the bank of its beat is busy            0.927         ``tready`` low 157 cycles
+Banks split between the lines by cycle                     0.825         below line rate
+=========================================================  ============  =============================
 
 8.5 Rates
 ---------
@@ -557,81 +719,84 @@ running. This sets the idle power, which must stay within 15% of full load.
 10.1 Reset of each domain
 -------------------------
 
-Each reset pin passes an ``rsm_reset_sync`` of two flops in its own domain.
-The reset is synchronous, on assertion and on release, because ASAP7 scan flops
-have no asynchronous reset. ``test_mode`` selects the pin directly. Every clock
-gate is opened by its domain's synchronised reset, so a register behind a
-closed gate is still reset.
+Each reset pin passes an ``rsm_reset_sync`` of two flops in its own domain, so
+the reset takes effect two to three edges of that clock after the pin falls and
+ends two to three edges after it rises. The reset is synchronous, because ASAP7
+scan flops have no asynchronous reset. ``test_mode`` selects the pin directly.
+Every clock gate is opened by its domain's synchronised reset, so a register
+behind a closed gate is still reset.
 
-A core reset alone clears every register of clk_core and leaves the ring node
-running. The lines stop taking beats and egress stops sending, and the ring
-node answers accesses to its registers with status 3 and issues no request.
-A ring reset alone clears the ring node and loses the frames that pass it,
-while the core keeps its registers and traffic. The port view of both is given
-in the interface description, section 8.
+A core reset alone resets every clk_core register that has a reset value,
+keeps the read result ``ack_rdata``, and leaves the ring node running. The lines stop taking beats and
+egress stops sending, and the ring node answers accesses to its registers with
+status 3 and issues no request. A ring reset alone clears the ring node and
+loses the frames that pass it, while the core keeps its registers and traffic.
+The port view of both is given in the interface description, section 8.
 
 10.2 Ring handshake across resets
 ---------------------------------
 
-The ring node holds the request (toggle, write flag, address and data), the
-core synchronises the toggle and performs the access when it differs from its
-acknowledge toggle, then sets the read data and flips the acknowledge. The
-handshake synchronisers are never reset. The rules below keep any access from
-being repeated or invented:
+The ring node holds the request in ``req_toggle``, ``req_write``,
+``req_addr`` and ``req_wdata``. The core synchronises ``req_toggle``, performs
+the access when the synchronised toggle differs from ``ack_toggle``, loads the
+read data into ``ack_rdata`` and flips ``ack_toggle``. The ring node
+synchronises ``ack_toggle``, and an access is outstanding while the two toggles
+differ. The handshake synchronisers are never reset. The rules below keep any
+access from being repeated or invented:
 
-* during a core reset, the acknowledge toggle loads the synchronised request
-  toggle, so a pending request is absorbed and not performed later;
-* during a ring reset, the request toggle, write flag, address and data keep
-  their values, so a request already issued is performed once;
-* the request toggle is cleared only while the ring node also sees the core in
-  reset, so in a joint reset both toggles settle at 0.
+* ``ack_toggle`` loads the synchronised request toggle in every cycle, and the
+  core performs no access while it is in reset, so a request that arrives
+  during a core reset is absorbed and never performed;
+* the ring node issues no request while it sees the core in reset, and a frame
+  whose word 1 arrives after that is not performed, even when its word 0 was
+  answered with status 1;
+* a ring reset alone holds ``req_toggle``, ``req_write``, ``req_addr`` and
+  ``req_wdata``, so a request already issued is performed once;
+* while the ring node is in reset and also sees the core in reset, it clears
+  all four, which turns the held request into a read of CONTROL with the
+  toggle at 0.
 
-A request toggle loaded from the acknowledge during a ring reset would follow
-an acknowledge that was still in flight and repeat the access every three ring
-cycles, which is why the request holds.
+The ring node sees the core reset through an ``rsm_sync``, two to three
+clk_ring cycles late on each edge. A clear made after the core has already left
+reset can reach the core as a new access. It is then a read of CONTROL, which has
+no side effect, where a held write would have been repeated. The ring node
+drops its held read result on either reset, so no result from before a reset is
+returned.
 
 10.3 Minimum reset lengths
 --------------------------
 
-The steps that a core reset must cover are listed below, counted from the pin
-falling. A two-stage synchroniser changes its output two or three edges after
-its input.
+The needs of the logic are listed below as the time that each pin must stay
+low. The synchronisers add two to three cycles of their own clock on each edge,
+and the counts include them.
 
-==========================================================  ========  ========
-Step                                                        clk_core  clk_ring
-==========================================================  ========  ========
-Reset synchroniser sets ``core_reset``                      2
-Clock gate latch passes the enable                          1
-Registers take the reset                                    1
-First sample of the pin may be metastable                   1
-Ring node sees ``core_reset``                                         3
-Last request issued before that reaches the acknowledge     3         1
-**Minimum**                                                 **8**     **4**
-==========================================================  ========  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
 
-The last row is the request that the ring node may still issue at the edge on
-which its view of the reset changes. Two clk_core stages and one loading cycle
-fit within the fourth clk_ring cycle. A ring reset covers its own synchroniser
-(2 clk_ring cycles), the gate latch (1) and the reset edge (1), which is 4
-clk_ring cycles.
+   * - Case
+     - Pin low for at least
+     - Covers
+   * - ``rst_core_n`` alone
+     - 3 clk_core and 2 clk_ring cycles
+     - Core synchroniser and every gated register take the reset, and the
+       ring node sees it, so it drops its held read result
+   * - ``rst_ring_n`` alone
+     - 2 clk_ring cycles
+     - Ring synchroniser and every gated ring register take the reset
+   * - Both together
+     - ``rst_core_n``: 3 clk_ring plus 4 clk_core cycles (34.4 ns)
+     - The ring node sees the core reset while it is itself in reset and
+       clears its request, and the cleared toggle passes the core's
+       synchroniser and loads ``ack_toggle`` before the core leaves reset
 
-The ring node clears its request toggle at the clk_ring edge after it sees both
-resets. That edge comes up to 4.3 clk_ring cycles after the later pin falls,
-and the core needs up to 4.4 ns more to absorb the change before it leaves
-reset. The ring node's view of the core reset also lasts up to 3 clk_ring
-cycles after the core has left reset, and a clear in that time would be taken by
-the core as a new access. The reset pins must therefore keep to the following
-rules:
-
-1. each pin is held low for at least 8 clk_core cycles and at least 4
-   clk_ring cycles;
-2. whenever both pins are low at once, ``rst_core_n`` stays low for at least 5
-   clk_ring cycles after the later of the two falls;
-3. ``rst_ring_n`` does not fall within 2 clk_ring cycles after ``rst_core_n``
-   rises.
-
-At 900 MHz and 100 MHz the clk_ring counts govern (40 ns alone, 50 ns together).
-The power-up reset is a joint reset under rule 2.
+Both pins have one minimum length, which covers the largest of these needs
+with a margin of one clk_ring cycle and four clk_core cycles: **4 clk_ring
+cycles plus 8 clk_core cycles**, 48.9 ns with the nominal clocks. It applies to
+each pin alone and to both together. When both pins are low at once,
+``rst_core_n`` must stay low for this time after the later of the two falls.
+At power-up both pins are applied together for at least this time, because only
+a joint reset defines both handshake toggles.
 
 11. Floorplan
 =============

@@ -69,6 +69,7 @@ module rsm_egress
 
   logic                                 unit_clk;
   logic                                 unit_enable;
+  logic                                 tvalid_q;
 
   // issue pointers
   logic [CHANNELS-1:0][1:0]             in_flight;
@@ -198,7 +199,7 @@ module rsm_egress
   // Any ready context or pending resynchronization gap wakes the unit, and
   // so does a move of next_seq that the issue pointer has not followed. The
   // wide OR of ctx_ready keeps the enable early for the gate's setup.
-  assign unit_enable = m_tvalid
+  assign unit_enable = tvalid_q
                      | stage1_valid
                      | stage2_valid
                      | stage3_valid
@@ -659,8 +660,11 @@ module rsm_egress
   // --------------------------------------------------------------------------
 
   // Arrival and departure
-  assign output_free = ~m_tvalid | m_tready;
-  assign departure   = m_tvalid & m_tready;
+  // Valid falls with the reset itself, so that no beat leaves in its first cycle
+  assign m_tvalid    = tvalid_q & !reset;
+
+  assign output_free = ~tvalid_q | m_tready;
+  assign departure   = tvalid_q & m_tready;
   assign skid_empty  = (skid_count == '0);
   assign to_output   = stage3_valid & skid_empty & output_free;
   assign to_skid     = stage3_valid & ~to_output;
@@ -734,11 +738,11 @@ module rsm_egress
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      m_tvalid <= 1'b0;
+      tvalid_q <= 1'b0;
       m_tlast  <= 1'b0;
     end else begin
       if (output_free) begin
-        m_tvalid <= ~skid_empty | stage3_valid;
+        tvalid_q <= ~skid_empty | stage3_valid;
       end
       if (output_load) begin
         m_tlast <= next_last;
@@ -788,7 +792,7 @@ module rsm_egress
   // Read pipeline against the skid buffer
   assert property (@(posedge clk) disable iff (reset)
     beats_held == HELD_W'(stage1_valid) + HELD_W'(stage2_valid) + HELD_W'(stage3_valid)
-                + HELD_W'(m_tvalid) + skid_count);
+                + HELD_W'(tvalid_q) + skid_count);
 
   assert property (@(posedge clk) disable iff (reset)
     !issue_fire || beats_held < HELD_W'(HELD_LIMIT));
@@ -798,15 +802,15 @@ module rsm_egress
 
   // AXI4-Stream master rules
   assert property (@(posedge clk) disable iff (reset)
-    !$past(m_tvalid && !m_tready)
-    || (m_tvalid
+    !$past(tvalid_q && !m_tready)
+    || (tvalid_q
         && m_tdata == $past(m_tdata)
         && m_tkeep == $past(m_tkeep)
         && m_tlast == $past(m_tlast)
         && m_tuser == $past(m_tuser)));
 
   assert property (@(posedge clk)
-    !$past(reset) || !m_tvalid);
+    !$past(reset) || !tvalid_q);
 
   // Picks and retires in order within each channel
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_channel_checks
@@ -848,6 +852,6 @@ module rsm_egress
     !(continue_fire && fragment_start) || next_slot_loaded);
 
   assert property (@(posedge clk) disable iff (reset)
-    !map_wait || !map_byte[7]);
+    !map_wait || map_byte[7]);
 
 endmodule

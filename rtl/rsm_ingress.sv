@@ -863,6 +863,7 @@ module rsm_ingress
   logic [TAG_W-1:0]             alloc_next;
   logic [QUEUE_W-1:0]           queue_write_next;
   logic                         ready_next;
+  logic                         ready_q;
 
   assign tail_next        = tail + (POS_W + 1)'(store);
   assign alloc_next       = alloc_ptr + TAG_W'(allocate);
@@ -877,17 +878,20 @@ module rsm_ingress
 
   always_ff @(posedge unit_clk) begin
     if (reset) begin
-      s_tready         <= 1'b0;
+      ready_q          <= 1'b0;
       header_malformed <= 1'b0;
       length_error     <= 1'b0;
       fragment_stalled <= 1'b0;
     end else begin
-      s_tready         <= ready_next;
+      ready_q          <= ready_next;
       header_malformed <= malformed_event;
       length_error     <= length_event;
       fragment_stalled <= stall_event;
     end
   end
+
+  // Ready falls with the reset itself, so that no beat is taken in its first cycle
+  assign s_tready = ready_q & !reset;
 
   assign unit_enable = s_tvalid | in_valid | (mode != MODE_IDLE) | (|frag_live)
                      | (head != tail) | (land_tag != alloc_ptr) | (|wr_valid)
