@@ -460,11 +460,12 @@ applies. Data passes unchanged except in a read result with status 1.
      - Read of ``addr`` is issued to the core when word 1 passes
 
 An access is outstanding from the clk_ring edge at which word 1 of its frame is
-taken until its acknowledge returns. With the nominal clocks the acknowledge
-is seen at the second clk_ring edge after word 1, and a completed read is held
-as a result from the third. A read result frame whose word 0 reaches the node
-at edge W + n, where word 1 of the read was taken at edge W, therefore gets
-status 2 for n ≤ 2, status 3 for n = 3 and status 1 for n ≥ 4. A held result is
+taken until its acknowledge returns, and a read stays busy until its result is
+held. With the nominal clocks the acknowledge is seen at the second clk_ring
+edge after word 1, and a completed read is held as a result from the third. A
+read result frame whose word 0 reaches the node at edge W + n, where word 1 of
+the read was taken at edge W, therefore gets status 2 for n ≤ 3 and status 1
+for n ≥ 4. A held result is
 dropped when word 1 of the next accepted access passes, and by either reset.
 A read result after a write therefore gets status 3.
 

@@ -90,7 +90,7 @@ module rsm_ring_node
   always_comb begin
     if (core_reset_sync) begin
       answer = STATUS_REFUSED;
-    end else if (outstanding) begin
+    end else if (outstanding || read_issued) begin
       answer = STATUS_BUSY;
     end else if (in_op == OP_RESULT && !result_valid) begin
       answer = STATUS_REFUSED;
