@@ -20,16 +20,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "rst_ring_n", "active": "low", "sync": true}
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "rsm_tb",
-    "files": ["tb/rsm_model.sv", "tb/rsm_tb.sv"],
+    "files": [
+      "tb/rsm_model.sv",
+      "tb/rsm_stimulus.sv",
+      "tb/rsm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
@@ -50,9 +70,23 @@
   },
   "spec": "doc/specification.rst",
   "model": "tb/rsm_model.sv",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_line_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

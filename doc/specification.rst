@@ -42,19 +42,21 @@ The sizes below are fixed in the package ``rsm_pkg``.
 =====================  ========  ==============================================
 Parameter              Value     Note
 =====================  ========  ==============================================
-``CONTEXTS``           32        in-flight messages, a power of two
+``CONTEXTS``           64        in-flight messages, a power of two
 ``CHANNELS``           4
-``WINDOW``             8         ``CONTEXTS/CHANNELS``, contexts per channel
+``WINDOW``             16        ``CONTEXTS/CHANNELS``, contexts per channel
 ``SLOTS``              128       payload slots of 512 bytes (32 beats)
 ``BANKS``              16        fakeram_256x128, 256 rows of 128 bits
 ``FRAGS``              16        fragments per message, 8192 bytes at most
 ``LINE_DEPTH``         16        line buffer beats, also fragment table entries
 =====================  ========  ==============================================
 
-The plan set ``CONTEXTS`` to 64 and allowed 32 after the first synthesis. The
-first synthesis gave 60,341 cells at 64 and 51,657 at 32 against the estimate of
-50,000, so ``CONTEXTS`` is 32 (run record 01). The line rate does not depend on
-it. The window, and with it the traffic envelope of one channel, is halved.
+The plan allowed ``CONTEXTS`` of 32 after the first synthesis, provided the
+rate does not change. The first synthesis gave 60,341 cells at 64 and 51,657 at
+32 against the estimate of 50,000, but at 32 egress drains a backlog of one-beat
+messages on one channel at 0.86 beats per cycle. A window of 8 is shorter than
+the loop from the retirement of a message to the readiness of the message 8
+places later (about 9 cycles), so ``CONTEXTS`` stays 64 (run record 01).
 
 3. Units
 ========
@@ -114,12 +116,12 @@ Each channel holds ``next_seq``, the oldest sequence number it has not sent.
 A header is tested against a value N of ``next_seq`` by the modular difference
 d = (seq − N) mod 2\ :sup:`32`:
 
-* d < ``WINDOW`` (8): in the window;
+* d < ``WINDOW`` (16): in the window;
 * d ≥ 2\ :sup:`31`: late;
 * otherwise: ahead.
 
-A message in the window uses context {channel, seq[2:0]}. Contexts never
-alias, because the window holds exactly the 8 contexts of its channel.
+A message in the window uses context {channel, seq[3:0]}. Contexts never
+alias, because the window holds exactly the 16 contexts of its channel.
 
 4.2 Synchronisation
 -------------------
@@ -637,8 +639,8 @@ Banks split between the lines by cycle                     0.825         below l
 
 Each ingress line and the egress carry 128 bits per clk_core cycle, 115.2 Gb/s
 at 900 MHz. The payload store holds 128 slots of 512 bytes (64 KiB), which is
-four slots for each of the 32 contexts, so every context can hold a message of
-up to 2048 bytes at once, or eight messages of 8192 bytes.
+two slots for each of the 64 contexts, so every context can hold a message of
+up to 1024 bytes at once, or eight messages of 8192 bytes.
 
 9. Clocks
 =========

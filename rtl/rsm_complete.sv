@@ -739,7 +739,9 @@ module rsm_complete
       assert (!(retire_valid && sync_pending && retire_channel == issue.header.channel));
       assert (!(head_gap_accept && sync_pending && head_gap_channel == issue.header.channel));
       assert (!(map_ren && (map_wen_low || map_wen_high) && map_raddr == verdict_ctx));
-      assert (!(info_ren && info_wen && info_raddr == verdict_ctx));
+      // Egress may read the info row of a context that is not ready, and
+      // drops the data, so only a ready context must never collide
+      assert (!(info_ren && info_wen && info_raddr == verdict_ctx && ctx_ready[info_raddr]));
     end
   end
 

@@ -5,7 +5,7 @@
 package rsm_pkg;
 
   // Sizing
-  localparam int CONTEXTS    = 32;
+  localparam int CONTEXTS    = 64;
   localparam int CHANNELS    = 4;
   localparam int WINDOW      = CONTEXTS / CHANNELS;
   localparam int CTX_W       = $clog2(CONTEXTS);

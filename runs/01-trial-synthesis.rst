@@ -25,16 +25,19 @@ Standard-cell area (um2)    8,073         6,875
 Macro area (um2)            23,160        23,160
 ==========================  ============  ============
 
-The specification's estimate is about 50,000 cells. At 32 contexts the count
-is 1,657 over it, at 64 contexts 10,341 over, so ``CONTEXTS`` is set to 32. The
-difference is almost all in the completion unit and the ager (per-context
-state, outstanding counts, ages and their comparators), which shrink from
-23,734 to 15,733 cells. The line rate does not depend on the number of
-contexts. The window of a channel drops from 16 to 8 messages, which halves
-the traffic envelope of one channel behind a long message.
+The specification's estimate is about 50,000 cells, and the requirements accept
+32 contexts only with no change in rate. At 32 contexts the count is 1,657 over
+the estimate, at 64 contexts 10,341 over, so 32 was tried first. The bench then
+showed the rate change: with 32 contexts the backlog run drains one-beat
+messages of one channel at 1,607 beats in 1,873 cycles (0.86 beats per cycle,
+``FIGURE egress_gbps 98.85``), against one beat per cycle at 64. The window of a
+channel (8 messages at 32 contexts) is shorter than the loop from the
+retirement of a message, through the advance of ``next_seq``, the merge, C1, C2,
+the bank write and the landing, to the readiness of the message 8 places later.
+``CONTEXTS`` therefore stays 64, at 60,341 cells.
 
-With the planned 53% utilisation counted with macros, 32 contexts give a core
-of about 56,700 um2, 301 x 188 um at 1.6:1.
+The difference between the two sizes is almost all in the completion unit and
+the ager (per-context state, outstanding counts, ages and their comparators),
+which shrink from 23,734 to 15,733 cells at 32 contexts.
 
-Not checked in this run: timing (see the placement runs) and the bench at 32
-contexts, which follows in the next landing.
+Not checked in this run: timing (see the placement runs).
