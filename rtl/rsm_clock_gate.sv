@@ -11,7 +11,7 @@ module rsm_clock_gate (
 );
 
   // The clock runs during reset so that gated registers take their reset values
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable | reset),
     .SE   (scan_en),

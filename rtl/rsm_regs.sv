@@ -184,7 +184,7 @@ module rsm_regs
   (* keep *) logic [3:0] status_reserved;
 
   for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_reserved
-    TIELOx1_ASAP7_75t_R u_tie (
+    TIELOx1_ASAP7_75t_L u_tie (
       .L (status_reserved[bit_index])
     );
   end

@@ -1,0 +1,33 @@
+# ============================================================================
+# flow.mk    Make targets for the rsm layout flow
+# ============================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+FLOW_WORK      ?= build/flow
+FLOW_THREADS   ?= 6
+FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/rsm/base
+
+# The platform assigns DONT_USE_CELLS outright, so the project's list must come from the command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       FLOW_HOME=$(FLOW_HOME) \
+       DESIGN_CONFIG=flow/config.mk \
+       WORK_HOME=$(FLOW_WORK) \
+       NUM_CORES=$(FLOW_THREADS) \
+       DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: synth floorplan place clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
