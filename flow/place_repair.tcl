@@ -9,6 +9,9 @@ repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
 
 detailed_placement
 optimize_mirroring
+
+# Buffers from timing-driven placement and this repair have no supply until connected
+global_connect
 utl::info FLW 920 "Placement violations after repair [check_placement -verbose]."
 
 estimate_parasitics -placement

@@ -9,8 +9,11 @@ Run 01: trial synthesis and CONTEXTS
 
 The full RTL was synthesised twice with the project's flow settings (Yosys
 through ORFS, ASAP7 LVT at the slow corner, ``-noabc``, no adder map, the clock
-gates of the RTL kept), once with ``CONTEXTS`` = 64 and once with 32. Both runs
-used the RTL of commit ``f135c7f`` with only the package value changed.
+gates of the RTL kept), once with ``CONTEXTS`` = 64 and once with 32, with only
+the package value changed. The 64-context run used the RTL of commit
+``f135c7f``; the 32-context run was taken a few minutes earlier, while the last
+change of that commit to the ingress was being made, so its ingress count may
+differ from ``f135c7f`` by a few hundred cells.
 
 The two netlists compare as follows.
 

@@ -209,6 +209,62 @@ foreach inst [$block getInsts] {
 result "macro keep-outs" [expr {$intruders == 0}] \
   "$intruders cells within [dict get $settings MACRO_ROWS_HALO_X] um of a macro"
 
+set grid [$tech getManufacturingGrid]
+set illegal [list]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$die xMin] && [$box xMax] <= [$die xMax] \
+                 && [$box yMin] >= [$die yMin] && [$box yMax] <= [$die yMax]}]
+  set placed [expr {[$inst getPlacementStatus] in {PLACED FIRM LOCKED FIXED COVER}}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set apart 1
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set second [$other getBBox]
+    if {[$box xMin] < [$second xMax] && [$box xMax] > [$second xMin] \
+        && [$box yMin] < [$second yMax] && [$box yMax] > [$second yMin]} {
+      set apart 0
+    }
+  }
+  if {!($inside && $placed && $on_grid && $apart)} {
+    lappend illegal [$inst getName]
+  }
+}
+result "macros legal" [expr {[llength $illegal] == 0}] \
+  [expr {[llength $illegal] ? "outside the die, unplaced, off grid or overlapping: [join $illegal {, }]" : "inside the die, placed, on grid, apart"}]
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+set unconnected 0
+set first_unconnected ""
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      incr unconnected
+      if {$first_unconnected eq ""} {
+        set first_unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+}
+set supplies [list]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supplies [$net getName]
+  }
+}
+result "supplies connected" [expr {$unconnected == 0 && [llength $supplies] == 2}] \
+  [expr {$unconnected ? "$unconnected supply pins unconnected (e.g. $first_unconnected)" : "every supply pin on [join [lsort $supplies] { or }]"}]
+
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
