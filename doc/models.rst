@@ -149,9 +149,12 @@ written to bank (s + k) mod 16, in the north row for an even bank and the
 south row for an odd one. A beat becomes eligible in the cycle after its
 verdict, and each line writes at most one beat to each row in a cycle, taking
 the oldest eligible beat whose bank is free. The egress read is announced one
-cycle ahead and masks both lines, and line A's picks mask line B. A line lands
-at most one fragment in a cycle, and its ``tready`` is high while its 16-beat
-buffer has room for two more beats.
+cycle ahead and masks both lines. The lines pick independently, line A wins a
+bank that both pick in one cycle, and line B's losing beat stays in its buffer
+for a later cycle. A written beat keeps its buffer entry through its write
+cycle. Line A lands a fragment with its last pick, line B one cycle later. A
+line lands at most one fragment in a cycle, and its ``tready`` is high while
+its 16-beat buffer has room for two more beats.
 
 The table below gives the patterns and their results. Each line and egress
 run at one beat per cycle on every pattern, and no ``tready`` falls.
