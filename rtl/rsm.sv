@@ -101,8 +101,11 @@ module rsm
   issue_t                                    c2_issue;
 
   // verdicts back to the lines
+  logic      [LINES-1:0]                     verdict_valid_next;
+  logic      [TAG_W-1:0]                     verdict_tag_next;
+  logic      [SLOT_W-1:0]                    verdict_slot_next;
   logic      [LINES-1:0]                     verdict_valid;
-  logic      [TAG_W-1:0]                     verdict_tag;
+  logic      [2**TAG_W-1:0]                  verdict_select;
   verdict_t                                  verdict;
   logic      [SLOT_W-1:0]                    verdict_slot;
   logic      [CTX_W-1:0]                     verdict_ctx;
@@ -206,8 +209,11 @@ module rsm
     .hdr_tag        (hdr_tag[0]),
     .hdr_take       (hdr_take[0]),
     .hdr_drop       (hdr_drop[0]),
+    .verdict_valid_next (verdict_valid_next[0]),
+    .verdict_tag_next   (verdict_tag_next),
+    .verdict_slot_next  (verdict_slot_next),
     .verdict_valid  (verdict_valid[0]),
-    .verdict_tag    (verdict_tag),
+    .verdict_select (verdict_select),
     .verdict        (verdict),
     .verdict_slot   (verdict_slot),
     .verdict_ctx    (verdict_ctx),
@@ -243,8 +249,11 @@ module rsm
     .hdr_tag        (hdr_tag[1]),
     .hdr_take       (hdr_take[1]),
     .hdr_drop       (hdr_drop[1]),
+    .verdict_valid_next (verdict_valid_next[1]),
+    .verdict_tag_next   (verdict_tag_next),
+    .verdict_slot_next  (verdict_slot_next),
     .verdict_valid  (verdict_valid[1]),
-    .verdict_tag    (verdict_tag),
+    .verdict_select (verdict_select),
     .verdict        (verdict),
     .verdict_slot   (verdict_slot),
     .verdict_ctx    (verdict_ctx),
@@ -322,8 +331,11 @@ module rsm
     .c1_issue          (c1_issue),
     .c2_valid          (c2_valid),
     .c2_issue          (c2_issue),
+    .verdict_valid_next (verdict_valid_next),
+    .verdict_tag_next  (verdict_tag_next),
+    .verdict_slot_next (verdict_slot_next),
     .verdict_valid     (verdict_valid),
-    .verdict_tag       (verdict_tag),
+    .verdict_select    (verdict_select),
     .verdict           (verdict),
     .verdict_slot      (verdict_slot),
     .verdict_ctx       (verdict_ctx),

@@ -27,8 +27,11 @@ module rsm_complete
   output logic                                c2_valid,
   output issue_t                              c2_issue,
 
+  output logic    [LINES-1:0]                 verdict_valid_next,
+  output logic    [TAG_W-1:0]                 verdict_tag_next,
+  output logic    [SLOT_W-1:0]                verdict_slot_next,
   output logic    [LINES-1:0]                 verdict_valid,
-  output logic    [TAG_W-1:0]                 verdict_tag,
+  output logic    [2**TAG_W-1:0]              verdict_select,
   output verdict_t                            verdict,
   output logic    [SLOT_W-1:0]                verdict_slot,
   output logic    [CTX_W-1:0]                 verdict_ctx,
@@ -568,12 +571,24 @@ module rsm_complete
     .gated_clk (verdict_clk)
   );
 
+  // The lines see the tag and slot of the header in C2 a cycle ahead of its
+  // verdict, so that their own matching is done before the verdict arrives
+  assign verdict_tag_next  = c1_issue.tag;
+  assign verdict_slot_next = free_head;
+
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      verdict_valid_next[line] = c1_valid && c1_issue.line == 1'(line);
+    end
+  end
+
   always_ff @(posedge verdict_clk) begin
-    c2_issue     <= c1_issue;
-    verdict      <= c2_verdict;
-    verdict_slot <= free_head;
-    verdict_ctx  <= c1_ctx;
-    c2_open      <= selected_state == CTX_EMPTY;
+    c2_issue       <= c1_issue;
+    verdict        <= c2_verdict;
+    verdict_select <= (2**TAG_W)'(1) << verdict_tag_next;
+    verdict_slot   <= verdict_slot_next;
+    verdict_ctx    <= c1_ctx;
+    c2_open        <= selected_state == CTX_EMPTY;
   end
 
   always_ff @(posedge control_clk) begin
@@ -584,7 +599,6 @@ module rsm_complete
   end
 
   assign c2_accepted = c2_valid && verdict == VERDICT_ACCEPT;
-  assign verdict_tag = c2_issue.tag;
   assign open_valid  = c2_accepted && c2_open;
   assign open_ctx    = verdict_ctx;
 

@@ -31,8 +31,11 @@ module rsm_ingress
   input  logic                          hdr_take,
   input  drop_t                         hdr_drop,
 
+  input  logic                          verdict_valid_next,
+  input  logic [TAG_W-1:0]              verdict_tag_next,
+  input  logic [SLOT_W-1:0]             verdict_slot_next,
   input  logic                          verdict_valid,
-  input  logic [TAG_W-1:0]              verdict_tag,
+  input  logic [2**TAG_W-1:0]           verdict_select,
   input  verdict_t                      verdict,
   input  logic [SLOT_W-1:0]             verdict_slot,
   input  logic [CTX_W-1:0]              verdict_ctx,
@@ -190,6 +193,7 @@ module rsm_ingress
 
   logic                         verdict_accept;
   logic                         verdict_reject;
+  logic                         cur_judged;
   logic                         merge_drop;
   logic [TAG_W-1:0]             merge_drop_tag;
   logic                         cur_open;
@@ -215,7 +219,7 @@ module rsm_ingress
   end
 
   assign cur_open = (mode == MODE_OPEN) || (mode == MODE_PAD);
-  assign drop_cur = cur_open && ((verdict_reject && (verdict_tag == cur_tag))
+  assign drop_cur = cur_open && ((verdict_reject && cur_judged)
                               || (merge_drop && (merge_drop_tag == cur_tag)));
   assign cur_gone = cur_dropped || drop_cur;
 
@@ -396,7 +400,7 @@ module rsm_ingress
         cur_dropped  <= 1'b0;
         alloc_ptr    <= alloc_ptr + TAG_W'(1);
       end else begin
-        if (verdict_accept && (verdict_tag == cur_tag)) begin
+        if (verdict_accept && cur_judged) begin
           cur_accepted <= 1'b1;
           cur_slot     <= verdict_slot;
         end
@@ -410,6 +414,20 @@ module rsm_ingress
       end else if (starved && tick && (stall_timer != '1)) begin
         stall_timer <= stall_timer + AGE_W'(1);
       end
+    end
+  end
+
+  // The header in C2 is matched with the current fragment a cycle ahead of
+  // its verdict, which then needs no tag compare
+  logic [TAG_W-1:0]             cur_tag_next;
+
+  assign cur_tag_next = allocate ? alloc_ptr : cur_tag;
+
+  always_ff @(posedge unit_clk) begin
+    if (reset) begin
+      cur_judged <= 1'b0;
+    end else begin
+      cur_judged <= verdict_valid_next && (cur_tag_next == verdict_tag_next);
     end
   end
 
@@ -506,7 +524,7 @@ module rsm_ingress
   logic [DEPTH-1:0]             entry_done;
   logic [DEPTH-1:0]             land_match;
   logic [DEPTH-1:0]             land_remaining;
-  logic [BANKS-1:0]             entry_bank_hot [DEPTH];
+  logic [BANK_W-1:0]            entry_bank [DEPTH];
   logic [ROW_W-1:0]             entry_row [DEPTH];
   logic [DEPTH-1:0]             pick [2];
   logic [DEPTH-1:0]             pending [2];
@@ -514,7 +532,7 @@ module rsm_ingress
   logic [1:0]                   write;
   logic [TAG_W-1:0]             land_tag;
 
-  assign store_accepted = !allocate && (cur_accepted || (verdict_accept && (verdict_tag == cur_tag)));
+  assign store_accepted = !allocate && (cur_accepted || (verdict_accept && cur_judged));
   assign store_slot     = cur_accepted ? cur_slot : verdict_slot;
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
@@ -527,25 +545,36 @@ module rsm_ingress
     logic [BEAT_IDX-1:0] beat;
     logic                zero;
     logic [BEAT_W-1:0]   data;
-    logic [SLOT_W-1:0]   slot_now;
-    logic [BANK_W-1:0]   bank;
+    logic [TAG_W-1:0]    tag_next;
+    logic                judged_next;
+    logic                judged;
+    logic                slot_load;
 
     assign store_here[e]  = store && (tail[POS_W-1:0] == POS_W'(e));
-    assign verdict_hit[e] = verdict_accept && valid && !accepted && (tag == verdict_tag);
-    assign drop_hit[e]    = valid && ((verdict_reject && (tag == verdict_tag))
+    assign verdict_hit[e] = verdict_accept && valid && !accepted && judged;
+    assign drop_hit[e]    = valid && ((verdict_reject && judged)
                                    || (merge_drop && (tag == merge_drop_tag)));
     assign entry_ready[e] = valid && (accepted || verdict_hit[e]);
 
-    // Beat k of slot s goes to bank (s + k) mod 16, row {s, k[4]}
-    assign slot_now       = accepted ? slot : verdict_slot;
-    assign bank           = slot_now[BANK_W-1:0] + beat[BANK_W-1:0];
-    assign entry_south[e] = slot_now[0] ^ beat[0];
-    assign entry_row[e]   = {slot_now, beat[BEAT_IDX-1]};
+    // The tag of the header in C2 is compared here a cycle before its
+    // verdict, and the slot that C2 pops is loaded in the same cycle. A
+    // rejected header leaves a stale slot, which is never used.
+    assign tag_next    = store_here[e] ? store_tag : tag;
+    assign judged_next = verdict_valid_next && (tag_next == verdict_tag_next);
+    assign slot_load   = store_here[e] || (valid && !accepted && judged_next);
 
-    always_comb begin
-      entry_bank_hot[e]       = '0;
-      entry_bank_hot[e][bank] = 1'b1;
+    always_ff @(posedge unit_clk) begin
+      if (reset) begin
+        judged <= 1'b0;
+      end else begin
+        judged <= judged_next;
+      end
     end
+
+    // Beat k of slot s goes to bank (s + k) mod 16, row {s, k[4]}
+    assign entry_bank[e]  = slot[BANK_W-1:0] + beat[BANK_W-1:0];
+    assign entry_south[e] = slot[0] ^ beat[0];
+    assign entry_row[e]   = {slot, beat[BEAT_IDX-1]};
 
     // A beat leaves its entry when its bank write is performed
     assign entry_done[e] = (pending[0][e] && !lost[0]) || (pending[1][e] && !lost[1]);
@@ -589,17 +618,21 @@ module rsm_ingress
       end
     end
 
-    // The slot arrives with the beat or later with its verdict
+    // The slot arrives with the beat or while its header is in C2
     rsm_clock_gate u_slot_gate (
       .clk       (clk),
       .reset     (reset),
-      .enable    (store_here[e] | verdict_hit[e]),
+      .enable    (slot_load),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
 
     always_ff @(posedge slot_clk) begin
-      slot <= store_here[e] ? store_slot : verdict_slot;
+      if (store_here[e] && store_accepted) begin
+        slot <= store_slot;
+      end else begin
+        slot <= verdict_slot_next;
+      end
     end
 
     assign buf_valid[e] = valid;
@@ -613,7 +646,6 @@ module rsm_ingress
 
   logic [POS_W-1:0]             head_pos;
   logic [DEPTH-1:0][DEPTH-1:0]  older;
-  logic [BANKS-1:0]             pick_bank_hot [2];
 
   // Age order from the head pointer
   assign head_pos = head[POS_W-1:0];
@@ -636,11 +668,8 @@ module rsm_ingress
   // write registers with line A's in the write cycle, and a beat that lost
   // stays in its entry and competes again in that same cycle.
   for (genvar r = 0; r < 2; r++) begin : g_port
-    localparam logic [BANKS-1:0] ROW_BANKS = (r == 0) ? 16'h5555 : 16'haaaa;
-
     logic [DEPTH-1:0]  candidate;
     logic [DEPTH-1:0]  chosen;
-    logic [BANKS-1:0]  bank_hot;
     logic [BANK_W-1:0] bank;
     logic [ROW_W-1:0]  row;
     logic              valid_q;
@@ -654,32 +683,24 @@ module rsm_ingress
       assign candidate[e] = entry_ready[e]
                          && !entry_done[e]
                          && (entry_south[e] == 1'(r))
-                         && !(|(entry_bank_hot[e] & busy_read & ROW_BANKS));
+                         && !busy_read[entry_bank[e]];
     end
 
     assign chosen   = oldest(candidate, older);
     assign pick[r]  = chosen;
     assign write[r] = |candidate;
 
-    always_comb begin
-      bank_hot = '0;
-      row      = '0;
-      for (int e = 0; e < DEPTH; e++) begin
-        bank_hot = bank_hot | ({BANKS{chosen[e]}} & entry_bank_hot[e] & ROW_BANKS);
-        row      = row | ({ROW_W{chosen[e]}} & entry_row[e]);
-      end
-    end
-
+    // bank and row of the chosen beat
     always_comb begin
       bank = '0;
-      for (int b = 0; b < BANKS; b++) begin
-        if (bank_hot[b]) begin
-          bank = bank | BANK_W'(b);
-        end
+      row  = '0;
+      for (int e = 0; e < DEPTH; e++) begin
+        bank = bank | ({BANK_W{chosen[e]}} & entry_bank[e]);
+        row  = row | ({ROW_W{chosen[e]}} & entry_row[e]);
       end
     end
 
-    assign pick_bank_hot[r] = bank_hot;
+    assert property (@(posedge clk) disable iff (reset) !(write[r] && busy_read[bank]));
 
     // pick registers
     always_ff @(posedge unit_clk) begin
@@ -763,7 +784,7 @@ module rsm_ingress
 
   // The verdict may arrive in the landing cycle of a one-beat fragment
   always_ff @(posedge unit_clk) begin
-    if (verdict_accept && (verdict_tag == land_tag)) begin
+    if (verdict_accept && verdict_select[land_tag]) begin
       land_ctx <= verdict_ctx;
     end else begin
       land_ctx <= frag_ctx[land_tag];
@@ -816,7 +837,7 @@ module rsm_ingress
     logic             accept_here;
 
     assign own         = allocate && (alloc_ptr == TAG_W'(t));
-    assign accept_here = verdict_accept && (verdict_tag == TAG_W'(t));
+    assign accept_here = verdict_accept && verdict_select[t];
 
     // A dropped fragment stays live until its last beat has passed the input
     always_comb begin
@@ -824,7 +845,7 @@ module rsm_ingress
                  || (close_cur && cur_gone && (cur_tag == TAG_W'(t)));
       if (!(cur_open && (cur_tag == TAG_W'(t)) && !close_cur)) begin
         release_now = release_now
-                   || (verdict_reject && (verdict_tag == TAG_W'(t)))
+                   || (verdict_reject && verdict_select[t])
                    || (merge_drop && (merge_drop_tag == TAG_W'(t)));
       end
     end
@@ -906,9 +927,7 @@ module rsm_ingress
   assert property (@(posedge clk) disable iff (reset) !(s_accept && in_valid && !in_consume));
   assert property (@(posedge clk) disable iff (reset) !(allocate && frag_live[alloc_ptr]));
   assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_room));
-  assert property (@(posedge clk) disable iff (reset) !verdict_valid || frag_live[verdict_tag]);
-  assert property (@(posedge clk) disable iff (reset) (pick_bank_hot[0] & busy_read) == '0);
-  assert property (@(posedge clk) disable iff (reset) (pick_bank_hot[1] & busy_read) == '0);
+  assert property (@(posedge clk) disable iff (reset) !verdict_valid || ((verdict_select & ~frag_live) == '0));
   assert property (@(posedge clk) disable iff (reset) (pick[0] & pick[1]) == '0);
   assert property (@(posedge clk) disable iff (reset) (store_here & buf_valid) == '0);
   assert property (@(posedge clk) disable iff (reset) (pending[0] & pending[1]) == '0);
