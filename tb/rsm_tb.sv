@@ -39,6 +39,10 @@ module rsm_tb;
   localparam logic [7:0] REG_GAPS    = 8'h1c;
   localparam logic [7:0] REG_NO_SLOT = 8'h20;
 
+  // Cycles from the last beat before a line stall to tready low, less the
+  // timer's own count from start to expiry
+  localparam int     STALL_OFFSET    = 3;
+
   localparam int     READY_ON        = 0;
   localparam int     READY_OFF       = 1;
   localparam int     READY_RANDOM    = 2;
@@ -207,6 +211,11 @@ module rsm_tb;
   longint        egress_window_beats;
   longint        egress_window_first;
   longint        egress_window_last;
+
+  // line A stall timer
+  bit            stall_watch;
+  longint        stall_last_beat;
+  longint        stall_fall;
 
   // latency
   bit            latency_on;
@@ -462,6 +471,13 @@ module rsm_tb;
     end
 
     monitor_egress();
+
+    if (stall_watch && stall_fall < 0) begin
+      if (in_tvalid[0] && in_tready[0])
+        stall_last_beat = cycle;
+      else if (!in_tready[0] && stall_last_beat >= 0)
+        stall_fall = cycle;
+    end
 
     for (int l = 0; l < LINES; l++)
       drive_line(l);
@@ -1255,7 +1271,56 @@ module rsm_tb;
       end
       wait_drained();
     end
+
+    // Disabling a drained channel makes it unsynchronised again
+    set_channels(4'b0011);
+    wait_cycles(20);
+    set_channels(4'b1111);
+    used[2] = 0;
+    used[3] = 0;
+    for (int order = 0; order < 2; order++)
+      both_lines_first(2 + order, order, 32'd7000 + 32'd1000 * order, 0);
+    for (int order = 0; order < 2; order++)
+      both_lines_first(3 - order, order, feed_seq[3 - order] + 32'd40, 1);
     check_counters("window");
+  endtask
+
+  // Both lines offer a first or ahead header of one channel in the same
+  // cycle, the smaller one on 'low_line'. The smaller must win.
+  task automatic both_lines_first(input int ch, input int low_line, input logic [31:0] low, input bit resync);
+    logic [31:0] old_next;
+    int          log_start;
+    int          count;
+    $display("case %s headers on both lines in one cycle, line %s smaller", resync ? "ahead" : "first",
+             low_line == 0 ? "A" : "B");
+    old_next  = feed_seq[ch];
+    log_start = model.log.size();
+    if (resync) begin
+      model.gaps_forbidden[ch] = 0;
+      model.expect_range(ch, old_next, int'(low - old_next), EXPECT_GAP);
+    end
+    restart_feed(ch, low);
+    for (int i = 0; i < 6; i++) begin
+      model.expect_message(ch, feed_seq[ch], EXPECT_DELIVER);
+      send_message(ch, next_seq(ch), 16, i < 3 ? 2'(1 << low_line) : 2'b11);
+    end
+    wait_drained();
+
+    count = 0;
+    for (int i = log_start; i < model.log.size(); i++) begin
+      egress_item item;
+      item = model.log[i];
+      if (item.channel != ch)
+        continue;
+      if (resync && count == 0 && !(item.gap && item.seq == old_next && item.beats[0][31:0] == low - old_next))
+        fail($sformatf("ch %0d: resynchronisation did not start with a gap record of %0d at %0d", ch,
+                       low - old_next, old_next));
+      if (!item.gap && item.seq == low && count != int'(resync))
+        fail($sformatf("ch %0d: seq %0d is not the first message after the synchronisation", ch, low));
+      count++;
+    end
+    if (count != 6 + int'(resync))
+      fail($sformatf("ch %0d: %0d records after both lines offered, expected %0d", ch, count, 6 + int'(resync)));
   endtask
 
   task automatic run_race();
@@ -1461,6 +1526,35 @@ module rsm_tb;
         send_message(ch, next_seq(ch), 64, 2'b11);
       end
     wait_drained();
+    $display("case line stall timer against TIMEOUT and TICK");
+    for (int tick = 1; tick <= 3; tick += 2)
+      for (int timeout = 4; timeout <= 7; timeout++) begin
+        line_fragment fragments[$];
+        longint       expiry;
+        configure(timeout, tick);
+        s = next_seq(1);
+        build_message(1, s, 512, fragments);
+        model.expect_message(1, s, EXPECT_DELIVER);
+        fragments[0].stall_at     = 4 + timeout;
+        fragments[0].stall_cycles = timeout * tick + 20;
+        stall_last_beat = -1;
+        stall_fall      = -1;
+        stall_watch     = 1;
+        push(0, fragments[0]);
+        wait_drained();
+        stall_watch = 0;
+        expiry = stall_fall - stall_last_beat - STALL_OFFSET;
+        $display("  TIMEOUT %0d, TICK %0d: padding %0d cycles after the last beat", timeout, tick,
+                 stall_fall - stall_last_beat);
+        if (stall_fall < 0 || expiry < (timeout - 1) * tick + 1 || expiry > timeout * tick)
+          fail($sformatf("line stall with TIMEOUT %0d and TICK %0d expired %0d cycles after the timer started",
+                         timeout, tick, expiry));
+        foreach (model.log[i])
+          if (model.log[i].channel == 1 && model.log[i].seq == s && !model.log[i].error)
+            fail("line stall: the padded message left without its error flag");
+      end
+    configure(64, 16);
+
     check_free_slots("R4 after timeouts");
     check_counters("timeout");
   endtask
@@ -1692,6 +1786,41 @@ module rsm_tb;
     reg_read(REG_STATUS, value);
     if (!value[3])
       fail("STATUS gap bit of channel 3 is clear after its gap record");
+
+    $display("case read result is the snapshot taken at the access");
+    begin
+      logic [15:0] snapshot;
+      logic [15:0] result;
+      for (int target = 0; target < 2; target++) begin
+        logic [7:0] addr;
+        addr = target == 0 ? REG_SENT + 8'd3 : REG_STATUS;
+        if (target == 1)
+          reg_write(REG_STATUS, 16'hffff);
+        reg_read(addr, snapshot);
+        ring_access(OP_READ, addr, 16'h0000, returned, status, value);
+        if (status != ST_OK)
+          fail($sformatf("read request of %02h refused with status %0d", addr, status));
+
+        // change the register after the core has taken the snapshot
+        wait_cycles(60);
+        if (target == 0) begin
+          model.expect_message(3, feed_seq[3], EXPECT_DELIVER);
+          send_message(3, next_seq(3), 16, 2'b11);
+        end else
+          push(1, malformed_fragment());
+        wait_drained();
+
+        status = ST_BUSY;
+        for (int i = 0; i < 10 && status == ST_BUSY; i++)
+          ring_access(OP_RESULT, addr, 16'h0000, returned, status, result);
+        if (status != ST_OK || result != snapshot)
+          fail($sformatf("read of %02h returned %04h with status %0d, the value at the access was %04h", addr,
+                         result, status, snapshot));
+        reg_read(addr, value);
+        if (value == snapshot)
+          fail($sformatf("register %02h did not change after the read was taken", addr));
+      end
+    end
     check_counters("ring");
   endtask
 
@@ -1792,15 +1921,24 @@ module rsm_tb;
       fail("R9: line A ran below one beat per cycle");
     wait_drained();
 
-    for (int n = 0; n < 3; n++) begin
+    // Late copies of every context index, caught by the match against the
+    // pipeline (1 and 3), by the received bits (6) or as late (20)
+    for (int n = 0; n < 8; n++) begin
+      int offsets [4] = '{1, 3, 6, 20};
       int offset;
-      offset = n == 0 ? 1 : n == 1 ? 3 : 20;
-      $display("case R10 16-byte messages on both lines, line B %0d messages behind", offset);
+      int late_line;
+      offset    = offsets[n % 4];
+      late_line = n / 4 == 0 ? 1 : 0;
+      $display("case R10 16-byte messages on both lines, line %s %0d messages behind", late_line ? "B" : "A",
+               offset);
       for (int i = 0; i < 1500; i++) begin
         int ch;
         ch = i % CHANNELS;
         model.expect_message(ch, feed_seq[ch], EXPECT_DELIVER);
-        send_message(ch, next_seq(ch), 16, 2'b11, i == 0 ? offset : 0);
+        if (late_line == 1)
+          send_message(ch, next_seq(ch), 16, 2'b11, i == 0 ? offset : 0);
+        else
+          send_message(ch, next_seq(ch), 16, 2'b11, 0, i == 0 ? offset : 0);
       end
       rate_begin();
       wait_lines_idle();
@@ -1810,7 +1948,57 @@ module rsm_tb;
         fail("R10: a line ran below one beat per cycle");
       wait_drained();
     end
+
+    // The last fragment of a message of 512 * n + 16 bytes is one beat, so one
+    // line can repeat it at line rate while the other line sends first copies
+    // on the other channels.
+    configure(255, 64);
+    repeated_copies(1, 0, 14, 0);
+    repeated_copies(1, 0, 15, 8);
+    repeated_copies(0, 1, 13, 15);
+    repeated_copies(0, 1, 15, 7);
+    configure(16, 16);
     check_counters("rates");
+  endtask
+
+  // Late copies of the last fragment of an open message, on 'copy_line' at
+  // line rate, with the message at 'position' in its channel's contexts
+  task automatic repeated_copies(input int copy_line, input int ch, input int last, input int position);
+    line_fragment fragments[$];
+    logic [31:0]  s;
+    int           first_line;
+    $display("case copies of fragment %0d repeated on line %s at line rate", last, copy_line ? "B" : "A");
+    first_line = 1 - copy_line;
+    while (feed_seq[ch][WIN_W-1:0] != WIN_W'(position)) begin
+      model.expect_message(ch, feed_seq[ch], EXPECT_DELIVER);
+      send_message(ch, next_seq(ch), 16, 2'b11);
+    end
+    wait_drained();
+
+    s = next_seq(ch);
+    build_message(ch, s, 512 * last + 16, fragments);
+    model.expect_message(ch, s, EXPECT_DELIVER);
+    for (int f = 1; f <= last; f++)
+      push(first_line, fragments[f]);
+    for (int i = 0; i < 600; i++) begin
+      int           other;
+      line_fragment copy;
+      other = (ch + 1 + i % 3) % CHANNELS;
+      model.expect_message(other, feed_seq[other], EXPECT_DELIVER);
+      send_message(other, next_seq(other), 16, 2'(1 << first_line));
+      copy = fragments[last].copy();
+      if (i == 0)
+        copy.idle_before = 32 * last + 20;
+      push(copy_line, copy);
+    end
+    rate_begin();
+    wait_lines_idle();
+    rate_check = 0;
+    $display("  line A %0.2f Gb/s, line B %0.2f Gb/s", line_gbps(0), line_gbps(1));
+    if (rate_ready_low[0] != 0 || rate_ready_low[1] != 0)
+      fail($sformatf("copies of fragment %0d held a line below one beat per cycle", last));
+    push(first_line, fragments[0]);
+    wait_drained();
   endtask
 
   task automatic run_resets();
