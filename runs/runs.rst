@@ -16,5 +16,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 01    f135c7f     synthesis                  n/a        n/a         n/a       n/a        n/a        30,035
 02    d0a9ab0     placement (ideal clocks)   -34.3      -0.60       +11.3     n/a        n/a        33,255
-03    see record  placement (ideal clocks)   +4.7       0           n/a       n/a        n/a        32,965
+03    170af96     placement (ideal clocks)   +4.7       0           n/a       n/a        n/a        32,965
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

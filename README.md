@@ -11,27 +11,28 @@ counters. The block is implemented flat in ASAP7 at 900 MHz (SS, 0.63 V,
 
 ![Placed rsm: banks in facing pairs along the north and south edges, logic in the west, centre and east bands and along the spine](runs/pictures/placed.png)
 
-The picture shows the placed database of run 02: payload banks (hatched) in
+The picture shows the placed database of run 03: payload banks (hatched) in
 facing pairs flush with the north and south core edges, the three context
 macros in the centre band, standard cells (blue) and the signal pins (red).
 
 ## Status
 
 The RTL, its testbench and models, the constraints and the flow through
-placement are in place. The design is **not signed off**: clock tree, routing,
-GDS and the full sign-off run are still to come, and placed timing misses the
-clock by 3% of the period. Figures below come from commit `d0a9ab0` and the
-runs named beside them.
+placement are in place, and the placed design meets the clock with ideal
+clocks. The design is **not signed off**: clock tree, routing, GDS and the full
+sign-off run are still to come. Bench, coverage and mutant figures come from
+commit `85e3184`, layout figures from the runs named beside them (run 03 is
+commit `170af96`, whose RTL the bench commit leaves unchanged).
 
 The table compares the targets of the specification with the measured results.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock, clk_core | 1.111 ns at SS | WNS -34.3 ps, TNS -0.60 ns after placement (ideal clocks) | run 02 |
+| Clock, clk_core | 1.111 ns at SS | WNS +4.7 ps, TNS 0 after placement (ideal clocks) | run 03 |
 | Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop | bench `workload` |
 | Egress rate | 115 Gb/s | 115.21 Gb/s | bench `backlog` |
 | Latency, single-fragment message | at most 12 cycles | 12 cycles (11 when line A lands it) | bench `latency` |
-| Cells | about 50,000 | 59,921 at synthesis, 64 contexts | run 02 |
+| Cells | about 50,000 | 59,921 at synthesis, 64 contexts (51,657 at 32, which lost rate) | runs 01, 02 |
 | Starting utilisation | 53% | 53.08% with macros | run 02, `scripts/check_layout.tcl` |
 | Outline | 1.6:1 | core 309.15 x 193.05 um (1.601) | run 02 |
 | Pin sides | ingress west, egress east, ring north | all 695 pins on their sides | run 02 |
@@ -43,20 +44,27 @@ The table compares the targets of the specification with the measured results.
 | Static IR drop | 3% per rail | not measured yet | open |
 | Spare cells | 2% of cell area, per 25 um square | not inserted yet | open |
 | Coverage | 90% lines and branches | passes | `make test` |
-| Mutants | 26 of 30, 14 of 20 control | 21 of 30 (listed miss), control passes | `make test` |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 16 of 20 control | `make test` |
 
 ## Open items
 
-- Placed setup timing misses by 34 ps at the slow corner. The worst paths run
-  from the completion unit's verdict register through the fragment-table match
-  into the same cycle's bank pick of line A (run 02).
-- The clock tree, routing, GDS, sign-off run, spare cells, scan stitching,
-  idle power and IR drop are not done.
-- Mutants: 21 of 30 caught against 26 required. Two survivors change only a
-  clock-gate enable of the egress, which no port can see.
+- Placed setup timing has 4.7 ps of margin with ideal clocks (run 03). The
+  clock tree and routing will take more, on line A's landing path.
+- The clock tree, routing, GDS, the whole sign-off run, spare cells, scan
+  stitching, the scan flush and four-state scripts, idle power and IR drop
+  are not done, so their checks have not run.
+- Three mutants of the all-modules draw survive. Two change only a clock-gate
+  enable of the egress, which no port can see; one makes line B also arm a
+  synchronisation that line A's always wins.
+- Found by reading the merge and not yet tested: a stored synchronisation is
+  cancelled only when the other line's header of the same channel was taken.
+  If the other line's head was empty and a smaller header of that channel
+  arrives there in the next cycle, the stored decision is issued anyway,
+  where the interface says it must be decided again.
 - The respin is not started.
 
-Each miss stands in `signoff/pending` or `tb/pending` with its figure.
+Checks that `make test` and CI run pass; the checks of later stages have not
+been run, so `signoff/pending` lists nothing yet.
 
 ## Using the repository
 
