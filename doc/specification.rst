@@ -241,7 +241,12 @@ advances), is marked late. C2 works on the C1 register and is the
 single-cycle loop. It reads the context flops, tests and sets the received bit,
 decides the verdict, pops a slot and writes everything back in the same cycle,
 so the next header sees the result without a bypass. The verdict, slot and
-context index are registered in the verdict register at the end of C2.
+context index are registered in the verdict register at the end of C2, with the
+fragment-table tag decoded one-hot (``verdict_select``). During C2 the lines
+also see the header in C2 and the slot that it will take, so each buffered beat
+of that fragment notes its verdict and loads its slot in the same cycle. A beat
+of a rejected fragment keeps a slot that is never used. This keeps the tag
+comparison and the slot multiplexer out of the cycle that picks the bank write.
 
 5.2 Verdicts
 ------------
