@@ -53,9 +53,11 @@ The table compares the targets of the specification with the measured results.
 - The clock tree, routing, GDS, the whole sign-off run, spare cells, scan
   stitching, the scan flush and four-state scripts, idle power and IR drop
   are not done, so their checks have not run.
-- Three mutants of the all-modules draw survive. Two change only a clock-gate
-  enable of the egress, which no port can see; one makes line B also arm a
-  synchronisation that line A's always wins.
+- Four mutants of the all-modules draw survive (26 of 30 caught, the bar).
+  Two change only a clock-gate enable of the egress, which no port can see;
+  one makes line B also arm a synchronisation that line A's always wins; one
+  clocks a slot register of line A's buffer on the falling edge, which a
+  simulation without delays does not tell apart from the rising edge.
 - Found by reading the merge and not yet tested: a stored synchronisation is
   cancelled only when the other line's header of the same channel was taken.
   If the other line's head was empty and a smaller header of that channel
