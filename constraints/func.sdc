@@ -62,6 +62,13 @@ set_output_delay {*}$ring_clock -min 0.0    $ring_outputs
 
 set_input_delay  {*}$core_clock -max 500.0  $test_inputs
 set_input_delay  {*}$core_clock -min 0.0    $test_inputs
+
+# With scan_en left free for the layout flow, its paths to the scan flops and clock gates would be timed
+# for setup against the function clock. scan_en changes only in the test modes, whose own SDCs time it at
+# 10 ns, so the flow keeps only its hold check, which the shift mode needs.
+if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
 set_input_delay  {*}$core_clock -max 500.0  $core_scan_inputs
 set_input_delay  {*}$core_clock -min 0.0    $core_scan_inputs
 set_output_delay {*}$core_clock -max 500.0  $core_scan_outputs

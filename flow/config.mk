@@ -13,6 +13,7 @@ export PLATFORM                         = asap7
 export VERILOG_FILES                   ?= rtl/rsm_pkg.sv $(filter-out rtl/rsm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export SYNTH_HDL_FRONTEND               = slang
 export SDC_FILE                         = constraints/func.sdc
+export RSM_SDC_FILE                     = constraints/func.sdc
 export FLOW_SCAN_ENABLE_FREE            = 1
 
 export ADDITIONAL_LEFS                  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
@@ -24,14 +25,27 @@ export ADDITIONAL_LIBS                  = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x1
 export GDS_ALLOW_EMPTY                  = fake.*
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+
+# Repair sees setup at the slow corner and hold at both. The macros have a typical view only, which
+# serves both corners under the SDC's derate.
+export CORNERS                          = slow fast
+export SLOW_LIB_FILES                   = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES                   = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export SETUP_SLACK_MARGIN               = 10
+export HOLD_SLACK_MARGIN                = 15
+
+# ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
 
 # Synthesis maps at the slow corner. The platform default is the fast one.
 export CORNER                           = WC
 
-# LVT throughout, the clock gates and tie cells that the RTL instantiates included
-export ASAP7_USE_VT                     = LVT
+# LVT throughout synthesis, the clock gates and tie cells that the RTL instantiates included. SLVT is
+# offered to timing repair from placement on, and flow.mk bars it from synthesis.
+export ASAP7_USE_VT                     = LVT SLVT
 
 # ABC maps the adders itself, because the stock full and half adder cells are slower at this clock
 export ADDER_MAP_FILE                   =
@@ -63,14 +77,38 @@ export PDN_TCL                          = flow/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_IO_PLACEMENT_TCL             = flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL            = flow/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL            = flow/place_repair.tcl
 export PLACE_DENSITY                    = 0.55
 export GPL_TIMING_DRIVEN                = 1
 export GPL_ROUTABILITY_DRIVEN           = 1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Clusters of up to 20 flops within 25 um feed BUFx4 to BUFx12f leaves. The root is a BUFx4, because the
+# clock pin's driver (a BUFx2) slows by 30 ps into the input of a BUFx16f. The builder's latency balancing
+# between the clock gates' tree and the registers' tree added up to 16 delay buffers (330 ps) to every
+# ungated register, so it is turned off.
+export CTS_ARGS                         = -sink_clustering_enable \
+                                          -sink_clustering_size 20 \
+                                          -sink_clustering_max_diameter 25 \
+                                          -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                          -root_buf BUFx4_ASAP7_75t_L \
+                                          -no_insertion_delay \
+                                          -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING           = 1
+export PRE_CTS_TCL                      = flow/cts_pre.tcl
+export POST_CTS_TCL                     = flow/cts_post.tcl
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
+
+# Setup is missed by several hundred picoseconds after the tree (run 04), which repair at global route
+# cannot close, so the flow goes to routing with the repair done after the tree.
+export SKIP_INCREMENTAL_REPAIR          = 1
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7

@@ -18,16 +18,26 @@ ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(FLOW_THREADS) \
        DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place clean-flow
+.PHONY: synth floorplan place cts route finish clean-flow
 
+# Synthesis maps to LVT alone. SLVT cells are left to timing repair, which counts them.
 synth:
-	$(ORFS) synth
+	$(ORFS) synth DONT_USE_CELLS='$(FLOW_DONT_USE) *_ASAP7_75t_SL'
 
 floorplan: synth
 	$(ORFS) floorplan
 
 place: floorplan
 	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+finish: route
+	$(ORFS) finish
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

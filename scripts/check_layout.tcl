@@ -366,6 +366,87 @@ foreach inst [$block getInsts] {
 result "scan flops" [expr {$plain_flops == 0 && $scan_flops > 0 && $loose == 0}] \
   "$scan_flops scan flops, $plain_flops plain flops or latches, $loose scan enables not from scan_en"
 
+# Chains: each scan input leads through SI and QN, and through buffers or inverters, to its scan output.
+# Chain 15 holds the clk_ring flops and the others the clk_core flops. No chain may end on a synchronizer's
+# first stage. The clock of a flop is traced back to its port through buffers and clock gates.
+proc driven_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} {
+        set next [[$inst findITerm CLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set next [[$inst findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set chained     [dict create]
+set chain_notes [list]
+for {set chain 0} {$chain < 16} {incr chain} {
+  set domain [expr {$chain == 15 ? "clk_ring" : "clk_core"}]
+  set net    [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last   ""
+  set ended  0
+  for {set step 0} {$step < 20000 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+      set ended 1
+      break
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        set name [$inst getName]
+        if {[dict exists $chained $name]} {
+          lappend chain_notes "$name twice on chains"
+          break
+        }
+        dict set chained $name $chain
+        if {[driven_port [[$inst findITerm CLK] getNet]] ne $domain} {
+          lappend chain_notes "$name on chain $chain is not clocked by $domain"
+        }
+        incr length
+        set last $name
+        set next [[$inst findITerm QN] getNet]
+        break
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        set next [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  if {!$ended || $length == 0} {
+    lappend chain_notes "chain $chain is broken after $length flops"
+  } elseif {[regexp {(^|\.)u_\w*(sync|reset)\.stage1} $last]} {
+    lappend chain_notes "chain $chain ends on the synchronizer stage $last"
+  }
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained} {
+  lappend chain_notes "$unchained scan flops on no chain"
+}
+result "scan chains" [expr {[llength $chain_notes] == 0}] \
+  [expr {[llength $chain_notes] ? [join [lrange $chain_notes 0 4] {; }] : "16 chains hold all [dict size $chained] scan flops"}]
+
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
