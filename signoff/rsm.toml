@@ -2,7 +2,7 @@
 # rsm.toml    Sign-off configuration of the base design
 # ============================================================================
 
-include  = "signoff/rsm.limits.toml"
+include  = ["signoff/rsm.limits.toml", "signoff/power_sources.toml"]
 design   = "design.json"
 patience = 4
 
@@ -48,3 +48,40 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement"
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["func"]
+reason = "reset pins, each sampled by the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_ring_n"]
+modes  = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so the tester drives both resets directly and holds them steady around each capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.req_toggle", "u_regs.ack_toggle"]
+reason = "request and acknowledge toggles of the ring handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core_reset.stage2"]
+modes  = ["func"]
+reason = "core reset state, which the ring node reads so that it answers not-ready and issues no request while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.req_write", "u_ring_node.req_addr", "u_ring_node.req_wdata"]
+reason = "request held by the ring node from its toggle until the acknowledge returns, and used by the core only while the synchronized toggle differs from the acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.ack_rdata"]
+reason = "read data held by the core from its acknowledge toggle until the next request, and taken by the ring node only when the synchronized acknowledge changes"
