@@ -1,0 +1,413 @@
+# ============================================================================
+# clock_tree.tcl    Skew, insertion delay and clock slew of rsm
+# ============================================================================
+
+set layout_odb  [expr {[info exists ::env(LAYOUT_ODB)]  ? $::env(LAYOUT_ODB)  : "build/flow/results/asap7/rsm/base/6_final.odb"}]
+set layout_spef [expr {[info exists ::env(LAYOUT_SPEF)] ? $::env(LAYOUT_SPEF) : "build/flow/results/asap7/rsm/base/6_final.spef"}]
+set log_dir     [expr {[info exists ::env(CLOCK_TREE_LOGS)] ? $::env(CLOCK_TREE_LOGS) : "build/checks/clock_tree"}]
+
+set modes       {func shift capture}
+set clocks      {clk_core clk_ring}
+set skew_limit  80.0
+set delay_limit 350.0
+
+# ----------------------------------------------------------------------------
+# Session of one mode at one corner
+# ----------------------------------------------------------------------------
+
+# Every mode and corner is timed in its own openroad session, because the SDC of one mode cannot be replaced
+# by the next in a session: the port delays that reference a register pin cannot be unset.
+if {[info exists ::env(CLOCK_TREE_MODE)]} {
+  set mode   $::env(CLOCK_TREE_MODE)
+  set corner $::env(CLOCK_TREE_CORNER)
+
+  read_db $layout_odb
+  set block [ord::get_db_block]
+
+  set flavours [dict create]
+  set macro_insts [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      dict set macro_insts [$inst getName] 1
+    } elseif {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+      dict set flavours $flavour 1
+    }
+  }
+
+  set nldm     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  set process  [dict get {slow SS fast FF} $corner]
+  set families {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz}
+  set libraries [list]
+  foreach flavour [dict keys $flavours] {
+    foreach family $families {
+      lappend libraries $nldm/asap7sc7p5t_[format $family [dict get {L LVT R RVT SL SLVT} $flavour] $process]
+    }
+  }
+  lappend libraries $nldm/fakeram_256x128.lib $nldm/fakeregfile_64x64.lib
+
+  # The first Liberty read sets the units of the SDC. The macro views are in ns and the constraints in ps,
+  # so the macros must come last.
+  foreach library $libraries {
+    read_liberty $library
+  }
+  if {abs([sta::unit_scale time] / 1e-12 - 1.0) > 1e-6} {
+    error "time unit is [sta::unit_scale time] s, not ps"
+  }
+  puts [list CLOCK_TREE liberty $corner [join [lsort [dict keys $flavours]] ,]]
+
+  if {$layout_spef eq "placement"} {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -placement
+  } else {
+    read_spef $layout_spef
+  }
+
+  # Record every slew limit that the SDC puts on clock paths, as set_max_transition passes it on
+  set clock_slew_limits [list]
+  rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_as_read
+  proc ::sta::set_slew_limit_clk {clock transition path_type min_max slew} {
+    if {$path_type eq "clk" && $min_max eq "max"} {
+      lappend ::clock_slew_limits [list [sta::get_name $clock] $transition [sta::time_sta_ui $slew]]
+    }
+    ::sta::set_slew_limit_clk_as_read $clock $transition $path_type $min_max $slew
+  }
+
+  # The layout flow sets FLOW_SCAN_ENABLE_FREE to leave scan_en free in func mode. Sign-off holds it low,
+  # so the variable is cleared before the SDC is read.
+  unset -nocomplain ::env(FLOW_SCAN_ENABLE_FREE)
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  sta::find_timing_cmd 1
+
+  foreach limit $clock_slew_limits {
+    puts [list CLOCK_TREE limit {*}$limit]
+  }
+
+  # Clock network
+  set network [list]
+  foreach pin [get_pins -hierarchical *] {
+    if {[sta::is_clock $pin]} {
+      lappend network $pin
+    }
+  }
+  set sources [list]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [sta::get_port_pin_error port [get_full_name $source]]
+    }
+  }
+
+  if {$layout_spef ne "placement"} {
+    set unannotated [list]
+    foreach pin $network {
+      if {[get_property $pin direction] ne "output" || [sta::parasitics_annotated $pin [sta::cmd_scene]]} {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]} {
+        lappend unannotated [get_full_name $pin]
+      }
+    }
+    puts [list CLOCK_TREE unannotated [llength $unannotated] [lrange $unannotated 0 4]]
+  }
+
+  # Arrival at the sinks, slow corner only
+  if {$corner eq "slow"} {
+    foreach name $clocks {
+      if {[get_clocks -quiet $name] eq ""} {
+        puts [list CLOCK_TREE missing $name]
+        continue
+      }
+      set registers [list]
+      set macros    [list]
+      set unclocked [list]
+      foreach pin [all_registers -clock $name -clock_pins] {
+        if {![dict exists $macro_insts [get_full_name [get_cells -of_objects $pin]]]} {
+          lappend registers $pin
+        }
+      }
+      foreach pin $network {
+        if {[get_property $pin direction] eq "input"
+            && [dict exists $macro_insts [get_full_name [get_cells -of_objects $pin]]]
+            && $name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+          lappend macros $pin
+        }
+      }
+      foreach group {registers macros} {
+        set arrivals [list]
+        foreach pin [set $group] {
+          set arrival [get_property $pin arrival_max_rise]
+          if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend arrivals [list $arrival [get_full_name $pin]]
+          } else {
+            lappend unclocked [get_full_name $pin]
+          }
+        }
+        set $group [lsort -real -index 0 $arrivals]
+      }
+      set mean [expr {[llength $registers] ? [tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / [llength $registers] : 0.0}]
+      puts [list CLOCK_TREE registers $name [llength $registers] [lindex $registers end] [lindex $registers 0] $mean]
+      puts [list CLOCK_TREE macros $name [llength $macros] [lindex $macros end] [lindex $macros 0]]
+      puts [list CLOCK_TREE unclocked $name [llength $unclocked] [lrange $unclocked 0 2]]
+
+      set buffers 0
+      foreach pin $network {
+        if {[get_property $pin direction] eq "output"
+            && [regexp {^(BUF|INV|CKINV|HB)} [get_property [get_cells -of_objects $pin] ref_name]]
+            && $name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+          incr buffers
+        }
+      }
+      puts [list CLOCK_TREE buffers $name $buffers]
+    }
+  }
+
+  # Slew at every pin of the clock network, where the SDC limits it
+  if {[llength $clock_slew_limits]} {
+    set worst [dict create]
+    set over  [dict create]
+    set pins  [dict create]
+    foreach pin [concat $sources $network] {
+      foreach clock [get_property $pin clocks] {
+        set name [get_name $clock]
+        foreach limit $clock_slew_limits {
+          lassign $limit limited transition value
+          if {$limited ne $name} {
+            continue
+          }
+          dict set pins $name [get_full_name $pin] 1
+          foreach edge {rise fall} {
+            if {$transition ni [list $edge rise_fall]} {
+              continue
+            }
+            set slew [get_property $pin slew_max_$edge]
+            set entry [list [expr {$slew - $value}] $slew $value [get_full_name $pin] $edge]
+            if {![dict exists $worst $name] || [lindex $entry 0] > [lindex [dict get $worst $name] 0]} {
+              dict set worst $name $entry
+            }
+            if {$slew > $value} {
+              dict lappend over $name $entry
+            }
+          }
+        }
+      }
+    }
+    dict for {name entry} $worst {
+      set violations [expr {[dict exists $over $name] ? [lsort -real -decreasing -index 0 [dict get $over $name]] : {}}]
+      set examples [lmap violation [lrange $violations 0 2] {lrange $violation 1 end}]
+      puts [list CLOCK_TREE slew $name [dict size [dict get $pins $name]] {*}[lrange $entry 1 end] [llength $violations] $examples]
+    }
+  }
+
+  puts [list CLOCK_TREE done $mode $corner]
+  exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+
+set inputs [list $layout_odb]
+if {$layout_spef ne "placement"} {
+  lappend inputs $layout_spef
+}
+foreach mode $modes {
+  lappend inputs constraints/$mode.sdc
+}
+foreach file $inputs {
+  if {![file readable $file]} {
+    puts "FAIL   input    $file is missing"
+    exit 1
+  }
+}
+file mkdir $log_dir
+
+set script    [file normalize [info script]]
+set failures  0
+set results   [dict create]
+
+# Sessions run side by side, one for each mode, and each one reports in its log
+proc run_sessions {corner modes} {
+  global script log_dir results failures
+  set pipes [dict create]
+  foreach mode $modes {
+    set ::env(CLOCK_TREE_MODE)   $mode
+    set ::env(CLOCK_TREE_CORNER) $corner
+    set log $log_dir/${mode}_$corner.log
+    dict set pipes $mode [open "|[list [info nameofexecutable] -no_init -no_splash -exit $script] >& $log" w]
+  }
+  unset ::env(CLOCK_TREE_MODE) ::env(CLOCK_TREE_CORNER)
+
+  dict for {mode pipe} $pipes {
+    set log $log_dir/${mode}_$corner.log
+    set crashed [catch {close $pipe}]
+    set lines [list]
+    set handle [open $log]
+    foreach line [split [read $handle] "\n"] {
+      if {[string match "CLOCK_TREE *" $line]} {
+        lappend lines [lrange $line 1 end]
+      }
+    }
+    close $handle
+    if {$crashed || [lsearch -exact -index 0 $lines done] < 0} {
+      puts "FAIL   $mode at the $corner corner did not finish, see $log"
+      incr failures
+      continue
+    }
+    dict set results $mode $corner $lines
+  }
+}
+
+proc lines_of {mode corner kind} {
+  global results
+  if {![dict exists $results $mode $corner]} {
+    return {}
+  }
+  return [lsearch -all -inline -exact -index 0 [dict get $results $mode $corner] $kind]
+}
+
+set started [clock seconds]
+run_sessions slow $modes
+
+puts "Clock tree of $layout_odb"
+puts "Parasitics:  [expr {$layout_spef eq "placement" ? "placement estimate, not for sign-off" : $layout_spef}]"
+puts "Corner:      slow (ASAP7 SS NLDM, [lindex [lindex [lines_of func slow liberty] 0] 2] cells, fakeram and fakeregfile Liberty)"
+puts "Arrival:     late rise arrival with the SDC as read (5% late derate), clocks propagated after the SDC"
+puts "Skew:        latest less earliest register arrival, macros left out"
+puts "Limits:      skew $skew_limit ps, insertion $delay_limit ps"
+puts ""
+
+# ----------------------------------------------------------------------------
+# Skew and insertion delay
+# ----------------------------------------------------------------------------
+
+set extremes [dict create]
+puts [format "%-8s %-9s %7s %6s %9s %9s %7s  %6s %9s %16s  %s" \
+        mode clock buffers sinks latest earliest skew macros latest "macro offset" verdict]
+foreach mode $modes {
+  if {![dict exists $results $mode slow]} {
+    continue
+  }
+  foreach entry [lines_of $mode slow unannotated] {
+    if {[lindex $entry 1] > 0} {
+      puts "FAIL   $mode: [lindex $entry 1] clock drivers without parasitics (e.g. [lindex $entry 2 0])"
+      incr failures
+    }
+  }
+  foreach entry [lines_of $mode slow unclocked] {
+    lassign $entry -> name count examples
+    if {$count} {
+      puts "FAIL   $mode: $count $name sink pins have no rising clock arrival (e.g. [join $examples {, }])"
+      incr failures
+    }
+  }
+  foreach name $clocks {
+    if {[lsearch -exact -index 1 [lines_of $mode slow missing] $name] >= 0} {
+      puts "FAIL   $mode: the SDC defines no clock $name"
+      incr failures
+      continue
+    }
+    set registers [lsearch -inline -exact -index 1 [lines_of $mode slow registers] $name]
+    set macros    [lsearch -inline -exact -index 1 [lines_of $mode slow macros] $name]
+    if {$registers eq "" || [lindex $registers 2] == 0} {
+      puts "FAIL   $mode: $name clocks no register"
+      incr failures
+      continue
+    }
+    lassign $registers -> -> count latest earliest mean
+    set buffers [lindex [lsearch -inline -exact -index 1 [lines_of $mode slow buffers] $name] 2]
+    if {$buffers eq "" || $buffers == 0} {
+      puts "FAIL   $mode: $name has no clock buffer, so no tree is built"
+      incr failures
+    }
+    set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+    set passed [expr {$skew <= $skew_limit && [lindex $latest 0] <= $delay_limit}]
+    set macro_count [lindex $macros 2]
+    if {$macro_count} {
+      set macro_latest [format %.1f [lindex $macros 3 0]]
+      set offsets [format "%+.1f to %+.1f" [expr {[lindex $macros 4 0] - $mean}] [expr {[lindex $macros 3 0] - $mean}]]
+      set passed [expr {$passed && $macro_latest <= $delay_limit}]
+    } else {
+      set macro_latest -
+      set offsets -
+    }
+    puts [format "%-8s %-9s %7s %6d %9.1f %9.1f %7.1f  %6d %9s %16s  %s" $mode $name $buffers $count \
+            [lindex $latest 0] [lindex $earliest 0] $skew $macro_count $macro_latest $offsets [expr {$passed ? "PASS" : "FAIL"}]]
+    dict set extremes $mode $name [list [lindex $latest 1] [lindex $earliest 1]]
+    if {!$passed} {
+      incr failures
+    }
+  }
+}
+puts ""
+puts "Macro offset is the macro clock pins' arrival less the register mean, earliest to latest."
+dict for {mode names} $extremes {
+  dict for {name pins} $names {
+    puts [format "%-8s %-9s latest at %s, earliest at %s" $mode $name {*}$pins]
+  }
+}
+puts ""
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+
+set limited [list]
+foreach mode $modes {
+  if {[llength [lines_of $mode slow limit]]} {
+    lappend limited $mode
+  }
+}
+if {![llength $limited]} {
+  puts "No SDC of [join $modes {, }] sets set_max_transition -clock_path, so there is no clock-path slew limit to check."
+} else {
+  run_sessions fast $limited
+  puts "Clock-path slew at every pin of the clock network, the worst three edges over the limit"
+  puts [format "%-8s %-6s %-9s %6s %8s %7s %5s  %-50s %s" mode corner clock pins slew limit over pin verdict]
+  foreach mode $limited {
+    foreach corner {slow fast} {
+      if {![dict exists $results $mode $corner]} {
+        continue
+      }
+      if {![llength [lines_of $mode $corner slew]]} {
+        puts "FAIL   $mode at the $corner corner: a clock-path slew limit is set but no clock pin was measured"
+        incr failures
+      }
+      foreach entry [lines_of $mode $corner slew] {
+        lassign $entry -> name pins slew limit pin edge over violations
+        puts [format "%-8s %-6s %-9s %6d %8.1f %7.1f %5d  %-50s %s" $mode $corner $name $pins $slew $limit $over \
+                "$pin $edge" [expr {$over ? "FAIL" : "PASS"}]]
+        foreach violation [lrange $violations 1 end] {
+          lassign $violation slew limit pin edge
+          puts [format "%-8s %-6s %-9s %6s %8.1f %7.1f %5s  %s" "" "" "" "" $slew $limit "" "$pin $edge"]
+        }
+        if {$over} {
+          incr failures
+        }
+      }
+    }
+  }
+  set unlimited [list]
+  foreach mode $modes {
+    if {$mode ni $limited} {
+      lappend unlimited $mode
+    }
+  }
+  if {[llength $unlimited]} {
+    puts "No clock-path slew limit in the SDC of [join $unlimited {, }]."
+  }
+}
+puts ""
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts "Sessions took [expr {[clock seconds] - $started}] s, logs in $log_dir"
+if {$failures} {
+  puts "CLOCK TREE CHECK FAILED: $failures of the items above"
+  exit 1
+}
+puts "CLOCK TREE CHECK PASSED"
