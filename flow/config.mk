@@ -110,6 +110,15 @@ export POST_CTS_TCL                     = flow/cts_post.tcl
 # cannot close, so the flow goes to routing with the repair done after the tree.
 export SKIP_INCREMENTAL_REPAIR          = 1
 
+# Global routing overflowed along the west edge of the east bank group, where M6 is the only east-west
+# signal layer over the banks (run 04), so the layers keep less in reserve there (global_route_pre.tcl).
+# The router's extra rounds took over a minute each, so it stops after ten and lets detailed routing
+# settle what is left.
+export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 \
+                                          -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION     = 10
+export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
+
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7
 
