@@ -1282,6 +1282,7 @@ module rsm_tb;
       both_lines_first(2 + order, order, 32'd7000 + 32'd1000 * order, 0);
     for (int order = 0; order < 2; order++)
       both_lines_first(3 - order, order, feed_seq[3 - order] + 32'd40, 1);
+    stored_sync_sweep();
     check_counters("window");
   endtask
 
@@ -1321,6 +1322,146 @@ module rsm_tb;
     end
     if (count != 6 + int'(resync))
       fail($sformatf("ch %0d: %0d records after both lines offered, expected %0d", ch, count, 6 + int'(resync)));
+  endtask
+
+  // Stored synchronisation cases
+  localparam int SYNC_FIRST   = 0;
+  localparam int SYNC_WINDOW  = 1;
+  localparam int SYNC_EARLIER = 2;
+
+  // Wait timeout in cycles, with TICK at 1
+  localparam int WAIT_TIMEOUT = 16;
+
+  // One 16-byte message offered on line 'l' from cycle 'start'
+  function automatic void offer_at(int l, int ch, logic [31:0] seq, longint start);
+    line_fragment fragments[$];
+    build_message(ch, seq, 16, fragments);
+    fragments[0].start_cycle = start;
+    used[ch] = 1;
+    push(l, fragments[0]);
+  endfunction
+
+  function automatic string record_text(bit gap, logic [31:0] seq, logic [31:0] count);
+    return gap ? $sformatf(" gap %0d+%0d", seq, count) : $sformatf(" %0d", seq);
+  endfunction
+
+  // Line 'armed_line' decides a synchronisation of channel 'ch' and issues it
+  // in the next cycle from its stored decision. The other line's first header
+  // of the channel reaches its head 'offset' cycles after that issue cycle,
+  // both lines being idle before. Kinds:
+  //   SYNC_FIRST    first sync at base+1, other line brings base .. base+3
+  //   SYNC_WINDOW   head wait timeout at base+24, other line brings base
+  //   SYNC_EARLIER  head wait timeout at base+40, other line brings base+20 ..
+  // A header at the head in the issue cycle cancels the stored decision, which
+  // is made again with it, so up to offset 0 the other line's header counts.
+  // The wait timer expires WAIT_TIMEOUT cycles after the held header reaches
+  // the merge, and the decision is issued a cycle later.
+  task automatic stored_sync_case(input int kind, input int ch, input int armed_line, input int offset);
+    string       kind_text [3] = '{"first synchronisation, smaller header",
+                                   "wait timeout, in-window header",
+                                   "wait timeout, smaller ahead header"};
+    int          other;
+    bit          counted;
+    logic [31:0] base;
+    logic [31:0] last;
+    longint      start;
+    longint      other_start;
+    int          log_start;
+    string       wanted;
+    string       seen;
+
+    other   = 1 - armed_line;
+    counted = offset <= 0;
+    $display("case stored sync of line %s, %s on line %s at issue cycle %0d", armed_line == 0 ? "A" : "B",
+             kind_text[kind], other == 0 ? "A" : "B", offset);
+    wait_drained();
+
+    // Unsynchronised again after a disable, or synchronised at base
+    if (kind == SYNC_FIRST) begin
+      set_channels(4'hf & ~(4'b0001 << ch));
+      wait_cycles(20);
+      set_channels(4'hf);
+      base = feed_seq[ch] + 32'd1000;
+    end else
+      base = feed_seq[ch];
+    model.gaps_forbidden[ch] = (kind == SYNC_FIRST);
+    log_start = model.log.size();
+    start     = cycle + 8;
+
+    // Traffic and expected records
+    wanted = "";
+    case (kind)
+      SYNC_FIRST: begin
+        other_start = start + 1 + offset;
+        for (int i = 1; i <= 3; i++)
+          offer_at(armed_line, ch, base + i, i == 1 ? start : 0);
+        for (int i = 0; i <= 3; i++)
+          offer_at(other, ch, base + i, i == 0 ? other_start : 0);
+        last = base + 3;
+        for (int i = counted ? 0 : 1; i <= 3; i++) begin
+          model.expect_message(ch, base + i, EXPECT_DELIVER);
+          wanted = {wanted, record_text(0, base + i, 0)};
+        end
+      end
+
+      SYNC_WINDOW: begin
+        other_start = start + 1 + WAIT_TIMEOUT + offset;
+        for (int i = 0; i < 3; i++)
+          offer_at(armed_line, ch, base + 24 + i, i == 0 ? start : 0);
+        offer_at(other, ch, base, other_start);
+        last = base + 26;
+        if (counted) begin
+          model.expect_message(ch, base, EXPECT_DELIVER);
+          model.expect_range(ch, base + 1, 23, EXPECT_GAP);
+          wanted = {record_text(0, base, 0), record_text(1, base + 1, 23)};
+        end else begin
+          model.expect_range(ch, base, 24, EXPECT_GAP);
+          wanted = record_text(1, base, 24);
+        end
+        for (int i = 24; i < 27; i++) begin
+          model.expect_message(ch, base + i, EXPECT_DELIVER);
+          wanted = {wanted, record_text(0, base + i, 0)};
+        end
+      end
+
+      default: begin
+        other_start = start + 1 + WAIT_TIMEOUT + offset;
+        for (int i = 0; i < 3; i++)
+          offer_at(armed_line, ch, base + 40 + i, i == 0 ? start : 0);
+        for (int i = 20; i < 40; i++)
+          offer_at(other, ch, base + i, i == 20 ? other_start : 0);
+        last = base + 42;
+        model.expect_range(ch, base, counted ? 20 : 40, EXPECT_GAP);
+        wanted = record_text(1, base, counted ? 20 : 40);
+        for (int i = counted ? 20 : 40; i <= 42; i++) begin
+          model.expect_message(ch, base + i, EXPECT_DELIVER);
+          wanted = {wanted, record_text(0, base + i, 0)};
+        end
+      end
+    endcase
+    restart_feed(ch, last + 1);
+    wait_drained();
+
+    seen = "";
+    for (int i = log_start; i < model.log.size(); i++)
+      if (model.log[i].channel == ch)
+        seen = {seen, record_text(model.log[i].gap, model.log[i].seq, model.log[i].beats[0][31:0])};
+    if (seen != wanted)
+      fail($sformatf("ch %0d stored sync of line %s, other line at issue cycle %0d: sent%s, expected%s", ch,
+                     armed_line == 0 ? "A" : "B", offset, seen, wanted));
+  endtask
+
+  // Sweep the other line's header from 3 cycles before to 3 after the issue cycle
+  task automatic stored_sync_sweep();
+    for (int armed_line = 0; armed_line < LINES; armed_line++)
+      for (int offset = -3; offset <= 3; offset++)
+        stored_sync_case(SYNC_FIRST, 2, armed_line, offset);
+    configure(WAIT_TIMEOUT, 1);
+    for (int kind = SYNC_WINDOW; kind <= SYNC_EARLIER; kind++)
+      for (int armed_line = 0; armed_line < LINES; armed_line++)
+        for (int offset = -3; offset <= 3; offset++)
+          stored_sync_case(kind, 1, armed_line, offset);
+    configure(64, 64);
   endtask
 
   task automatic run_race();
