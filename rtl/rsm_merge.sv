@@ -226,21 +226,23 @@ module rsm_merge
 
   logic [LINES-1:0]                sync_armed;
   logic [LINES-1:0]                sync_armed_gap;
-  logic [LINES-1:0]                other_taken;
+  logic [LINES-1:0]                other_new;
   logic [LINES-1:0]                armed;
   logic [LINES-1:0]                issuable;
 
   // A sync is decided in one cycle and issued in the next, from registers, so
   // the difference and the resync conditions stay off the issue path. A
   // waiting header does not move, and the state that gates a sync is checked
-  // again. A new header of the same channel on the other line disarms it.
+  // again. When the other line's head was empty or taken in the deciding
+  // cycle, a header of the same channel there now is new, so the stored sync
+  // is dropped and this cycle decides again with both heads.
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       armed[line]    = sync_armed[line] && active[line]
                     && (sync_armed_gap[line]
                         ? (line_synced[line] && !window_open[line] && !window_busy[line])
                         : !line_synced[line])
-                    && !(same_channel && other_taken[line]);
+                    && !(same_channel && other_new[line]);
       issuable[line] = normal[line] || armed[line];
     end
   end
@@ -250,11 +252,11 @@ module rsm_merge
       if (reset) begin
         sync_armed[line]     <= 1'b0;
         sync_armed_gap[line] <= 1'b0;
-        other_taken[line]    <= 1'b0;
+        other_new[line]      <= 1'b0;
       end else begin
         sync_armed[line]     <= (first_wanted[line] || resync_wanted[line]) && !hdr_take[line];
         sync_armed_gap[line] <= resync_wanted[line];
-        other_taken[line]    <= hdr_take[line ^ 1];
+        other_new[line]      <= !hdr_valid[line ^ 1] || hdr_take[line ^ 1];
       end
     end
   end
