@@ -137,9 +137,11 @@ late.
 A synchronisation, and a resynchronisation (section 4.5), is decided in one
 cycle and stored for its line. In the next cycle the merge checks its
 conditions again and issues the header into the merge register with
-``sync_valid``. The stored decision is cancelled when a new header of the same
-channel reaches the head of the other line in that cycle, and it is then made
-again. At most one synchronisation is issued per cycle.
+``sync_valid``. The stored decision is cancelled when the other line's head
+holds a header of the same channel and that head was empty, or its header was
+taken (issued or dropped), in the cycle of the decision. The merge then
+classifies both heads again in that cycle and may store a new decision for the
+next cycle. At most one synchronisation is issued per cycle.
 
 The completion unit loads ``next_seq`` one cycle after ``sync_valid``, while
 the header is in the merge register, and ``next_seq_delayed`` takes the new
@@ -670,8 +672,9 @@ cross through ``rsm_sync``, the address, data and read data are held stable
 while the toggle that qualifies them crosses, and the core reset reaches the
 ring node through an ``rsm_sync``.
 
-The clk_core tree is driven from the south-centre pin. Each unit has its clock
-gate near the root, and the tree is balanced below the gates. The targets at
+The clk_core tree is driven from the south-centre pin. Every clock gate takes
+the root clock, so no register sits more than one gate below the root, and the
+tree is balanced below the gates. The targets at
 the slow corner are 80 ps of skew and 350 ps of insertion delay. The macro
 clock pins are hung on the register tree 50 ps early, so that the 50 ps hold
 time on every macro input is met by the clock plan and not by buffers.
@@ -713,14 +716,16 @@ cells in front of their input registers.
 Every clock gate is an ``rsm_clock_gate`` whose enable is the functional
 enable ORed with the domain's synchronised reset, and whose test enable is
 ``scan_en``. Large registers (line buffer entries, context state, free list
-entries, ages) are gated by their write enables below the unit gates. The
+entries, ages) are gated by their write enables. Where a unit also has a unit
+gate, the write enable of such a register includes the unit enable, because
+the gates are not nested. The
 two-port macros have their read and write clocks gated by their enables,
 because free-running clocks would draw about 4.8 mW each against 1.5 mW. The
 bank clocks run free, and a bank's chip enable saves its power.
 
-With no traffic the unit gates close. The tick prescaler, the arrival stamp
-counter, the reset synchronisers and the clock tree above the unit gates keep
-running. This sets the idle power, which must stay within 15% of full load.
+With no traffic every gate closes. The tick prescaler, the arrival stamp
+counter, the reset synchronisers, the clock tree above the gates and the clock
+pins of the gates keep running. This sets the idle power, which must stay within 15% of full load.
 
 10. Resets
 ==========

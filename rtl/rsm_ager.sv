@@ -49,7 +49,7 @@ module rsm_ager
   logic                            unit_enable;
   logic                            unit_clk;
 
-  // The age gates hang below the unit gate
+  // Every gate takes clk directly
   rsm_clock_gate u_gate_unit (
     .clk       (clk),
     .reset     (reset),
@@ -96,10 +96,12 @@ module rsm_ager
     assign open_hit[i] = open_valid && open_ctx == CTX_W'(i);
     assign expired[i]  = ctx_occupied[i] && !open_hit[i] && age[i] >= timeout;
 
+    // The unit enable is ANDed in, because an open comes from the completion
+    // unit and does not by itself imply it
     rsm_clock_gate u_gate_age (
-      .clk       (unit_clk),
+      .clk       (clk),
       .reset     (reset),
-      .enable    (open_hit[i] || (tick && ctx_occupied[i])),
+      .enable    ((open_hit[i] || (tick && ctx_occupied[i])) && unit_enable),
       .scan_en   (scan_en),
       .gated_clk (age_clk)
     );

@@ -101,23 +101,13 @@ module rsm_complete
   // Clock gates
   // --------------------------------------------------------------------------
 
-  logic                      unit_enable;
-  logic                      unit_clk;
   logic                      control_enable;
   logic                      control_clk;
 
-  // Every other gate of the unit hangs below this one, so that an idle unit
-  // stops the clock of its gates as well
-  rsm_clock_gate u_gate_unit (
-    .clk       (clk),
-    .reset     (reset),
-    .enable    (unit_enable),
-    .scan_en   (scan_en),
-    .gated_clk (unit_clk)
-  );
-
+  // Every gate takes clk directly. The unit has no gate of its own, since no
+  // register would sit behind it alone.
   rsm_clock_gate u_gate_control (
-    .clk       (unit_clk),
+    .clk       (clk),
     .reset     (reset),
     .enable    (control_enable),
     .scan_en   (scan_en),
@@ -165,7 +155,7 @@ module rsm_complete
     logic             low_full;
 
     rsm_clock_gate u_gate_seq (
-      .clk       (unit_clk),
+      .clk       (clk),
       .reset     (reset),
       .enable    (retire_hit[ch] || sync_hit[ch]),
       .scan_en   (scan_en),
@@ -195,7 +185,7 @@ module rsm_complete
 
   // next_seq_delayed moves in the cycle that the old head context is cleared
   rsm_clock_gate u_gate_delayed (
-    .clk       (unit_clk),
+    .clk       (clk),
     .reset     (reset),
     .enable    (|moved),
     .scan_en   (scan_en),
@@ -271,7 +261,7 @@ module rsm_complete
     assign gap_pending = resync_gap_valid[ch] && !resync_gap_taken[ch];
 
     rsm_clock_gate u_gate_gap (
-      .clk       (unit_clk),
+      .clk       (clk),
       .reset     (reset),
       .enable    (gap_start || gap_finish),
       .scan_en   (scan_en),
@@ -315,7 +305,7 @@ module rsm_complete
                          || (retire_hit[issue.header.channel] && c1_distance == '0));
 
   rsm_clock_gate u_gate_c1 (
-    .clk       (unit_clk),
+    .clk       (clk),
     .reset     (reset),
     .enable    (issue_valid),
     .scan_en   (scan_en),
@@ -484,7 +474,7 @@ module rsm_complete
     assign land_failed  = (land_hit[0][i] && land_error[0]) || (land_hit[1][i] && land_error[1]);
 
     rsm_clock_gate u_gate_mark (
-      .clk       (unit_clk),
+      .clk       (clk),
       .reset     (reset),
       .enable    (write_hit[i] || clear_hit[i]),
       .scan_en   (scan_en),
@@ -492,7 +482,7 @@ module rsm_complete
     );
 
     rsm_clock_gate u_gate_slot (
-      .clk       (unit_clk),
+      .clk       (clk),
       .reset     (reset),
       .enable    (write_hit[i] && c1_first),
       .scan_en   (scan_en),
@@ -500,7 +490,7 @@ module rsm_complete
     );
 
     rsm_clock_gate u_gate_state (
-      .clk       (unit_clk),
+      .clk       (clk),
       .reset     (reset),
       .enable    (state_enable),
       .scan_en   (scan_en),
@@ -564,7 +554,7 @@ module rsm_complete
   logic                      c2_open;
 
   rsm_clock_gate u_gate_verdict (
-    .clk       (unit_clk),
+    .clk       (clk),
     .reset     (reset),
     .enable    (c1_valid),
     .scan_en   (scan_en),
@@ -702,11 +692,6 @@ module rsm_complete
   // --------------------------------------------------------------------------
   // Clock enables
   // --------------------------------------------------------------------------
-
-  assign unit_enable    = issue_valid || c1_valid || c2_valid || |land_valid || pick_valid
-                       || retire_valid || clear_valid || timeout_valid || freed_valid
-                       || head_gap_valid || sync_pending || |moved || gap_calc
-                       || |resync_gap_taken || |(synced & ~channel_enable);
 
   assign control_enable = issue_valid || c1_valid || c2_valid || retire_valid || clear_valid
                        || sync_pending || |moved || gap_calc || |resync_gap_taken
