@@ -7,7 +7,8 @@ OPENROAD    ?= openroad
 CONFIG      := signoff/rsm.toml
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: all test mutants model scheduler early check-layout ci signoff clean
+.PHONY: all test mutants model scheduler early check-layout ci signoff check-final scan-flush reset-xcheck \
+        clock-tree vt-share spare-density idle-power power-sources clean
 
 all: test
 
@@ -42,8 +43,44 @@ check-layout: place
 
 ci: test place early check-layout
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole sign-off rebuilds the layout to GDS, then runs the command and every project script, and
+# fails at the end if any of them failed.
+FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
+FINAL_NETLIST  = $(FLOW_RESULTS)/6_final.v
+FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
+OWN_CHECKS     = check-layout check-final scan-flush reset-xcheck clock-tree vt-share spare-density idle-power
+
+signoff: finish
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: make $$check failed"; }; \
+	done; \
+	exit $$status
+
+check-final: finish
+	LAYOUT_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl
+
+scan-flush: finish
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work build/gatesim/scan_flush
+
+reset-xcheck: finish
+	python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work build/gatesim/reset_xcheck
+
+clock-tree: finish
+	LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(FINAL_SPEF) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
+
+vt-share: finish
+	LAYOUT_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/vt_share.tcl
+
+spare-density: finish
+	LAYOUT_ODB=$(FINAL_ODB) SPARE_MAP=build/checks/spare_map.csv $(OPENROAD) -no_init -no_splash -exit scripts/spare_density.tcl
+
+idle-power: finish
+	LAYOUT_SPEF=$(FINAL_SPEF) tclsh scripts/idle_power.tcl $(FINAL_NETLIST)
+
+power-sources: floorplan
+	LAYOUT_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
 
 clean: clean-flow
 	rm -rf build/signoff build/model

@@ -84,6 +84,21 @@ delivers into gap records.
 =======
 
 ``test_mode`` high bypasses the reset synchronisers and ``scan_en`` high
-shifts the chains. Chains 0 to 14 hold ``clk_core`` registers and chain 15 the
-``clk_ring`` registers. Until the chains are stitched in the layout,
-``scan_out`` is tied low.
+shifts the chains. The chains are stitched by location after global
+placement. Chains 0 to 14 hold about 812 ``clk_core`` registers each and chain
+15 the 54 ``clk_ring`` registers. Every register of the kit's scan flops has
+only an inverted output, so each stage inverts the shifted data, and a chain
+of odd length delivers the pattern inverted. Every clock gate passes the clock
+while ``scan_en`` is high. Spare flops are on the chains, so a respin that
+uses one changes the chain's contents but not its length.
+
+8. Spare cells
+==============
+
+Spare modules of a scan flop and eight gates (two NAND2, NOR2, AOI22, OAI22,
+AO22 used as a multiplexer, inverter, buffer and XOR2) stand on a 25 um grid,
+with two more modules in each square within 30 um of the merge and of the
+register block. Their inputs are tied low through one tie cell for each
+square, and their flops take the root clock. ``make spare-density`` writes
+the spare-cell map (instance, cell, position and square) to
+``build/checks/spare_map.csv``.
