@@ -116,7 +116,11 @@ export SKIP_INCREMENTAL_REPAIR          = 1
 # settle what is left.
 export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                           -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION     = 10
+
+# Detailed routing of this layout took 18 minutes a round (43,231 violations after the first, 19,899 well
+# into the second, run 04). The rounds are cut to two until the clock tree and the congestion at the
+# east bank group are mended, so that a pass reaches GDS within the day.
+export DETAILED_ROUTE_END_ITERATION     = 2
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 
 export MIN_ROUTING_LAYER                = M2
