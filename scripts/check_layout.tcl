@@ -392,6 +392,35 @@ proc driven_port {net} {
   return ""
 }
 
+# Scan flops whose SI a net reaches, and ports, directly or through buffers and inverters
+proc scan_loads {net} {
+  set found {}
+  set ports {}
+  set nets  [list $net]
+  for {set index 0} {$index < [llength $nets] && $index < 256} {incr index} {
+    foreach bterm [[lindex $nets $index] getBTerms] {
+      lappend ports [$bterm getName]
+    }
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[regexp {^(BUF|INV)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $found $ports]
+}
+
 set chained     [dict create]
 set chain_notes [list]
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -401,37 +430,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set last   ""
   set ended  0
   for {set step 0} {$step < 20000 && $net ne "NULL"} {incr step} {
-    if {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
+    lassign [scan_loads $net] found ports
+    if {[llength $found] == 0 && "scan_out\[$chain\]" in $ports} {
       set ended 1
       break
     }
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+    if {[llength $found] != 1} {
+      if {[llength $found] > 1} {
+        lappend chain_notes "chain $chain forks after $length flops"
       }
-      set inst   [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      set pin    [[$iterm getMTerm] getName]
-      if {[string match SDF* $master] && $pin eq "SI"} {
-        set name [$inst getName]
-        if {[dict exists $chained $name]} {
-          lappend chain_notes "$name twice on chains"
-          break
-        }
-        dict set chained $name $chain
-        if {[driven_port [[$inst findITerm CLK] getNet]] ne $domain} {
-          lappend chain_notes "$name on chain $chain is not clocked by $domain"
-        }
-        incr length
-        set last $name
-        set next [[$inst findITerm QN] getNet]
-        break
-      } elseif {[regexp {^(BUF|INV)} $master]} {
-        set next [[lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0] getNet]
-        break
-      }
+      break
     }
+    set inst [lindex $found 0]
+    set name [$inst getName]
+    if {[dict exists $chained $name]} {
+      lappend chain_notes "$name twice on chains"
+      break
+    }
+    dict set chained $name $chain
+    if {[driven_port [[$inst findITerm CLK] getNet]] ne $domain} {
+      lappend chain_notes "$name on chain $chain is not clocked by $domain"
+    }
+    incr length
+    set last $name
+    set next [[$inst findITerm QN] getNet]
     set net $next
   }
   if {!$ended || $length == 0} {
