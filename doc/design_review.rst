@@ -126,7 +126,9 @@ the bench run (``+test=NAME``), model or flow run that covers it.
      - minor
      - Each line's write buses run on M6 over their own bank row, and the
        spine carries the read bus alone.
-     - flow: global route
+     - run 04, global route: 304 overflowing cells at the west edge of the
+       east bank group with a quarter of each layer in reserve, and none
+       with a tenth kept on M2 to M4 and no reserve above
    * - R14
      - The two-port macros drew about 4.8 mW each with free-running clocks,
        against 1.5 mW.
