@@ -9,7 +9,9 @@ Runs
 
 Each run that decided something has a record beside this table. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) in the func mode unless a record says
-otherwise.
+otherwise. Area is standard cells and macros. From run 04 on, slack and DRC
+come from ``signoff`` on the final database, and the DRC column counts the
+markers that a stock block does not have.
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -17,4 +19,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 01    f135c7f     synthesis                  n/a        n/a         n/a       n/a        n/a        30,035
 02    d0a9ab0     placement (ideal clocks)   -34.3      -0.60       +11.3     n/a        n/a        33,255
 03    170af96     placement (ideal clocks)   +4.7       0           n/a       n/a        n/a        32,965
+04    30c1675     GDS, whole sign-off        -168.6     -33.9       -371.6    0          1,162      33,387
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
