@@ -79,7 +79,7 @@ The main ones and their causes:
 - The VDD drop reads 3.54% with one feed point a bump.
 - Three squares of 25 um lack their spares, because modules spill across
   square edges when they are legalized.
-- The ``tkeep`` inputs and some others are unread and not yet listed.
+- The `tkeep` inputs and some others are unread and not yet listed.
 - Four mutants of the all-modules draw and five of the control draw survive
   (both draws pass their bars). Two change only an egress clock-gate enable,
   one makes line B arm a synchronisation that line A's always wins, and one
