@@ -928,18 +928,57 @@ on its scan chains, and have their inputs tied low.
 ==========
 
 The respin changes two things, with no instance added, removed, resized or
-moved. Only spare-cell connections and interconnect change.
+moved. Only spare-cell connections and interconnect change. The base design is
+revision 1.0 and the respin revision 1.1.
 
-* Tie rule. A same-cycle tie goes to the line that won last, meaning the line
-  of the most recent header issued into the completion pipeline (line A after
-  reset), and the other copy is dropped as a duplicate. It takes one spare flop
-  and fewer than 15 gates in the merge.
-* Sticky timeout flags. STATUS[15:12] become write-one-to-clear flags, bit
-  12 + ch set when a context timeout or a head timeout of channel ch is
-  accepted. They take four clk_core spare flops and about 20 gates beside the
-  register block. The reserved bits already reach the read multiplexer as wires
-  tied low, and the status register has its write strobe, so only spare
-  connections change.
+14.1 Tie rule
+-------------
 
-The respin is proved equivalent to the base RTL with these two changes, and is
-signed off to the same limits.
+A same-cycle tie goes to the line that won last, and the other copy is dropped
+at the merge as the losing side of a tie and counted as a duplicate of its
+line. The rules below define "won last".
+
+* ``last_winner`` holds the line of the most recent header loaded into the
+  merge register, that is, issued into the completion pipeline. It is line A
+  after a core reset, so a tie in the first cycle after the reset goes to A.
+* A header counts as won when it is issued, whatever C1 or C2 then decides.
+  A winner that C1 finds late, or that C2 drops as a duplicate or for want of
+  a slot, still sets ``last_winner``.
+* A header dropped at the merge (late, a known duplicate, a disabled channel,
+  the losing side of a tie) or held there ahead of the window is not issued,
+  so it leaves ``last_winner`` unchanged. When both copies of a tied fragment
+  are dropped or held, nothing is issued and ``last_winner`` keeps its value.
+* Headers of different fragments are arbitrated as in the base design
+  (section 4.6). Only the choice within a tie changes.
+
+The rule takes one spare flop and fewer than 15 gates in the merge.
+
+14.2 Timeout flags
+------------------
+
+STATUS[15:12] become write-one-to-clear flags. Bit 12 + ch is set when the ager
+times out a message of channel ch, by a context timeout or a head timeout
+(section 7.3). The ager reports each timeout to the register block as an event
+of its channel, and the flag is set at the end of the second clk_core cycle
+after the ager decides the timeout, like the other STATUS bits. Their
+other rules follow STATUS[11:0].
+
+* A ring write to STATUS with a 1 in bit 12 + ch clears the flag, and a 0
+  leaves it.
+* A timeout of channel ch and a clear of bit 12 + ch in the same cycle leave
+  the flag set, so no timeout is lost.
+* A core reset clears the four flags. A ring reset alone leaves them.
+
+The flags take four clk_core spare flops and about 20 gates beside the
+register block. The reserved bits already reach the read multiplexer as wires
+tied low, and the timeout events and the status write strobe already reach the
+register block, so only spare connections change.
+
+14.3 Implementation
+-------------------
+
+The respin's RTL and testbench changes are patches in ``eco/``, applied by
+make to a copy of the design. The layout change is a script on the base's
+routed database that reconnects spare cells and reroutes the touched nets
+incrementally. The respin is proved equivalent to the synthesised patched RTL
+and is signed off to the same limits as the base.

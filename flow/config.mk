@@ -58,9 +58,10 @@ export SYNTH_REPEATABLE_BUILD           = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export CORE_UTILIZATION                 = 53
-export CORE_ASPECT_RATIO                = 0.625
-export CORE_MARGIN                      = 2
+# The outline is fixed at RTL freeze, 53% starting utilization of the frozen RTL at 1.6:1 (run 04), so a
+# change of synthesis settings cannot move it
+export DIE_AREA                         = 0 0 312.72 196.78
+export CORE_AREA                        = 2 2 310.72 194.78
 
 export MACRO_PLACE_HALO                 = 2 2
 export MACRO_ROWS_HALO_X                = 2

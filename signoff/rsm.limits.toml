@@ -74,3 +74,15 @@ min = 115.0
 [[goal]]
 figure = "bench_latency_cycles"       # latency run, single-fragment message, no contention
 max = 12
+
+# Outline, fixed at RTL freeze: 53% starting utilisation, 1.6:1
+
+[[goal]]
+figure = "die_area_um2"               # 312.72 x 196.78 um with a 2 um core margin
+max = 61600
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.58
+max = 1.62
