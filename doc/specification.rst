@@ -883,21 +883,64 @@ Clocks, resets, test                        south centre  36
 
 The grid has M1 and M2 rails, M5 and M6 straps with a macro grid over the
 banks, and an M8 and M9 mesh. Signals route up to M7, so M8 and M9 carry power
-alone. The supply comes from the chip's bumps, modelled as source points on the
-top straps at a 50 µm pitch for each rail. The inputs of the static IR drop
-analysis are listed below.
+alone. The M9 straps are 1.6 µm wide, and each rail has one every 12.5 µm.
+
+12.1 Bumps
+----------
+
+The supply comes from the chip's bumps. Until the chip's bump map is fixed,
+the drop analysis uses the planning figures below.
+
+==========================================  ================================
+Planning figure                             Value
+==========================================  ================================
+Bump pitch, each rail                       50 µm
+VSS array offset from the VDD array         25 µm in x and in y
+First VDD bump from the core origin         12.5 µm in x and in y
+Pad, centred on its bump                    16 µm square
+==========================================  ================================
+
+Each bump is modelled as its pad, with source points along every M9 strap of
+its rail that the pad spans. The pad shorts those straps, and M9 is thin
+(0.4 Ω per square at sign-off), so a single point on one strap would force the
+whole current of a bump through the strap around it. On run 04's database the
+VDD drop falls from 3.54% with one point a bump to 2.42% with the pads. A
+16 µm pad spans one or two straps of its rail, depending on where the bump
+array falls on the grid. With the offsets above, each VDD pad spans two straps
+and each VSS pad one. With the VDD array moved by 6.25 µm so that each of its
+pads spans one strap, VDD reads 2.57% on the same database. Only bumps centred on the die are counted, and a bump
+whose pad spans no strap of its rail stops the generation of the sources.
+
+12.2 Static drop
+----------------
+
+The inputs of the static drop analysis are listed below. The drop is judged at
+the typical corner, where the power of the workload is computed.
 
 ===========================================  =============================
 Input                                        Value
 ===========================================  =============================
-Supply, slow corner                          0.63 V
-Limit, each rail (3%)                        18.9 mV
-Each payload bank                            3 mW (4.8 mA)
-Each two-port macro                          1.5 mW (2.4 mA)
-All macros                                   52.5 mW (83 mA)
+Supply, typical corner                       0.70 V
+Limit, each rail (3%)                        21.0 mV
+Each payload bank                            3 mW above its Liberty power
+Each two-port macro                          1.5 mW above its Liberty power
 Standard cells                               workload activity, from the
                                              power report
 ===========================================  =============================
+
+The drop of run 04's database with the pads as sources is given below for
+both corners. Except for VSS at the slow corner, the peak lies on the M1 and M2
+rails under the clock buffer ``clkbuf_2_2_1_clk_core`` at (273.7, 83.4). It
+sits at the west end of a short row beside bank 15, 4.6 µm from the nearest M5
+strap, so its current runs along the thin rails. The slow corner's VSS peak is
+at the two-port macro ``u_complete.u_map_low.u_ram``.
+
+=================================  ================  ================
+Corner                             VDD               VSS
+=================================  ================  ================
+Typical, 0.70 V                    2.42% (16.9 mV)   2.46% (17.2 mV)
+Slow, 0.63 V                       2.45% (15.5 mV)   2.66% (16.8 mV)
+=================================  ================  ================
 
 13. Scan and spare cells
 ========================
