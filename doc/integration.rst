@@ -102,3 +102,129 @@ register block. Their inputs are tied low through one tie cell for each
 square, and their flops take the root clock. ``make spare-density`` writes
 the spare-cell map (instance, cell, position and square) to
 ``build/checks/spare_map.csv``.
+
+9. Hand-off views
+=================
+
+``make views`` builds the views of one routed revision from the flow's results
+folder (``VIEWS_RESULTS``) into an output folder of its own (``VIEWS_OUT``,
+``build/views/base`` by default). The timing, power and IR reports are taken
+from the sign-off run of the same revision (``VIEWS_SIGNOFF``), and the build
+stops if that run read another database than the one in the results folder.
+The file ``MANIFEST`` in the output folder gives one line for each view, with
+the first 16 digits of its SHA-256, its corner, its mode and its source.
+
+9.1 Views
+---------
+
+The views are listed below. CORNER stands for ``slow``, ``typical`` and
+``fast``, and MODE for ``func``, ``shift`` and ``capture``.
+
+=============================  ========  ========  ==============================================
+File                           Corner    Mode      Content
+=============================  ========  ========  ==============================================
+``gds/rsm.gds``                all       all       layout, the flow's final GDS
+``lef/rsm.lef``                all       all       abstract for placement and routing
+``netlist/rsm.v``              all       all       final netlist, without supply connections
+``lib/rsm_CORNER.lib``         each      func      timing model
+``spef/rsm_CORNER.spef``       each      all       parasitics of the final layout
+``sdc/MODE.sdc``               all       each      block constraints as signed off
+``sdc/common.sdc``             all       all       port groups, loads and derates of every mode
+``sdc/6_final.sdc``            all       func      constraints as the layout flow wrote them
+``timing/``                    each      each      worst setup and hold slack and paths
+``power/``                     typical   func      power of the sustained workload
+``ir/``                        typical   func      static drop of each rail
+``spare/spare_map.csv``        all       all       spare cells with cell, position and square
+=============================  ========  ========  ==============================================
+
+The abstract is written by OpenROAD from the final database. M1 to M7 are
+obstructed over the whole outline. The signal pins lie on M4 at the west and
+east edges and on M5 at the north and south edges. The straps of the supply
+mesh are given as pin shapes of ``VDD`` and ``VSS`` on M8 and M9 instead of
+obstructions, so that the chip can join the mesh on either layer and place its
+bumps on the M9 straps.
+
+Each timing model is written in an OpenROAD session of its own, in which only
+that corner's libraries are loaded, because with several corners loaded the
+fast model takes the slow corner's clock-to-output. The session extracts the
+corner's SPEF from the final database with the platform's OpenRCX rules and
+reads the function constraints through ``constraints/views.sdc``. That file
+reads ``func.sdc`` with ``set_driving_cell`` turned off, since the model
+generator would otherwise add the delay of the BUFx2 that drives every input,
+the clock ports included, to each arc. The chip's own drivers are timed
+against the pin capacitances of the model instead. The models include the
+block's 5% derate and the 10% derate of the typical-only macros. ASAP7 has one
+set of extraction rules, so the three SPEF files carry the same values.
+
+``make views`` loads each model in OpenSTA and stops unless the nominal supply
+rises and the clock-to-output of every output falls from slow to typical to
+fast. ``lib/clock_to_output.txt`` lists these delays at the 4 fF port load.
+
+The mode constraints are read from the block's root, because they source
+``common.sdc`` and the sign-off tool's clock arrival helper. The copies in
+``sdc/`` record what was signed off. ``6_final.sdc`` is the function mode with
+``scan_en`` left free, as the layout flow used it, with every port delay
+written against a fixed register clock pin, so that it reads without the
+helper. ``timing/summary.txt`` gives the sign-off verdict and, for each mode
+and corner, the worst setup and hold slack with the count of endpoints that
+miss. The power and IR reports carry the sign-off's notes, and both are
+estimates, because the macros' power comes from their typical Liberty views.
+
+9.2 Corners
+-----------
+
+The corners of the views are listed below. The macros have a typical view only,
+which serves every corner under the derate of ``common.sdc``.
+
+=========  ==========  ======  ===========  ========
+Corner     Libraries   Supply  Temperature  Sign-off
+=========  ==========  ======  ===========  ========
+slow       SS          0.63 V  100 C        SS
+typical    TT          0.70 V  25 C         TT
+fast       FF          0.77 V  0 C          FF
+=========  ==========  ======  ===========  ========
+
+9.3 Use in the chip
+-------------------
+
+The chip places the same abstract eight times and reads the same model for
+every copy. Flat timing reads the netlist once and the SPEF of the corner for
+each copy under that copy's instance path. The chip must not derate the
+models' arcs again, because they already carry the block's derate.
+
+``clk_core`` runs at 900 MHz and ``clk_ring`` at 100 MHz, asynchronous to each
+other. Every port is timed on one of the two clocks, as section 3 lists, and
+the paths between the clocks lie inside the block, where its own constraints
+bound them. The chip therefore needs no exception between the clocks for the
+block. Each model gives the insertion delay of its clock pins as
+``min_clock_tree_path`` and ``max_clock_tree_path``. The chip's clock tree must
+reach each copy's clock pins early by that delay, so that the block's registers
+see the edge together with the chip's registers.
+
+The port budgets of section 3 count from that common edge and give the chip's
+share of each port path, 440 ps at the ingress ports and 550 ps at the egress
+ports. An input may arrive that long after the launching clock edge, the chip
+register's clock-to-output included. An output must reach its capturing
+register within that time, setup included. A signed-off revision meets hold
+with 0 ps of external delay on every input, so the chip needs no hold delay in
+front of it. A ring hop between two copies has 4.5 ns on each side and is timed
+on ``clk_ring`` by the two models. The models check these paths directly at the
+chip, and the budgets show how each path is shared.
+
+The resets of every copy are asynchronous and pass a two-flop synchroniser of
+their own clock, so the chip can drive them without a timing relation to
+either clock. The models give the reset pins only the one-period bound of the
+block's constraints. The minimum length and the joint reset at power-up are
+given in section 2. A core reset of one copy leaves its ring node passing
+frames, but a ring reset of any copy holds its ``ring_out_valid`` low and loses
+the frames that reach it (interface description, section 8). The chip should
+therefore reset the ring of all eight copies together, or keep the ring idle
+while one of them is in reset. In the shift and capture modes ``test_mode``
+bypasses the synchronisers, and the tester drives both resets as ordinary
+inputs of the 10 ns test clocks.
+
+The models describe the function mode only, with ``test_mode`` and ``scan_en``
+held low, so they carry no arcs from those two pins. The chip times the shift
+and capture modes flat, with the netlist, the SPEF and the block's
+``shift.sdc`` and ``capture.sdc``. The power report covers one copy, and the
+chip's package budget counts eight.
