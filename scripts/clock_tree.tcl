@@ -78,6 +78,15 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
   # so the variable is cleared before the SDC is read.
   unset -nocomplain ::env(FLOW_SCAN_ENABLE_FREE)
   read_sdc constraints/$mode.sdc
+
+  # With SE held at 1 by case analysis, OpenSTA gives the ICGs and every sink behind them no rising
+  # arrival, so the case on scan_en is removed again in this session. The CLK to GCLK rise arc of the ICG
+  # has no condition on SE, so the rising arrival and slew at every sink stay those of the shift mode.
+  set scan_enable [sta::get_port_pin_error port scan_en]
+  if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
+    unset_case_analysis [get_ports scan_en]
+    puts [list CLOCK_TREE released scan_en]
+  }
   set_propagated_clock [all_clocks]
   sta::find_timing_cmd 1
 
@@ -115,42 +124,54 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
 
   # Arrival at the sinks, slow corner only
   if {$corner eq "slow"} {
+
+    # Sinks are found from the cells, so that a sink which no clock reaches is still counted
+    set sink_pins [dict create]
+    foreach pin [all_registers -clock_pins] {
+      if {![dict exists $macro_insts [get_full_name [get_cells -of_objects $pin]]]} {
+        dict set sink_pins [get_full_name $pin] [list registers $pin]
+      }
+    }
+    foreach cell [get_cells -hierarchical *] {
+      if {![dict exists $macro_insts [get_full_name $cell]]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell] {
+        set port [$pin liberty_port]
+        if {$port ne "NULL" && [get_property $pin direction] eq "input" && [get_property $port is_clock]} {
+          dict set sink_pins [get_full_name $pin] [list macros $pin]
+        }
+      }
+    }
+
+    set sinks [dict create]
+    set unclocked [list]
+    dict for {pin_name entry} $sink_pins {
+      lassign $entry group pin
+      set arrival [get_property $pin arrival_max_rise]
+      set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+      if {![llength $names] || ![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+        lappend unclocked $pin_name
+        continue
+      }
+      foreach name $names {
+        dict lappend sinks [list $name $group] [list $arrival $pin_name]
+      }
+    }
+    puts [list CLOCK_TREE sinks [dict size $sink_pins] [llength $unclocked] [lrange [lsort $unclocked] 0 2]]
+
     foreach name $clocks {
       if {[get_clocks -quiet $name] eq ""} {
         puts [list CLOCK_TREE missing $name]
         continue
       }
-      set registers [list]
-      set macros    [list]
-      set unclocked [list]
-      foreach pin [all_registers -clock $name -clock_pins] {
-        if {![dict exists $macro_insts [get_full_name [get_cells -of_objects $pin]]]} {
-          lappend registers $pin
-        }
-      }
-      foreach pin $network {
-        if {[get_property $pin direction] eq "input"
-            && [dict exists $macro_insts [get_full_name [get_cells -of_objects $pin]]]
-            && $name in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-          lappend macros $pin
-        }
-      }
       foreach group {registers macros} {
-        set arrivals [list]
-        foreach pin [set $group] {
-          set arrival [get_property $pin arrival_max_rise]
-          if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-            lappend arrivals [list $arrival [get_full_name $pin]]
-          } else {
-            lappend unclocked [get_full_name $pin]
-          }
-        }
-        set $group [lsort -real -index 0 $arrivals]
+        set key [list $name $group]
+        set $group [lsort -real -index 0 [expr {[dict exists $sinks $key] ? [dict get $sinks $key] : {}}]]
       }
       set mean [expr {[llength $registers] ? [tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / [llength $registers] : 0.0}]
       puts [list CLOCK_TREE registers $name [llength $registers] [lindex $registers end] [lindex $registers 0] $mean]
       puts [list CLOCK_TREE macros $name [llength $macros] [lindex $macros end] [lindex $macros 0]]
-      puts [list CLOCK_TREE unclocked $name [llength $unclocked] [lrange $unclocked 0 2]]
 
       set buffers 0
       foreach pin $network {
@@ -275,6 +296,11 @@ puts "Clock tree of $layout_odb"
 puts "Parasitics:  [expr {$layout_spef eq "placement" ? "placement estimate, not for sign-off" : $layout_spef}]"
 puts "Corner:      slow (ASAP7 SS NLDM, [lindex [lindex [lines_of func slow liberty] 0] 2] cells, fakeram and fakeregfile Liberty)"
 puts "Arrival:     late rise arrival with the SDC as read (5% late derate), clocks propagated after the SDC"
+foreach mode $modes {
+  if {[llength [lines_of $mode slow released]]} {
+    puts "             $mode with the case on scan_en removed, so that the edge passes the clock gates"
+  }
+}
 puts "Skew:        latest less earliest register arrival, macros left out"
 puts "Limits:      skew $skew_limit ps, insertion $delay_limit ps"
 puts ""
@@ -296,12 +322,13 @@ foreach mode $modes {
       incr failures
     }
   }
-  foreach entry [lines_of $mode slow unclocked] {
-    lassign $entry -> name count examples
-    if {$count} {
-      puts "FAIL   $mode: $count $name sink pins have no rising clock arrival (e.g. [join $examples {, }])"
-      incr failures
-    }
+  set sink_count [lindex [lines_of $mode slow sinks] 0]
+  if {$sink_count eq ""} {
+    puts "FAIL   $mode: no sink count in the log"
+    incr failures
+  } elseif {[lindex $sink_count 2]} {
+    puts "FAIL   $mode: [lindex $sink_count 2] of [lindex $sink_count 1] sink pins have no rising clock arrival (e.g. [join [lindex $sink_count 3] {, }])"
+    incr failures
   }
   foreach name $clocks {
     if {[lsearch -exact -index 1 [lines_of $mode slow missing] $name] >= 0} {

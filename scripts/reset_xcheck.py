@@ -11,7 +11,7 @@ import time
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from scan_flush import ROOT, CheckError, Netlist, build_models, load_cells, netlist_file, simulate
+from scan_flush import CLOCK_TO_OUTPUT, ROOT, CheckError, Netlist, build_models, load_cells, netlist_file, simulate
 
 
 def main():
@@ -29,7 +29,9 @@ def main():
         netlist = Netlist(path)
         cells = load_cells(netlist.types)
         netlist.connect(cells)
-        sources = build_models(netlist.types, cells, Path(arguments.work) / "cells")
+        # Flop outputs switch after every clock buffer has, as in the flush, so that the depth of the tree
+        # cannot make a register sample its neighbour's new value
+        sources = build_models(netlist.types, cells, Path(arguments.work) / "cells", output_delay=CLOCK_TO_OUTPUT)
         sources += [path, ROOT / "tb" / "scan" / "reset_xcheck_tb.sv"]
         lines = simulate(sources, "reset_xcheck_tb", [], Path(arguments.work), "xcheck.log",
                          arguments.timeout)

@@ -15,6 +15,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CHAINS = 16
 RING_CHAIN = 15
+CLOCK_TO_OUTPUT = 0.1
 SUFFIXES = {"L": "LVT", "SL": "SLVT", "R": "RVT", "SRAM": "SRAM"}
 
 
@@ -517,7 +518,7 @@ def display(name):
 # Cell models
 # ============================================================================
 
-def build_models(types, cells, directory):
+def build_models(types, cells, directory, output_delay=None):
     """Kit Verilog renamed to the thresholds of the netlist, and the project's macro models."""
     kit = platform_dir() / "verilog" / "stdcell"
     directory.mkdir(parents=True, exist_ok=True)
@@ -525,6 +526,7 @@ def build_models(types, cells, directory):
     suffixes = {cell_suffix(name) for name in types} - {None}
     sources = sorted(kit.glob("asap7sc7p5t_*_RVT_TT_*.v")) + [kit / "empty.v"]
     defined = set()
+    delayed = set()
     for suffix in sorted(suffixes):
         for source in sources:
             if not source.exists():
@@ -538,6 +540,9 @@ def build_models(types, cells, directory):
             text = text.replace("delayed_", "")
             if "specify" in text or re.findall(r"^\s*module\s+(\w+)", text, re.M) != modules:
                 raise CheckError(f"{source.name}: timing sections not stripped cleanly")
+            if output_delay is not None:
+                text, names = delay_flop_outputs(text, types, cells, output_delay)
+                delayed.update(names)
             defined.update(modules)
             target = directory / source.name.replace("_RVT_", f"_{SUFFIXES[suffix]}_").replace(
                 "empty.v", f"empty_{suffix}.v")
@@ -553,7 +558,30 @@ def build_models(types, cells, directory):
     missing = sorted(name for name in types if name not in defined)
     if missing:
         raise CheckError(f"no simulation model for {', '.join(missing)}")
+    undelayed = sorted(name for name in types if cells[name].role in ("scan_flop", "flop") and name not in delayed)
+    if output_delay is not None and undelayed:
+        raise CheckError(f"no output delay in the model of {', '.join(undelayed)}")
     return files
+
+
+def delay_flop_outputs(text, types, cells, delay):
+    """Flop outputs of the netlist's cell types switch a fixed time after the clock edge."""
+    delayed = set()
+    for name in sorted(types):
+        if name not in cells or cells[name].role not in ("scan_flop", "flop"):
+            continue
+        module = re.search(r"^\s*module\s+" + re.escape(name) + r"\b.*?^\s*endmodule\b", text, re.M | re.S)
+        if not module:
+            continue
+        delayed.add(name)
+        body = module.group()
+        for pin in cells[name].outputs():
+            driver = re.compile(r"^(\s*(?:buf|not))(\s*\(\s*" + re.escape(pin) + r"\s*,)", re.M)
+            if len(driver.findall(body)) != 1:
+                raise CheckError(f"{name}: output {pin} is not driven by exactly one buf or not")
+            body = driver.sub(lambda match: f"{match.group(1)} #({delay}){match.group(2)}", body)
+        text = text[:module.start()] + body + text[module.end():]
+    return text, delayed
 
 
 def netlist_file(path, work, timeout):
@@ -822,7 +850,11 @@ def main():
         active = write_chain_header(chains, header)
         results = {}
         if active and not arguments.trace_only:
-            sources = build_models(netlist.types, cells, work / "cells")
+            # Without their timing sections the kit models have no delay, and a flop behind a deeper clock
+            # buffer would sample a delta cycle after its neighbour has shifted. Every flop output switches
+            # CLOCK_TO_OUTPUT ns after its edge instead, with the clock tree left at zero delay. Shift hold
+            # across the skew of the tree is left to STA in the shift mode.
+            sources = build_models(netlist.types, cells, work / "cells", output_delay=CLOCK_TO_OUTPUT)
             sources += [path, ROOT / "tb" / "scan" / "scan_flush_tb.sv"]
             lines = simulate(sources, "scan_flush_tb", [work.resolve()], work, "flush.log", arguments.timeout)
             results = read_flush(lines)

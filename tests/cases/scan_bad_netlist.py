@@ -69,7 +69,7 @@ def first_flop_behind(netlist, cells, port):
 
 def main():
     parser = argparse.ArgumentParser(description="Write a broken copy of a gate-level netlist")
-    parser.add_argument("case", choices=["cut-chain", "gate-test-low", "floating-reset"])
+    parser.add_argument("case", choices=["cut-chain", "scan-enable-low", "gate-test-low", "floating-reset"])
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--chain", type=int, default=7)
@@ -89,6 +89,16 @@ def main():
         victim = flops[len(flops) // 2]
         text = rewire(text, victim, "SI", "1'b0")
         print(f"{display(victim)}: SI tied low, position {len(flops) // 2} of chain {arguments.chain}")
+
+    # Scan enable of the chain's middle flop tied low, which the trace cannot see
+    elif arguments.case == "scan-enable-low":
+        chains, _ = trace_chains(netlist, cells)
+        flops = chains[arguments.chain].flops
+        if not flops:
+            sys.exit(f"chain {arguments.chain} holds no flop")
+        victim = flops[len(flops) // 2]
+        text = rewire(text, victim, "SE", "1'b0")
+        print(f"{display(victim)}: SE tied low, position {len(flops) // 2} of chain {arguments.chain}")
 
     # Test enable of the clock gate above the chain's middle flop tied low
     elif arguments.case == "gate-test-low":
