@@ -36,7 +36,7 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
 check-layout: place
-	LAYOUT_ODB=$(PLACED_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl
+	LAYOUT_ODB=$(PLACED_ODB) SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
@@ -60,7 +60,7 @@ signoff: finish
 	exit $$status
 
 check-final: finish
-	LAYOUT_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl
+	LAYOUT_ODB=$(FINAL_ODB) SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl
 
 scan-flush: finish
 	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work build/gatesim/scan_flush

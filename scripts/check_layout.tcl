@@ -40,7 +40,7 @@ foreach line [split [read $config] "\n"] {
   }
 }
 close $config
-foreach key {CORE_UTILIZATION CORE_ASPECT_RATIO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER} {
+foreach key {DIE_AREA CORE_AREA MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key]} {
     puts "FAIL   settings                           $key is not set in $flow_config"
     exit 1
@@ -70,16 +70,33 @@ foreach inst [$synth_block getInsts] {
 set core_area   [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100.0 * $start_area / $core_area}]
 result "starting utilization" \
-  [expr {[dict get $settings CORE_UTILIZATION] == 53 && abs($utilization - 53.0) <= 0.5}] \
-  [format "%.2f%% of %.0f um2 (setting %s)" $utilization $core_area [dict get $settings CORE_UTILIZATION]]
+  [expr {abs($utilization - 53.0) <= 0.5}] \
+  [format "%.2f%% of %.0f um2, synthesized cells and macros over the core" $utilization $core_area]
+
+# The outline is set by coordinates, so the settings must give the database's die. The floorplan snaps the
+# core to whole rows and sites, which moves its edges by less than a row.
+proc core_snapped {set placed dbu} {
+  foreach a $set b $placed {
+    if {abs($a - $b) > 0.3 * $dbu} {
+      return 0
+    }
+  }
+  return 1
+}
 
 set die_ratio  [expr {double([$die dx]) / [$die dy]}]
 set core_ratio [expr {double([$core dx]) / [$core dy]}]
-set setting_ratio [expr {1.0 / [dict get $settings CORE_ASPECT_RATIO]}]
+set die_um2    [expr {[microns [$die dx]] * [microns [$die dy]]}]
+set set_die    [lmap value [dict get $settings DIE_AREA] {expr {round($value * $dbu)}}]
+set set_core   [lmap value [dict get $settings CORE_AREA] {expr {round($value * $dbu)}}]
+set placed_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set placed_core [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 result "outline 1.6:1" \
-  [expr {abs($die_ratio / 1.6 - 1.0) <= 0.02 && abs($core_ratio / 1.6 - 1.0) <= 0.02 && abs($setting_ratio / 1.6 - 1.0) <= 0.02}] \
-  [format "die %.2f x %.2f um (%.3f), core %.2f x %.2f um (%.3f), setting %.3f" \
-     [microns [$die dx]] [microns [$die dy]] $die_ratio [microns [$core dx]] [microns [$core dy]] $core_ratio $setting_ratio]
+  [expr {abs($die_ratio / 1.6 - 1.0) <= 0.0125 && abs($core_ratio / 1.6 - 1.0) <= 0.02 && $die_um2 <= 61600.0 \
+         && $set_die eq $placed_die && [core_snapped $set_core $placed_core $dbu]}] \
+  [format "die %.2f x %.2f um (%.3f, %.0f um2), core %.2f x %.2f um (%.3f), as set in %s" \
+     [microns [$die dx]] [microns [$die dy]] $die_ratio $die_um2 [microns [$core dx]] [microns [$core dy]] $core_ratio \
+     $flow_config]
 
 # ----------------------------------------------------------------------------
 # Macros
