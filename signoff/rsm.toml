@@ -50,6 +50,15 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after placement"
 
 # ----------------------------------------------------------------------------
+# Unread inputs
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ina_tkeep", "inb_tkeep"]
+reason = "tkeep of both lines is not used, because byte counts follow from the fragment header (interface, section 3.1)"
+
+# ----------------------------------------------------------------------------
 # Clock-domain crossings
 # ----------------------------------------------------------------------------
 

@@ -212,6 +212,9 @@ module rsm_tb;
   longint        egress_window_first;
   longint        egress_window_last;
 
+  // both lines carry the same traffic in the same cycles
+  bit            lockstep_watch;
+
   // line A stall timer
   bit            stall_watch;
   longint        stall_last_beat;
@@ -471,6 +474,12 @@ module rsm_tb;
     end
 
     monitor_egress();
+
+    // lines out of step once line A stalls alone
+    if (lockstep_watch && !in_tready[0] && in_tready[1])
+      lockstep_watch = 0;
+    if (lockstep_watch && in_tready[0] && !in_tready[1])
+      fail("line B stalled while line A, with the same traffic, was ready");
 
     if (stall_watch && stall_fall < 0) begin
       if (in_tvalid[0] && in_tready[0])
@@ -1694,6 +1703,47 @@ module rsm_tb;
           if (model.log[i].channel == 1 && model.log[i].seq == s && !model.log[i].error)
             fail("line stall: the padded message left without its error flag");
       end
+
+    // Egress is held past the timeout first, so every context is old when it
+    // opens again. The last fragment then comes 40 cycles after the first,
+    // well inside the timeout of at least 257 cycles.
+    $display("case every context ages from its own open");
+    configure(2, 256);
+    ready_mode = READY_OFF;
+    for (int i = 0; i < CONTEXTS; i++) begin
+      model.expect_message(i % CHANNELS, feed_seq[i % CHANNELS], EXPECT_DELIVER);
+      send_message(i % CHANNELS, next_seq(i % CHANNELS), 16, 2'b01);
+    end
+    wait_lines_idle();
+    wait_cycles(2 * 256 + 100);
+    ready_mode = READY_ON;
+    wait_drained();
+    for (int i = 0; i < CONTEXTS; i++) begin
+      line_fragment fragments[$];
+      s = next_seq(i % CHANNELS);
+      build_message(i % CHANNELS, s, 528, fragments);
+      model.expect_message(i % CHANNELS, s, EXPECT_DELIVER);
+      fragments[1].idle_before = 40;
+      push(0, fragments[0]);
+      push(0, fragments[1]);
+    end
+    wait_drained();
+
+    $display("case head timeout at every context");
+    configure(4, 8);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      model.gaps_forbidden[ch] = 0;
+    for (int i = 0; i < 3 * WINDOW; i++)
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        s = next_seq(ch);
+        if (i % 3 == 1)
+          model.expect_message(ch, s, EXPECT_GAP);
+        else begin
+          model.expect_message(ch, s, EXPECT_DELIVER);
+          send_message(ch, s, 16, 2'b11);
+        end
+      end
+    wait_drained(20000);
     configure(64, 16);
 
     check_free_slots("R4 after timeouts");
@@ -2026,6 +2076,21 @@ module rsm_tb;
   task automatic run_rates();
     bring_up();
     configure(16, 16);
+
+    // Every first synchronisation is a tie here. Line B's copy is dropped in
+    // the cycle in which line A's is issued, and its buffer and fragment
+    // entries free no later than line A's, so line B must not stall alone.
+    $display("case first headers of one fragment on both lines in one cycle at line rate");
+    for (int i = 0; i < 200; i++) begin
+      int ch;
+      ch = i % CHANNELS;
+      model.expect_message(ch, feed_seq[ch], EXPECT_DELIVER);
+      send_message(ch, next_seq(ch), 16, 2'b11);
+    end
+    lockstep_watch = 1;
+    wait_lines_idle();
+    lockstep_watch = 0;
+    wait_drained();
 
     $display("case R9 timeouts reorder the free list");
     for (int i = 0; i < 24; i++) begin
