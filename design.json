@@ -13,6 +13,7 @@
     "rtl/rsm_freelist.sv",
     "rtl/rsm_ager.sv",
     "rtl/rsm_egress.sv",
+    "rtl/rsm_read_group.sv",
     "rtl/rsm_payload.sv",
     "rtl/rsm_regs.sv",
     "rtl/rsm_ring_node.sv",

@@ -260,12 +260,27 @@ module rsm_payload
   // Read bus
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    rd_data = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      rd_data = rd_data | ({BEAT_W{data_select_q[b]}} & bank_rdata[b]);
-    end
-  end
+  // Each bank group reduces its own read data in a module that synthesis keeps. Reduced flat, the read
+  // OR trees paired west and east banks at random and sent about 700 single-bank read wires over the
+  // east bank rows (run 04's congestion).
+  logic [BEAT_W-1:0] west_data;
+  logic [BEAT_W-1:0] east_data;
+
+  rsm_read_group u_read_west (
+    .select     (data_select_q[7:0]),
+    .bank_data  ({bank_rdata[7], bank_rdata[6], bank_rdata[5], bank_rdata[4],
+                  bank_rdata[3], bank_rdata[2], bank_rdata[1], bank_rdata[0]}),
+    .group_data (west_data)
+  );
+
+  rsm_read_group u_read_east (
+    .select     (data_select_q[15:8]),
+    .bank_data  ({bank_rdata[15], bank_rdata[14], bank_rdata[13], bank_rdata[12],
+                  bank_rdata[11], bank_rdata[10], bank_rdata[9], bank_rdata[8]}),
+    .group_data (east_data)
+  );
+
+  assign rd_data = west_data | east_data;
 
   // --------------------------------------------------------------------------
   // Assertions
