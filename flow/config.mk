@@ -54,6 +54,11 @@ export ABC_AREA                         = 0
 export ABC_CLOCK_PERIOD_IN_PS           = 1111
 export SYNTH_REPEATABLE_BUILD           = 1
 
+# The read data of each bank group is reduced inside its group, so both instances keep their boundary.
+# The slang front end names each instance's module after its path.
+export SYNTH_KEEP_MODULES               = rsm_read_group$$rsm.u_payload.u_read_west \
+                                          rsm_read_group$$rsm.u_payload.u_read_east
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -88,15 +93,17 @@ export GPL_ROUTABILITY_DRIVEN           = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Clusters of up to 20 flops within 25 um feed BUFx4 to BUFx12f leaves. The root is a BUFx4, because the
-# clock pin's driver (a BUFx2) slows by 30 ps into the input of a BUFx16f. The builder's latency balancing
-# between the clock gates' tree and the registers' tree added up to 16 delay buffers (330 ps) to every
-# ungated register, so it is turned off.
+# The tree is built in three parts. flow/cts_pre.tcl clones every clock gate that clocks more than 24
+# registers and puts the few ungated registers behind gate-level buffers, so that each register sits one
+# gate and one subtree below the trunk. The builder then makes the trunk and the subtrees, with leaves of
+# up to 10 registers within 20 um and BUFx8 to BUFx16f buffers. A BUFx16f root slowed the clock pin's
+# BUFx2 driver by 30 ps, so the root is a BUFx8. Its own latency balancing put strings of delay buffers in
+# front of whole units, so flow/clock_balance.tcl balances the gates after the tree instead.
 export CTS_ARGS                         = -sink_clustering_enable \
-                                          -sink_clustering_size 20 \
-                                          -sink_clustering_max_diameter 25 \
-                                          -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-                                          -root_buf BUFx4_ASAP7_75t_L \
+                                          -sink_clustering_size 10 \
+                                          -sink_clustering_max_diameter 20 \
+                                          -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                                          -root_buf BUFx8_ASAP7_75t_L \
                                           -no_insertion_delay \
                                           -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING           = 1
@@ -107,8 +114,7 @@ export POST_CTS_TCL                     = flow/cts_post.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# Setup is missed by several hundred picoseconds after the tree (run 04), which repair at global route
-# cannot close, so the flow goes to routing with the repair done after the tree.
+# Setup and hold are repaired after the tree (flow/cts_post.tcl), so global routing goes straight on
 export SKIP_INCREMENTAL_REPAIR          = 1
 
 # Global routing overflowed along the west edge of the east bank group, where M6 is the only east-west
@@ -118,10 +124,6 @@ export SKIP_INCREMENTAL_REPAIR          = 1
 export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 \
                                           -allow_congestion -verbose
 
-# Detailed routing of this layout took 18 minutes a round (43,231 violations after the first, 19,899 well
-# into the second, run 04). The rounds are cut to two until the clock tree and the congestion at the
-# east bank group are mended, so that a pass reaches GDS within the day.
-export DETAILED_ROUTE_END_ITERATION     = 2
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 
 export MIN_ROUTING_LAYER                = M2

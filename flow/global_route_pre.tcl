@@ -2,12 +2,13 @@
 # global_route_pre.tcl    Routing margins and clock rules before routing
 # ============================================================================
 
-# The platform keeps a quarter of every layer in reserve. With that, 304 global cells overflowed, most on
-# M4 and M6 along the west edge of the east bank group, where M6 is the only east-west signal layer over
-# the banks, and 29 with a fifth kept on M2 to M4 and a tenth above (run 04). The set here applies to
-# routing alone, since the placer has already run.
-set_global_routing_layer_adjustment M2-M4 0.10
-set_global_routing_layer_adjustment M5-M7 0.0
+# The platform keeps a quarter of every layer in reserve. Run 04 overflowed 304 global cells at that, most
+# on M4 and M6 at the east bank group, because synthesis paired west and east banks in the read data's OR
+# trees and sent about 700 single-bank read wires over the east banks. With the read data reduced inside
+# each bank group, pass 2's placement routed with no overflow at a fifth kept on every layer, which is
+# the reserve kept here for detailed routing. The set here applies to routing alone, since the placer has
+# already run.
+set_global_routing_layer_adjustment M2-M7 0.20
 
 # The tree builder gives clock nets double spacing. Around the east bank group the global router then
 # dropped those rules one net a round and restarted its rounds each time (run 04), so clock nets route

@@ -8,7 +8,8 @@ set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set tile_um          25.0
-set logic_floor_um2  25.0
+set logic_floor_um2  5.0
+set edge_margin_um   4.0
 set area_share       0.024
 set dense_radius_um  30.0
 
@@ -41,6 +42,12 @@ dict for {role cell} $module {
   set module_area [expr {$module_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+
+set module_width 0
+dict for {role cell} $module {
+  incr module_width [[$db findMaster ${cell}_ASAP7_75t_L] getWidth]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # ----------------------------------------------------------------------------
 # Logic area per tile
@@ -103,6 +110,8 @@ set dense_centres [list [centroid $merge_points] [centroid $regs_points]]
 
 # Modules follow each tile's logic area, so that the spares take the set share of the cell area, and
 # every tile of logic gets at least one. Tiles within reach of the merge and the register block get two more.
+# The floor is a fifth of the density rule's, because the tree and repair buffers later fill tiles that
+# hold little logic now (one tile of run 04 reached the rule's 25 um2 with no spare in it).
 set per_um2 [expr {$area_share / $module_area}]
 set plan    [dict create]
 foreach key [lsort -dictionary [array names logic_area]] {
@@ -112,6 +121,17 @@ foreach key [lsort -dictionary [array names logic_area]] {
   set count [expr {max(1, int(round($logic_area($key) * $per_um2)))}]
   set x [expr {$sum_x($key) / $cells($key)}]
   set y [expr {$sum_y($key) / $cells($key)}]
+
+  # Modules stay this far inside their tile, because legalization spilled modules placed at a centroid
+  # near a tile edge into the neighbouring tile (three short tiles in run 04)
+  lassign [split $key ,] column row
+  set margin [expr {$edge_margin_um * $dbu}]
+  set left   [expr {[$core xMin] + $column * $tile + $margin}]
+  set right  [expr {min([$core xMin] + ($column + 1) * $tile, [$core xMax]) - $margin - $module_width}]
+  set bottom [expr {[$core yMin] + $row * $tile + $margin + ($count / 2) * $row_height}]
+  set top    [expr {min([$core yMin] + ($row + 1) * $tile, [$core yMax]) - $margin - ($count - $count / 2) * $row_height}]
+  set x [expr {max($left, min($right, $x))}]
+  set y [expr {max($bottom, min($top, $y))}]
   foreach centre $dense_centres {
     set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1]) / double($dbu)}]
     if {$distance < $dense_radius_um} {
@@ -127,7 +147,6 @@ foreach key [lsort -dictionary [array names logic_area]] {
 
 set clock_net  [[$block findBTerm clk_core] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 set spare_area  0.0
 set spare_count 0
