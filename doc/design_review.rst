@@ -125,10 +125,13 @@ the bench run (``+test=NAME``), model or flow run that covers it.
        buses.
      - minor
      - Each line's write buses run on M6 over their own bank row, and the
-       spine carries the read bus alone.
+       spine carries the read bus alone. Each bank group reduces its own
+       read data, since flat synthesis paired west and east banks in the
+       read OR trees and sent about 700 read wires over the east banks.
      - run 04, global route: 304 overflowing cells at the west edge of the
-       east bank group with a quarter of each layer in reserve, and none
-       with a tenth kept on M2 to M4 and no reserve above
+       east bank group with a quarter of each layer in reserve. Run 05,
+       with the read data reduced by group: no overflow with a fifth of
+       every layer in reserve
    * - R14
      - The two-port macros drew about 4.8 mW each with free-running clocks,
        against 1.5 mW.

@@ -673,11 +673,20 @@ while the toggle that qualifies them crosses, and the core reset reaches the
 ring node through an ``rsm_sync``.
 
 The clk_core tree is driven from the south-centre pin. Every clock gate takes
-the root clock, so no register sits more than one gate below the root, and the
-tree is balanced below the gates. The targets at
-the slow corner are 80 ps of skew and 350 ps of insertion delay. The macro
-clock pins are hung on the register tree 50 ps early, so that the 50 ps hold
-time on every macro input is met by the clock plan and not by buffers.
+the root clock, so no register sits more than one gate below the root. The
+layout clones every gate that clocks more than 24 registers and puts the few
+ungated registers behind gate-level buffers, so that every register sits one
+gate and one subtree below the trunk, and then delays the gates whose
+registers arrive early. The targets at the slow corner are 80 ps of skew and
+350 ps of insertion delay.
+
+Each facing pair of banks has its own clock buffer on the trunk. The west
+group's banks are clocked 50 ps ahead of the register mean, so that the 50 ps
+hold time on their inputs is met by the clock plan and not by buffers. The
+east group's banks are clocked 40 ps after the mean, because their write data
+comes from the line buffers in the west band across the whole core, and that
+long path also keeps their input hold. Only their read address, which comes
+from registers beside the banks, may need hold buffers.
 
 9.2 Port timing
 ---------------
@@ -850,7 +859,11 @@ and read gating. A pair is 2 x 16.72 + 14 = 47.4 µm wide, and the four pairs of
 a row take 189.8 µm. The two rows take 168 µm of height, which leaves a
 horizontal spine of 24 µm (500 M4 and 375 M6 tracks) for the read bus from the
 banks to egress. The write buses of each line run on M6 over their own row, so
-the spine carries the read bus alone.
+the spine carries the read bus alone. Each bank group reduces its own read data
+(``rsm_read_group``, kept whole by synthesis), so the west group sends one
+128-bit bus east along the spine. Reduced flat, the read OR trees paired west
+and east banks and sent about 700 single-bank read wires over the east bank
+rows, which overflowed global routing (run 04).
 
 The 117 µm of width beside the banks forms three bands of about 39 µm that run
 the full height. The banks form a west group and an east group of two pairs in

@@ -117,14 +117,15 @@ export POST_CTS_TCL                     = flow/cts_post.tcl
 # Setup and hold are repaired after the tree (flow/cts_post.tcl), so global routing goes straight on
 export SKIP_INCREMENTAL_REPAIR          = 1
 
-# Global routing overflowed along the west edge of the east bank group, where M6 is the only east-west
-# signal layer over the banks (run 04), so the layers keep less in reserve there (global_route_pre.tcl).
-# The router's extra rounds took over a minute each, so it stops after ten and lets detailed routing
-# settle what is left.
-export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 \
-                                          -allow_congestion -verbose
+# Global routing runs with a fifth of every layer in reserve (flow/global_route_pre.tcl) and must end with
+# no overflow, so a run that overflows stops here. Pass 2 routed with none at that reserve.
+export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
+
+# The last setup and hold misses are repaired on the routed database, with extracted wires, before the
+# filler cells go in, and the router redoes the changed nets (flow/route_eco.tcl)
+export PRE_FILLCELL_TCL                 = flow/route_eco.tcl
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7

@@ -74,11 +74,17 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 
 # Each facing pair of banks gets a BUFx16f in its channel, since the two clock pins load it with 50 fF.
-# Its tap is the one whose arrival, after the buffer and the wire, puts the banks the clock plan's 50 ps
-# ahead of the register mean, which meets their 50 ps input hold without delay cells. The buffer's delay is
-# first estimated, then measured, and the tap chosen again with the measured figure.
+# Its tap is the one whose arrival, after the buffer and the wire, puts the west group's banks 50 ps ahead
+# of the register mean, which meets their 50 ps input hold without delay cells, and the east group's 40 ps
+# after it, because their write data comes from the far line buffers (pass 2 missed setup there by up to
+# 200 ps at global route). The buffer's delay is first estimated, then measured, and the tap chosen again
+# with the measured figure.
 set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
-set bank_offset_ps 50.0
+
+# Pairs 0 to 3 form the west group, 4 to 7 the east group
+proc bank_offset {pair} {
+  return [expr {$pair >= 4 ? 40.0 : -50.0}]
+}
 set tap_reach_um   60.0
 set wire_ps_per_um 0.4
 
@@ -95,7 +101,6 @@ foreach entry $::bank_clock_pins {
 
 set register_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
 set register_mean   [mean_arrival $register_clocks]
-set target          [expr {$register_mean - $bank_offset_ps}]
 
 # Buffers in their channels
 set buffers [dict create]
@@ -137,7 +142,7 @@ for {set round 0} {$round < 3} {incr round} {
         continue
       }
       set expected [expr {$arrival + $buffer_ps + $wire_ps_per_um * $tap_distance / $dbu}]
-      set cost [expr {abs($expected - $target)}]
+      set cost [expr {abs($expected - ($register_mean + [bank_offset $pair]))}]
       if {$cost < $best_cost} {
         set best $iterm
         set best_cost $cost
@@ -175,7 +180,7 @@ for {set round 0} {$round < 3} {incr round} {
     set lead [expr {$register_mean - $bank_arrival}]
     utl::info FLW 957 [format "round %d, %s: banks %.1f ps ahead of the register mean %.1f ps" \
       $round [$buffer getName] $lead $register_mean]
-    set worst [expr {max($worst, abs($lead - $bank_offset_ps))}]
+    set worst [expr {max($worst, abs($lead + [bank_offset $pair]))}]
     dict set buffers $pair [list $buffer $port [expr {$bank_arrival - $tap_arrival - $wire}]]
   }
   if {$worst < 15.0} {
