@@ -518,7 +518,13 @@ ignored, and unused addresses read as 0.
      - [15:12]
      - RO
      - 0
-     - Reserved, read as 0
+     - Reserved, read as 0 (revision 1.0)
+   * - 0x03
+     - STATUS
+     - [15:12]
+     - W1C
+     - 0
+     - Sticky timeout flags, one per channel (revision 1.1, section 6.2)
    * - 0x10 + 4·line + n
      - line counters
      - [15:0]
@@ -573,8 +579,10 @@ bit. The bits are listed below.
    * - [11]
      - A fragment of either line is closed by the line stall timer
    * - [15:12]
-     - Never in the base design (reserved for the respin, specification
-       section 14)
+     - Revision 1.0: never (reserved)
+   * - [15:12]
+     - Revision 1.1: a message of channel 0 to 3 is timed out by the ager,
+       by a context timeout or a head timeout (specification, section 7.3)
 
 6.3 Counters
 ------------
@@ -616,7 +624,9 @@ STATUS. A counter or STATUS bit therefore changes at the end of the second
 clk_core cycle after the cycle in which its unit decides the event. For SENT,
 GAPS and STATUS[3:0] that is the cycle in which the last beat is transferred at
 the egress port, and for a drop or a verdict it is the cycle of the merge
-classification or of C2. A read returns the
+classification or of C2. The timeout flags of revision 1.1 take the ager's
+event without these registers, so STATUS[15:12] change at the end of the
+clk_core cycle in which the completion unit accepts the timeout. A read returns the
 register value at the start of the clk_core cycle in which the core performs
 it.
 
@@ -636,8 +646,16 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - Outcome
    * - Merge
      - Two headers of one fragment (same channel, seq and index), one per line
-     - Tie. Line A is issued and line B is dropped as a duplicate in the same
-       cycle (the respin changes the winner, specification section 14).
+     - Tie, revision 1.0. Line A is issued and line B is dropped as a
+       duplicate in the same cycle.
+   * - Merge
+     - Two headers of one fragment (same channel, seq and index), one per line
+     - Tie, revision 1.1. The line of the header last issued into the merge
+       register wins, line A when nothing was issued since the core reset.
+       The winner is issued and the other line is dropped as a duplicate in
+       the same cycle. A header counts as issued whatever the completion
+       pipeline then decides, and a header dropped or held at the merge does
+       not count.
    * - Merge
      - Two issuable headers of different fragments
      - The line that was not issued in the previous cycle goes first, line A

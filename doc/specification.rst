@@ -1014,10 +1014,11 @@ The rule takes one spare flop and fewer than 15 gates in the merge.
 
 STATUS[15:12] become write-one-to-clear flags. Bit 12 + ch is set when the ager
 times out a message of channel ch, by a context timeout or a head timeout
-(section 7.3). The ager reports each timeout to the register block as an event
-of its channel, and the flag is set at the end of the second clk_core cycle
-after the ager decides the timeout, like the other STATUS bits. Their
-other rules follow STATUS[11:0].
+(section 7.3). The completion unit reports each timeout that it accepts from
+the ager to the register block as an event of its channel, and the flag is set
+at the end of that clk_core cycle. This is two cycles earlier than a counter or
+a registered STATUS bit, because four flops cannot hold the event for two more
+cycles. The other rules follow STATUS[11:0].
 
 * A ring write to STATUS with a 1 in bit 12 + ch clears the flag, and a 0
   leaves it.
