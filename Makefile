@@ -7,13 +7,14 @@ OPENROAD    ?= openroad
 CONFIG      := signoff/rsm.toml
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
 
-.PHONY: all test mutants model scheduler early check-layout ci signoff check-final scan-flush reset-xcheck \
+.PHONY: all test mutants model scheduler early check-layout ci signoff views check-final scan-flush reset-xcheck \
         clock-tree vt-share spare-density idle-power power-sources clean
 
 all: test
 
 include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Function
@@ -44,12 +45,16 @@ check-layout: place
 
 ci: test place early check-layout
 
-# The whole sign-off rebuilds the layout to GDS, then runs the command and every project script, and
-# fails at the end if any of them failed.
-FINAL_ODB      = $(FLOW_RESULTS)/6_final.odb
-FINAL_NETLIST  = $(FLOW_RESULTS)/6_final.v
-FINAL_SPEF     = $(FLOW_RESULTS)/6_final.spef
+# The whole sign-off rebuilds the base layout to GDS and the respin from it, then runs the command and every
+# project script on both revisions, and fails at the end if any of them failed.
+CHECK_RESULTS ?= $(FLOW_RESULTS)
+REVISION      ?= base
+FINAL_ODB      = $(CHECK_RESULTS)/6_final.odb
+FINAL_NETLIST  = $(CHECK_RESULTS)/6_final.v
+FINAL_SPEF     = $(CHECK_RESULTS)/6_final.spef
 OWN_CHECKS     = check-layout check-final scan-flush reset-xcheck clock-tree vt-share spare-density idle-power
+RESPIN_CHECKS  = check-final scan-flush reset-xcheck clock-tree vt-share spare-density idle-power
+RESPIN_CONFIG := signoff/rsm_respin.toml
 
 signoff: finish
 	@status=0; \
@@ -57,16 +62,29 @@ signoff: finish
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: make $$check failed"; }; \
 	done; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	$(SIGNOFF) run $(RESPIN_CONFIG) -j 8 || status=1; \
+	for check in $(RESPIN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_RESULTS=$(ECO_RESULTS) REVISION=respin \
+	    || { status=1; echo "signoff: make $$check of the respin failed"; }; \
+	done; \
 	exit $$status
+
+# Hand-off views of both revisions
+views: finish
+	$(MAKE) --no-print-directory views-revision
+	$(MAKE) --no-print-directory views-revision VIEWS_RESULTS=$(ECO_RESULTS) VIEWS_OUT=build/views/respin \
+	  VIEWS_SIGNOFF=build/signoff/rsm_respin \
+	  VIEWS_SPARE_MAPS="build/checks/base/spare_map.csv build/checks/respin/spare_map.csv"
 
 check-final: finish
 	LAYOUT_ODB=$(FINAL_ODB) SYNTH_ODB=$(FLOW_RESULTS)/1_synth.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_layout.tcl
 
 scan-flush: finish
-	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work build/gatesim/scan_flush
+	python3 scripts/scan_flush.py $(FINAL_NETLIST) --work build/gatesim/$(REVISION)/scan_flush
 
 reset-xcheck: finish
-	python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work build/gatesim/reset_xcheck
+	python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --work build/gatesim/$(REVISION)/reset_xcheck
 
 clock-tree: finish
 	LAYOUT_ODB=$(FINAL_ODB) LAYOUT_SPEF=$(FINAL_SPEF) $(OPENROAD) -no_init -no_splash -exit scripts/clock_tree.tcl
@@ -75,7 +93,7 @@ vt-share: finish
 	LAYOUT_ODB=$(FINAL_ODB) $(OPENROAD) -no_init -no_splash -exit scripts/vt_share.tcl
 
 spare-density: finish
-	LAYOUT_ODB=$(FINAL_ODB) SPARE_MAP=build/checks/spare_map.csv $(OPENROAD) -no_init -no_splash -exit scripts/spare_density.tcl
+	LAYOUT_ODB=$(FINAL_ODB) SPARE_MAP=build/checks/$(REVISION)/spare_map.csv $(OPENROAD) -no_init -no_splash -exit scripts/spare_density.tcl
 
 idle-power: finish
 	LAYOUT_SPEF=$(FINAL_SPEF) tclsh scripts/idle_power.tcl $(FINAL_NETLIST)

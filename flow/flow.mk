@@ -4,7 +4,7 @@
 
 FLOW_HOME      ?= /opt/orfs/flow
 FLOW_WORK      ?= build/flow
-FLOW_THREADS   ?= 6
+FLOW_THREADS   ?= 8
 FLOW_RESULTS    = $(FLOW_WORK)/results/asap7/rsm/base
 
 # The platform assigns DONT_USE_CELLS outright, so the project's list must come from the command line.

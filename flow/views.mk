@@ -5,7 +5,7 @@
 VIEWS_RESULTS    ?= $(FLOW_RESULTS)
 VIEWS_OUT        ?= build/views/base
 VIEWS_SIGNOFF    ?= build/signoff/rsm
-VIEWS_SPARE_MAPS ?= build/checks/spare_map.csv
+VIEWS_SPARE_MAPS ?= build/checks/base/spare_map.csv
 VIEWS_CORNERS    ?= slow typical fast
 VIEWS_MODES      ?= func shift capture
 STA              ?= sta
@@ -19,7 +19,7 @@ VIEWS_ENV = VIEWS_RESULTS='$(VIEWS_RESULTS)' VIEWS_ODB='$(VIEWS_ODB)' VIEWS_OUT=
             VIEWS_SIGNOFF='$(VIEWS_SIGNOFF)' VIEWS_SPARE_MAPS='$(VIEWS_SPARE_MAPS)' \
             VIEWS_CORNERS='$(VIEWS_CORNERS)' VIEWS_MODES='$(VIEWS_MODES)'
 
-.PHONY: views
+.PHONY: views-revision
 
 # ----------------------------------------------------------------------------
 # Library sets of the flow
@@ -90,7 +90,7 @@ $(VIEWS_OUT)/timing/summary.txt: $(VIEWS_SIGNOFF)/report.json $(VIEWS_ODB) scrip
 # Manifest
 # ----------------------------------------------------------------------------
 
-views: $(VIEWS_OUT)/MANIFEST
+views-revision: $(VIEWS_OUT)/MANIFEST
 
 $(VIEWS_OUT)/MANIFEST: $(VIEWS_COPIES) $(VIEWS_OUT)/lef/rsm.lef $(VIEWS_LIBS) $(VIEWS_SPEFS) \
                        $(VIEWS_OUT)/lib/clock_to_output.txt $(VIEWS_OUT)/timing/summary.txt scripts/views/manifest.tcl
