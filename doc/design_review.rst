@@ -187,3 +187,62 @@ the bench run (``+test=NAME``), model or flow run that covers it.
        read of CONTROL, which has no side effect. Only the acknowledge loads
        from the other side.
      - resets
+
+3. Respin review (revision 1.1)
+===============================
+
+The respin's tie rule and timeout flags were reviewed by a reader who had no
+part in them, against the specification and the patched RTL and testbench.
+Cases worked without a fault were a tie in the first cycle after a core reset,
+repeated ties with and without a single-line issue between them, ties whose
+winner is dropped in C2, ties dropped at the merge or held ahead of the window,
+tied first and resynchronising headers, the loser counted as a duplicate of its
+line, a timeout and a clear in one cycle, a timeout in the cycle in which a
+core reset starts or ends and during a ring reset, a STATUS write with ones in
+both fields, the reset and scan of the five new flops, and traffic without
+ties (the base runs ``workload``, ``race``, ``window``, ``timeout``,
+``errors``, ``ring``, ``resets`` and ``random`` pass on the patched copy).
+The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - A timeout accepted by the completion unit in cycle N sets its flag at
+       the end of cycle N, because ``channel_timeout`` is combinational from
+       ``timeout_accept`` and the flag takes it unregistered. The
+       specification's respin section gives the end of cycle N + 2, like the
+       other STATUS bits, while the interface gives the end of cycle N, so a
+       ring read in cycle N + 1 or N + 2 returns 1 by the RTL and the
+       interface and 0 by the specification.
+     - minor
+     - The specification states the interface's timing. The RTL stays.
+     - probe on the patched copy, ``timeout`` run (event in one cycle, flag
+       read 1 in the next). The bench also passes with the flag set two
+       cycles later, so no case checks the cycle.
+   * - R22
+     - The clear sweep passes whichever side wins when a timeout and a clear
+       of one flag meet in one cycle. With the clear winning, the trial at
+       the meeting offset ends clear instead of set, the first set offset
+       moves by one, and the check (exactly one change between neighbouring
+       offsets) still holds.
+     - minor
+     - An assertion in the register block that a timeout event leaves its
+       flag set in the next cycle, and a cover that the sweep reaches the
+       meeting cycle.
+     - none yet. A mutant with the clear winning passes the ``timeout``
+       run, with the first set offset at 32 against 31
+   * - R23
+     - The bench has no case of a tie winner that C1 finds late or that C2
+       drops for want of a slot, and no timeout during a ring reset. A
+       timeout in the cycle in which a core reset ends cannot occur, because
+       the reset empties every context.
+     - minor
+     - Cases for the three are added to the respin's bench patch.
+     - none yet

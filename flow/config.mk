@@ -123,9 +123,9 @@ export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_
 
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 
-# The last setup and hold misses are repaired on the routed database, with extracted wires, before the
-# filler cells go in, and the router redoes the changed nets (flow/route_eco.tcl)
-export PRE_FILLCELL_TCL                 = flow/route_eco.tcl
+# flow/route_eco.tcl, the repair on the routed database before the filler cells, is not in the flow yet.
+# On pass 2 the resizer stopped on it with RSZ-0074 from the global routes and with EST-0104 from every
+# other parasitics source (runs/05).
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7

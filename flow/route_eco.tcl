@@ -2,27 +2,25 @@
 # route_eco.tcl    Timing repair on the routed database
 # ============================================================================
 
-# The flow sources this before the filler cells go in. The repair sees the extracted wires of the routed
-# database, resizes and buffers what still misses, and the router then redoes only the nets that changed.
+# The flow sources this before the filler cells go in. The repair resizes and buffers what still misses,
+# and the router then redoes only the nets that changed.
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Extracted parasitics
+# Parasitics
 # ----------------------------------------------------------------------------
 
+# The repair works from placement estimates, with clock wires on M5 as the tree was built. From the global
+# routes, which a routed database holds only for part of each net, it stopped with RSZ-0074 on pass 2, and
+# with extracted parasitics read before the estimates with EST-0104.
 set ::clock_tree_built 1
 source $::env(RSM_SDC_FILE)
 set_propagated_clock [all_clocks]
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
-foreach corner [sta::corners] {
-  read_spef -corner [$corner name] $spef
-}
-utl::info FLW 970 "Before the repair: setup [format %.1f [expr {[sta::worst_slack -max] * 1e12}]] ps,\
- hold [format %.1f [expr {[sta::worst_slack -min] * 1e12}]] ps"
+set_wire_rc -clock -layer M5
+global_route -start_incremental
+estimate_parasitics -placement
+utl::info FLW 970 "Before the repair: setup [format %.1f [sta::worst_slack -max]] ps,\
+ hold [format %.1f [sta::worst_slack -min]] ps"
 
 # ----------------------------------------------------------------------------
 # Nets as they are
@@ -48,7 +46,6 @@ foreach net [$block getNets] {
   dict set before [$net getName] [net_signature $net]
 }
 
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Bank clocks
