@@ -113,7 +113,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       set name  [$inst getName]_delay_$round
       set name  [string map {[ _ ] _ \\ {}} $name]
       set delay [odb::dbInst_create $block $delay_master $name]
-      set net   [odb::dbNet_create $block $name]
+      set net   [odb::dbNet_create $block ${name}_clk]
       $net setSigType CLOCK
       [$delay findITerm A] connect [$input getNet]
       $input disconnect

@@ -107,7 +107,7 @@ set buffers [dict create]
 set here    [dict create]
 dict for {pair members} $pairs {
   set buffer [odb::dbInst_create $block $buffer_master clk_bank_pair_$pair]
-  set net    [odb::dbNet_create $block clk_bank_pair_$pair]
+  set net    [odb::dbNet_create $block clk_bank_pair_${pair}_clk]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   set sum_x 0
@@ -317,7 +317,7 @@ foreach bterm [$block getBTerms] {
 
   set label  port_buffer_[string map {[ _ ] {}} $name]
   set buffer [odb::dbInst_create $block $port_master $label]
-  set inner  [odb::dbNet_create $block $label]
+  set inner  [odb::dbNet_create $block ${label}_net]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect

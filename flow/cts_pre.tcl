@@ -148,7 +148,7 @@ foreach port {clk_core clk_ring} {
     }
     set name   [string map {, _} "clk_level_${port}_$key"]
     set buffer [odb::dbInst_create $block $level_master $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block ${name}_clk]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root
     [$buffer findITerm Y] connect $net
