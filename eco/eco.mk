@@ -2,18 +2,19 @@
 # eco.mk    Make targets of the metal-only respin
 # ============================================================================
 
-ECO_WORK      ?= build/eco
-ECO_FLOW       = $(ECO_WORK)/flow
-ECO_VARIANT   ?= eco
-ECO_THREADS   ?= $(FLOW_THREADS)
-ECO_BASE_ODB  ?= $(FLOW_RESULTS)/6_final.odb
-ECO_BASE_SDC  ?= $(FLOW_RESULTS)/6_1_fill.sdc
-ECO_SYNTH      = $(ECO_FLOW)/results/asap7/rsm/base/1_2_yosys.v
-ECO_RESULTS    = $(ECO_FLOW)/results/asap7/rsm/$(ECO_VARIANT)
-ECO_SOURCES    = $(ECO_WORK)/rtl/rsm_pkg.sv \
-                 $(filter-out $(ECO_WORK)/rtl/rsm_pkg.sv,$(sort $(wildcard $(ECO_WORK)/rtl/*.sv)))
+ECO_WORK       ?= build/eco
+ECO_FLOW        = $(ECO_WORK)/flow
+ECO_VARIANT    ?= eco
+ECO_THREADS    ?= $(FLOW_THREADS)
+ECO_BASE_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE_SDC   ?= $(FLOW_RESULTS)/6_1_fill.sdc
+ECO_BASE_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
+ECO_SYNTH       = $(ECO_FLOW)/results/asap7/rsm/base/1_2_yosys.v
+ECO_RESULTS     = $(ECO_FLOW)/results/asap7/rsm/$(ECO_VARIANT)
+ECO_SOURCES     = $(ECO_WORK)/rtl/rsm_pkg.sv \
+                  $(filter-out $(ECO_WORK)/rtl/rsm_pkg.sv,$(sort $(wildcard $(ECO_WORK)/rtl/*.sv)))
 
-ECO_ORFS = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ECO_ORFS        = env TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            FLOW_HOME=$(FLOW_HOME) \
            DESIGN_CONFIG=flow/config.mk \
            WORK_HOME=$(ECO_FLOW) \
@@ -59,7 +60,7 @@ eco-synth: eco-rtl
 
 eco: eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs/asap7/rsm/$(ECO_VARIANT)
-	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SYNTH=$(ECO_BASE_SYNTH) ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) \
 	  -log $(ECO_FLOW)/logs/asap7/rsm/$(ECO_VARIANT)/6_0_eco.log -exit eco/eco.tcl
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc

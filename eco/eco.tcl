@@ -6,7 +6,7 @@ read_db $::env(ECO_BASE_ODB)
 
 set block [ord::get_db_block]
 
-# A base that lost the timeout events (run 04) can take the merge part alone, with ECO_PARTS = merge
+# ECO_PARTS can name one part alone (merge or flags) while a part is brought up on a new base
 set parts [expr {[info exists ::env(ECO_PARTS)] ? $::env(ECO_PARTS) : "merge flags"}]
 
 # ----------------------------------------------------------------------------
@@ -58,6 +58,14 @@ proc is_repeater {iterm} {
 
 proc is_inverting {inst} {
   return [regexp {^(INV|NAND|NOR|AOI|OAI|XNOR)} [[$inst getMaster] getName]]
+}
+
+proc driver_of_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
 }
 
 proc inputs_of {inst} {
@@ -162,6 +170,46 @@ proc fanin {net depth} {
 }
 
 # ----------------------------------------------------------------------------
+# Base synthesis netlist
+# ----------------------------------------------------------------------------
+
+# Cells of the base's synthesized netlist by output net, and the loads of every net, names without escapes
+proc read_synthesis {path} {
+  set drivers [dict create]
+  set loads   [dict create]
+  set channel [open $path]
+  set name    ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^  (\S+) (\S+)\s+\($} $line -> master instance]} {
+      set name [string map {\\ {}} $instance]
+      set pins [dict create]
+    } elseif {$name ne "" && [regexp {^    \.(\w+)\(([^{}]*)\),?$} $line -> pin net]} {
+      dict set pins $pin [string trim [string map {\\ {}} $net]]
+    } elseif {$name ne "" && $line eq "  );"} {
+      dict for {pin net} $pins {
+        if {$pin in {Y QN}} {
+          dict set drivers $net [list $name $master $pins]
+        } else {
+          dict lappend loads $net [list $name $pin]
+        }
+      }
+      set name ""
+    }
+  }
+  close $channel
+  return [list $drivers $loads]
+}
+
+# Database instance of a synthesized cell, whose brackets the database escapes
+proc synthesis_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
 
@@ -257,10 +305,15 @@ proc split_driver {net} {
 # Router set-up
 # ----------------------------------------------------------------------------
 
+# ECO_SKIP_ROUTE = 1 leaves the edits unrouted, to prove them without the router
+set skip_route [expr {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE)}]
+
 # Same layers and margins as the base's global route
-set_routing_layers -signal M2-M7 -clock M2-M7
-source flow/global_route_pre.tcl
-global_route -start_incremental
+if {!$skip_route} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  source flow/global_route_pre.tcl
+  global_route -start_incremental
+}
 
 # ----------------------------------------------------------------------------
 # Common nets
@@ -296,159 +349,167 @@ utl::info FLW 1010 "core reset [$core_reset getName]"
 # ----------------------------------------------------------------------------
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner, so its data input leads to the winner's gate.
-  # That gate is NAND(issuable B, X), where X is NAND(issuable A, not alternating to B or a key match).
-  set line_flop [find_inst {u_merge.issue\[4\]$*}]
-  lassign [logic_root [pin_net $line_flop D]] winner_net winner_root winner_parity
-  set root_gate [$winner_root getInst]
-  if {![string match NAND2* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not the NAND of issuable B and its select"
-  }
+  # The line bit of the merge register takes the winner through an inverter from an AO21, whose output is
+  # high while line A keeps the head: A issuable with the select, or B not issuable
+  set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
   set valid_n    [pin_net $valid_flop QN]
+  lassign [logic_root [pin_net $line_flop D]] not_winner root_iterm winner_parity
+  set root_gate [$root_iterm getInst]
+  if {![string match AO21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AO21 with the inverted winner"
+  }
+
+  # The select is the AND input that an OR gate of the issue valid flop drives. It is high when A keeps a
+  # head that both lines offer: no issue last cycle, B issued last, or equal keys.
   set select ""
-  foreach input [inputs_of $root_gate] {
-    set gate [[driver $input] getInst]
-    if {![string match NAND2* [[$gate getMaster] getName]]} {
+  foreach pin {A1 A2} {
+    lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
+    set gate [$iterm getInst]
+    if {$parity != 0 || ![string match OR* [[$gate getMaster] getName]]} {
       continue
     }
-    foreach inner [inputs_of $gate] {
-      set inner_gate [[driver $inner] getInst]
-      if {[lsearch [inputs_of $inner_gate] $valid_n] >= 0} {
-        set select      $input
-        set select_gate $gate
-        set alternation $inner_gate
+    foreach input [inputs_of $gate] {
+      if {[same_signal $input $valid_n]} {
+        set select      $net
+        set select_pin  $pin
+        set alternation $gate
       }
     }
   }
   if {$select eq ""} {
     utl::error FLW 1012 "the winner's select (alternation and key match) is not found"
   }
-  set issuable_b [lindex [lsearch -inline -all -not -exact [inputs_of $root_gate] $select] 0]
-  set alternation_net [pin_net $alternation Y]
-  set issuable_a [lindex [lsearch -inline -all -not -exact [inputs_of $select_gate] $alternation_net] 0]
+  set issuable_a   [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
+  set issuable_b_n [pin_net $root_gate B]
 
-  # The key match is the input of the alternation gate that neither the valid nor the line flop drives
-  set line_n  [pin_net $line_flop QN]
+  # The key match is the select's input that neither the valid nor the line flop drives
   set key_match ""
   foreach input [inputs_of $alternation] {
-    if {$input eq $valid_n} {
+    if {[same_signal $input $valid_n] || [[lindex [logic_root $input] 1] getInst] eq $line_flop} {
       continue
     }
-    set root [lindex [logic_root $input] 1]
-    if {[lsearch [inputs_of [$root getInst]] $line_n] >= 0 || [$root getInst] eq $line_flop} {
-      continue
+    if {$key_match ne ""} {
+      utl::error FLW 1013 "the select has two inputs besides the valid and line flops"
     }
     set key_match $input
   }
   if {$key_match eq ""} {
     utl::error FLW 1013 "the key match of the two line heads is not found"
   }
-  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key match [$key_match getName]"
 
-  # Last winner, a spare flop that keeps its scan connection
-  set winner_flop [take_spare flop0 $root_gate]
-  set last_winner_n [pin_net $winner_flop QN]
-  set last_winner [spare_gate inv0 $root_gate A $last_winner_n]
-
-  # Winner select, ORed with a key match when B won last. Issuable A and B need not enter here,
-  # because the select already holds without A and the winner's gate holds B, which keeps the
-  # issuable terms (the late ones) off this path.
-  set select_moved [split_driver $select]
-  set select_inst  [take_spare mux0 $root_gate]
-  attach $select_inst A1 $key_match
-  attach $select_inst A2 $last_winner
-  foreach pin {B1 B2} { attach $select_inst $pin $select_moved }
-  attach $select_inst Y $select
-
-  # No tie won by line B: heads not both issuable, keys differ, or A won last
-  set key_and_last [spare_gate nand0 $root_gate A $key_match B $last_winner]
-  set both_issuable [spare_gate nand0 $root_gate A $issuable_a B $issuable_b]
-  set tie_b_n [spare_gate mux0 $root_gate A1 $key_and_last A2 $key_and_last B1 $both_issuable B2 $both_issuable]
-
-  # Positive winner from an inverter on the winner's gate
-  set winner ""
-  foreach iterm [[pin_net $root_gate Y] getITerms] {
-    if {[$iterm isInputSignal] && [string match INV* [cell_of $iterm]]} {
-      set winner [pin_net [$iterm getInst] Y]
-    }
-  }
-  if {$winner eq ""} {
-    set winner [spare_gate inv0 $root_gate A [pin_net $root_gate Y]]
-  }
-
-  # Last winner follows the winner of every issue and holds otherwise. The issue gate's enable is
-  # the issue or the reset, and the reset clears the flop in any case.
-  set issue_gate [find_inst {u_merge.u_gate_issue.u_icg}]
-  set issue_or_reset [pin_net $issue_gate ENA]
-  set held [spare_gate nor0 $root_gate A $last_winner_n B $issue_or_reset]
-  set next_n [spare_gate aoi0 $root_gate A1 $winner A2 $winner B1 $held B2 $held]
-  set next [spare_gate oai0 $root_gate A1 $next_n A2 $core_reset B1 $next_n B2 $core_reset]
-  attach $winner_flop D $next
-
-  # Line A is taken as the losing side of a tie for B. Its not-issued term feeds the take of line A,
-  # which must add the tie, and the wait timer, which must not.
-  set not_issued_a ""
-  foreach iterm [[pin_net $root_gate Y] getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match NAND2* [[$gate getMaster] getName]]
-        && [same_signal [lsearch -inline -not -exact [inputs_of $gate] [pin_net $root_gate Y]] $issuable_a]} {
-      set not_issued_a [pin_net $gate Y]
-    }
-  }
-  if {$not_issued_a eq ""} {
-    utl::error FLW 1015 "the not-issued term of line A is not found"
-  }
-  set not_taken_a [spare_gate mux0 $root_gate A1 $not_issued_a A2 $tie_b_n]
-  foreach entry [repeater_tree $not_issued_a] {
+  # Line A's take: the gate of A issuable and A keeping the head whose output reaches line A's header
+  # valid. The wait timer must keep the new winner, so a gate that also feeds it cannot be patched.
+  set take_gates {}
+  foreach entry [repeater_tree $not_winner] {
     lassign $entry net parity
+    if {$parity != 0} {
+      continue
+    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [is_repeater $iterm]} {
         continue
       }
-      set reached [endpoints [pin_net [$iterm getInst] Y]]
-      if {[llength [lsearch -all -not -glob $reached {u_merge.wait_count*}]] > 0} {
-        if {$parity != 0 || [llength [lsearch -all -glob $reached {u_merge.wait_count*}]] > 0} {
-          utl::error FLW 1016 "[[$iterm getInst] getName] mixes the take of line A with the wait timer"
+      set gate    [$iterm getInst]
+      set reads_a 0
+      foreach input [inputs_of $gate] {
+        if {$input ne $net && [same_signal $input $issuable_a]} {
+          set reads_a 1
         }
-        attach [$iterm getInst] [[$iterm getMTerm] getName] $not_taken_a
       }
+      if {!$reads_a || [$gate findITerm Y] eq "NULL" || [[$gate findITerm Y] getNet] eq "NULL"} {
+        continue
+      }
+      set reached [endpoints [pin_net $gate Y]]
+      if {[llength [lsearch -all -glob $reached {u_ingress_a.hdr_valid*}]] == 0} {
+        continue
+      }
+      if {[llength [lsearch -all -glob $reached {u_merge.wait_count*}]] > 0} {
+        utl::error FLW 1016 "[$gate getName] mixes the take of line A with the wait timer"
+      }
+      lappend take_gates $gate
     }
   }
+  if {[llength $take_gates] != 1} {
+    utl::error FLW 1015 "[llength $take_gates] gates found for the take of line A, one expected"
+  }
+  set take_a [pin_net [lindex $take_gates 0] Y]
+  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key match [$key_match getName],\
+    issuable A [$issuable_a getName], take of line A [$take_a getName]"
 
-  # Line A counts a duplicate and drops the fragment, outside reset
+  # Last winner, a spare flop that keeps its scan connection
+  set winner_flop   [take_spare flop0 $root_gate]
+  set last_winner_n [pin_net $winner_flop QN]
+  set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
+  set key_last_n    [spare_gate nand0 $root_gate A $key_match B $last_winner]
+
+  # Line A keeps a tie only when it did not win last. The select stays off the issuable terms, which
+  # are the late ones.
+  set select_moved [split_driver $select]
+  set select_inst  [take_spare mux0 $root_gate]
+  attach $select_inst A1 $select_moved
+  attach $select_inst A2 $key_last_n
+  attach $select_inst Y $select
+
+  # Tie that line B now wins
+  set tie_b   [spare_gate nor0 $root_gate A $issuable_b_n B $key_last_n]
+  set tie_b_n [spare_gate nand0 $root_gate A $issuable_a B $tie_b]
+
+  # Line A still takes its head on that tie, as the losing side
+  set take_moved [split_driver $take_a]
+  set take_inst  [take_spare mux0 $root_gate]
+  foreach pin {A1 A2} { attach $take_inst $pin $take_moved }
+  attach $take_inst B1 $issuable_a
+  attach $take_inst B2 $tie_b
+  attach $take_inst Y $take_a
+
+  # Last winner follows the winner of every issue and holds otherwise. The issue gate's enable is
+  # the issue or the reset, and the reset clears the flop in any case.
+  set issue_or_reset [pin_net [find_inst {u_merge.u_gate_issue.u_icg}] ENA]
+  set held_n [spare_gate mux0 $root_gate A1 $last_winner_n A2 $last_winner_n B1 $issue_or_reset B2 $issue_or_reset]
+  set next   [spare_gate aoi0 $root_gate A1 $core_reset A2 $core_reset B1 $not_winner B2 $held_n]
+  attach $winner_flop D $next
+
+  # Line A counts a duplicate and drops the fragment on that tie, outside reset
   set tie_b_run [spare_gate nor0 $root_gate A $core_reset B $tie_b_n]
   foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
     set flop [find_inst $pattern]
     set data [pin_net $flop D]
-    set patched [spare_gate mux0 $root_gate A1 $data A2 $data B1 $tie_b_run B2 $tie_b_run]
-    attach $flop D $patched
+    attach $flop D [spare_gate mux0 $root_gate A1 $data A2 $data B1 $tie_b_run B2 $tie_b_run]
   }
 
-  # Line B loses a tie only when A won last. Its tie term is issuable A with the key match.
+  # Line B loses a tie only when A won last. Its tie terms, issuable A with the key match in the gates
+  # before its duplicate flop, take issuable A only while B did not win last.
   set duplicate_b [pin_net [find_inst {u_merge.fragment_duplicate\[1\]$*}] D]
-  set tie_term ""
-  foreach iterm [$key_match getITerms] {
-    set gate [$iterm getInst]
-    if {[$iterm isInputSignal] && $gate ne $alternation
-        && [lsearch [fanin $duplicate_b 4] [pin_net $gate Y]] >= 0} {
-      set tie_term $gate
+  set tie_terms {}
+  foreach net [fanin $duplicate_b 5] {
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || [lsearch -exact $tie_terms $gate] >= 0
+          || [lsearch -exact [inputs_of $gate] $key_match] < 0
+          || [lsearch -exact [fanin $duplicate_b 5] [[driver_of_gate $gate] getNet]] < 0} {
+        continue
+      }
+      lappend tie_terms $gate
     }
   }
-  if {$tie_term eq ""} {
-    utl::error FLW 1017 "the tie term of line B's duplicate is not found"
+  if {[llength $tie_terms] == 0} {
+    utl::error FLW 1017 "no tie term of line B's duplicate is found"
   }
-  set tie_pin ""
-  foreach iterm [$tie_term getITerms] {
-    if {[$iterm isInputSignal] && [same_signal [$iterm getNet] $issuable_a]} {
-      set tie_pin [[$iterm getMTerm] getName]
+  set issuable_a_lost [spare_gate mux0 $root_gate A1 $issuable_a A2 $last_winner_n]
+  foreach gate $tie_terms {
+    set pins {}
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [same_signal [$iterm getNet] $issuable_a]} {
+        lappend pins [[$iterm getMTerm] getName]
+      }
     }
+    if {[llength $pins] != 1} {
+      utl::error FLW 1018 "[$gate getName] has [llength $pins] inputs from issuable A, one expected"
+    }
+    utl::info FLW 1019 "tie term [$gate getName]/[lindex $pins 0] of line B"
+    attach $gate [lindex $pins 0] $issuable_a_lost
   }
-  if {$tie_pin eq ""} {
-    utl::error FLW 1018 "[$tie_term getName] has no input from issuable A"
-  }
-  set issuable_a_won [spare_gate mux0 $root_gate A1 [pin_net $tie_term $tie_pin] A2 $last_winner_n]
-  attach $tie_term $tie_pin $issuable_a_won
 }
 
 # ----------------------------------------------------------------------------
@@ -481,41 +542,114 @@ if {[lsearch $parts flags] >= 0} {
   }
   utl::info FLW 1021 "status write [$status_write getName]"
 
+  # Read multiplexer inputs of the reserved bits 15:12, each fed by a tie cell of its own since tie repair
+  foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set tie_net [[$inst findITerm L] getNet]
+    if {$tie_net eq "NULL"} {
+      continue
+    }
+    set reached [endpoints $tie_net]
+    if {[llength $reached] != 1
+        || ![regexp {^u_regs\.ack_rdata\[(1[2-5])\]\$.*/D$} [string map {\\ {}} [lindex $reached 0]] -> bit]} {
+      continue
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend tie_loads($bit) $iterm
+      }
+    }
+  }
+
+  # The kept event nets lost their OR gates to dead-logic removal, so the gates are rebuilt from the
+  # OR inputs that the base's synthesized netlist names
+  lassign [read_synthesis $::env(ECO_BASE_SYNTH)] synthesis_drivers synthesis_loads
+
   for {set channel 0} {$channel < 4} {incr channel} {
     set bit [expr {12 + $channel}]
 
-    # The event net is kept from synthesis
-    set event [$block findNet "u_regs.timeout_event\\\[$channel\\\]"]
-    if {$event eq "NULL" || [catch {driver $event}]} {
-      utl::error FLW 1022 "u_regs.timeout_event\[$channel\] has no driver in the base layout"
+    set tie_count [expr {[info exists tie_loads($bit)] ? [llength $tie_loads($bit)] : 0}]
+    if {$tie_count != 1} {
+      utl::error FLW 1023 "$tie_count tie-cell inputs found at the read multiplexer of STATUS\[$bit\], one expected"
+    }
+    set tie_load [lindex $tie_loads($bit) 0]
+
+    set event_name "u_regs.timeout_event\[$channel\]"
+    if {![dict exists $synthesis_drivers $event_name]} {
+      utl::error FLW 1022 "$event_name has no driver in the base's synthesized netlist"
+    }
+    lassign [dict get $synthesis_drivers $event_name] event_cell event_master event_pins
+    if {![string match OR2* $event_master]} {
+      utl::error FLW 1024 "$event_name comes from $event_master $event_cell, an OR2 expected"
     }
 
-    # The read multiplexer takes the reserved bit from a tie cell
-    set read_flop [find_inst "u_regs.ack_rdata\\\[$bit\\\]\$*"]
-    set tie_loads {}
-    foreach net [fanin [pin_net $read_flop D] 6] {
-      if {[string match TIELO* [cell_of [driver $net]]]} {
-        foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal]} {
-            lappend tie_loads $iterm
+    # Each OR input back through the synthesis buffers, which the floorplan removed, to its logic cell
+    set event_inputs {}
+    foreach pin {A B} {
+      set net  [dict get $event_pins $pin]
+      set tree [list $net]
+      while {[dict exists $synthesis_drivers $net]
+             && [string match BUF* [lindex [dict get $synthesis_drivers $net] 1]]} {
+        set net [dict get [lindex [dict get $synthesis_drivers $net] 2] A]
+        lappend tree $net
+      }
+      if {![dict exists $synthesis_drivers $net]} {
+        utl::error FLW 1025 "$event_name input $pin has no logic cell behind $net"
+      }
+      lassign [dict get $synthesis_drivers $net] source_name source_master source_pins
+      set source [synthesis_inst $source_name]
+      if {$source eq "NULL"} {
+        utl::error FLW 1025 "$source_name, the source of $event_name input $pin, is not in the base layout"
+      }
+      set output_pin [expr {[dict exists $source_pins Y] ? "Y" : "QN"}]
+      set input_net  [pin_net $source $output_pin]
+
+      # The other synthesis loads of the same signal must see it in the layout, so that a rename is caught.
+      # Any input of a load counts, because timing repair can swap commutative pins.
+      set confirmed 0
+      foreach tree_net $tree {
+        if {![dict exists $synthesis_loads $tree_net]} {
+          continue
+        }
+        foreach load [dict get $synthesis_loads $tree_net] {
+          lassign $load load_name load_pin
+          set load_inst [synthesis_inst $load_name]
+          if {$load_name eq $event_cell || $load_inst eq "NULL"
+              || [string match BUF* [[$load_inst getMaster] getName]]} {
+            continue
           }
+          set found 0
+          foreach load_net [inputs_of $load_inst] {
+            if {[same_signal $load_net $input_net]} {
+              set found 1
+            }
+          }
+          if {!$found} {
+            utl::error FLW 1026 "$load_name does not read [$input_net getName] as the synthesis has it"
+          }
+          incr confirmed
         }
       }
+      if {$confirmed == 0} {
+        utl::error FLW 1026 "no other load confirms [$input_net getName] as $event_name input $pin"
+      }
+      utl::info FLW 1027 "$event_name input $pin is [$input_net getName] from $source_name, $confirmed loads agree"
+      lappend event_inputs $input_net
     }
-    if {[llength $tie_loads] != 1} {
-      utl::error FLW 1023 "[llength $tie_loads] tie-cell inputs found at the read multiplexer of STATUS\[$bit\], one expected"
-    }
-    set tie_load [lindex $tie_loads 0]
 
+    # Flag set by the event, cleared by a one written to its bit and by the reset, read in place of the tie
+    set read_flop    [find_inst "u_regs.ack_rdata\\\[$bit\\\]\$*"]
     set write_data_n [pin_net [find_inst "u_ring_node.req_wdata\\\[$bit\\\]\$*"] QN]
-    set flag_flop [take_spare flop0 $read_flop]
-    set flag_n    [pin_net $flag_flop QN]
-    set write_data [spare_gate inv0 $read_flop A $write_data_n]
-    set kept_flag [spare_gate aoi0 $read_flop A1 $flag_n A2 $flag_n B1 $status_write B2 $write_data]
-    set next_n [spare_gate nor0 $read_flop A $kept_flag B $event]
-    set next [spare_gate oai0 $read_flop A1 $next_n A2 $core_reset B1 $next_n B2 $core_reset]
+    set flag_flop    [take_spare flop0 $read_flop]
+    set flag_n       [pin_net $flag_flop QN]
+    set event_n      [spare_gate nor0 $read_flop A [lindex $event_inputs 0] B [lindex $event_inputs 1]]
+    set write_data   [spare_gate nand0 $read_flop A $write_data_n B $write_data_n]
+    set kept_n       [spare_gate mux0 $read_flop A1 $flag_n A2 $flag_n B1 $status_write B2 $write_data]
+    set next         [spare_gate aoi0 $read_flop A1 $kept_n A2 $event_n B1 $core_reset B2 $core_reset]
     attach $flag_flop D $next
-    set flag [spare_gate nand0 $read_flop A $flag_n B $flag_n]
+    set flag [spare_gate inv0 $read_flop A $flag_n]
     attach [$tie_load getInst] [[$tie_load getMTerm] getName] $flag
   }
 }
@@ -540,6 +674,12 @@ utl::info FLW 1031 "[dict size $taken] spare cells used, [dict size $touched] ne
 # ----------------------------------------------------------------------------
 # Incremental routing
 # ----------------------------------------------------------------------------
+
+if {$skip_route} {
+  utl::warn FLW 1032 "routing skipped, the database is not routed"
+  write_db $::env(ECO_OUTPUT_ODB)
+  exit
+}
 
 # Touched nets lose their wires, so that the router takes them again from global routing
 dict for {name net} $touched {
