@@ -734,7 +734,29 @@ bank clocks run free, and a bank's chip enable saves its power.
 
 With no traffic every gate closes. The tick prescaler, the arrival stamp
 counter, the reset synchronisers, the clock tree above the gates and the clock
-pins of the gates keep running. This sets the idle power, which must stay within 15% of full load.
+pins of the gates keep running. This sets the idle power, which must stay
+within 15% of the standard-cell power of the sustained workload.
+
+The idle budget is shared out by part of the tree as below, against the
+17.0 mW of standard-cell power that run 05 draws in the ``workload`` run at
+the typical corner. The measured column is run 05's ``idle`` run, by the power
+report's clock, sequential, combinational and leakage groups.
+
+==========================================  ===========  ===========
+Part                                        Budget       Run 05
+==========================================  ===========  ===========
+Trunk from the clock pin to the gates       1.40 mW      5.28 mW
+Clock pins of the gates, ungated registers  0.60 mW      0.38 mW
+Logic that switches in idle                 0.40 mW      0.99 mW
+Leakage                                     0.15 mW      0.16 mW
+Total, 15% of 17.0 mW                       2.55 mW      6.65 mW
+==========================================  ===========  ===========
+
+Run 05 misses the budget because its balancing buffers (about 1,000 BUFx2)
+stand in front of the gates and its 418 gate clones each add a gate clock
+pin, so all of them run in idle. The balancing delay belongs after each gate,
+where it stops with the gate, and the clones are the next thing to weigh
+against the skew they remove.
 
 10. Resets
 ==========
