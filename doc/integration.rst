@@ -67,7 +67,8 @@ to M7. M8 and M9 hold only the supply mesh.
 ========
 
 The supply mesh on M8 and M9 takes the chip's bumps on its top straps at a
-50 um pitch for each rail. The static drop limit of 3% per rail is the block's
+50 um pitch for each rail, each bump's pad (16 um square as a planning figure)
+shorting the M9 straps under it. The static drop limit of 3% per rail is the block's
 own share; the chip's drop to the block comes on top of it. The payload banks
 draw 3 mW each and the two-port macros 1.5 mW each in the drop analysis.
 
@@ -100,15 +101,17 @@ AO22 used as a multiplexer, inverter, buffer and XOR2) stand on a 25 um grid,
 with two more modules in each square within 30 um of the merge and of the
 register block. Their inputs are tied low through one tie cell for each
 square, and their flops take the root clock. ``make spare-density`` writes
-the spare-cell map (instance, cell, position and square) to
-``build/checks/spare_map.csv``.
+the spare-cell map (instance, cell, position and square) of each revision to
+``build/checks/base/spare_map.csv`` and ``build/checks/respin/spare_map.csv``,
+so that the two maps show which spares the respin used.
 
 9. Hand-off views
 =================
 
-``make views`` builds the views of one routed revision from the flow's results
-folder (``VIEWS_RESULTS``) into an output folder of its own (``VIEWS_OUT``,
-``build/views/base`` by default). The timing, power and IR reports are taken
+``make views`` builds the views of both revisions, the base into
+``build/views/base`` and the respin into ``build/views/respin``. Each comes
+from its flow's results folder (``VIEWS_RESULTS``) into an output folder of its
+own (``VIEWS_OUT``). The timing, power and IR reports are taken
 from the sign-off run of the same revision (``VIEWS_SIGNOFF``), and the build
 stops if that run read another database than the one in the results folder.
 The file ``MANIFEST`` in the output folder gives one line for each view, with
