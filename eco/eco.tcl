@@ -690,9 +690,8 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUTPUT_ODB)]_congestion.rpt
 
-# Two rounds, as in the base, because the base's own violations are searched again in every round
-detailed_route -droute_end_iter 2 \
-               -verbose 1 \
+# The router runs to completion. Run 05's respin stopped after three rounds with 39 violations left.
+detailed_route -verbose 1 \
                -output_drc [file rootname $::env(ECO_OUTPUT_ODB)]_drc.rpt
 
 write_db $::env(ECO_OUTPUT_ODB)
