@@ -89,10 +89,28 @@ foreach inst [$block getInsts] {
 
 file mkdir [file dirname $spare_map]
 set csv [open $spare_map w]
-puts $csv "instance,master,x_um,y_um,tile_column,tile_row"
+# A spare is in use once any input but its scan pins leaves its square's tie net
+proc spare_use {inst} {
+  if {[string match *tie* [$inst getName]]} {
+    return tie
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $pin in {CLK SI SE}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match spare_*_low [$net getName]]} {
+      return used
+    }
+  }
+  return free
+}
+
+puts $csv "instance,master,x_um,y_um,tile_column,tile_row,use"
 foreach spare [lsort -index 0 -dictionary $spares] {
-  lassign $spare name master x y column row
-  puts $csv [format "%s,%s,%.3f,%.3f,%d,%d" $name $master $x $y $column $row]
+  lassign $spare name master x y column row kind inst
+  puts $csv [format "%s,%s,%.3f,%.3f,%d,%d,%s" $name $master $x $y $column $row [spare_use $inst]]
 }
 close $csv
 
@@ -102,7 +120,7 @@ puts "Area:         every spare_* instance, ties included, against the standard 
 puts [format "Squares:      %.0f um from the core's lower-left corner (%.2f, %.2f um), %d x %d, each cell counted at its centre" \
         $tile_um [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] $columns $rows]
 puts [format "Logic square: one holding at least %.0f um2 of non-spare standard cells, fill, tap and decap left out" $logic_um2]
-puts "Map:          $spare_map, one row per spare at its cell centre"
+puts "Map:          $spare_map, one row per spare at its cell centre, with its use (free, used or tie)"
 puts ""
 
 # ----------------------------------------------------------------------------
