@@ -29,34 +29,42 @@ project's own scripts. Every miss stands in `signoff/pending` with its figure
 and cause. The release run (`make signoff` once from a clean checkout) has not
 been made, so no release commit is named yet.
 
+Run 06 applied the respin to run 05's database with `make eco` (37 spare cells
+reconnected, 70 nets rerouted) and ran the whole sign-off on it. Its `frozen`
+check passed: no instance was added, removed, resized or moved, and placement,
+ports, pins, outline and clock tree are the base's. The patched bench, gate
+simulation, structure, crossings, IR and power pass there too. Its detailed
+routing was capped at three rounds and left 39 violations, which fail
+routing, DRC and LVS.
+
 Figures of revision 1.0 come from run 05 (RTL of commit `6de51fc`, flow of
 commit `1dc4875`, net names of commit `c275194`), and bench, coverage and
-mutant figures from the sign-off run of the same database. The respin's
-column is given where its run reached the figure.
+mutant figures from the sign-off run of the same database. Figures of
+revision 1.1 come from run 06 (eco/ of commit `0c52923` on run 05's database).
 
 The table compares the targets of the specification with the measured results.
 
 | Target | Limit | Revision 1.0 (run 05) | Revision 1.1 |
 |---|---|---|---|
-| Clock, clk_core | 1.111 ns at SS | setup WNS -178.2 ps, TNS -73.3 ns, 1,561 endpoints | RESPIN_SETUP |
-| Hold | 0 ps at SS and FF | -12.5 ps at SS, -28.6 ps at FF (45 endpoints) | RESPIN_HOLD |
-| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | RESPIN_BENCH |
+| Clock, clk_core | 1.111 ns at SS | setup WNS -178.2 ps, TNS -73.3 ns, 1,561 endpoints | setup WNS -207.9 ps, 1,757 endpoints (run 06) |
+| Hold | 0 ps at SS and FF | -12.5 ps at SS, -28.6 ps at FF (45 endpoints) | as the base: -12.5 ps at SS, -28.6 ps at FF |
+| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass (run 06) |
 | Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | same bench |
 | Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | same bench |
 | Cells | about 50,000 | 58,550 at synthesis, 73,251 placed with spares, tree and hold buffers | unchanged |
 | Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged |
 | Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged |
 | Pin sides | ingress west, egress east, ring north | all 695 pins on their sides | unchanged |
-| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 2 of 690 port registers 74.7 ps from the mean against 55.6 ps | RESPIN_PORT |
-| SLVT share | at most 28% | 2.05% of cells | RESPIN_VT |
-| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | RESPIN_ROUTE |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 151.3 ps, 557.8 ps (`scripts/clock_tree.tcl`) | RESPIN_TREE |
-| Clock-pin slew | 60 ps at TT | 158.8 ps (276 of 12,238 pins) | RESPIN_SLEW |
-| Idle standard-cell power | at most 15% of full load | 39.06% (6.649 of 17.024 mW at TT) | RESPIN_IDLE |
-| Static IR drop | 3% per rail | 2.24% (15.7 mV), bumps modelled as 16 um pads | RESPIN_IR |
-| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.65%, all 75 logic squares covered | RESPIN_SPARE |
-| Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | RESPIN_SCAN |
-| Reset to known outputs | no unknown control output | passes on the final netlist | RESPIN_RESET |
+| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 2 of 690 port registers 74.7 ps from the mean against 55.6 ps | as the base (tree frozen) |
+| SLVT share | at most 28% | 2.05% of cells | 2.05% |
+| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 39 router violations left after three rounds, 2 DRC markers, 7 LVS shorts (run 06) |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 151.3 ps, 557.8 ps (`scripts/clock_tree.tcl`) | 151.7 ps, 558.2 ps |
+| Clock-pin slew | 60 ps at TT | 158.8 ps (276 of 12,238 pins) | 158.8 ps (tree frozen) |
+| Idle standard-cell power | at most 15% of full load | 39.06% (6.649 of 17.024 mW at TT) | 39.06% (6.650 of 17.026 mW) |
+| Static IR drop | 3% per rail | 2.24% (15.7 mV), bumps modelled as 16 um pads | passes (run 06) |
+| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.65%, all 75 logic squares covered | 2.65%; 37 spares used (1 flop and 12 gates for the tie rule, 4 flops and 20 gates for the flags) |
+| Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains |
+| Reset to known outputs | no unknown control output | passes on the final netlist | passes |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches | n/a |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | n/a |
 
