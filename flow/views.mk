@@ -48,7 +48,8 @@ $(eval $(call views_copy,$(VIEWS_OUT)/gds/rsm.gds,$(VIEWS_RESULTS)/6_final.gds))
 $(eval $(call views_copy,$(VIEWS_OUT)/netlist/rsm.v,$(VIEWS_RESULTS)/6_final.v))
 $(eval $(call views_copy,$(VIEWS_OUT)/sdc/6_final.sdc,$(VIEWS_RESULTS)/6_final.sdc))
 $(foreach mode,$(VIEWS_MODES) common,$(eval $(call views_copy,$(VIEWS_OUT)/sdc/$(mode).sdc,constraints/$(mode).sdc)))
-$(foreach map,$(VIEWS_SPARE_MAPS),$(eval $(call views_copy,$(VIEWS_OUT)/spare/$(notdir $(map)),$(map))))
+# Each revision's map keeps its folder's name, so that the maps before and after the respin stand side by side
+$(foreach map,$(VIEWS_SPARE_MAPS),$(eval $(call views_copy,$(VIEWS_OUT)/spare/$(notdir $(patsubst %/,%,$(dir $(map))))_$(notdir $(map)),$(map))))
 
 # ----------------------------------------------------------------------------
 # Abstract

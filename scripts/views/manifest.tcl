@@ -67,7 +67,7 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 
 foreach map $spares {
-  view spare/[file tail $map] - - "spare-cell map, copy of $map"
+  view spare/[file tail [file dirname $map]]_[file tail $map] - - "spare-cell map, copy of $map"
 }
 
 # ----------------------------------------------------------------------------
