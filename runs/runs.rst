@@ -21,5 +21,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 03    170af96     placement (ideal clocks)   +4.7       0           n/a       n/a        n/a        32,965
 04    30c1675     GDS, whole sign-off        -168.6     -33.9       -371.6    0          1,162      33,387
 05    6de51fc     GDS, whole sign-off        -178.2     -73.3       -28.6     0          0          34,203
-06    0c52923     respin GDS, sign-off       RSP_WNS    RSP_TNS     RSP_HOLD  0          RSP_DRC    34,203
+06    0c52923     respin GDS, sign-off       -207.9     -95.3       -28.7     0          2          34,203
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

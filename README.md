@@ -33,9 +33,12 @@ Run 06 applied the respin to run 05's database with `make eco` (37 spare cells
 reconnected, 70 nets rerouted) and ran the whole sign-off on it. Its `frozen`
 check passed: no instance was added, removed, resized or moved, and placement,
 ports, pins, outline and clock tree are the base's. The patched bench, gate
-simulation, structure, crossings, IR and power pass there too. Its detailed
-routing was capped at three rounds and left 39 violations, which fail
-routing, DRC and LVS.
+simulation, structure, crossings, IR and power pass there too. Equivalence
+with the synthesised patched RTL fails on one register of 12,141
+(`u_merge.sync_armed[0]`), whose line A arming term the ECO script leaves on
+the base's tie rule, and the patched bench does not reach that case. Its
+detailed routing was capped at three rounds and left 39 violations, which
+fail routing, DRC and LVS.
 
 Figures of revision 1.0 come from run 05 (RTL of commit `6de51fc`, flow of
 commit `1dc4875`, net names of commit `c275194`), and bench, coverage and
@@ -47,10 +50,10 @@ The table compares the targets of the specification with the measured results.
 | Target | Limit | Revision 1.0 (run 05) | Revision 1.1 |
 |---|---|---|---|
 | Clock, clk_core | 1.111 ns at SS | setup WNS -178.2 ps, TNS -73.3 ns, 1,561 endpoints | setup WNS -207.9 ps, 1,757 endpoints (run 06) |
-| Hold | 0 ps at SS and FF | -12.5 ps at SS, -28.6 ps at FF (45 endpoints) | as the base: -12.5 ps at SS, -28.6 ps at FF |
+| Hold | 0 ps at SS and FF | -12.5 ps at SS, -28.6 ps at FF (45 endpoints) | -12.5 ps at SS, -28.7 ps at FF |
 | Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass (run 06) |
-| Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | same bench |
-| Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | same bench |
+| Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | 115.21 Gb/s |
+| Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | 12 cycles |
 | Cells | about 50,000 | 58,550 at synthesis, 73,251 placed with spares, tree and hold buffers | unchanged |
 | Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged |
 | Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged |
@@ -61,12 +64,13 @@ The table compares the targets of the specification with the measured results.
 | Skew, insertion delay | 80 ps, 350 ps at SS | 151.3 ps, 557.8 ps (`scripts/clock_tree.tcl`) | 151.7 ps, 558.2 ps |
 | Clock-pin slew | 60 ps at TT | 158.8 ps (276 of 12,238 pins) | 158.8 ps (tree frozen) |
 | Idle standard-cell power | at most 15% of full load | 39.06% (6.649 of 17.024 mW at TT) | 39.06% (6.650 of 17.026 mW) |
-| Static IR drop | 3% per rail | 2.24% (15.7 mV), bumps modelled as 16 um pads | passes (run 06) |
+| Static IR drop | 3% per rail | 2.24% (15.7 mV), bumps modelled as 16 um pads | 2.24% |
 | Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.65%, all 75 logic squares covered | 2.65%; 37 spares used (1 flop and 12 gates for the tie rule, 4 flops and 20 gates for the flags) |
 | Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains |
 | Reset to known outputs | no unknown control output | passes on the final netlist | passes |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | n/a |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | n/a |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | passes (run 06) |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | passes (run 06) |
+| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 1 of 12,141 registers differs; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved |
 
 ## RTL freeze
 
@@ -97,6 +101,10 @@ The main misses of run 05 and their causes (records in `runs/05-second-pass.rst`
   without delays (the egress unit gate's enable held at 1 in two places, the
   clock of one line buffer slot gate inverted, the ring node's sample of the
   core reset inverted for its write data, and one pick decode held at 0).
+- The respin's ECO leaves line A's synchronisation arming in the merge on the
+  base's tie rule (`u_merge.sync_armed[0]` differs in the equivalence proof),
+  and its routing stopped after three rounds with 39 violations. Its setup is
+  30 ps worse than the base's, behind the new tie select.
 - The respin's review (doc/design_review.rst, section 3) leaves two findings
   open: the same-cycle timeout and clear is not told apart by the bench, and
   three tie and flag cases have no test.
