@@ -64,6 +64,7 @@ eco: eco-synth
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) \
 	  -log $(ECO_FLOW)/logs/asap7/rsm/$(ECO_VARIANT)/6_0_eco.log -exit eco/eco.tcl
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 clean-eco:

@@ -40,6 +40,9 @@ the base's tie rule, and the patched bench does not reach that case. Its
 detailed routing was capped at three rounds and left 39 violations, which
 fail routing, DRC and LVS.
 
+`make views` built the hand-off views of both revisions from these databases
+(42 views of the base and 43 of the respin, each listed in its `MANIFEST`).
+
 Figures of revision 1.0 come from run 05 (RTL of commit `6de51fc`, flow of
 commit `1dc4875`, net names of commit `c275194`), and bench, coverage and
 mutant figures from the sign-off run of the same database. Figures of
