@@ -56,14 +56,17 @@ OWN_CHECKS     = check-layout check-final scan-flush reset-xcheck clock-tree vt-
 RESPIN_CHECKS  = check-final scan-flush reset-xcheck clock-tree vt-share spare-density idle-power
 RESPIN_CONFIG := signoff/rsm_respin.toml
 
+# The release run adds --record, which writes both revisions' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff: finish
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j 8 || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "signoff: make $$check failed"; }; \
 	done; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	$(SIGNOFF) run $(RESPIN_CONFIG) -j 8 || status=1; \
+	$(SIGNOFF) run $(RESPIN_CONFIG) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(RESPIN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_RESULTS=$(ECO_RESULTS) REVISION=respin \
 	    || { status=1; echo "signoff: make $$check of the respin failed"; }; \

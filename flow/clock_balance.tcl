@@ -3,12 +3,16 @@
 # ============================================================================
 
 # Every clk_core register sits below exactly one gate (a clock gate, a clone or a gate-level buffer), and
-# the subtrees below the gates have one depth. What is left is the trunk: gates on late taps arrive up to
-# 80 ps after gates on early ones (CTS study on the frozen RTL). A gate whose registers are early gets a
-# BUFx2 in front, up to one a round, until their mean lies within the tolerance of the ninetieth
-# percentile of all register arrivals. Moving late gates up the trunk instead loaded the trunk's long
-# nets and made every other gate later. Clocks must be propagated and parasitics estimated before this
-# file is sourced.
+# the subtrees below the gates differ by a level at most. What is left is the trunk and those levels: gates
+# on late taps arrive up to 80 ps after gates on early ones (CTS study on the frozen RTL). A gate whose
+# registers are early gets a BUFx2, up to one a round, until their mean lies within the tolerance of the
+# ninetieth percentile of all register arrivals. Moving late gates up the trunk instead loaded the trunk's
+# long nets and made every other gate later. Clocks must be propagated and parasitics estimated before
+# this file is sourced.
+#
+# The delay goes after the gate, so that it stops with the gate's registers. In front of the gates, run 05's
+# 862 delays drew 1.56 mW of the 6.65 mW idle power. The gate's latch is then clocked that much earlier than
+# its registers, which cost the enables 10 ps of setup after repair in the CTS study of pass 3.
 
 set balance_tolerance_ps 20.0
 set balance_percentile   90
@@ -105,21 +109,22 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
       continue
     }
     lassign $gate inst registers
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm CLK] : [$inst findITerm A]}]
     set error [expr {$mean - $target}]
 
-    # Early: a delay buffer in front of the gate
+    # Early: a delay buffer between the gate and its subtree
     if {$error < -$balance_tolerance_ps} {
-      set name  [$inst getName]_delay_$round
-      set name  [string map {[ _ ] _ \\ {}} $name]
-      set delay [odb::dbInst_create $block $delay_master $name]
-      set net   [odb::dbNet_create $block ${name}_clk]
+      set name    [$inst getName]_delay_$round
+      set name    [string map {[ _ ] _ \\ {}} $name]
+      set delay   [odb::dbInst_create $block $delay_master $name]
+      set net     [odb::dbNet_create $block ${name}_clk]
+      set output  [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+      set subtree [$output getNet]
       $net setSigType CLOCK
-      [$delay findITerm A] connect [$input getNet]
-      $input disconnect
-      $input connect $net
-      [$delay findITerm Y] connect $net
-      lassign [$input getAvgXY] found x y
+      $output disconnect
+      $output connect $net
+      [$delay findITerm A] connect $net
+      [$delay findITerm Y] connect $subtree
+      lassign [$output getAvgXY] found x y
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
       incr delayed

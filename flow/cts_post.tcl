@@ -345,6 +345,10 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# The clones joined their originals' test enable nets, which then missed the slew limit at up to 0.97 ns
+# (run 05), so the nets are repaired before timing.
+repair_design
+
 # Setup repair is bounded to the worst tenth of the endpoints and 300 iterations, because an unbounded
 # repair did not converge on run 04's tree.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -max_iterations 300

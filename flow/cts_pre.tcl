@@ -35,11 +35,13 @@ utl::info FLW 951 "[llength $::bank_clock_pins] bank clock pins taken off the cl
 # Clock gate clones
 # ----------------------------------------------------------------------------
 
-# A gate that clocks more registers than a leaf holds gets a subtree one or two levels deeper than the
-# others, which put the 200 to 310 register groups of the line buffers and egress 80 ps behind the rest
-# (CTS study on the frozen RTL). Such a gate is cloned, each clone with the original's enable and test enable
-# and a share of its registers in one place, so that every gate clocks at most one leaf's worth.
-set gate_limit 24
+# A gate that clocks more registers than a few leaves hold gets a subtree two or three levels deeper than
+# the others, which put the 200 to 310 register groups of the line buffers and egress 80 ps behind the rest
+# (CTS study on the frozen RTL). Such a gate is cloned, each clone with the original's enable and test
+# enable and a share of its registers in one place. Every clone is a trunk sink that runs in idle: run
+# 05's limit of 24 made 418 clones, and the trunk that fed them drew 2.85 mW of the 6.65 mW idle power.
+# At 48 the subtrees differ by a level at most, which the gate-level balance takes up after the gates.
+set gate_limit 48
 
 proc register_loads {net} {
   set loads {}
