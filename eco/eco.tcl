@@ -463,6 +463,55 @@ if {[lsearch $parts merge] >= 0} {
   attach $take_inst B2 $tie_b
   attach $take_inst Y $take_a
 
+  # Line A's sync arming clears on its take, which synthesis built from A's issue alone. That issue term
+  # also feeds line A's wait timer, which must keep it, so only the arming gate's input moves.
+  set armed_flop [find_inst {u_merge.sync_armed\[0\]$*}]
+  set armed_cone [fanin [pin_net $armed_flop D] 4]
+  set arm_inputs {}
+  foreach net $armed_cone {
+    set source [[driver $net] getInst]
+    if {[regexp {^(SDF|DFF|TIE|fake)} [[$source getMaster] getName]]} {
+      continue
+    }
+    set reads_a 0
+    set reads_winner 0
+    foreach input [inputs_of $source] {
+      if {[same_signal $input $issuable_a]} {
+        set reads_a 1
+      } elseif {[same_signal $input $not_winner]} {
+        set reads_winner 1
+      }
+    }
+    if {!$reads_a || !$reads_winner} {
+      continue
+    }
+    if {![string match NAND2* [[$source getMaster] getName]]} {
+      utl::error FLW 1040 "[$source getName], line A's issue term before its sync arming, is not a NAND2"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set gate   [$iterm getInst]
+      set output [driver_of_gate $gate]
+      if {$output eq "" || [lsearch -exact $armed_cone [$output getNet]] < 0} {
+        continue
+      }
+      set reached [lsort -unique [lmap pin [endpoints [$output getNet]] {string map {\\ {}} $pin}]]
+      if {[llength $reached] != 1 || ![string match {u_merge.sync_armed\[0\]$*/D} [lindex $reached 0]]} {
+        utl::error FLW 1041 "[$gate getName] also reaches [join $reached {, }] besides the sync arming of line A"
+      }
+      lappend arm_inputs [list $gate [[$iterm getMTerm] getName] $net]
+    }
+  }
+  if {[llength $arm_inputs] != 1} {
+    utl::error FLW 1042 "[llength $arm_inputs] gate inputs found for line A's issue before its sync arming, one expected"
+  }
+  lassign [lindex $arm_inputs 0] arm_gate arm_pin issued_a_n
+  utl::info FLW 1043 "sync arming of line A at [$arm_gate getName]/$arm_pin, issue term [$issued_a_n getName]"
+  set taken_a_n [spare_gate mux0 $root_gate A1 $issued_a_n A2 $tie_b_n]
+  attach $arm_gate $arm_pin $taken_a_n
+
   # Last winner follows the winner of every issue and holds otherwise. The issue gate's enable is
   # the issue or the reset, and the reset clears the flop in any case.
   set issue_or_reset [pin_net [find_inst {u_merge.u_gate_issue.u_icg}] ENA]
