@@ -566,29 +566,35 @@ if {[lsearch $parts merge] >= 0} {
 # ----------------------------------------------------------------------------
 
 if {[lsearch $parts flags] >= 0} {
-  # Status write strobe, common to the status gate's enable and every status bit
+  # Status write strobe, common to the status gate's enable and every status bit. Repair can put buffers
+  # between the strobe and some of the bits, so the cones reach five nets back and are compared through
+  # repeaters.
   set status_gate [find_inst {u_regs.u_status_gate.u_icg}]
   set candidates  [inputs_of [[driver [pin_net $status_gate ENA]] getInst]]
   foreach flop_index {0 1 2 3 4 5 6 7 8 9 10 11} {
-    set cone [fanin [pin_net [find_inst "u_regs.status\\\[$flop_index\\\]\$*"] D] 3]
+    set cone [fanin [pin_net [find_inst "u_regs.status\\\[$flop_index\\\]\$*"] D] 5]
     set kept {}
     foreach net $candidates {
-      if {[lsearch -exact $cone $net] >= 0} {
-        lappend kept $net
+      foreach other $cone {
+        if {[same_signal $net $other]} {
+          lappend kept $net
+          break
+        }
       }
     }
     set candidates $kept
   }
-  set status_write ""
+  set strobes {}
   foreach net $candidates {
     if {[lsearch -exact [fanin $net 1] $core_reset] < 0 && $net ne $core_reset
         && ![regexp {^(BUF|INV)} [cell_of [driver $net]]]} {
-      set status_write $net
+      lappend strobes $net
     }
   }
-  if {$status_write eq ""} {
-    utl::error FLW 1020 "the status write strobe is not found"
+  if {[llength $strobes] != 1} {
+    utl::error FLW 1020 "[llength $strobes] nets found for the status write strobe, one expected"
   }
+  set status_write [lindex $strobes 0]
   utl::info FLW 1021 "status write [$status_write getName]"
 
   # Read multiplexer inputs of the reserved bits 15:12, each fed by a tie cell of its own since tie repair
