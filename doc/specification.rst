@@ -674,10 +674,11 @@ ring node through an ``rsm_sync``.
 
 The clk_core tree is driven from the south-centre pin. Every clock gate takes
 the root clock, so no register sits more than one gate below the root. The
-layout clones every gate that clocks more than 24 registers and puts the few
+layout clones every gate that clocks more than 48 registers and puts the few
 ungated registers behind gate-level buffers, so that every register sits one
-gate and one subtree below the trunk, and then delays the gates whose
-registers arrive early. The targets at the slow corner are 80 ps of skew and
+gate and one subtree below the trunk. A gate whose registers arrive early then
+gets a delay buffer between the gate and its subtree, where the buffer stops
+with the gate in idle. The targets at the slow corner are 80 ps of skew and
 350 ps of insertion delay.
 
 Each facing pair of banks has its own clock buffer on the trunk. The west
@@ -739,24 +740,28 @@ within 15% of the standard-cell power of the sustained workload.
 
 The idle budget is shared out by part of the tree as below, against the
 17.0 mW of standard-cell power that run 05 draws in the ``workload`` run at
-the typical corner. The measured column is run 05's ``idle`` run, by the power
-report's clock, sequential, combinational and leakage groups.
+the typical corner. The measured columns are the ``idle`` runs of runs 05 and
+07, by the power report's clock, sequential, combinational and leakage groups.
+Run 07 draws 15.1 mW at full load, so its limit is 2.27 mW.
 
-==========================================  ===========  ===========
-Part                                        Budget       Run 05
-==========================================  ===========  ===========
-Trunk from the clock pin to the gates       1.40 mW      5.28 mW
-Clock pins of the gates, ungated registers  0.60 mW      0.38 mW
-Logic that switches in idle                 0.40 mW      0.99 mW
-Leakage                                     0.15 mW      0.16 mW
-Total, 15% of 17.0 mW                       2.55 mW      6.65 mW
-==========================================  ===========  ===========
+==========================================  ===========  ===========  ===========
+Part                                        Budget       Run 05       Run 07
+==========================================  ===========  ===========  ===========
+Trunk from the clock pin to the gates       1.40 mW      5.28 mW      3.51 mW
+Clock pins of the gates, ungated registers  0.60 mW      0.38 mW      0.38 mW
+Logic that switches in idle                 0.40 mW      0.99 mW      0.90 mW
+Leakage                                     0.15 mW      0.16 mW      0.16 mW
+Total, 15% of full load                     2.55 mW      6.65 mW      4.79 mW
+==========================================  ===========  ===========  ===========
 
-Run 05 misses the budget because its balancing buffers (about 1,000 BUFx2)
-stand in front of the gates and its 418 gate clones each add a gate clock
-pin, so all of them run in idle. The balancing delay belongs after each gate,
-where it stops with the gate, and the clones are the next thing to weigh
-against the skew they remove.
+Run 05 missed the budget because its balancing buffers (about 1,000 BUFx2)
+stood in front of the gates and its 418 gate clones each added a gate clock
+pin, so all of them ran in idle. The balancing delays now sit after the gates
+and only gates over 48 registers are cloned. What remains is the trunk, which
+reaches about 580 gate clock pins over the whole core. It fits the budget only
+when the entry gates of the line buffers, contexts and skid buffers hang below
+their unit gates, so that the trunk in idle reaches about twenty gates. That
+nesting is an RTL change that the frozen design does not have.
 
 10. Resets
 ==========

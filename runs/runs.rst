@@ -22,4 +22,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 04    30c1675     GDS, whole sign-off        -168.6     -33.9       -371.6    0          1,162      33,387
 05    6de51fc     GDS, whole sign-off        -178.2     -73.3       -28.6     0          0          34,203
 06    0c52923     respin GDS, sign-off       -207.9     -95.3       -28.7     0          2          34,203
+07    a6c395d     GDS, whole sign-off        -130.9     -24.8       -26.3     0          0          34,159
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
