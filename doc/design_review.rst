@@ -234,10 +234,14 @@ The findings are listed below.
        offsets) still holds.
      - minor
      - An assertion in the register block that a timeout event leaves its
-       flag set in the next cycle, and a cover that the sweep reaches the
-       meeting cycle.
-     - none yet. A mutant with the clear winning passes the ``timeout``
-       run, with the first set offset at 32 against 31
+       flag set in the next cycle. The sweep then repeats the trials at its
+       last clear and first set offsets with a STATUS read in place of the
+       clear. The read must see the flag in the first of them only, and
+       their gap records must leave one cycle apart, so the first set trial
+       is the one in which the timeout and the clear meet.
+     - ``timeout``, case "timeout flags: clear of channel 2 swept across
+       its timeout". A mutant with the clear winning fails the assertion
+       and the read check
    * - R23
      - The bench has no case of a tie winner that C1 finds late or that C2
        drops for want of a slot, and no timeout during a ring reset. A
@@ -245,4 +249,7 @@ The findings are listed below.
        the reset empties every context.
      - minor
      - Cases for the three are added to the respin's bench patch.
-     - none yet
+     - ``race``, cases "tie rule: a tie winner found late in C1 still
+       counts as won" and "tie rule: a winner dropped in C2 for want of a
+       slot still counts as won". ``timeout``, case "timeout flags: set by a
+       timeout during a ring reset"

@@ -82,3 +82,18 @@
  
      for (int index = 0; index < COUNTERS; index++) begin
        read_data |= {RING_W{req_addr == ADDR_COUNTER + REG_ADDR_W'(index)}} & counter[index];
+@@ -269,4 +286,14 @@
+     ack_rdata <= read_data;
+   end
+ 
++  // --------------------------------------------------------------------------
++  // Assertions
++  // --------------------------------------------------------------------------
++
++  // A timeout outside reset leaves its flag set, even with a clear in its cycle
++  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_flag_check
++    assert property (@(posedge clk) disable iff (reset)
++                     !$past(timeout_event[channel] && !reset) || timeout_flag[channel]);
++  end
++
+ endmodule

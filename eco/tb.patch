@@ -89,7 +89,7 @@ diff -ruN a/tb/rsm_model.sv b/tb/rsm_model.sv
 diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 --- a/tb/rsm_respin.svh
 +++ b/tb/rsm_respin.svh
-@@ -0,0 +1,528 @@
+@@ -0,0 +1,810 @@
 +// ============================================================================
 +// rsm_respin.svh    Tie rule and timeout flag cases of revision 1.1
 +// ============================================================================
@@ -122,7 +122,13 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +    STEP_STATUS,
 +    STEP_SWEEP,
 +    STEP_CORE_RESET,
-+    STEP_RING_RESET
++    STEP_RING_RESET,
++    STEP_FIRST_TIE,
++    STEP_FILL_SLOTS,
++    STEP_NO_SLOT,
++    STEP_FREE_SLOTS,
++    STEP_LATE_SWEEP,
++    STEP_RING_TIMEOUT
 +  } step_action_t;
 +
 +  typedef struct {
@@ -211,6 +217,26 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +      add(STEP_RELEASE, 0, 0, 0, "tie released into the window");
 +      add(STEP_FILL, 0, 0, 1, "messages between the head and the released tie");
 +    end
++
++    // Line A loses a tie of first headers and its next header, a first header
++    // of another channel, must still wait a cycle for a smaller one on line B
++    begin_case("tie rule: line A's next first header after losing a tie of first headers");
++    for (int offset = -1; offset <= 1; offset++) begin
++      add(STEP_ALONE, 1, 0, 0, "line B issues");
++      add(STEP_FIRST_TIE, offset, 0, 1, $sformatf("line B's smaller header at issue cycle %0d", offset));
++    end
++
++    // The payload is full while tready is low, so every issued fragment is
++    // dropped in C2 for want of a slot
++    begin_case("tie rule: a winner dropped in C2 for want of a slot still counts as won");
++    add(STEP_FILL_SLOTS, 0, 0, 0, "every slot taken, line A last");
++    add(STEP_NO_SLOT, 3, 0, 0, "tie without a slot after line A won");
++    add(STEP_NO_SLOT, 2, 0, 0, "line B alone without a slot");
++    add(STEP_NO_SLOT, 3, 0, 0, "tie without a slot after line B won a header dropped in C2");
++    add(STEP_FREE_SLOTS, 0, 0, 1, "slots freed, the fragment on line A");
++
++    begin_case("tie rule: a tie winner found late in C1 still counts as won");
++    add(STEP_LATE_SWEEP, 2, 0, 1, "ties swept across the head timeout of their message");
 +  endfunction
 +
 +  // ==========================================================================
@@ -251,6 +277,10 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +    add(STEP_TIMEOUT, 2, 1, 1, "timeout of channel 2");
 +    add(STEP_TIMEOUT, 3, 0, 1, "timeout of channel 3");
 +    add(STEP_RING_RESET, 0, 0, 0, "ring reset alone");
++
++    begin_case("timeout flags: set by a timeout during a ring reset");
++    add(STEP_STATUS, 0, 16'hf000, 0, "clear of every flag");
++    add(STEP_RING_TIMEOUT, 1, 0, 0, "timeout of channel 1 in a ring reset");
 +  endfunction
 +
 +  real core_edge_ns;
@@ -260,31 +290,46 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +
 +  // The clear starts at a ring edge in the middle of a core cycle, so that it
 +  // reaches the core at the same offset in every trial. The message behind
-+  // the lost head follows 'offset' core cycles after that edge.
-+  task automatic clear_trial(input int ch, input int offset, output bit flag);
++  // the lost head follows 'offset' core cycles after that edge. With 'read'
++  // set, a STATUS read takes the place of the clear and gives the flag as the
++  // core had it in that cycle. 'gap_at' is the first cycle of the lost
++  // head's gap record, counted from the edge.
++  task automatic clear_trial(input int ch, input int offset, input bit read, output bit flag, output longint gap_at);
 +    logic [15:0] status;
++    logic [31:0] lost;
++    longint      edge_cycle;
 +    real         phase;
 +    wait_drained();
 +    do begin
 +      @(posedge clk_ring);
 +      phase = ($realtime - core_edge_ns) / period_ns;
 +    end while (phase < 0.3 || phase > 0.7);
++    edge_cycle = cycle;
++    lost       = next_seq(ch);
 +    fork
 +      begin
 +        repeat (2) @(posedge clk_ring);
-+        reg_write(REG_STATUS, 16'h1000 << ch);
++        if (read)
++          reg_read(REG_STATUS, status);
++        else
++          reg_write(REG_STATUS, 16'h1000 << ch);
 +      end
 +      begin
 +        wait_cycles(offset);
 +        #0.2;
-+        model.expect_message(ch, next_seq(ch), EXPECT_GAP);
++        model.expect_message(ch, lost, EXPECT_GAP);
 +        model.expect_message(ch, feed_seq[ch], EXPECT_DELIVER);
 +        send_message(ch, next_seq(ch), 16, 2'b11);
 +      end
 +    join
 +    wait_drained();
-+    reg_read(REG_STATUS, status);
-+    flag = status[12 + ch];
++    if (!read)
++      reg_read(REG_STATUS, status);
++    flag   = status[12 + ch];
++    gap_at = -1;
++    foreach (model.log[i])
++      if (model.log[i].channel == ch && model.log[i].gap && model.log[i].seq == lost)
++        gap_at = model.log[i].first_valid_cycle - edge_cycle;
 +  endtask
 +
 +  // The sweep moves the timeout past the clear one cycle at a time, so one
@@ -294,20 +339,24 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +  // later ones, with exactly one change between neighbouring offsets. The
 +  // flag's value before a trial does not matter, because both events happen.
 +  task automatic clear_sweep(input int ch);
-+    bit flags [int];
-+    int offsets[$];
-+    int offset;
-+    bit flag;
-+    bit refined;
-+    int first_set;
-+    int last_clear;
-+    bit ordered;
++    bit     flags [int];
++    int     offsets[$];
++    int     offset;
++    bit     flag;
++    bit     refined;
++    int     first_set;
++    int     last_clear;
++    bit     ordered;
++    bit     seen_before;
++    bit     seen_meeting;
++    longint gap_before;
++    longint gap_meeting;
 +    for (int k = 0; k <= 64; k += 4)
 +      offsets.push_back(k);
 +    refined = 0;
 +    while (offsets.size() > 0) begin
 +      offset = offsets.pop_front();
-+      clear_trial(ch, offset, flag);
++      clear_trial(ch, offset, 0, flag, gap_before);
 +      flags[offset] = flag;
 +      if (offsets.size() == 0 && !refined) begin
 +        refined   = 1;
@@ -339,9 +388,23 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +    if (!REVISION_1_1) begin
 +      if (first_set >= 0)
 +        fail($sformatf("STATUS[%0d] set by a timeout in revision 1.0", 12 + ch));
-+    end else if (!ordered || first_set < 0 || last_clear < 0 || first_set != last_clear + 1)
++    end else if (!ordered || first_set < 0 || last_clear < 0 || first_set != last_clear + 1) begin
 +      fail($sformatf("STATUS[%0d] clear across a timeout: set from offset %0d, cleared up to %0d, in order %0d",
 +                     12 + ch, first_set, last_clear, ordered));
++    end else begin
++      // The first set offset must be the trial whose timeout meets the clear.
++      // A read in place of the clear sees the flag from the trial before and
++      // not yet from that trial, and the two gap records leave one cycle
++      // apart, so the timeout moved by exactly one cycle between them.
++      clear_trial(ch, last_clear, 1, seen_before, gap_before);
++      reg_write(REG_STATUS, 16'h1000 << ch);
++      clear_trial(ch, first_set, 1, seen_meeting, gap_meeting);
++      reg_write(REG_STATUS, 16'h1000 << ch);
++      $display("  STATUS[%0d] read in the clear's cycle: %0d at offset %0d, %0d at offset %0d, gap records %0d cycles apart",
++               12 + ch, seen_before, last_clear, seen_meeting, first_set, gap_meeting - gap_before);
++      if (!seen_before || seen_meeting || gap_before < 0 || gap_meeting != gap_before + 1)
++        fail($sformatf("STATUS[%0d]: offset %0d is not the trial whose timeout meets the clear", 12 + ch, first_set));
++    end
 +  endtask
 +
 +  // ==========================================================================
@@ -356,19 +419,25 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +        line_count[l][n] = 0;
 +  endfunction
 +
-+  // Accepted, duplicate and late steps of both lines against 'expected'
-+  task automatic check_line_steps(input string what, input int expected [LINES][3]);
-+    int          step [LINES][3];
++  // Accepted, duplicate and late steps of both lines since the last read
++  task automatic read_line_steps(output int step [LINES][3]);
 +    logic [15:0] value;
-+    bit          same;
-+    same = 1;
 +    for (int k = 0; k < 3 * LINES; k++) begin
 +      reg_read(REG_LINE + 8'(4 * (k / 3) + k % 3), value);
 +      step[k / 3][k % 3]       = int'(value) - line_count[k / 3][k % 3];
 +      line_count[k / 3][k % 3] = int'(value);
++    end
++  endtask
++
++  // Accepted, duplicate and late steps of both lines against 'expected'
++  task automatic check_line_steps(input string what, input int expected [LINES][3]);
++    int step [LINES][3];
++    bit same;
++    read_line_steps(step);
++    same = 1;
++    for (int k = 0; k < 3 * LINES; k++)
 +      if (step[k / 3][k % 3] != expected[k / 3][k % 3])
 +        same = 0;
-+    end
 +    if (!same)
 +      fail($sformatf("%s: accepted, duplicate and late went up by A %0d %0d %0d, B %0d %0d %0d, expected A %0d %0d %0d, B %0d %0d %0d",
 +                     what, step[0][0], step[0][1], step[0][2], step[1][0], step[1][1], step[1][2], expected[0][0],
@@ -388,6 +457,96 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +  endfunction
 +
 +  // ==========================================================================
++  // Tie found late
++  // ==========================================================================
++
++  // The head of channel 'ch' is lost and the three messages behind it come on
++  // line B alone. The lost head's header follows on both lines, a cycle later
++  // in each trial, so the tie goes to the last winner. Across the head
++  // timeout the winner is accepted, then issued and found late, and at last
++  // both copies are dropped late at the merge. The merge tests against
++  // next_seq one cycle old, so the last trial issued before that is the one
++  // whose winner C1 finds late.
++  localparam int LATE_FIRST = 11;
++  localparam int LATE_LAST  = 0;
++
++  task automatic late_tie_sweep(input int ch);
++    int          outcome [int];
++    int          step [LINES][3];
++    int          winner;
++    int          loser;
++    int          found_in_c1;
++    logic [31:0] base;
++    longint      queued;
++    longint      delay;
++
++    configure(24, 1);
++    base = feed_seq[ch];
++    model.expect_message(ch, base, EXPECT_GAP);
++    for (int i = 1; i <= 3; i++) begin
++      model.expect_message(ch, base + i, EXPECT_DELIVER);
++      send_message(ch, base + i, 16, 2'b10);
++    end
++    restart_feed(ch, base + 4);
++    queued = cycle;
++    wait_drained();
++    read_line_steps(step);
++    delay = -1;
++    foreach (model.log[i])
++      if (model.log[i].channel == ch && model.log[i].gap && model.log[i].seq == base)
++        delay = model.log[i].first_valid_cycle - queued;
++    if (delay < LATE_FIRST) begin
++      fail($sformatf("late ties: gap record %0d cycles after the messages were queued", delay));
++      return;
++    end
++
++    for (int k = LATE_FIRST; k >= LATE_LAST; k--) begin
++      base = feed_seq[ch];
++      for (int i = 1; i <= 3; i++) begin
++        model.expect_message(ch, base + i, EXPECT_DELIVER);
++        send_message(ch, base + i, 16, 2'b10);
++      end
++      model.issued(1);
++      winner = model.tie_winner();
++      loser  = 1 - winner;
++      wait_cycles(int'(delay) - k);
++      send_message(ch, base, 16, 2'b11);
++      restart_feed(ch, base + 4);
++      wait_drained();
++
++      read_line_steps(step);
++      step[1][0] -= 3;
++      if (step[winner][0] == 1 && step[winner][2] == 0 && step[loser][1] == 1 && step[loser][2] == 0)
++        outcome[k] = 0;
++      else if (step[winner][0] == 0 && step[winner][2] == 1 && step[loser][1] == 1 && step[loser][2] == 0)
++        outcome[k] = 1;
++      else if (step[winner][0] == 0 && step[winner][2] == 1 && step[loser][1] == 0 && step[loser][2] == 1)
++        outcome[k] = 2;
++      else begin
++        fail($sformatf("late ties: header %0d cycles before its gap counted as accepted, duplicate and late A %0d %0d %0d, B %0d %0d %0d, line %s the last winner",
++                       k, step[0][0], step[0][1], step[0][2], step[1][0], step[1][1], step[1][2], line_text(winner)));
++        outcome[k] = -1;
++      end
++      if (outcome[k] < 2)
++        model.issued(winner);
++    end
++
++    found_in_c1 = -1;
++    for (int k = LATE_FIRST; k >= LATE_LAST; k--) begin
++      if (k < LATE_FIRST && outcome[k] < outcome[k + 1])
++        fail($sformatf("late ties: outcome %0d at %0d cycles before the gap after %0d", outcome[k], k, outcome[k + 1]));
++      if (k < LATE_FIRST && outcome[k] == 2 && outcome[k + 1] == 1)
++        found_in_c1 = k + 1;
++    end
++    if (outcome[LATE_FIRST] != 0 || found_in_c1 < 0)
++      fail($sformatf("late ties: the sweep from %0d to %0d cycles before the gap has no accepted trial or none found late in C1",
++                     LATE_FIRST, LATE_LAST));
++    else
++      $display("  tie winner found late in C1 with its header %0d cycles before the gap", found_in_c1);
++    configure(64, 256);
++  endtask
++
++  // ==========================================================================
 +  // Run
 +  // ==========================================================================
 +
@@ -401,6 +560,13 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +    logic [31:0]  head;
 +    int           expected [LINES][3];
 +    int           winner;
++    longint       start;
++    longint       ring_start;
++    longint       ring_end;
++    longint       gap_cycle;
++    bit           pressure;
++    logic [15:0]  slots_before;
++    logic [15:0]  slots_after;
 +
 +    bring_up();
 +    forget_line_counters();
@@ -581,6 +747,122 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +        STEP_RING_RESET: begin
 +          pulse_reset(0, 1, MIN_RESET_NS);
 +          repeat (5) @(posedge clk_ring);
++        end
++
++        // Channels 2 and 3 start unsynchronised. Both lines offer a first
++        // header of channel 2 in one cycle. Line A's next header is a first
++        // header of channel 3, and line B's is smaller and reaches its head
++        // 'argument' cycles after the issue cycle of line A's stored decision,
++        // three cycles after the first headers reached theirs.
++        STEP_FIRST_TIE: begin
++          set_channels(4'b0011);
++          wait_cycles(20);
++          set_channels(4'b1111);
++          s     = feed_seq[2] + 32'd1000;
++          head  = feed_seq[3] + 32'd1000;
++          start = cycle + 8;
++          offer_at(0, 2, s, start);
++          offer_at(1, 2, s, start);
++          offer_at(0, 3, head + 1, 0);
++          offer_at(1, 3, head, start + 3 + step.argument);
++          model.expect_message(2, s, EXPECT_DELIVER);
++          model.expect_message(3, head + 1, EXPECT_DELIVER);
++          expected[winner][0]     = 1;
++          expected[1 - winner][1] = 1;
++          expected[0][0]         += 1;
++          if (step.argument <= 0) begin
++            model.expect_message(3, head, EXPECT_DELIVER);
++            expected[1][0] += 1;
++          end else
++            expected[1][2] = 1;
++          restart_feed(2, s + 1);
++          restart_feed(3, head + 2);
++          model.issued(0);
++        end
++
++        // Every context holds a two-slot message, the last one of channel 3 a
++        // third fragment short, and that message's second fragment comes alone
++        // on line A after the rest
++        STEP_FILL_SLOTS: begin
++          configure(255, 256);
++          pressure   = model.slot_pressure_seen;
++          ready_mode = READY_OFF;
++          for (int ch = 0; ch < CHANNELS; ch++)
++            for (int j = 0; j < WINDOW; j++) begin
++              s = next_seq(ch);
++              model.expect_message(ch, s, EXPECT_DELIVER);
++              if (ch == 3 && j == WINDOW - 1) begin
++                build_message(ch, s, 512 * SLOTS / CONTEXTS + 16, fragments);
++                used[ch] = 1;
++                push(1, fragments[0].copy());
++              end else
++                send_message(ch, s, 512 * (SLOTS / CONTEXTS - 1) + 16, ch < 2 ? 2'b01 : 2'b10);
++            end
++          wait_lines_idle();
++          wait_cycles(40);
++          push(0, fragments[1].copy());
++          expected[0][0] = 4 * WINDOW + 1;
++          expected[1][0] = 4 * WINDOW - 1;
++          model.issued(0);
++        end
++
++        // The third fragment on the lines that 'argument' names
++        STEP_NO_SLOT: begin
++          reg_read(REG_NO_SLOT, slots_before);
++          for (int l = 0; l < LINES; l++)
++            if (step.argument[l])
++              push(l, fragments[2].copy());
++          wait_lines_idle();
++          wait_cycles(24);
++          reg_read(REG_NO_SLOT, slots_after);
++          if (slots_after != slots_before + 1)
++            fail($sformatf("%s: no-slot counter went from %0d to %0d", step.what, slots_before, slots_after));
++          no_slot_expected++;
++          if (step.argument == 3)
++            expected[1 - winner][1] = 1;
++          model.issued(step.argument == 3 ? winner : step.argument - 1);
++        end
++
++        STEP_FREE_SLOTS: begin
++          ready_mode = READY_ON;
++          wait_cycles(400);
++          push(0, fragments[2].copy());
++          expected[0][0] = 1;
++          model.issued(0);
++          model.slot_pressure_seen = pressure;
++          configure(64, 256);
++        end
++
++        STEP_LATE_SWEEP:
++          late_tie_sweep(step.argument);
++
++        // The ring stays in reset while a message of channel 'argument' times
++        // out at the head. Its gap record leaves before the reset ends.
++        STEP_RING_TIMEOUT: begin
++          s = next_seq(step.argument);
++          model.expect_message(step.argument, s, EXPECT_GAP);
++          model.expect_message(step.argument, feed_seq[step.argument], EXPECT_DELIVER);
++          fork
++            begin
++              pulse_reset(0, 1, 100.0 * RING_PERIOD_NS);
++              ring_end = cycle;
++            end
++            begin
++              wait_cycles(2);
++              ring_start = cycle;
++              send_message(step.argument, next_seq(step.argument), 16, 2'b11);
++            end
++          join
++          repeat (5) @(posedge clk_ring);
++          wait_drained();
++          gap_cycle = -1;
++          foreach (model.log[i])
++            if (model.log[i].channel == step.argument && model.log[i].gap && model.log[i].seq == s)
++              gap_cycle = model.log[i].first_valid_cycle;
++          if (gap_cycle < ring_start || gap_cycle > ring_end)
++            fail($sformatf("%s: gap record at cycle %0d, ring reset from %0d to %0d", step.what, gap_cycle,
++                           ring_start, ring_end));
++          model.timed_out(step.argument);
 +        end
 +
 +        default:
