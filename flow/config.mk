@@ -123,9 +123,8 @@ export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_
 
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 
-# flow/route_eco.tcl, the repair on the routed database before the filler cells, is not in the flow yet.
-# On pass 2 the resizer stopped on it with RSZ-0074 from the global routes and with EST-0104 from every
-# other parasitics source (runs/05).
+# flow/route_eco.tcl, the repair on the routed database, runs after the flow as make route-eco and writes
+# the flow variant repair. It is not part of make signoff yet (runs/07).
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7
