@@ -23,4 +23,6 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 05    6de51fc     GDS, whole sign-off        -178.2     -73.3       -28.6     0          0          34,203
 06    0c52923     respin GDS, sign-off       -207.9     -95.3       -28.7     0          2          34,203
 07    a6c395d     GDS, whole sign-off        -130.9     -24.8       -26.3     0          0          34,159
+08    d3bd079     respin GDS, sign-off       -260.4     -49.6       -25.3     0          0          34,159
+09    250f914     routed repair, stopped     -20.4      -1.8        n/a       n/a        n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

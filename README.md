@@ -14,66 +14,80 @@ base's routed database.
 
 ![Routed rsm: banks in facing pairs along the north and south edges, logic in the west, centre and east bands and along the spine](runs/pictures/routed.png)
 
-The picture shows the routed database of run 05: payload banks (hatched) in
+The picture shows the routed database of run 07: payload banks (hatched) in
 facing pairs flush with the north and south core edges, the three context
 macros in the centre band, standard cells (blue) and the signal pins (red).
 
 ## Status
 
-Neither revision is **signed off**. Run 05 took the base from synthesis to GDS
-and ran the whole sign-off on it: routing, DRC, LVS, IR drop, structure,
-crossings, equivalence, the bench on RTL and netlists, coverage and mutants
-pass, and setup, hold, clock slew, port skew and the scan enables of the
-cloned clock gates miss. Skew, insertion delay and idle power miss in the
-project's own scripts. Every miss stands in `signoff/pending` with its figure
-and cause. The release run (`make signoff` once from a clean checkout) has not
-been made, so no release commit is named yet.
+Neither revision is **signed off**. Release 1.0 is commit `d3bd079`. Its
+release run (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, runs
+07 and 08 in `runs/07-release.rst`) built the base from synthesis to GDS, ran
+the whole sign-off and the project's scripts on it, and then the respin.
 
-Run 06 applied the respin to run 05's database with `make eco` (37 spare cells
-reconnected, 70 nets rerouted) and ran the whole sign-off on it. Its `frozen`
-check passed: no instance was added, removed, resized or moved, and placement,
-ports, pins, outline and clock tree are the base's. The patched bench, gate
-simulation, structure, crossings, IR and power pass there too. Equivalence
-with the synthesised patched RTL fails on one register of 12,141
-(`u_merge.sync_armed[0]`), whose line A arming term the ECO script leaves on
-the base's tie rule, and the patched bench does not reach that case. Its
-detailed routing was capped at three rounds and left 39 violations, which
-fail routing, DRC and LVS.
+For the base (run 07), routing, DRC, LVS, IR drop, structure, crossings,
+equivalence, the bench on RTL and netlists, coverage, mutants and power pass.
+Setup (-130.9 ps), hold, clock-pin slew, one port register's skew and the slew
+of one signal net miss, and so do skew, insertion delay and idle power in the
+project's own scripts. This was the third of three full passes at closure
+(runs 04, 05 and 07), so each miss stands in `signoff/pending` with its best
+figure and cause.
 
-`make views` built the hand-off views of both revisions from these databases
-(42 views of the base and 43 of the respin, each listed in its `MANIFEST`).
+For the respin (run 08), `make eco` reconnected 38 spare cells and rerouted 72
+nets on run 07's database. Its `frozen` check passed with no change to
+placement, base layers, ports, pins, pin order, outline or clock tree, and
+the goals with 0 cells added, removed, resized or moved. Equivalence with the
+synthesised patched RTL (12,141 of 12,141 registers), routing, DRC, LVS, the
+patched bench, coverage, mutants, gate simulation, IR and power pass. Setup
+(-260.4 ps, 130 ps worse than the base, in the completion unit away from the
+spare gates), hold, clock-pin slew, port skew and slew and capacitance at the
+new wires miss, as do the tree and idle figures that it shares with the base.
 
-Figures of revision 1.0 come from run 05 (RTL of commit `6de51fc`, flow of
-commit `1dc4875`, net names of commit `c275194`), and bench, coverage and
-mutant figures from the sign-off run of the same database. Figures of
-revision 1.1 come from run 06 (eco/ of commit `0c52923` on run 05's database).
+The release run's `make eco` first stopped on run 07's database (FLW-1020),
+so the run was stopped after the base's sign-off, the ECO script was fixed,
+and the respin half ran on the same checkout at `d3bd079`, which changes only
+`eco/eco.tcl` from `a6c395d`. Its first router at eight threads ran out of
+memory and the second ran at four; the respin's sign-off ran beside its
+scripts. The bench cases of commit `c4d2c41` (a lost tie before line A's next
+first header, the review's R22 and R23 cases) came after the release run and
+passed `signoff --only bench,coverage,mutants` on the patched RTL.
+
+`runs/signoff.csv` holds the release run's figures, written by
+`signoff run --record`. `make views` builds the hand-off views of both
+revisions; the views listed in `doc/integration.rst` were last built from runs
+05 and 06, not from the release run.
+
+Figures of revision 1.0 come from run 07 (commit `a6c395d`, whose RTL and flow
+the release commit keeps) and figures of revision 1.1 from run 08 (eco/ of
+commit `d3bd079` on run 07's database).
 
 The table compares the targets of the specification with the measured results.
 
-| Target | Limit | Revision 1.0 (run 05) | Revision 1.1 |
+| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 08) |
 |---|---|---|---|
-| Clock, clk_core | 1.111 ns at SS | setup WNS -178.2 ps, TNS -73.3 ns, 1,561 endpoints | setup WNS -207.9 ps, 1,757 endpoints (run 06) |
-| Hold | 0 ps at SS and FF | -12.5 ps at SS, -28.6 ps at FF (45 endpoints) | -12.5 ps at SS, -28.7 ps at FF |
-| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass (run 06) |
+| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -260.4 ps, TNS -49.6 ns, 770 endpoints |
+| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | as the base (-8.8 ps at FF; -25.3 ps in shift and capture) |
+| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass |
 | Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | 115.21 Gb/s |
 | Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | 12 cycles |
-| Cells | about 50,000 | 58,550 at synthesis, 73,251 placed with spares, tree and hold buffers | unchanged |
+| Cells | about 50,000 | 58,550 at synthesis, 73,306 placed with spares, tree and hold buffers | unchanged |
 | Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged |
 | Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged |
 | Pin sides | ingress west, egress east, ring north | all 695 pins on their sides | unchanged |
-| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 2 of 690 port registers 74.7 ps from the mean against 55.6 ps | as the base (tree frozen) |
-| SLVT share | at most 28% | 2.05% of cells | 2.05% |
-| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 39 router violations left after three rounds, 2 DRC markers, 7 LVS shorts (run 06) |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 151.3 ps, 557.8 ps (`scripts/clock_tree.tcl`) | 151.7 ps, 558.2 ps |
-| Clock-pin slew | 60 ps at TT | 158.8 ps (276 of 12,238 pins) | 158.8 ps (tree frozen) |
-| Idle standard-cell power | at most 15% of full load | 39.06% (6.649 of 17.024 mW at TT) | 39.06% (6.650 of 17.026 mW) |
-| Static IR drop | 3% per rail | 2.24% (15.7 mV), bumps modelled as 16 um pads | 2.24% |
-| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.65%, all 75 logic squares covered | 2.65%; 37 spares used (1 flop and 12 gates for the tie rule, 4 flops and 20 gates for the flags) |
+| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) |
+| SLVT share | at most 28% | 2.26% of cells | 2.26% |
+| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 38 spare cells reconnected, 72 nets rerouted to no violation, DRC and LVS clean |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.8 ps, 503.2 ps (tree unchanged) |
+| Clock-pin slew | 60 ps at TT | 184.4 ps (377 of 12,238 pins) | as the base (tree frozen) |
+| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 615 ps at a respin spare gate (249 pins at SS), 49.5 fF on one timeout event net |
+| Idle standard-cell power | at most 15% of full load | 31.62% (4.788 of 15.145 mW at TT) | 31.61% (4.788 of 15.147 mW) |
+| Static IR drop | 3% per rail | 2.22% (15.5 mV on VSS), bumps modelled as 16 um pads | 2.22% |
+| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 38 spares used (1 flop and 13 gates for the tie rule, 4 flops and 20 gates for the flags) |
 | Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains |
 | Reset to known outputs | no unknown control output | passes on the final netlist | passes |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | passes (run 06) |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | passes (run 06) |
-| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 1 of 12,141 registers differs; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control |
+| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,141 of 12,141 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved |
 
 ## RTL freeze
 
@@ -85,33 +99,35 @@ function is unchanged. The respin's RTL changes live only in `eco/rtl.patch`.
 
 ## Open items
 
-The main misses of run 05 and their causes (records in `runs/05-second-pass.rst`):
+The main misses of run 07 and their causes (records in `runs/07-release.rst`):
 
-- Setup misses by 178 ps on the write data from the line buffers to the far
-  banks, whose clock the run still set 50 ps early, and on clock-gate enables
-  of the context state. The east group's later bank clock is set for the next
-  run, and the repair on the routed database (`flow/route_eco.tcl`) is out of
-  the flow because the resizer stopped on it (RSZ-0074, EST-0104).
-- The tree meets neither 80 ps of skew nor 350 ps of insertion: the trunk
-  alone takes about 300 ps to reach the 818 gates, and the balancing buffers
-  and gate clones that brought skew from 590 to 151 ps run in idle, which
-  puts idle power at 39%.
-- The cloned clock gates' test enables hang unbuffered on the scan enable
-  net (slew up to 0.97 ns).
-- 45 hold endpoints at FF miss by up to 29 ps.
-- Two spare flops on scan port paths lie 74.7 ps from the mean arrival.
+- Setup misses by 131 ps, worst from the egress read bank select to line A's
+  fragment state, then on the write data to the far banks and on the context
+  state's gate enables. The repair on the routed database
+  (`make route-eco`) took run 07's setup to -20.4 ps by sizing alone, but
+  run 09 was stopped for memory before its router, so it has no routed
+  result, and `make signoff` does not include it yet.
+- Hold misses by 9 ps at FF in func on 40 egress counter bits, and by 26 ps
+  in the test modes on the reset pin's first stage, which the flow's hold
+  repair does not see under the func constraints.
+- The tree meets neither 80 ps of skew nor 350 ps of insertion delay, and the
+  leaf nets of the line buffer entries' clones spread up to 72 by 62 um,
+  which sets the clock-pin slew at 184 ps.
+- Idle power is 31.6% against 15%. With the balance delays after the gates,
+  the trunk that reaches some 580 gate clock pins is what remains, and only
+  nesting the entry gates under their unit gates in the RTL can bring it
+  within the budget.
+- One net from placement repair drives 106 inputs at 0.53 ns of slew.
+- One spare flop on a scan port path lies 62.5 ps from the mean arrival.
 - Five mutants of the two draws survive; none changes a port in a simulation
   without delays (the egress unit gate's enable held at 1 in two places, the
   clock of one line buffer slot gate inverted, the ring node's sample of the
   core reset inverted for its write data, and one pick decode held at 0).
-- The respin's ECO leaves line A's synchronisation arming in the merge on the
-  base's tie rule (`u_merge.sync_armed[0]` differs in the equivalence proof),
-  and its routing stopped after three rounds with 39 violations. Its setup is
-  30 ps worse than the base's, behind the new tie select.
-- The respin's review (doc/design_review.rst, section 3) leaves two findings
-  open: the same-cycle timeout and clear is not told apart by the bench, and
-  three tie and flag cases have no test.
-- `runs/signoff.csv` is not recorded, since no run has closed.
+- The respin's setup is 130 ps worse than the base's on a path in the
+  completion unit that no spare touches; the cause is not found, and no
+  repair with spares and wiring was tried. Its new wires give one spare
+  gate 0.615 ns of slew, and a timeout event net now carries 49.5 fF
+  against 46.1.
 
 ## Using the repository
 
@@ -131,6 +147,7 @@ also needs rumur and a C compiler.
 | `make ci` | what CI runs: test, place, early, check-layout |
 | `make finish` | the layout through clock tree, routing, fill and GDS |
 | `make signoff` | rebuilds the base layout to GDS and the respin from it, runs `signoff` and every project check below on both, and fails if any fails |
+| `make route-eco` | the repair of setup, hold and slew on the base's routed database, written as the flow variant `repair` (not part of `make signoff` yet) |
 | `make eco` | the respin: patches a copy of the RTL and testbench from `eco/`, synthesises it, and applies `eco/eco.tcl` to the base's final database |
 | `make views` | the hand-off views of both revisions under `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, reports, spare-cell maps) |
 | `make scan-flush`, `reset-xcheck` | scan shift through every chain, and the four-state reset check, on the final netlist |
