@@ -18,9 +18,9 @@ The checkout was made at commit ``a6c395d``, and moved to ``178472d`` before
 because repair had put buffers between the status write strobe and two STATUS
 bits, out of the script's three-net search. The run was stopped there, the
 script was fixed in commit ``d3bd079``, and the respin half of ``make signoff``
-(``make eco``, ``signoff run signoff/rsm_respin.toml -j 8 --record`` and the
-respin's scripts, as the Makefile has them) ran on the same checkout moved to
-``d3bd079``. Commits ``a6c395d`` to ``d3bd079`` change ``eco/eco.tcl`` only, so
+(``make eco``, the respin's sign-off with ``--record`` and its scripts) ran on
+the same checkout moved to ``d3bd079``, with the changes that section 4
+gives. Commits ``a6c395d`` to ``d3bd079`` change ``eco/eco.tcl`` only, so
 the base's inputs are the same and ``d3bd079`` is the release commit.
 
 1. Changes to the tree
@@ -177,7 +177,7 @@ Power, workload                     110.1 mW            108.2 mW
 4. Run 08: the respin
 =====================
 
-``make eco`` on run 07's database stopped first with FLW-1020 (section 1).
+``make eco`` on run 07's database stopped first with FLW-1020, as told above.
 With commit ``d3bd079`` the script found its nets, used 38 spare cells (one
 flop and 13 gates for the tie rule, four flops and 20 gates for the flags)
 and touched 72 nets:
