@@ -251,6 +251,18 @@ the endpoint TNS from -24.8 to -1.8 ns in 1,050 iterations and 35 minutes.
 Memory then ran short on the machine, and run 09 was stopped before its
 detailed routing, so it has no routed result and no sign-off.
 
+The same script on run 05's database repaired setup from -178.2 to -1.3 ps,
+hold at both corners to +10.2 ps and the slew misses from 1,294 pins to 3,
+with 386 cells added (280 hold and 106 slew buffers) and 1,461 resized, by
+placement estimates before routing. Its detailed routing never ended. Two
+attempts were ended by the out-of-memory killer at 27 to 29 GB, beside other
+runs, and a third, resumed from the database saved before the router, reached
+2,010,448 violations at 60% of its first round, where the respin's router
+had 609, and was stopped. 4,151 nets had no wires when it started, against
+the 1,580 that the script freed, and why the router then diverged is not
+established. The next attempt runs alone on the machine, in one session,
+first with one round only.
+
 6. Next fixes
 =============
 

@@ -104,9 +104,11 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
 - Setup misses by 131 ps, worst from the egress read bank select to line A's
   fragment state, then on the write data to the far banks and on the context
   state's gate enables. The repair on the routed database
-  (`make route-eco`) took run 07's setup to -20.4 ps by sizing alone, but
-  run 09 was stopped for memory before its router, so it has no routed
-  result, and `make signoff` does not include it yet.
+  (`make route-eco`) took run 07's setup to -20.4 ps by sizing alone before
+  it was stopped for memory, and run 05's to -1.3 ps with hold met, but its
+  detailed routing has never ended (killed for memory twice, and 2.0 million
+  violations in the first round of a resumed session), so it has no routed
+  result and `make signoff` does not include it.
 - Hold misses by 9 ps at FF in func on 40 egress counter bits, and by 26 ps
   in the test modes on the reset pin's first stage, which the flow's hold
   repair does not see under the func constraints.
