@@ -331,18 +331,37 @@ if {$reset_mux eq ""} {
   utl::error FLW 1005 "the core reset multiplexer is not found behind u_core_reset.stage2"
 }
 set reset_parity [expr {[is_inverting $reset_mux] ? 0 : 1}]
-set core_reset ""
+set core_reset_nets {}
 foreach entry [repeater_tree [pin_net $reset_mux Y]] {
   lassign $entry net parity
   if {[expr {($parity + $reset_parity) % 2}] == 0} {
-    set core_reset $net
-    break
+    lappend core_reset_nets $net
   }
 }
-if {$core_reset eq ""} {
+if {[llength $core_reset_nets] == 0} {
   utl::error FLW 1006 "no net of the core reset tree has the active-high polarity"
 }
-utl::info FLW 1010 "core reset [$core_reset getName]"
+set core_reset [lindex $core_reset_nets 0]
+utl::info FLW 1010 "core reset [$core_reset getName], [llength $core_reset_nets] nets of that polarity"
+
+# The reset net of that polarity with a pin nearest to a cell, so that a spare gate far from the
+# register block adds no long branch to the reset tree
+proc core_reset_near {anchor} {
+  set box   [$anchor getBBox]
+  set best  ""
+  set reach 0
+  foreach net $::core_reset_nets {
+    foreach iterm [$net getITerms] {
+      set pin_box  [[$iterm getInst] getBBox]
+      set distance [expr {abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin])}]
+      if {$best eq "" || $distance < $reach} {
+        set best  $net
+        set reach $distance
+      }
+    }
+  }
+  return $best
+}
 
 # ----------------------------------------------------------------------------
 # Tie rule in the merge
@@ -428,6 +447,7 @@ if {[lsearch $parts merge] >= 0} {
         utl::error FLW 1016 "[$gate getName] mixes the take of line A with the wait timer"
       }
       lappend take_gates $gate
+      set take_pin [[$iterm getMTerm] getName]
     }
   }
   if {[llength $take_gates] != 1} {
@@ -455,13 +475,12 @@ if {[lsearch $parts merge] >= 0} {
   set tie_b   [spare_gate nor0 $root_gate A $issuable_b_n B $key_last_n]
   set tie_b_n [spare_gate nand0 $root_gate A $issuable_a B $tie_b]
 
-  # Line A still takes its head on that tie, as the losing side
-  set take_moved [split_driver $take_a]
-  set take_inst  [take_spare mux0 $root_gate]
-  foreach pin {A1 A2} { attach $take_inst $pin $take_moved }
-  attach $take_inst B1 $issuable_a
-  attach $take_inst B2 $tie_b
-  attach $take_inst Y $take_a
+  # Line A still takes its head on a tie that B wins, as the losing side. Its take gate reads a copy
+  # of the winner gate whose select also holds on that tie, so that the late issuable terms pass
+  # the same depth of logic as in the base.
+  set select_take [spare_gate mux0 $root_gate A1 $select_moved A2 $select_moved B1 $key_match B2 $last_winner]
+  set winner_take [spare_gate mux0 $root_gate A1 $issuable_a A2 $select_take B1 $issuable_b_n B2 $issuable_b_n]
+  attach [lindex $take_gates 0] $take_pin $winner_take
 
   # Line A's sync arming clears on its take, which synthesis built from A's issue alone. That issue term
   # also feeds line A's wait timer, which must keep it, so only the arming gate's input moves.
@@ -516,11 +535,12 @@ if {[lsearch $parts merge] >= 0} {
   # the issue or the reset, and the reset clears the flop in any case.
   set issue_or_reset [pin_net [find_inst {u_merge.u_gate_issue.u_icg}] ENA]
   set held_n [spare_gate mux0 $root_gate A1 $last_winner_n A2 $last_winner_n B1 $issue_or_reset B2 $issue_or_reset]
-  set next   [spare_gate aoi0 $root_gate A1 $core_reset A2 $core_reset B1 $not_winner B2 $held_n]
+  set merge_reset [core_reset_near $root_gate]
+  set next   [spare_gate aoi0 $root_gate A1 $merge_reset A2 $merge_reset B1 $not_winner B2 $held_n]
   attach $winner_flop D $next
 
   # Line A counts a duplicate and drops the fragment on that tie, outside reset
-  set tie_b_run [spare_gate nor0 $root_gate A $core_reset B $tie_b_n]
+  set tie_b_run [spare_gate nor0 $root_gate A $merge_reset B $tie_b_n]
   foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
     set flop [find_inst $pattern]
     set data [pin_net $flop D]
@@ -528,13 +548,15 @@ if {[lsearch $parts merge] >= 0} {
   }
 
   # Line B loses a tie only when A won last. Its tie terms, issuable A with the key match in the gates
-  # before its duplicate flop, take issuable A only while B did not win last.
+  # before its duplicate flop, take the key match only while B did not win last. The key match settles
+  # well before issuable A, so the late term keeps its depth.
   set duplicate_b [pin_net [find_inst {u_merge.fragment_duplicate\[1\]$*}] D]
   set tie_terms {}
   foreach net [fanin $duplicate_b 5] {
     foreach iterm [$net getITerms] {
       set gate [$iterm getInst]
       if {![$iterm isInputSignal] || [lsearch -exact $tie_terms $gate] >= 0
+          || [string match spare_* [$gate getName]]
           || [lsearch -exact [inputs_of $gate] $key_match] < 0
           || [lsearch -exact [fanin $duplicate_b 5] [[driver_of_gate $gate] getNet]] < 0} {
         continue
@@ -545,19 +567,27 @@ if {[lsearch $parts merge] >= 0} {
   if {[llength $tie_terms] == 0} {
     utl::error FLW 1017 "no tie term of line B's duplicate is found"
   }
-  set issuable_a_lost [spare_gate mux0 $root_gate A1 $issuable_a A2 $last_winner_n]
+  set key_match_lost [spare_gate mux0 $root_gate A1 $key_match A2 $last_winner_n]
   foreach gate $tie_terms {
-    set pins {}
+    set issuable_pins {}
+    set key_pins      {}
     foreach iterm [$gate getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [same_signal [$iterm getNet] $issuable_a]} {
-        lappend pins [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {[same_signal [$iterm getNet] $issuable_a]} {
+        lappend issuable_pins [[$iterm getMTerm] getName]
+      }
+      if {[$iterm getNet] eq $key_match} {
+        lappend key_pins [[$iterm getMTerm] getName]
       }
     }
-    if {[llength $pins] != 1} {
-      utl::error FLW 1018 "[$gate getName] has [llength $pins] inputs from issuable A, one expected"
+    if {[llength $issuable_pins] != 1 || [llength $key_pins] != 1} {
+      utl::error FLW 1018 "[$gate getName] has [llength $issuable_pins] inputs from issuable A and\
+        [llength $key_pins] from the key match, one each expected"
     }
-    utl::info FLW 1019 "tie term [$gate getName]/[lindex $pins 0] of line B"
-    attach $gate [lindex $pins 0] $issuable_a_lost
+    utl::info FLW 1019 "tie term [$gate getName]/[lindex $key_pins 0] of line B"
+    attach $gate [lindex $key_pins 0] $key_match_lost
   }
 }
 
@@ -596,6 +626,9 @@ if {[lsearch $parts flags] >= 0} {
   }
   set status_write [lindex $strobes 0]
   utl::info FLW 1021 "status write [$status_write getName]"
+
+  # The strobe reaches the far flags through a spare buffer, so that its own loads keep their timing
+  set status_far [spare_gate buf0 [[driver $status_write] getInst] A $status_write]
 
   # Read multiplexer inputs of the reserved bits 15:12, each fed by a tie cell of its own since tie repair
   foreach inst [$block getInsts] {
@@ -694,17 +727,21 @@ if {[lsearch $parts flags] >= 0} {
       lappend event_inputs $input_net
     }
 
-    # Flag set by the event, cleared by a one written to its bit and by the reset, read in place of the tie
-    set read_flop    [find_inst "u_regs.ack_rdata\\\[$bit\\\]\$*"]
-    set write_data_n [pin_net [find_inst "u_ring_node.req_wdata\\\[$bit\\\]\$*"] QN]
-    set flag_flop    [take_spare flop0 $read_flop]
+    # Flag set by the event, cleared by a one written to its bit and by the reset, read in place of the tie.
+    # The event inputs also enable the context state gates, so the flag sits beside their source and only
+    # its clear and read wires cross to the register block.
+    set source       [[driver [lindex $event_inputs 0]] getInst]
+    set flag_reset   [core_reset_near $source]
+    set data_flop    [find_inst "u_ring_node.req_wdata\\\[$bit\\\]\$*"]
+    set write_data_n [pin_net $data_flop QN]
+    set flag_flop    [take_spare flop0 $source]
     set flag_n       [pin_net $flag_flop QN]
-    set event_n      [spare_gate nor0 $read_flop A [lindex $event_inputs 0] B [lindex $event_inputs 1]]
-    set write_data   [spare_gate nand0 $read_flop A $write_data_n B $write_data_n]
-    set kept_n       [spare_gate mux0 $read_flop A1 $flag_n A2 $flag_n B1 $status_write B2 $write_data]
-    set next         [spare_gate aoi0 $read_flop A1 $kept_n A2 $event_n B1 $core_reset B2 $core_reset]
+    set event_n      [spare_gate nor0 $source A [lindex $event_inputs 0] B [lindex $event_inputs 1]]
+    set write_data   [spare_gate nand0 $data_flop A $write_data_n B $write_data_n]
+    set kept_n       [spare_gate mux0 $flag_flop A1 $flag_n A2 $flag_n B1 $status_far B2 $write_data]
+    set next         [spare_gate aoi0 $flag_flop A1 $kept_n A2 $event_n B1 $flag_reset B2 $flag_reset]
     attach $flag_flop D $next
-    set flag [spare_gate inv0 $read_flop A $flag_n]
+    set flag [spare_gate inv0 $flag_flop A $flag_n]
     attach [$tie_load getInst] [[$tie_load getMTerm] getName] $flag
   }
 }
