@@ -6,8 +6,8 @@ read_db $::env(ECO_BASE_ODB)
 
 set block [ord::get_db_block]
 
-# ECO_PARTS can name one part alone (merge or flags) while a part is brought up on a new base
-set parts [expr {[info exists ::env(ECO_PARTS)] ? $::env(ECO_PARTS) : "merge flags"}]
+# ECO_PARTS can name one part alone (merge, flags or hold) while a part is brought up on a new base
+set parts [expr {[info exists ::env(ECO_PARTS)] ? $::env(ECO_PARTS) : "merge flags hold"}]
 
 # ----------------------------------------------------------------------------
 # Netlist queries
@@ -744,6 +744,27 @@ if {[lsearch $parts flags] >= 0} {
     set flag [spare_gate inv0 $flag_flop A $flag_n]
     attach [$tie_load getInst] [[$tie_load getMTerm] getName] $flag
   }
+}
+
+# ----------------------------------------------------------------------------
+# Hold of the core reset pin in the test modes
+# ----------------------------------------------------------------------------
+
+if {[lsearch $parts hold] >= 0} {
+  # In shift and capture the pin reaches the first synchroniser stage 26 ps inside its hold window at SS
+  # (run 07), because that flop sits late on its leaf. Two spare buffers in front of its data pin add the
+  # delay and leave the pin's other loads as they are.
+  set stage1 [find_inst {u_core_reset.stage1*}]
+  set data   [pin_net $stage1 D]
+  if {[llength [$data getITerms]] != 2} {
+    utl::error FLW 1050 "[$data getName] drives more than u_core_reset.stage1"
+  }
+  set moved  [split_driver $data]
+  set first  [spare_gate buf0 $stage1 A $moved]
+  set second [take_spare buf0 $stage1]
+  attach $second A $first
+  attach $second Y $data
+  utl::info FLW 1051 "reset pin's first stage behind [[[driver $first] getInst] getName] and [$second getName]"
 }
 
 # ----------------------------------------------------------------------------
