@@ -36,8 +36,15 @@ cts: place
 route: cts
 	$(ORFS) route
 
+# ORFS streams the GDS again on every call, because its KLayout check is a phony prerequisite. The project's
+# checks all depend on this target, so the GDS is kept once it is newer than the final database, and the
+# hand-off GDS stays the one that was signed off.
 finish: route
-	$(ORFS) finish
+	@if [ -s $(FLOW_RESULTS)/6_final.gds ] && [ $(FLOW_RESULTS)/6_final.gds -nt $(FLOW_RESULTS)/6_final.odb ]; then \
+	  echo "finish: $(FLOW_RESULTS)/6_final.gds is newer than 6_final.odb and is kept"; \
+	else \
+	  $(ORFS) finish; \
+	fi
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
