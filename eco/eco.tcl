@@ -108,6 +108,18 @@ proc repeater_tree {net} {
   return $tree
 }
 
+# The first buffered copy of a net, or the net itself where none exists. Loads that can wait a buffer
+# delay go there, so that a weak logic driver of a late net keeps its base load.
+proc buffered_copy {net} {
+  foreach entry [lrange [repeater_tree $net] 1 end] {
+    lassign $entry copy parity
+    if {$parity == 0 && [regexp {^BUF} [cell_of [driver $copy]]]} {
+      return $copy
+    }
+  }
+  return $net
+}
+
 proc same_signal {net other} {
   lassign [logic_root $net] root parity
   lassign [logic_root $other] other_root other_parity
@@ -471,9 +483,10 @@ if {[lsearch $parts merge] >= 0} {
   attach $select_inst A2 $key_last_n
   attach $select_inst Y $select
 
-  # Tie that line B now wins
-  set tie_b   [spare_gate nor0 $root_gate A $issuable_b_n B $key_last_n]
-  set tie_b_n [spare_gate nand0 $root_gate A $issuable_a B $tie_b]
+  # Tie that line B now wins. Its gates read the buffered copies of issuable A and B, so that the weak
+  # gates driving those late nets carry one new load each, the winner copy below.
+  set tie_b   [spare_gate nor0 $root_gate A [buffered_copy $issuable_b_n] B $key_last_n]
+  set tie_b_n [spare_gate nand0 $root_gate A [buffered_copy $issuable_a] B $tie_b]
 
   # Line A still takes its head on a tie that B wins, as the losing side. Its take gate reads a copy
   # of the winner gate whose select also holds on that tie, so that the late issuable terms pass
