@@ -288,11 +288,13 @@ result "supplies connected" [expr {$unconnected == 0 && [llength $supplies] == 2
 
 set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set pin_errors [dict create]
+set pin_count  0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
+  incr pin_count
   set box [$bterm getBBox]
   if {[$bterm getFirstPinPlacementStatus] ni {PLACED FIXED FIRM LOCKED} || [$box dx] == 0} {
     dict lappend pin_errors unplaced $name
@@ -330,7 +332,7 @@ dict for {side names} $pin_errors {
   lappend pin_summary "[llength $names] wrong on $side (e.g. [lindex $names 0])"
 }
 result "pin sides" [expr {[dict size $pin_errors] == 0}] \
-  [expr {[dict size $pin_errors] ? [join $pin_summary {; }] : "[llength [$block getBTerms]] pins on their sides"}]
+  [expr {[dict size $pin_errors] ? [join $pin_summary {; }] : "$pin_count signal pins on their sides"}]
 
 # ----------------------------------------------------------------------------
 # Scan

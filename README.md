@@ -73,7 +73,7 @@ The table compares the targets of the specification with the measured results.
 | Cells | about 50,000 | 58,550 at synthesis, 73,306 placed with spares, tree and hold buffers | unchanged |
 | Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged |
 | Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged |
-| Pin sides | ingress west, egress east, ring north | all 695 pins on their sides | unchanged |
+| Pin sides | ingress west, egress east, ring north | all 693 signal pins on their sides | unchanged |
 | Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) |
 | SLVT share | at most 28% | 2.26% of cells | 2.26% |
 | Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 38 spare cells reconnected, 72 nets rerouted to no violation, DRC and LVS clean |
