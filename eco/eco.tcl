@@ -742,7 +742,7 @@ if {[lsearch $parts flags] >= 0} {
 
     # Flag set by the event, cleared by a one written to its bit and by the reset, read in place of the tie.
     # The event inputs also enable the context state gates, so the flag sits beside their source and only
-    # its clear and read wires cross to the register block.
+    # its clear and read wires cross to the register block, each driven by a spare INVx4 or BUFx4f.
     set source       [[driver [lindex $event_inputs 0]] getInst]
     set flag_reset   [core_reset_near $source]
     set data_flop    [find_inst "u_ring_node.req_wdata\\\[$bit\\\]\$*"]
@@ -750,7 +750,7 @@ if {[lsearch $parts flags] >= 0} {
     set flag_flop    [take_spare flop0 $source]
     set flag_n       [pin_net $flag_flop QN]
     set event_n      [spare_gate nor0 $source A [lindex $event_inputs 0] B [lindex $event_inputs 1]]
-    set write_data   [spare_gate nand0 $data_flop A $write_data_n B $write_data_n]
+    set write_data   [spare_gate inv0 $data_flop A $write_data_n]
     set kept_n       [spare_gate mux0 $flag_flop A1 $flag_n A2 $flag_n B1 $status_far B2 $write_data]
     set next         [spare_gate aoi0 $flag_flop A1 $kept_n A2 $event_n B1 $flag_reset B2 $flag_reset]
     attach $flag_flop D $next
