@@ -117,6 +117,10 @@ stops if that run read another database than the one in the results folder.
 The file ``MANIFEST`` in the output folder gives one line for each view, with
 the first 16 digits of its SHA-256, its corner, its mode and its source.
 
+The views of release 1.0 were built by ``make views`` at commit ``c23d447``,
+revision 1.0 from run 07 and revision 1.1 from run 13, the respin on run 07's
+database. Sections 9.4 and 9.5 give their figures.
+
 9.1 Views
 ---------
 
@@ -137,7 +141,7 @@ File                           Corner    Mode      Content
 ``timing/``                    each      each      worst setup and hold slack and paths
 ``power/``                     typical   func      power of the sustained workload
 ``ir/``                        typical   func      static drop of each rail
-``spare/spare_map.csv``        all       all       spare cells with cell, position and square
+``spare/*_spare_map.csv``      all       all       spare-cell map of the base, and of the respin
 =============================  ========  ========  ==============================================
 
 The abstract is written by OpenROAD from the final database. M1 to M7 are
@@ -231,3 +235,79 @@ held low, so they carry no arcs from those two pins. The chip times the shift
 and capture modes flat, with the netlist, the SPEF and the block's
 ``shift.sdc`` and ``capture.sdc``. The power report covers one copy, and the
 chip's package budget counts eight.
+
+9.4 Views of revision 1.0
+-------------------------
+
+The views of revision 1.0 were built by ``make views`` from run 07's
+results folder, its sign-off run and its spare-cell map, and the ``MANIFEST``
+lists 42 views. The sign-off verdict that ``timing/summary.txt`` carries is
+FAIL, because run 07 misses setup and hold among other limits, so the views
+describe a block that is not signed off.
+
+The abstract holds the database's 695 terminals, which are 693 signal pins
+and ``VDD`` and ``VSS``. The signal pins are placed as listed below.
+
+=========  ======  ====
+Edge       Layer   Pins
+=========  ======  ====
+west       M4      408
+east       M4      213
+north      M5      34
+south      M5      38
+=========  ======  ====
+
+``VDD`` has 40 and ``VSS`` 41 strap shapes on M8 and M9. Each model has 446
+input and 247 output pins, and every output has a clock-to-output arc. The
+figures of run 07's models and of its sign-off in the function mode are listed
+below for each corner. The insertion delay is that of the rising edge of
+``clk_core`` at the earliest and the latest register.
+
+=========  ==============  ================  ================  =========  =========
+Corner     Conditions      Clock-to-output   clk_core          Setup      Hold
+                           at 4 fF (ps)      insertion (ps)    WNS (ps)   WNS (ps)
+=========  ==============  ================  ================  =========  =========
+slow       0.63 V, 100 C   288.9 to 771.3    269.8 to 430.4    -130.9     6.4
+typical    0.70 V, 25 C    213.8 to 581.6    210.7 to 342.0    120.9      -2.1
+fast       0.77 V, 0 C     170.1 to 476.9    177.8 to 293.5    208.1      -8.8
+=========  ==============  ================  ================  =========  =========
+
+The latest outputs are ``inb_tready`` and ``ina_tready`` (771.3 and 749.6 ps
+at slow), and the egress outputs reach at most 712.7 ps. Setup misses at slow
+on 550 endpoints, and hold on 7 endpoints at typical and 40 at fast. In the
+shift and capture modes hold misses by 23.0 to 26.3 ps at every corner, with
+the worst path on the first stage of the core reset synchroniser. The power
+report gives 108.2 mW for the workload at the typical corner, of which the
+macros draw 94.2 mW, and the static drop is 1.70% on ``VDD`` and 2.22% on
+``VSS``.
+
+The three SPEF files hold 73,490 nets and differ only in their date line. The
+spare-cell map lists 1,750 spare cells in 175 modules, all free, and 86 tie
+cells. The base's GDS was streamed again from the same DEF after the sign-off,
+so the SHA-256 of ``gds/rsm.gds`` differs from the one that the sign-off
+recorded, although the two files differ only in their date records.
+
+9.5 Views of revision 1.1
+-------------------------
+
+The views of revision 1.1 come from run 13's results folder and sign-off run,
+and its ``MANIFEST`` lists 43 views, the base's 42 and the respin's spare-cell
+map. The abstract is the base's, byte for byte, because the respin changes no
+pin, obstruction or outline. The respin's map marks 42 of the 1,750 spare
+cells as used, and the base's map marks all of them free. The figures of run
+13's models and of its sign-off in the function mode are listed below.
+
+=========  ================  =========  =========
+Corner     Clock-to-output   Setup      Hold
+           at 4 fF (ps)      WNS (ps)   WNS (ps)
+=========  ================  =========  =========
+slow       289.3 to 771.7    -159.6     7.0
+typical    214.2 to 581.9    121.1      -2.1
+fast       170.4 to 477.2    206.2      -8.8
+=========  ================  =========  =========
+
+The sign-off verdict in ``timing/summary.txt`` is OPEN, and the views
+describe a revision that is not signed off. In the shift and capture modes
+hold is met at slow, and misses at fast by 16.8 ps on 69 registers behind the
+test-mode reset bypass. Power (108.2 mW for the workload) and the static drop
+(1.70% on ``VDD``, 2.22% on ``VSS``) are those of the base.

@@ -1053,10 +1053,14 @@ cycles. The other rules follow STATUS[11:0].
   the flag set, so no timeout is lost.
 * A core reset clears the four flags. A ring reset alone leaves them.
 
-The flags take four clk_core spare flops and about 20 gates beside the
-register block. The reserved bits already reach the read multiplexer as wires
-tied low, and the timeout events and the status write strobe already reach the
-register block, so only spare connections change.
+The flags take four clk_core spare flops and 21 gates. The reserved bits
+already reach the read multiplexer as wires tied low, and the timeout events
+and the status write strobe already exist, so only spare connections change.
+Each flag's flop and set gates use the spares beside the ager's event gates,
+because the event nets also enable the context state gates of their channel,
+and a branch from them to the register block cost run 08 up to 175 ps on
+those enables. Only the flag's read wire, its clear data and the status write
+strobe, through one spare buffer, cross to the register block.
 
 14.3 Implementation
 -------------------
@@ -1066,3 +1070,12 @@ make to a copy of the design. The layout change is a script on the base's
 routed database that reconnects spare cells and reroutes the touched nets
 incrementally. The respin is proved equivalent to the synthesised patched RTL
 and is signed off to the same limits as the base.
+
+Timing repair in the respin also uses spare cells and wiring only. Line A's
+take of a tie that B wins reads a spare copy of the winner gate, and line B's
+tie terms gate the key match, which settles about 240 ps before issuable A, so
+the late issue terms pass as many gates as in the base. The tie gates read the
+buffered copies of issuable A and B, so that the weak gates driving those
+nets carry only the winner copy as a new load. Two spare buffers in
+front of the first stage of the core reset synchroniser repair the base's hold
+miss on ``rst_core_n`` in shift and capture (26 ps at SS in run 07).

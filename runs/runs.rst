@@ -25,4 +25,7 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 07    a6c395d     GDS, whole sign-off        -130.9     -24.8       -26.3     0          0          34,159
 08    d3bd079     respin GDS, sign-off       -260.4     -49.6       -25.3     0          0          34,159
 09    250f914     routed repair, stopped     -20.4      -1.8        n/a       n/a        n/a        n/a
+10    1e30d5e     respin GDS, sign-off       -184.2     -30.1       -16.2     0          0          34,159
+11    eca1350     respin GDS, sign-off       -159.2     -28.2       -16.2     0          0          34,159
+13    c23d447     respin GDS, sign-off       -159.6     -28.2       -16.8     0          0          34,159
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

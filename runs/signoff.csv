@@ -33,11 +33,11 @@ rsm_respin,die_area_um2,61537
 rsm_respin,die_aspect,1.58919
 rsm_respin,excepted_endpoints,500
 rsm_respin,exceptions,14
-rsm_respin,hold_slack_ns,-0.025343
+rsm_respin,hold_slack_ns,-0.016835
 rsm_respin,max_delays_ns,11.111
 rsm_respin,period_ns,1.111
 rsm_respin,power_mw,108.236
-rsm_respin,setup_slack_ns,-0.260442
+rsm_respin,setup_slack_ns,-0.159582
 rsm_respin,synth_cells,59330
 rsm_respin,timed_endpoints,83111
-rsm_respin,wire_length_um,965004
+rsm_respin,wire_length_um,965437

@@ -20,10 +20,11 @@ macros in the centre band, standard cells (blue) and the signal pins (red).
 
 ## Status
 
-Neither revision is **signed off**. Release 1.0 is commit `d3bd079`. Its
-release run (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout, runs
-07 and 08 in `runs/07-release.rst`) built the base from synthesis to GDS, ran
-the whole sign-off and the project's scripts on it, and then the respin.
+Neither revision is **signed off**. Release 1.0 is commit `c23d447`. Its base
+is run 07, built by the release run (`make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout, `runs/07-release.rst`), and its respin is run 13,
+made by `make eco` on run 07's database at `c23d447` and signed off with
+`--record` (`runs/10-respin-timing.rst`).
 
 For the base (run 07), routing, DRC, LVS, IR drop, structure, crossings,
 equivalence, the bench on RTL and netlists, coverage, mutants and power pass.
@@ -33,40 +34,44 @@ project's own scripts. This was the third of three full passes at closure
 (runs 04, 05 and 07), so each miss stands in `signoff/pending` with its best
 figure and cause.
 
-For the respin (run 08), `make eco` reconnected 38 spare cells and rerouted 72
-nets on run 07's database. Its `frozen` check passed with no change to
-placement, base layers, ports, pins, pin order, outline or clock tree, and
-the goals with 0 cells added, removed, resized or moved. Equivalence with the
-synthesised patched RTL (12,141 of 12,141 registers), routing, DRC, LVS, the
-patched bench, coverage, mutants, gate simulation, IR and power pass. Setup
-(-260.4 ps, 130 ps worse than the base, in the completion unit away from the
-spare gates), hold, clock-pin slew, port skew and slew and capacitance at the
-new wires miss, as do the tree and idle figures that it shares with the base.
+For the respin (run 13), `make eco` reconnected 42 spare cells and rerouted 82
+nets on run 07's database, and sign-off ended with the base's open items,
+`SIGNOFF OPEN rsm_respin (not signed off): 26 passed; open: slack, clocks,
+electrical`. Its `frozen` check passed with no change to placement, base
+layers, ports, pins, pin order, outline or clock tree, and the goals with 0
+cells added, removed, resized or moved. Equivalence with the synthesised
+patched RTL (12,142 of 12,142 registers), routing, DRC, LVS, the patched
+bench, coverage, mutants, gate simulation, IR and power pass. Setup misses by
+159.6 ps, 28.7 ps more than the base, because the tie rule's spare gates load
+the merge's latest net. Two spare buffers repair the base's hold miss on the
+reset pin's first stage in the test modes. Hold at FF, clock-pin slew, port
+skew and the slew of the base's net miss as in the base, and two of the
+flags' clear data wires read 0.424 and 0.344 ns of slew.
 
-The release run's `make eco` first stopped on run 07's database (FLW-1020),
-so the run was stopped after the base's sign-off, the ECO script was fixed,
-and the respin half ran on the same checkout at `d3bd079`, which changes only
-`eco/eco.tcl` from `a6c395d`. Its first router at eight threads ran out of
-memory and the second ran at four; the respin's sign-off ran beside its
-scripts. The bench cases of commit `c4d2c41` (a lost tie before line A's next
-first header, the review's R22 and R23 cases) came after the release run and
-passed `signoff --only bench,coverage,mutants` on the patched RTL.
+The release run's respin half was made four times on run 07's database. Run
+08 came from the release run itself at `d3bd079`, and runs 10, 11 and 13
+from later versions of `eco/eco.tcl` that recovered its timing. Between
+`a6c395d` and `c23d447` the base's flow changed only in a comment of
+`flow/config.mk`, in the new `make route-eco` target, which `make signoff`
+does not call, in the `finish` target of `flow/flow.mk`, which now keeps a
+GDS that is newer than the final database, and in the message of
+`scripts/check_layout.tcl`, so run 07 stands for the base of `c23d447`. Run 07's GDS had been streamed again by the project's
+checks after its sign-off, which changed only its date records.
 
-`runs/signoff.csv` holds the release run's figures, written by
-`signoff run --record`. `make views` builds the hand-off views of both
-revisions; the views listed in `doc/integration.rst` were last built from runs
-05 and 06, not from the release run.
+`runs/signoff.csv` holds the figures that `signoff run --record` wrote for
+run 07 and run 13. `make views` built the hand-off views of both revisions
+from runs 07 and 13 (`doc/integration.rst`).
 
 Figures of revision 1.0 come from run 07 (commit `a6c395d`, whose RTL and flow
-the release commit keeps) and figures of revision 1.1 from run 08 (eco/ of
-commit `d3bd079` on run 07's database).
+the release commit keeps) and figures of revision 1.1 from run 13 (eco/ of
+commit `c23d447` on run 07's database).
 
 The table compares the targets of the specification with the measured results.
 
-| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 08) |
+| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 13) |
 |---|---|---|---|
-| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -260.4 ps, TNS -49.6 ns, 770 endpoints |
-| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | as the base (-8.8 ps at FF; -25.3 ps in shift and capture) |
+| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -159.6 ps, TNS -28.2 ns, 617 endpoints |
+| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | -8.8 ps at FF in func (39 endpoints); met at SS in shift and capture, -16.8 ps at FF there on 69 registers behind the test-mode reset bypass (base: -23.0 ps, 71) |
 | Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass |
 | Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | 115.21 Gb/s |
 | Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | 12 cycles |
@@ -76,18 +81,18 @@ The table compares the targets of the specification with the measured results.
 | Pin sides | ingress west, egress east, ring north | all 693 signal pins on their sides | unchanged |
 | Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) |
 | SLVT share | at most 28% | 2.26% of cells | 2.26% |
-| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 38 spare cells reconnected, 72 nets rerouted to no violation, DRC and LVS clean |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.8 ps, 503.2 ps (tree unchanged) |
+| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 42 spare cells reconnected, 82 nets rerouted to no violation, DRC and LVS clean |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.7 ps, 503.2 ps (tree unchanged) |
 | Clock-pin slew | 60 ps at TT | 184.4 ps (377 of 12,238 pins) | as the base (tree frozen) |
-| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 615 ps at a respin spare gate (249 pins at SS), 49.5 fF on one timeout event net |
+| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 529 ps on the base's net (235 pins at SS), among them two flag clear data inputs at 424 and 344 ps and three scan enable pins at 320.3 ps |
 | Idle standard-cell power | at most 15% of full load | 31.62% (4.788 of 15.145 mW at TT) | 31.61% (4.788 of 15.147 mW) |
 | Static IR drop | 3% per rail | 2.22% (15.5 mV on VSS), bumps modelled as 16 um pads | 2.22% |
-| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 38 spares used (1 flop and 13 gates for the tie rule, 4 flops and 20 gates for the flags) |
+| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 42 spares used (1 flop and 14 gates for the tie rule, 4 flops and 21 gates for the flags, 2 buffers for the reset pin's hold) |
 | Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains |
 | Reset to known outputs | no unknown control output | passes on the final netlist | passes |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches |
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control |
-| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,141 of 12,141 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved |
+| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,142 of 12,142 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved |
 
 ## RTL freeze
 
@@ -109,9 +114,11 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
   detailed routing has never ended (killed for memory twice, and 2.0 million
   violations in the first round of a resumed session), so it has no routed
   result and `make signoff` does not include it.
-- Hold misses by 9 ps at FF in func on 40 egress counter bits, and by 26 ps
-  in the test modes on the reset pin's first stage, which the flow's hold
-  repair does not see under the func constraints.
+- Hold misses by 9 ps at FF in func on 40 egress counter bits, and in the
+  test modes by 26 ps at SS on the reset pin's first stage and by 23 ps at FF
+  on 71 registers that the pin reaches through the test-mode bypass, which
+  the flow's hold repair does not see under the func constraints. The
+  respin's two spare buffers repair the first stage only.
 - The tree meets neither 80 ps of skew nor 350 ps of insertion delay, and the
   leaf nets of the line buffer entries' clones spread up to 72 by 62 um,
   which sets the clock-pin slew at 184 ps.
@@ -125,11 +132,13 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
   without delays (the egress unit gate's enable held at 1 in two places, the
   clock of one line buffer slot gate inverted, the ring node's sample of the
   core reset inverted for its write data, and one pick decode held at 0).
-- The respin's setup is 130 ps worse than the base's on a path in the
-  completion unit that no spare touches; the cause is not found, and no
-  repair with spares and wiring was tried. Its new wires give one spare
-  gate 0.615 ns of slew, and a timeout event net now carries 49.5 fF
-  against 46.1.
+- The respin's setup misses by 28.7 ps more than the base's, on line B's
+  queue gate, because the tie rule's spare gates, 14 to 17 um away, load the
+  AO21x1 that drives issuable A and its buffered copy. Two of the flags'
+  clear data wires, some 200 um from the register block to the flags beside
+  the ager, read 0.424 and 0.344 ns of slew at SS from a spare INVx4; a spare
+  repeater halfway is the next fix. The respin's records are in
+  `runs/10-respin-timing.rst`.
 
 ## Using the repository
 
