@@ -153,6 +153,25 @@ The setup repair took 2,100 moves and about 45 minutes. A first run 12 was
 stopped by hand as its router started, so that the respin's router of run 13
 could run alone, and was started again afterwards with the same figures.
 
-The second run's detailed routing held 43 GB in its first round, with the
-timing data and both corners' parasitics of the repair still loaded in the
-same session, against the 35 GB that the respin's router needs alone.
+The second run's router diverged in its first round, as the resumed run on
+run 05's database had. The count jumped in three steps, so a few regions
+carry nearly all of it, and the router warned on markers of a handful of
+nets (net19504, net19476, spare_5_3_low among them):
+
+.. code-block:: text
+
+   Completing 20% with 0 violations.
+   Completing 30% with 1278062 violations.
+   Completing 60% with 2052778 violations.
+   Completing 80% with 2859911 violations.
+
+The session then held 43.3 GB, with the repair's timing data and both
+corners' parasitics still loaded, against the 35 GB of the respin's router.
+The run was stopped at 90% of that round. It ran alone in one session, so
+neither memory pressure nor a resumed database explains the divergence. The
+repair resized 1,437 cells in place and legalised them, while the wires of
+every unchanged net stayed, and the regions where resized or moved cells
+meet those wires are the likely cause; this was not confirmed. The next
+attempt writes the repaired database and its guides, destroys every signal
+wire and routes in a session of its own from the guides, as the base's route
+stage does, which converged from 33,278 violations in its first round.

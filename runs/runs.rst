@@ -11,7 +11,8 @@ Each run that decided something has a record beside this table. Slack figures
 are at the slow corner (SS, 0.63 V, 100 C) in the func mode unless a record says
 otherwise. Area is standard cells and macros. From run 04 on, slack and DRC
 come from ``signoff`` on the final database, and the DRC column counts the
-markers that a stock block does not have.
+markers that a stock block does not have. Runs 09 and 12 stopped before
+routing ended, so their figures are the repair's own estimates before it.
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -27,5 +28,6 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 09    250f914     routed repair, stopped     -20.4      -1.8        n/a       n/a        n/a        n/a
 10    1e30d5e     respin GDS, sign-off       -184.2     -30.1       -16.2     0          0          34,159
 11    eca1350     respin GDS, sign-off       -159.2     -28.2       -16.2     0          0          34,159
+12    1352c33     routed repair, stopped     -3.2       -0.01       +10.0     n/a        n/a        n/a
 13    c23d447     respin GDS, sign-off       -159.6     -28.2       -16.8     0          0          34,159
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
