@@ -91,12 +91,12 @@ Sign-off verdict                  FAIL         FAIL         OPEN         OPEN   
 ================================  ===========  ===========  ===========  ===========  ===========
 
 Run 07's FAIL was on the record item alone, and run 08's on stale pending
-rows. Runs 10 and 11 ended ``SIGNOFF OPEN rsm_respin (not signed off): 26
-passed; open: slack, clocks, electrical``, and so did run 13. Frozen (no change to placement,
-base layers, ports, pins, pin order, outline or clock tree), the goals (0
-cells added, removed, resized or moved), equivalence (12,142 of 12,142
-registers), routing, DRC, LVS, the patched bench, coverage, mutants, gate
-simulation, IR (2.22%) and power passed in each.
+rows. Runs 10, 11 and 13 ended ``SIGNOFF OPEN rsm_respin (not signed off):
+26 passed; open: slack, clocks, electrical``. Frozen (no change to
+placement, base layers, ports, pins, pin order, outline or clock tree), the
+goals (0 cells added, removed, resized or moved), equivalence (12,142 of
+12,142 registers), routing, DRC, LVS, the patched bench, coverage, mutants,
+gate simulation, IR (2.22%) and power passed in each.
 
 Run 10 recovered the context paths: the flags' set paths now have 89 to
 135 ps of slack, and the worst context enable lies within 38 ps of the
@@ -118,19 +118,18 @@ against 0.32 in runs 10 to 13, where the base read them just under the limit,
 after the router moved neighbouring wires.
 
 The two buffers in front of the reset synchroniser give the reset pin's
-first stage 108 ps more delay. Its hold is met at SS in shift and capture,
-and its setup under the func mode's 1.111 ns budget keeps 29.2 ps. The 70
-registers that ``rst_core_n`` reaches through the test-mode bypass still
-miss hold at FF by up to 16.2 ps, as in the base (71 endpoints there with
-the first stage).
+first stage about 106 ps more delay. Its hold is met at SS in shift and capture,
+and its setup under the func mode's 1.111 ns budget keeps 29.2 ps. The 69
+to 70 registers that ``rst_core_n`` reaches through the test-mode bypass
+still miss hold at FF by up to 16.8 ps, as in the base (71 endpoints there
+with the first stage, at up to 23.0 ps).
 
-Run 13 differs from run 11 only in those two inverters, and its figures are
-those of run 11 within 0.6 ps. It is revision 1.1 of release 1.0. Its own
+Run 13 differs from run 11 only in the four clear data drivers, and its
+figures are those of run 11 within 0.6 ps. It is revision 1.1 of release 1.0. Its own
 scripts gave the base's figures where the tree decides them (skew 138.7 ps,
 insertion 503.2 ps), and the layout check, scan flush through 16 chains, the
 reset check, SLVT share (2.26%) and spare density (2.66%, 175 spare flops on
 chains) pass.
-
 
 4. Run 12: repair on the routed base
 ====================================
