@@ -3,6 +3,7 @@
   "files": [
     "rtl/rsm_pkg.sv",
     "rtl/rsm_clock_gate.sv",
+    "rtl/rsm_clock_open.sv",
     "rtl/rsm_sync.sv",
     "rtl/rsm_reset_sync.sv",
     "rtl/rsm_bank.sv",

@@ -386,6 +386,14 @@ with the bank and row, and in the next cycle the write data is taken from the
 held entry and written. An entry is freed only when its write is performed.
 Padding beats are written as zero.
 
+``busy_read`` is decoded from a copy of egress's read request (``rd_valid``
+and ``rd_bank``) held in the west band beside the lines. The copy loads
+egress's next value on the same edge as ``rd_bank`` itself, so it equals
+``rd_bank`` in every cycle (assertion) and the write choice is the one that a
+decode of ``rd_bank`` would give. Only egress's pick logic then crosses the
+core in one cycle, to the copy's inputs. A copy loaded from ``rd_bank`` would
+name the bank read one cycle earlier and let a line write the bank being read.
+
 Line A has priority at a bank. When both lines write one bank in one cycle, the
 payload writes line A's beat and drops line B's. Line B finds the loss itself in
 the write cycle by comparing its registered pick with line A's ``wr_valid`` and
@@ -672,22 +680,38 @@ cross through ``rsm_sync``, the address, data and read data are held stable
 while the toggle that qualifies them crosses, and the core reset reaches the
 ring node through an ``rsm_sync``.
 
-The clk_core tree is driven from the south-centre pin. Every clock gate takes
-the root clock, so no register sits more than one gate below the root. The
-layout clones every gate that clocks more than 48 registers and puts the few
-ungated registers behind gate-level buffers, so that every register sits one
-gate and one subtree below the trunk. A gate whose registers arrive early then
-gets a delay buffer between the gate and its subtree, where the buffer stops
-with the gate in idle. The targets at the slow corner are 80 ps of skew and
-350 ps of insertion delay.
+The clk_core tree is driven from the south-centre pin and its clock gates
+stand in two levels. The root reaches only the first level: the unit gates of
+line A, line B, the merge, the completion pipeline, the free list, the ager,
+egress and the register block, the payload's two bank group gates, and the
+first cell of each of two always-open pairs. Every entry, context, slot and skid
+gate takes its unit gate's clock, and each unit's own registers hang below a
+second-level cell under their unit gate, so every clk_core register sits
+exactly two gate cells below the root. The layout clones a gate by where its
+registers lie and builds the buffers between the levels. The budget at the slow
+corner is given by level below.
 
-Each facing pair of banks has its own clock buffer on the trunk. The west
-group's banks are clocked 50 ps ahead of the register mean, so that the 50 ps
-hold time on their inputs is met by the clock plan and not by buffers. The
-east group's banks are clocked 40 ps after the mean, because their write data
-comes from the line buffers in the west band across the whole core, and that
-long path also keeps their input hold. Only their read address, which comes
-from registers beside the banks, may need hold buffers.
+=====  =========================  ===============================  ========
+Level  From                       To                               Budget
+=====  =========================  ===============================  ========
+1      ``clk_core`` pin           first-level gate clock pin       150 ps
+2      first-level gate output    second-level gate clock pin      100 ps
+3      second-level gate output   register clock pin               100 ps
+=====  =========================  ===============================  ========
+
+Insertion delay is at most 350 ps and skew at most 80 ps over every clk_core
+register, at the slow corner in every mode. Equal depth comes from the two
+levels, and registers are clustered where they lie rather than evened out by
+delay buffers.
+
+The banks hang below their group gate, one clock buffer for each facing pair.
+The west group's banks are clocked 50 ps ahead of the register mean, so that
+the 50 ps hold time on their inputs is met by the clock plan and not by
+buffers. The east group's banks are clocked 40 ps after the mean, because their
+write data comes from the line buffers in the west band across the whole core,
+and that long path also keeps their input hold. The east group's delay stands
+below its gate, so it stops with the gate in idle. The two-port macros' read
+and write gates hang below the completion unit gate.
 
 9.2 Port timing
 ---------------
@@ -725,43 +749,98 @@ cells in front of their input registers.
 
 Every clock gate is an ``rsm_clock_gate`` whose enable is the functional
 enable ORed with the domain's synchronised reset, and whose test enable is
-``scan_en``. Large registers (line buffer entries, context state, free list
-entries, ages) are gated by their write enables. Where a unit also has a unit
-gate, the write enable of such a register includes the unit enable, because
-the gates are not nested. The
-two-port macros have their read and write clocks gated by their enables,
-because free-running clocks would draw about 4.8 mW each against 1.5 mW. The
-bank clocks run free, and a bank's chip enable saves its power.
+``scan_en``. An always-open cell is an ``rsm_clock_open``, an ICG whose enable
+is ``!scan_en`` and whose test enable is ``scan_en``, so it passes every edge in
+every mode. Its enable is never tied high, because OpenSTA passes no rising
+edge through an ICG whose enable or test enable is held at 1, and the layout
+flow, which times the functional mode with ``scan_en`` free, would leave its
+registers untimed.
 
-With no traffic every gate closes. The tick prescaler, the arrival stamp
-counter, the reset synchronisers, the clock tree above the gates and the clock
-pins of the gates keep running. This sets the idle power, which must stay
-within 15% of the standard-cell power of the sustained workload.
+A unit gate is open in every cycle in which any register or macro below it may
+load, during reset and while ``scan_en`` is high. Its enable is the OR of what
+opens the gates below it, taken from registers only, so that it does not lengthen
+another unit's paths, and each unit asserts that its unit gate is open whenever
+a gate below it is enabled. The unit gates add no cycle to any message. The
+first-level cells are listed below.
 
-The idle budget is shared out by part of the tree as below, against the
-17.0 mW of standard-cell power that run 05 draws in the ``workload`` run at
-the typical corner. The measured columns are the ``idle`` runs of runs 05 and
-07, by the power report's clock, sequential, combinational and leakage groups.
-Run 07 draws 15.1 mW at full load, so its limit is 2.27 mW.
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
 
-==========================================  ===========  ===========  ===========
-Part                                        Budget       Run 05       Run 07
-==========================================  ===========  ===========  ===========
-Trunk from the clock pin to the gates       1.40 mW      5.28 mW      3.51 mW
-Clock pins of the gates, ungated registers  0.60 mW      0.38 mW      0.38 mW
-Logic that switches in idle                 0.40 mW      0.99 mW      0.90 mW
-Leakage                                     0.15 mW      0.16 mW      0.16 mW
-Total, 15% of full load                     2.55 mW      6.65 mW      4.79 mW
-==========================================  ===========  ===========  ===========
+   * - First-level cell
+     - Enable, from registers
+     - Below it
+   * - ``u_ingress_a``, ``u_ingress_b`` unit gate
+     - ``ready_q`` (the registered ``tready``), input valid, parse mode,
+       fragments live, queue not empty, landing pending, write valids, event
+       registers
+     - 16 entry and 16 slot gates, 2 queue gates, input and offer gates, and
+       ``u_own_gate`` for the line's own registers
+   * - ``u_merge`` unit gate
+     - head header valid, issue valid, synchronisation state, event registers
+     - issue gate, always-open cell
+   * - ``u_complete`` unit gate
+     - C1, C2, issue, retire and clear valids, synchronisation and gap
+       state, occupied contexts, landings, egress pick and map read, ager
+       free and head gap
+     - 64 mark, 64 slot and 64 state gates, sequence and gap gates, stage
+       gates, the read and write gates of the three two-port macros,
+       always-open cell
+   * - ``u_freelist`` unit gate
+     - C1 valid, egress and ager free valids, head empty
+     - map and head gates
+   * - ``u_ager`` unit gate
+     - occupied contexts, candidate, head gap, slot release state
+     - 64 age gates, always-open cell
+   * - ``u_egress`` unit gate
+     - output valid, stage valids, read valid, ready contexts
+     - 4 skid gates, output, resynchronisation and stage gates,
+       always-open cell
+   * - ``u_payload`` group gates (banks 0 to 7, 8 to 15)
+     - a read of the group, the group's read stages, both lines' registered
+       write valids to the group
+     - 8 banks, 8 bank input register gates, always-open cell
+   * - ``u_regs`` unit gate
+     - event registers of the units, C2 valid, request toggle against
+       acknowledge
+     - event, configuration, status, read and 17 counter gates
+   * - ``u_open_root``
+     - always open
+     - ``u_open_core``: reset synchroniser, tick prescaler, arrival stamp,
+       core side of the ring handshake
+   * - ``u_open_west_root``
+     - always open
+     - ``u_open_west``: the west copy of the read request (section 6.2)
 
-Run 05 missed the budget because its balancing buffers (about 1,000 BUFx2)
-stood in front of the gates and its 418 gate clones each added a gate clock
-pin, so all of them ran in idle. The balancing delays now sit after the gates
-and only gates over 48 registers are cloned. What remains is the trunk, which
-reaches about 580 gate clock pins over the whole core. It fits the budget only
-when the entry gates of the line buffers, contexts and skid buffers hang below
-their unit gates, so that the trunk in idle reaches about twenty gates. That
-nesting is an RTL change that the frozen design does not have.
+A line must be able to take a beat in any cycle in which ``tready`` is high,
+so its unit gate is open whenever the line is ready, in idle too. Its own
+registers therefore hang below ``u_own_gate``, which opens only on an accepted
+beat or pending work, rather than below an always-open cell, and they keep
+still in idle. The banks write with no read, so the group gates also open on
+the lines' write valids. Spare flops hang below always-open pairs that the
+layout adds in each band.
+
+With no traffic every gate below the first level closes, and of the first level
+only the two line gates and the always-open pairs stay open. The idle power
+must stay within 15% of the standard-cell power of the sustained workload. The
+budget below is shared out by part at the typical corner, against the 15.1 mW
+of run 07's ``workload`` run, so the limit is 2.27 mW. The parts that the
+gating does not move are taken from run 07's ``idle`` run.
+
+============================================================  ===========
+Part                                                          Budget
+============================================================  ===========
+Trunk to the first level, always-open group, macro clock      0.75 mW
+buffers
+Gate cells                                                    0.21 mW
+Registers                                                     0.38 mW
+Other cells                                                   0.92 mW
+Total, 15% of full load                                       2.27 mW
+============================================================  ===========
+
+Release 1.0 drew 3.51 mW of clock power in idle (run 07), because every
+entry, context, slot and skid gate took the root clock and the trunk reached
+about 580 gate clock pins over the whole core.
 
 10. Resets
 ==========

@@ -43,6 +43,42 @@ module rsm
 );
 
   // --------------------------------------------------------------------------
+  // Always-open clocks
+  // --------------------------------------------------------------------------
+
+  logic root_open_clk;
+  logic free_clk;
+  logic west_root_clk;
+  logic west_clk;
+
+  // Registers that are never gated sit below two open cells, the same depth
+  // as every gated register. The west band has its own pair for the read
+  // bank copy beside the lines.
+  rsm_clock_open u_open_root (
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .gated_clk (root_open_clk)
+  );
+
+  rsm_clock_open u_open_core (
+    .clk       (root_open_clk),
+    .scan_en   (scan_en),
+    .gated_clk (free_clk)
+  );
+
+  rsm_clock_open u_open_west_root (
+    .clk       (clk_core),
+    .scan_en   (scan_en),
+    .gated_clk (west_root_clk)
+  );
+
+  rsm_clock_open u_open_west (
+    .clk       (west_root_clk),
+    .scan_en   (scan_en),
+    .gated_clk (west_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
 
@@ -50,7 +86,7 @@ module rsm
   logic ring_reset;
 
   rsm_reset_sync u_core_reset (
-    .clk       (clk_core),
+    .clk       (free_clk),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
     .reset     (core_reset)
@@ -88,6 +124,7 @@ module rsm
   logic      [CH_W-1:0]                      sync_channel;
   logic      [SEQ_W-1:0]                     sync_seq;
   logic                                      sync_gap;
+  logic      [LINES-1:0]                     sync_armed;
 
   // completion state seen by the merge
   logic      [CHANNELS-1:0][SEQ_W-1:0]       next_seq;
@@ -125,6 +162,8 @@ module rsm
   // bank reads
   logic                                      rd_valid;
   logic      [BANK_W-1:0]                    rd_bank;
+  logic                                      rd_valid_next;
+  logic      [BANK_W-1:0]                    rd_bank_next;
   logic      [ROW_W-1:0]                     rd_row;
   logic      [BEAT_W-1:0]                    rd_data;
 
@@ -302,6 +341,7 @@ module rsm
     .sync_channel     (sync_channel),
     .sync_seq         (sync_seq),
     .sync_gap         (sync_gap),
+    .sync_armed       (sync_armed),
     .fragment_late      (events.fragment_late),
     .fragment_duplicate (events.fragment_duplicate),
     .resync           (events.resync)
@@ -313,6 +353,7 @@ module rsm
 
   rsm_complete u_complete (
     .clk               (clk_core),
+    .free_clk          (free_clk),
     .reset             (core_reset),
     .scan_en           (scan_en),
     .issue_valid       (issue_valid),
@@ -321,6 +362,7 @@ module rsm
     .sync_channel      (sync_channel),
     .sync_seq          (sync_seq),
     .sync_gap          (sync_gap),
+    .sync_armed        (sync_armed),
     .channel_enable    (config_regs.channel_enable),
     .next_seq          (next_seq),
     .next_seq_delayed  (next_seq_delayed),
@@ -390,6 +432,7 @@ module rsm
     .clk          (clk_core),
     .reset        (core_reset),
     .scan_en      (scan_en),
+    .c1_valid     (c1_valid),
     .pop          (free_pop),
     .head         (free_head),
     .empty        (free_empty),
@@ -405,6 +448,7 @@ module rsm
 
   rsm_ager u_ager (
     .clk              (clk_core),
+    .free_clk         (free_clk),
     .reset            (core_reset),
     .scan_en          (scan_en),
     .timeout          (config_regs.timeout),
@@ -473,6 +517,8 @@ module rsm
     .rd_bank          (rd_bank),
     .rd_row           (rd_row),
     .rd_data          (rd_data),
+    .rd_valid_next    (rd_valid_next),
+    .rd_bank_next     (rd_bank_next),
     .free_valid       (egress_free_valid),
     .free_slot        (egress_free_slot),
     .message_sent     (events.message_sent),
@@ -484,18 +530,21 @@ module rsm
   // --------------------------------------------------------------------------
 
   rsm_payload u_payload (
-    .clk       (clk_core),
-    .reset     (core_reset),
-    .scan_en   (scan_en),
-    .rd_valid  (rd_valid),
-    .rd_bank   (rd_bank),
-    .rd_row    (rd_row),
-    .rd_data   (rd_data),
-    .busy_read (busy_read),
-    .wr_valid  (wr_valid),
-    .wr_bank   (wr_bank),
-    .wr_row    (wr_row),
-    .wr_data   (wr_data)
+    .clk           (clk_core),
+    .west_clk      (west_clk),
+    .reset         (core_reset),
+    .scan_en       (scan_en),
+    .rd_valid      (rd_valid),
+    .rd_bank       (rd_bank),
+    .rd_valid_next (rd_valid_next),
+    .rd_bank_next  (rd_bank_next),
+    .rd_row        (rd_row),
+    .rd_data       (rd_data),
+    .busy_read     (busy_read),
+    .wr_valid      (wr_valid),
+    .wr_bank       (wr_bank),
+    .wr_row        (wr_row),
+    .wr_data       (wr_data)
   );
 
   // --------------------------------------------------------------------------
@@ -504,8 +553,10 @@ module rsm
 
   rsm_regs u_regs (
     .clk         (clk_core),
+    .free_clk    (free_clk),
     .reset       (core_reset),
     .scan_en     (scan_en),
+    .c2_valid    (c2_valid),
     .req_toggle  (req_toggle),
     .req_write   (req_write),
     .req_addr    (req_addr),

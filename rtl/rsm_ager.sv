@@ -6,6 +6,7 @@ module rsm_ager
   import rsm_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                free_clk,
   input  logic                                reset,
   input  logic                                scan_en,
 
@@ -48,14 +49,20 @@ module rsm_ager
 
   logic                            unit_enable;
   logic                            unit_clk;
+  logic                            own_clk;
 
-  // Every gate takes clk directly
   rsm_clock_gate u_gate_unit (
     .clk       (clk),
     .reset     (reset),
     .enable    (unit_enable),
     .scan_en   (scan_en),
     .gated_clk (unit_clk)
+  );
+
+  rsm_clock_open u_open_gate (
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -67,7 +74,7 @@ module rsm_ager
 
   assign prescale_limit = (tick_period == '0) ? '0 : tick_period - 1'b1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (reset) begin
       prescale <= '0;
       tick     <= 1'b0;
@@ -87,21 +94,21 @@ module rsm_ager
   logic [CONTEXTS-1:0][AGE_W-1:0]  age;
   logic [CONTEXTS-1:0]             open_hit;
   logic [CONTEXTS-1:0]             expired;
+  logic [CONTEXTS-1:0]             age_enable;
 
   // Every occupied context ages, complete or not. A context that opened in
   // the last cycle still shows its old age and is not counted as expired.
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_age
     logic age_clk;
 
-    assign open_hit[i] = open_valid && open_ctx == CTX_W'(i);
-    assign expired[i]  = ctx_occupied[i] && !open_hit[i] && age[i] >= timeout;
+    assign open_hit[i]   = open_valid && open_ctx == CTX_W'(i);
+    assign expired[i]    = ctx_occupied[i] && !open_hit[i] && age[i] >= timeout;
+    assign age_enable[i] = open_hit[i] || (tick && ctx_occupied[i]);
 
-    // The unit enable is ANDed in, because an open comes from the completion
-    // unit and does not by itself imply it
     rsm_clock_gate u_gate_age (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
-      .enable    ((open_hit[i] || (tick && ctx_occupied[i])) && unit_enable),
+      .enable    (age_enable[i]),
       .scan_en   (scan_en),
       .gated_clk (age_clk)
     );
@@ -167,7 +174,7 @@ module rsm_ager
 
   // Both requests are registered, and the completion unit checks them again
   // against the state of the cycle in which they are presented
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       candidate_valid  <= 1'b0;
       timeout_ctx      <= '0;
@@ -222,7 +229,7 @@ module rsm_ager
   assign map_ren   = free_busy;
   assign map_raddr = freed_ctx;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       free_busy    <= 1'b0;
       free_loaded  <= 1'b0;
@@ -262,6 +269,11 @@ module rsm_ager
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+
+  // Unit gate open for every age gate and every request or release load
+  assert property (@(posedge clk) disable iff (reset)
+                   !(|age_enable || candidate_found || head_found || timeout_valid || free_busy)
+                   || unit_enable);
 
   always @(posedge clk) begin
     if (!reset) begin

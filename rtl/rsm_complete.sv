@@ -6,6 +6,7 @@ module rsm_complete
   import rsm_pkg::*;
 (
   input  logic                                clk,
+  input  logic                                free_clk,
   input  logic                                reset,
   input  logic                                scan_en,
 
@@ -15,6 +16,7 @@ module rsm_complete
   input  logic    [CH_W-1:0]                  sync_channel,
   input  logic    [SEQ_W-1:0]                 sync_seq,
   input  logic                                sync_gap,
+  input  logic    [LINES-1:0]                 sync_armed,
   input  logic    [CHANNELS-1:0]              channel_enable,
 
   output logic    [CHANNELS-1:0][SEQ_W-1:0]   next_seq,
@@ -101,13 +103,28 @@ module rsm_complete
   // Clock gates
   // --------------------------------------------------------------------------
 
+  logic                      unit_enable;
+  logic                      unit_clk;
+  logic                      own_clk;
   logic                      control_enable;
   logic                      control_clk;
 
-  // Every gate takes clk directly. The unit has no gate of its own, since no
-  // register would sit behind it alone.
-  rsm_clock_gate u_gate_control (
+  rsm_clock_gate u_gate_unit (
     .clk       (clk),
+    .reset     (reset),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  rsm_clock_open u_open_gate (
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
+  );
+
+  rsm_clock_gate u_gate_control (
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (control_enable),
     .scan_en   (scan_en),
@@ -129,7 +146,7 @@ module rsm_complete
   // A sync takes effect in the cycle after the merge decides it, for the
   // header then in the merge register, so that the late merge decision only
   // reaches these two flops
-  always_ff @(posedge clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       sync_pending     <= 1'b0;
       sync_pending_gap <= 1'b0;
@@ -155,7 +172,7 @@ module rsm_complete
     logic             low_full;
 
     rsm_clock_gate u_gate_seq (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (retire_hit[ch] || sync_hit[ch]),
       .scan_en   (scan_en),
@@ -185,7 +202,7 @@ module rsm_complete
 
   // next_seq_delayed moves in the cycle that the old head context is cleared
   rsm_clock_gate u_gate_delayed (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (|moved),
     .scan_en   (scan_en),
@@ -261,7 +278,7 @@ module rsm_complete
     assign gap_pending = resync_gap_valid[ch] && !resync_gap_taken[ch];
 
     rsm_clock_gate u_gate_gap (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (gap_start || gap_finish),
       .scan_en   (scan_en),
@@ -305,7 +322,7 @@ module rsm_complete
                          || (retire_hit[issue.header.channel] && c1_distance == '0));
 
   rsm_clock_gate u_gate_c1 (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (issue_valid),
     .scan_en   (scan_en),
@@ -413,6 +430,7 @@ module rsm_complete
   logic [CONTEXTS-1:0]       freed_hit;
   logic [CONTEXTS-1:0]       head_gap_hit;
   logic [LINES-1:0][CONTEXTS-1:0] land_hit;
+  logic [CONTEXTS-1:0]       ctx_demand;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_head
     assign head_index[ch] = next_seq[ch][WIN_W-1:0];
@@ -473,8 +491,10 @@ module rsm_complete
                        || freed_hit[i] || head_gap_hit[i] || land_hit[0][i] || land_hit[1][i];
     assign land_failed  = (land_hit[0][i] && land_error[0]) || (land_hit[1][i] && land_error[1]);
 
+    assign ctx_demand[i] = state_enable;
+
     rsm_clock_gate u_gate_mark (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (write_hit[i] || clear_hit[i]),
       .scan_en   (scan_en),
@@ -482,7 +502,7 @@ module rsm_complete
     );
 
     rsm_clock_gate u_gate_slot (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (write_hit[i] && c1_first),
       .scan_en   (scan_en),
@@ -490,7 +510,7 @@ module rsm_complete
     );
 
     rsm_clock_gate u_gate_state (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (state_enable),
       .scan_en   (scan_en),
@@ -554,7 +574,7 @@ module rsm_complete
   logic                      c2_open;
 
   rsm_clock_gate u_gate_verdict (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (c1_valid),
     .scan_en   (scan_en),
@@ -643,7 +663,8 @@ module rsm_complete
   assign map_raddr      = egress_map_ren ? egress_map_raddr : ager_map_raddr;
   assign ager_map_grant = ager_map_ren && !egress_map_ren;
 
-  always_ff @(posedge clk) begin
+  // Arrival stamp, never gated
+  always_ff @(posedge free_clk) begin
     if (reset)
       timestamp <= '0;
     else
@@ -651,7 +672,7 @@ module rsm_complete
   end
 
   rsm_regfile u_map_low (
-    .clk     (clk),
+    .clk     (unit_clk),
     .reset   (reset),
     .scan_en (scan_en),
     .ren     (map_ren),
@@ -664,7 +685,7 @@ module rsm_complete
   );
 
   rsm_regfile u_map_high (
-    .clk     (clk),
+    .clk     (unit_clk),
     .reset   (reset),
     .scan_en (scan_en),
     .ren     (map_ren),
@@ -677,7 +698,7 @@ module rsm_complete
   );
 
   rsm_regfile u_info (
-    .clk     (clk),
+    .clk     (unit_clk),
     .reset   (reset),
     .scan_en (scan_en),
     .ren     (info_ren),
@@ -697,6 +718,15 @@ module rsm_complete
                        || sync_pending || |moved || gap_calc || |resync_gap_taken
                        || |(synced & ~channel_enable);
 
+  // The unit gate takes registers only. An occupied context covers ager
+  // timeouts, picks, landings and the map and info reads of a message, and
+  // a pending gap record covers egress's info read and gap take.
+  assign unit_enable = issue_valid || |sync_armed || sync_pending || c1_valid || c2_valid
+                    || retire_valid || clear_valid || |moved || gap_calc
+                    || |resync_gap_valid || |(synced & ~channel_enable)
+                    || |ctx_occupied || |land_valid || pick_valid
+                    || head_gap_valid || freed_valid || egress_map_ren || ager_map_ren;
+
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
@@ -704,6 +734,15 @@ module rsm_complete
   logic [CH_W-1:0]           clear_channel;
   logic [CH_W-1:0]           c1_channel;
   logic [SEQ_W-1:0]          clear_delayed;
+  logic                      unit_demand;
+
+  // Unit gate open for every gate, macro port and register load below it
+  assign unit_demand = control_enable || |ctx_demand || |(retire_hit | sync_hit)
+                    || |moved || sync_pending_gap || gap_calc || issue_valid || c1_valid
+                    || map_ren || map_wen_low || map_wen_high || info_ren || info_wen
+                    || (sync_pending != sync_valid);
+
+  assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
 
   assign clear_channel = clear_ctx[CTX_W-1:WIN_W];
   assign clear_delayed = next_seq_delayed[clear_channel];

@@ -44,6 +44,8 @@ module rsm_egress
   output logic [BANK_W-1:0]                 rd_bank,
   output logic [ROW_W-1:0]                  rd_row,
   input  logic [BEAT_W-1:0]                 rd_data,
+  output logic                              rd_valid_next,
+  output logic [BANK_W-1:0]                 rd_bank_next,
 
   output logic                              free_valid,
   output logic [SLOT_W-1:0]                 free_slot,
@@ -69,6 +71,7 @@ module rsm_egress
 
   logic                                 unit_clk;
   logic                                 unit_enable;
+  logic                                 own_clk;
   logic                                 tvalid_q;
 
   // issue pointers
@@ -193,7 +196,7 @@ module rsm_egress
   out_user_t                            output_user;
 
   // --------------------------------------------------------------------------
-  // Unit clock gate
+  // Unit clock gates
   // --------------------------------------------------------------------------
 
   // Any ready context or pending resynchronization gap wakes the unit, and
@@ -224,6 +227,13 @@ module rsm_egress
     .enable    (unit_enable),
     .scan_en   (scan_en),
     .gated_clk (unit_clk)
+  );
+
+  // Own registers, one open cell deep like those behind the entry gates
+  rsm_clock_open u_open_gate (
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
   );
 
   // --------------------------------------------------------------------------
@@ -335,26 +345,36 @@ module rsm_egress
                         & (message_beat[4:0] == 5'd29)
                         & (message_beat[8:5] != message_last[8:5]);
 
-  // Bank requests
-  always_ff @(posedge unit_clk) begin
+  // Bank requests. The next bank also loads the lines' copy in the west band.
+  logic [ROW_W-1:0]                     rd_row_next;
+
+  always_comb begin
+    rd_valid_next = continue_fire | (pick_fire & ~picked_gap);
+    rd_bank_next  = rd_bank;
+    rd_row_next   = rd_row;
+    if (continue_fire) begin
+      rd_bank_next = beat_slot[3:0] + message_beat[3:0];
+      rd_row_next  = {beat_slot, message_beat[4]};
+    end else if (pick_fire) begin
+      rd_bank_next = picked_slot0[3:0];
+      rd_row_next  = {picked_slot0, 1'b0};
+    end
+  end
+
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       rd_valid <= 1'b0;
       rd_bank  <= '0;
       rd_row   <= '0;
     end else begin
-      rd_valid <= continue_fire | (pick_fire & ~picked_gap);
-      if (continue_fire) begin
-        rd_bank <= beat_slot[3:0] + message_beat[3:0];
-        rd_row  <= {beat_slot, message_beat[4]};
-      end else if (pick_fire) begin
-        rd_bank <= picked_slot0[3:0];
-        rd_row  <= {picked_slot0, 1'b0};
-      end
+      rd_valid <= rd_valid_next;
+      rd_bank  <= rd_bank_next;
+      rd_row   <= rd_row_next;
     end
   end
 
   // Message being read
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       message_active   <= 1'b0;
       message_fresh    <= 1'b0;
@@ -380,7 +400,7 @@ module rsm_egress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (pick_fire) begin
       message_beat    <= BEAT_INDEX_W'(1);
       message_slot    <= picked_slot0;
@@ -402,7 +422,7 @@ module rsm_egress
   // Slot map reads for fragments 1 to 15. The read is made at beat 29 of the
   // fragment, so the next slot is in a register before beat 32 is issued,
   // stalls or not.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       map_ren  <= 1'b0;
       map_wait <= 1'b0;
@@ -438,7 +458,7 @@ module rsm_egress
     assign retired_here    = retire_valid & (retire_channel == CH_W'(ch));
     assign issue_stale[ch] = (picks == 2'd0) & (pointer != next_seq[ch][WIN_W-1:0]);
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       if (reset) begin
         picks          <= '0;
         pointer        <= '0;
@@ -462,7 +482,7 @@ module rsm_egress
 
   // Round-robin pointer and pick
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       last_channel <= '0;
       pick_valid   <= 1'b0;
@@ -483,7 +503,7 @@ module rsm_egress
   // Stage 1: beat request registered with the bank read
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       stage1_valid <= 1'b0;
     end else begin
@@ -492,7 +512,7 @@ module rsm_egress
   end
 
   // Beat fields
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     stage1_first <= pick_fire;
     if (pick_fire) begin
       stage1_last         <= picked_gap;
@@ -518,7 +538,7 @@ module rsm_egress
   // Resynchronization records are copied in the pick cycle, because the
   // completion unit may post the channel's next record one cycle later.
   rsm_clock_gate u_resync_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (|resync_gap_valid),
     .scan_en   (scan_en),
@@ -560,7 +580,7 @@ module rsm_egress
   assign retire_next = stage1_valid & ~stage1_resync & stage1_done;
   assign free_next   = stage1_valid & ~stage1_gap & (stage1_first ? info_single : stage1_fragment_end);
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       retire_valid   <= 1'b0;
       retire_channel <= '0;
@@ -586,7 +606,7 @@ module rsm_egress
   assign stage1_load = stage1_valid & stage1_first;
 
   rsm_clock_gate u_stage2_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (stage1_load),
     .scan_en   (scan_en),
@@ -599,7 +619,7 @@ module rsm_egress
   end
 
   // Beat fields
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       stage2_valid <= 1'b0;
     end else begin
@@ -607,7 +627,7 @@ module rsm_egress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     stage2_first <= stage1_first;
     stage2_last  <= stage1_done;
   end
@@ -619,7 +639,7 @@ module rsm_egress
   assign stage2_load = stage2_valid & stage2_first;
 
   rsm_clock_gate u_stage3_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (stage2_load),
     .scan_en   (scan_en),
@@ -632,7 +652,7 @@ module rsm_egress
   end
 
   // Beat fields
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       stage3_valid <= 1'b0;
     end else begin
@@ -640,7 +660,7 @@ module rsm_egress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     stage3_last <= stage2_last;
   end
 
@@ -680,7 +700,7 @@ module rsm_egress
   // Entries, each behind its own gate
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     rsm_clock_gate u_entry_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (skid_write[i]),
       .scan_en   (scan_en),
@@ -700,7 +720,7 @@ module rsm_egress
   // request and the pins (stages 1 to 3, the output register and the skid
   // entries). Four skid entries then absorb every beat in flight when
   // m_tready falls, and the read pipeline never has to stop.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       skid_write_ptr <= '0;
       skid_read_ptr  <= '0;
@@ -736,7 +756,7 @@ module rsm_egress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       tvalid_q <= 1'b0;
       m_tlast  <= 1'b0;
@@ -751,7 +771,7 @@ module rsm_egress
   end
 
   rsm_clock_gate u_output_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (output_load),
     .scan_en   (scan_en),
@@ -771,7 +791,7 @@ module rsm_egress
   // --------------------------------------------------------------------------
 
   // Registered once more, since the counters sit in another band
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       message_sent <= '0;
       gap_sent     <= '0;
@@ -788,6 +808,22 @@ module rsm_egress
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
+
+  // Unit gate open for every gate and register load below it
+  logic                                 unit_demand;
+
+  assign unit_demand = issue_fire
+                     | stage1_load
+                     | stage2_load
+                     | output_load
+                     | departure
+                     | (|skid_write)
+                     | (|resync_gap_valid)
+                     | (rd_valid_next != rd_valid)
+                     | (rd_bank_next != rd_bank)
+                     | (rd_row_next != rd_row);
+
+  assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
 
   // Read pipeline against the skid buffer
   assert property (@(posedge clk) disable iff (reset)

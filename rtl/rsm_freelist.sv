@@ -9,6 +9,7 @@ module rsm_freelist
   input  logic                 reset,
   input  logic                 scan_en,
 
+  input  logic                 c1_valid,
   input  logic                 pop,
   output logic [SLOT_W-1:0]    head,
   output logic                 empty,
@@ -30,6 +31,8 @@ module rsm_freelist
   logic [SLOTS-1:0]    free_map;
   logic                head_valid;
 
+  logic                unit_enable;
+  logic                unit_clk;
   logic                map_enable;
   logic                map_clk;
   logic                head_enable;
@@ -37,8 +40,20 @@ module rsm_freelist
 
   assign empty = !head_valid;
 
-  rsm_clock_gate u_gate_map (
+  // A pop needs a header in C2, so the valid of the C1 register opens the
+  // unit, and the pop itself, which ends the C2 loop, stays off the gate.
+  assign unit_enable = c1_valid || push_a_valid || push_b_valid || !head_valid;
+
+  rsm_clock_gate u_gate_unit (
     .clk       (clk),
+    .reset     (reset),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  rsm_clock_gate u_gate_map (
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (map_enable),
     .scan_en   (scan_en),
@@ -46,7 +61,7 @@ module rsm_freelist
   );
 
   rsm_clock_gate u_gate_head (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (head_enable),
     .scan_en   (scan_en),
@@ -120,6 +135,8 @@ module rsm_freelist
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+
+  assert property (@(posedge clk) disable iff (reset) !(map_enable || head_enable) || unit_enable);
 
   always @(posedge clk) begin
     if (!reset) begin

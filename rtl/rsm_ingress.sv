@@ -90,6 +90,8 @@ module rsm_ingress
 
   logic unit_enable;
   logic unit_clk;
+  logic own_enable;
+  logic own_clk;
   logic s_accept;
   logic input_clk;
 
@@ -101,8 +103,19 @@ module rsm_ingress
     .gated_clk (unit_clk)
   );
 
+  // The unit gate must stay open while the line is ready, since a beat may
+  // arrive in any such cycle. The line's own registers therefore take a
+  // gate of their own below it, which stays closed while no beat arrives.
+  rsm_clock_gate u_own_gate (
+    .clk       (unit_clk),
+    .reset     (reset),
+    .enable    (own_enable),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
+  );
+
   rsm_clock_gate u_input_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (s_accept),
     .scan_en   (scan_en),
@@ -127,7 +140,7 @@ module rsm_ingress
     in_header <= header_t'(s_tuser);
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       in_valid <= 1'b0;
     end else begin
@@ -206,7 +219,7 @@ module rsm_ingress
   // A merge drop takes effect a cycle late, because hdr_take comes at the end
   // of the merge's classification. Beats stored meanwhile are freed with the
   // rest of the fragment.
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       merge_drop <= 1'b0;
     end else begin
@@ -214,7 +227,7 @@ module rsm_ingress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     merge_drop_tag <= hdr_tag;
   end
 
@@ -376,7 +389,7 @@ module rsm_ingress
     endcase
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       mode         <= MODE_IDLE;
       pad_discard  <= 1'b0;
@@ -423,7 +436,7 @@ module rsm_ingress
 
   assign cur_tag_next = allocate ? alloc_ptr : cur_tag;
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       cur_judged <= 1'b0;
     end else begin
@@ -452,7 +465,7 @@ module rsm_ingress
   assign offer_tag    = offer_from_queue ? queue_tag[queue_read] : alloc_ptr;
 
   rsm_clock_gate u_offer_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (offer_load),
     .scan_en   (scan_en),
@@ -464,7 +477,7 @@ module rsm_ingress
     hdr_tag <= offer_tag;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       hdr_valid   <= 1'b0;
       queue_valid <= '0;
@@ -494,7 +507,7 @@ module rsm_ingress
     assign write_here = queue_push && (queue_write == QUEUE_W'(q));
 
     rsm_clock_gate u_queue_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (write_here),
       .scan_en   (scan_en),
@@ -524,6 +537,7 @@ module rsm_ingress
   logic [DEPTH-1:0]             entry_done;
   logic [DEPTH-1:0]             land_match;
   logic [DEPTH-1:0]             land_remaining;
+  logic [DEPTH-1:0]             slot_demand;
   logic [BANK_W-1:0]            entry_bank [DEPTH];
   logic [ROW_W-1:0]             entry_row [DEPTH];
   logic [DEPTH-1:0]             pick [2];
@@ -559,11 +573,12 @@ module rsm_ingress
     // The tag of the header in C2 is compared here a cycle before its
     // verdict, and the slot that C2 pops is loaded in the same cycle. A
     // rejected header leaves a stale slot, which is never used.
-    assign tag_next    = store_here[e] ? store_tag : tag;
-    assign judged_next = verdict_valid_next && (tag_next == verdict_tag_next);
-    assign slot_load   = store_here[e] || (valid && !accepted && judged_next);
+    assign tag_next       = store_here[e] ? store_tag : tag;
+    assign judged_next    = verdict_valid_next && (tag_next == verdict_tag_next);
+    assign slot_load      = store_here[e] || (valid && !accepted && judged_next);
+    assign slot_demand[e] = slot_load;
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       if (reset) begin
         judged <= 1'b0;
       end else begin
@@ -589,7 +604,7 @@ module rsm_ingress
 
     // Payload, tag and beat number are written once, when the beat enters
     rsm_clock_gate u_entry_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (store_here[e]),
       .scan_en   (scan_en),
@@ -603,7 +618,7 @@ module rsm_ingress
       zero <= store_zero;
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       if (reset) begin
         valid    <= 1'b0;
         accepted <= 1'b0;
@@ -620,7 +635,7 @@ module rsm_ingress
 
     // The slot arrives with the beat or while its header is in C2
     rsm_clock_gate u_slot_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (slot_load),
       .scan_en   (scan_en),
@@ -703,7 +718,7 @@ module rsm_ingress
     assert property (@(posedge clk) disable iff (reset) !(write[r] && busy_read[bank]));
 
     // pick registers
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       if (reset) begin
         valid_q <= 1'b0;
         pick_q  <= '0;
@@ -713,7 +728,7 @@ module rsm_ingress
       end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       bank_q <= bank;
       row_q  <= row;
     end
@@ -768,7 +783,7 @@ module rsm_ingress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       land_tag   <= '0;
       land_valid <= 1'b0;
@@ -783,7 +798,7 @@ module rsm_ingress
   end
 
   // The verdict may arrive in the landing cycle of a one-beat fragment
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (verdict_accept && verdict_select[land_tag]) begin
       land_ctx <= verdict_ctx;
     end else begin
@@ -812,7 +827,7 @@ module rsm_ingress
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       head <= '0;
       tail <= '0;
@@ -850,7 +865,7 @@ module rsm_ingress
       end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       if (reset) begin
         live <= 1'b0;
       end else if (own) begin
@@ -860,7 +875,7 @@ module rsm_ingress
       end
     end
 
-    always_ff @(posedge unit_clk) begin
+    always_ff @(posedge own_clk) begin
       if (own) begin
         error <= set_error;
       end else if (set_error && !allocate && (cur_tag == TAG_W'(t))) begin
@@ -885,6 +900,7 @@ module rsm_ingress
   logic [QUEUE_W-1:0]           queue_write_next;
   logic                         ready_next;
   logic                         ready_q;
+  logic                         started;
 
   assign tail_next        = tail + (POS_W + 1)'(store);
   assign alloc_next       = alloc_ptr + TAG_W'(allocate);
@@ -897,7 +913,7 @@ module rsm_ingress
                    && !frag_live[alloc_next]
                    && !queue_valid[queue_write_next];
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       ready_q          <= 1'b0;
       header_malformed <= 1'b0;
@@ -914,14 +930,35 @@ module rsm_ingress
   // Ready falls with the reset itself, so that no beat is taken in its first cycle
   assign s_tready = ready_q & !reset;
 
-  assign unit_enable = s_tvalid | in_valid | (mode != MODE_IDLE) | (|frag_live)
-                     | (head != tail) | (land_tag != alloc_ptr) | (|wr_valid)
-                     | land_valid | !s_tready
-                     | header_malformed | length_error | fragment_stalled;
+  // --------------------------------------------------------------------------
+  // Clock enables
+  // --------------------------------------------------------------------------
+
+  logic                         line_busy;
+
+  assign line_busy = in_valid | (mode != MODE_IDLE) | (|frag_live)
+                   | (head != tail) | (land_tag != alloc_ptr) | (|wr_valid)
+                   | land_valid
+                   | header_malformed | length_error | fragment_stalled;
+
+  // Ready itself stands in for the parser's tvalid, which is a port. A low
+  // ready always follows work that is still in the line, except in the first
+  // cycle after reset, which started covers.
+  always_ff @(posedge own_clk) begin
+    started <= !reset;
+  end
+
+  assign unit_enable = ready_q | !started | line_busy;
+  assign own_enable  = s_accept | !ready_q | line_busy;
 
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+
+  // Unit gate open for every gate below it
+  assert property (@(posedge clk) disable iff (reset)
+                   !(own_enable || s_accept || offer_load || queue_push || store || (|slot_demand))
+                   || unit_enable);
 
   assert property (@(posedge clk) disable iff (reset) !(store && !buffer_room));
   assert property (@(posedge clk) disable iff (reset) !(s_accept && in_valid && !in_consume));

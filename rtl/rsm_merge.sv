@@ -34,6 +34,7 @@ module rsm_merge
   output logic    [CH_W-1:0]                  sync_channel,
   output logic    [SEQ_W-1:0]                 sync_seq,
   output logic                                sync_gap,
+  output logic    [LINES-1:0]                 sync_armed,
 
   output logic    [LINES-1:0]                 fragment_late,
   output logic    [LINES-1:0]                 fragment_duplicate,
@@ -49,6 +50,7 @@ module rsm_merge
 
   logic                            unit_enable;
   logic                            unit_clk;
+  logic                            own_clk;
   logic                            any_issue;
   logic                            issue_clk;
 
@@ -60,8 +62,14 @@ module rsm_merge
     .gated_clk (unit_clk)
   );
 
+  rsm_clock_open u_open_gate (
+    .clk       (unit_clk),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
+  );
+
   rsm_clock_gate u_gate_issue (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (any_issue),
     .scan_en   (scan_en),
@@ -224,9 +232,8 @@ module rsm_merge
   // Sync arming
   // --------------------------------------------------------------------------
 
-  logic [LINES-1:0]                sync_armed;
   logic [LINES-1:0]                sync_armed_gap;
-  logic [LINES-1:0]                other_new;
+  logic [LINES-1:0]                other_waiting;
   logic [LINES-1:0]                armed;
   logic [LINES-1:0]                issuable;
 
@@ -242,21 +249,21 @@ module rsm_merge
                     && (sync_armed_gap[line]
                         ? (line_synced[line] && !window_open[line] && !window_busy[line])
                         : !line_synced[line])
-                    && !(same_channel && other_new[line]);
+                    && !(same_channel && !other_waiting[line]);
       issuable[line] = normal[line] || armed[line];
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (reset) begin
         sync_armed[line]     <= 1'b0;
         sync_armed_gap[line] <= 1'b0;
-        other_new[line]      <= 1'b0;
+        other_waiting[line]  <= 1'b0;
       end else begin
         sync_armed[line]     <= (first_wanted[line] || resync_wanted[line]) && !hdr_take[line];
         sync_armed_gap[line] <= resync_wanted[line];
-        other_new[line]      <= !hdr_valid[line ^ 1] || hdr_take[line ^ 1];
+        other_waiting[line]  <= hdr_valid[line ^ 1] && !hdr_take[line ^ 1];
       end
     end
   end
@@ -324,7 +331,7 @@ module rsm_merge
     tie_line = 1'b0;
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset)
       last_winner <= 1'b0;
     else if (any_issue)
@@ -341,7 +348,7 @@ module rsm_merge
     issue.tag    <= winner ? hdr_tag[1] : hdr_tag[0];
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset)
       issue_valid <= 1'b0;
     else
@@ -350,7 +357,7 @@ module rsm_merge
 
   // The completion unit applies a sync a cycle later, and next_seq_delayed
   // follows one more cycle after that, so the channel waits for two cycles
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (reset) begin
         sync_recent[ch]   <= 1'b0;
@@ -374,7 +381,7 @@ module rsm_merge
     end
   end
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (reset || !waiting[line])
         wait_count[line] <= '0;
@@ -387,7 +394,7 @@ module rsm_merge
   // Events
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge unit_clk) begin
+  always_ff @(posedge own_clk) begin
     if (reset) begin
       fragment_late      <= '0;
       fragment_duplicate <= '0;
@@ -407,6 +414,15 @@ module rsm_merge
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+
+  // Unit gate open for the merge register and every own register load
+  logic                            unit_demand;
+
+  assign unit_demand = any_issue || |hdr_take || |waiting || |sync_armed
+                    || |sync_recent || |sync_settling || |wait_count
+                    || (other_waiting != ({hdr_valid[0], hdr_valid[1]} & ~{hdr_take[0], hdr_take[1]}));
+
+  assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
 
   always @(posedge clk) begin
     if (!reset) begin

@@ -6,12 +6,15 @@ module rsm_payload
   import rsm_pkg::*;
 (
   input  logic                                    clk,
+  input  logic                                    west_clk,
   input  logic                                    reset,
   input  logic                                    scan_en,
 
   input  logic                                    rd_valid,
   input  logic [BANK_W-1:0]                       rd_bank,
   input  logic [ROW_W-1:0]                        rd_row,
+  input  logic                                    rd_valid_next,
+  input  logic [BANK_W-1:0]                       rd_bank_next,
   output logic [BEAT_W-1:0]                       rd_data,
   output logic [BANKS-1:0]                        busy_read,
 
@@ -21,34 +24,91 @@ module rsm_payload
   input  logic [LINES-1:0][1:0][BEAT_W-1:0]       wr_data
 );
 
+  localparam int GROUPS      = 2;
+  localparam int GROUP_BANKS = BANKS / GROUPS;
+
   // --------------------------------------------------------------------------
-  // Read request
+  // West copy of the read bank
   // --------------------------------------------------------------------------
 
-  logic                           unit_enable;
-  logic                           unit_clk;
+  logic                           west_read_valid;
+  logic [BANK_W-1:0]              west_read_bank;
+
+  // The lines choose their writes from this copy beside them, not from
+  // egress's register in the east band. It loads egress's next value on the
+  // same edge as rd_bank, so it always equals rd_bank. A copy loaded from
+  // rd_bank would lag by a cycle and lose writes to the bank being read.
+  always_ff @(posedge west_clk) begin
+    if (reset) begin
+      west_read_valid <= 1'b0;
+      west_read_bank  <= '0;
+    end else begin
+      west_read_valid <= rd_valid_next;
+      west_read_bank  <= rd_bank_next;
+    end
+  end
+
+  assign busy_read = west_read_valid ? (BANKS'(1) << west_read_bank) : '0;
+
+  // --------------------------------------------------------------------------
+  // Group gates and read request
+  // --------------------------------------------------------------------------
+
+  logic [BANKS-1:0]               read_request;
   logic [BANKS-1:0]               read_valid_q;
   logic [BANKS-1:0]               data_select_q;
+  logic [GROUPS-1:0]              group_enable;
+  logic [GROUPS-1:0]              group_clk;
+  logic [GROUPS-1:0]              group_demand;
 
-  assign busy_read   = rd_valid ? (BANKS'(1) << rd_bank) : '0;
-  assign unit_enable = rd_valid | (|read_valid_q) | (|data_select_q);
+  assign read_request = rd_valid ? (BANKS'(1) << rd_bank) : '0;
 
-  rsm_clock_gate u_unit_gate (
-    .clk       (clk),
-    .reset     (reset),
-    .enable    (unit_enable),
-    .scan_en   (scan_en),
-    .gated_clk (unit_clk)
-  );
+  // Group 0 holds the west banks 0 to 7, group 1 the east banks 8 to 15.
+  // A group opens for reads to its banks and for the lines' registered
+  // writes to them, because a bank is written with no read.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [LINES-1:0][1:0]  write_here;
+    logic                   own_clk;
+    logic [GROUP_BANKS-1:0] valid_q;
+    logic [GROUP_BANKS-1:0] select_q;
 
-  always_ff @(posedge unit_clk) begin
-    if (reset) begin
-      read_valid_q  <= '0;
-      data_select_q <= '0;
-    end else begin
-      read_valid_q  <= busy_read;
-      data_select_q <= read_valid_q;
+    for (genvar l = 0; l < LINES; l++) begin : g_line
+      for (genvar r = 0; r < 2; r++) begin : g_port
+        assign write_here[l][r] = wr_valid[l][r] && (wr_bank[l][r][BANK_W-1] == 1'(g));
+      end
     end
+
+    assign group_enable[g] = (rd_valid && (rd_bank[BANK_W-1] == 1'(g)))
+                           | (|valid_q)
+                           | (|select_q)
+                           | (|write_here);
+
+    rsm_clock_gate u_group_gate (
+      .clk       (clk),
+      .reset     (reset),
+      .enable    (group_enable[g]),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk[g])
+    );
+
+    rsm_clock_open u_open_gate (
+      .clk       (group_clk[g]),
+      .scan_en   (scan_en),
+      .gated_clk (own_clk)
+    );
+
+    always_ff @(posedge own_clk) begin
+      if (reset) begin
+        valid_q  <= '0;
+        select_q <= '0;
+      end else begin
+        valid_q  <= read_request[g*GROUP_BANKS +: GROUP_BANKS];
+        select_q <= valid_q;
+      end
+    end
+
+    assign read_valid_q[g*GROUP_BANKS +: GROUP_BANKS]  = valid_q;
+    assign data_select_q[g*GROUP_BANKS +: GROUP_BANKS] = select_q;
   end
 
   // --------------------------------------------------------------------------
@@ -75,9 +135,9 @@ module rsm_payload
     // Input register beside the bank, loaded only for its own reads so that
     // the sixteen copies stay apart in synthesis.
     rsm_clock_gate u_read_gate (
-      .clk       (clk),
+      .clk       (group_clk[b / GROUP_BANKS]),
       .reset     (reset),
-      .enable    (busy_read[b]),
+      .enable    (read_request[b]),
       .scan_en   (scan_en),
       .gated_clk (read_clk)
     );
@@ -113,7 +173,7 @@ module rsm_payload
   // --------------------------------------------------------------------------
 
   rsm_bank u_bank_0 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -122,7 +182,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_1 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
@@ -131,7 +191,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_2 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
@@ -140,7 +200,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_3 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),
@@ -149,7 +209,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_4 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[4]),
     .we    (bank_we[4]),
     .addr  (bank_addr[4]),
@@ -158,7 +218,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_5 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[5]),
     .we    (bank_we[5]),
     .addr  (bank_addr[5]),
@@ -167,7 +227,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_6 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[6]),
     .we    (bank_we[6]),
     .addr  (bank_addr[6]),
@@ -176,7 +236,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_7 (
-    .clk   (clk),
+    .clk   (group_clk[0]),
     .ce    (bank_ce[7]),
     .we    (bank_we[7]),
     .addr  (bank_addr[7]),
@@ -185,7 +245,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_8 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[8]),
     .we    (bank_we[8]),
     .addr  (bank_addr[8]),
@@ -194,7 +254,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_9 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[9]),
     .we    (bank_we[9]),
     .addr  (bank_addr[9]),
@@ -203,7 +263,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_10 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[10]),
     .we    (bank_we[10]),
     .addr  (bank_addr[10]),
@@ -212,7 +272,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_11 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[11]),
     .we    (bank_we[11]),
     .addr  (bank_addr[11]),
@@ -221,7 +281,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_12 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[12]),
     .we    (bank_we[12]),
     .addr  (bank_addr[12]),
@@ -230,7 +290,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_13 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[13]),
     .we    (bank_we[13]),
     .addr  (bank_addr[13]),
@@ -239,7 +299,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_14 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[14]),
     .we    (bank_we[14]),
     .addr  (bank_addr[14]),
@@ -248,7 +308,7 @@ module rsm_payload
   );
 
   rsm_bank u_bank_15 (
-    .clk   (clk),
+    .clk   (group_clk[1]),
     .ce    (bank_ce[15]),
     .we    (bank_we[15]),
     .addr  (bank_addr[15]),
@@ -285,6 +345,22 @@ module rsm_payload
   // --------------------------------------------------------------------------
   // Assertions
   // --------------------------------------------------------------------------
+
+  // Group gate open for every bank access and register load below it
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group_check
+    localparam int FIRST = g * GROUP_BANKS;
+
+    assign group_demand[g] = (|read_request[FIRST +: GROUP_BANKS])
+                           | (|bank_ce[FIRST +: GROUP_BANKS])
+                           | (read_valid_q[FIRST +: GROUP_BANKS] != read_request[FIRST +: GROUP_BANKS])
+                           | (data_select_q[FIRST +: GROUP_BANKS] != read_valid_q[FIRST +: GROUP_BANKS]);
+
+    assert property (@(posedge clk) disable iff (reset) !group_demand[g] || group_enable[g]);
+  end
+
+  // The west copy names the same read as egress in every cycle
+  assert property (@(posedge clk) disable iff (reset)
+                   (west_read_valid == rd_valid) && (west_read_bank == rd_bank));
 
   for (genvar l = 0; l < LINES; l++) begin : g_port_check
     assert property (@(posedge clk) disable iff (reset) !wr_valid[l][0] || !wr_bank[l][0][0]);

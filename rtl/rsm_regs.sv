@@ -6,8 +6,11 @@ module rsm_regs
   import rsm_pkg::*;
 (
   input  logic                   clk,
+  input  logic                   free_clk,
   input  logic                   reset,
   input  logic                   scan_en,
+
+  input  logic                   c2_valid,
 
   input  logic                   req_toggle,
   input  logic                   req_write,
@@ -41,6 +44,30 @@ module rsm_regs
   localparam logic [15:0]         TICK_RESET    = 16'd256;
 
   // --------------------------------------------------------------------------
+  // Unit clock gate
+  // --------------------------------------------------------------------------
+
+  logic    unit_enable;
+  logic    unit_clk;
+  logic    events_pending;
+  events_t events_q;
+
+  rsm_clock_gate u_unit_gate (
+    .clk       (clk),
+    .reset     (reset),
+    .enable    (unit_enable),
+    .scan_en   (scan_en),
+    .gated_clk (unit_clk)
+  );
+
+  // Event pulses of the completion unit are decoded from its verdict
+  // register, so its valid stands in for them here
+  assign events_pending = (|events.fragment_duplicate) || (|events.fragment_late)
+                       || (|events.header_malformed) || (|events.length_error)
+                       || (|events.fragment_stalled) || (|events.message_sent)
+                       || (|events.gap_sent) || (|events.resync) || c2_valid;
+
+  // --------------------------------------------------------------------------
   // Request handshake
   // --------------------------------------------------------------------------
 
@@ -49,8 +76,9 @@ module rsm_regs
   logic write_access;
   logic read_access;
 
+  // The core side of the handshake is never gated
   rsm_sync u_req_sync (
-    .clk (clk),
+    .clk (free_clk),
     .d   (req_toggle),
     .q   (req_sync)
   );
@@ -58,7 +86,7 @@ module rsm_regs
   // The acknowledge always follows the synchronised request one cycle later.
   // Outside reset this flips it once per access, and during reset it absorbs
   // the ring's toggle so that no access is replayed afterwards.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     ack_toggle <= req_sync;
   end
 
@@ -73,7 +101,6 @@ module rsm_regs
   // Events arrive from every corner of the block, so they are registered
   // before the counters and the status bits use them.
   events_t events_used;
-  events_t events_q;
   logic    events_gated_clk;
 
   always_comb begin
@@ -82,7 +109,7 @@ module rsm_regs
   end
 
   rsm_clock_gate u_events_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    ((|events_used) || (|events_q)),
     .scan_en   (scan_en),
@@ -115,7 +142,7 @@ module rsm_regs
   assign config_write = write_access && (req_addr == ADDR_CONTROL || req_addr == ADDR_TIMEOUT || req_addr == ADDR_TICK);
 
   rsm_clock_gate u_config_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (config_write),
     .scan_en   (scan_en),
@@ -163,7 +190,7 @@ module rsm_regs
   assign status_clear = status_write ? req_wdata[11:0] : '0;
 
   rsm_clock_gate u_status_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (reset),
     .enable    (status_write || (|status_set)),
     .scan_en   (scan_en),
@@ -218,7 +245,7 @@ module rsm_regs
     logic [15:0] count;
 
     rsm_clock_gate u_gate (
-      .clk       (clk),
+      .clk       (unit_clk),
       .reset     (reset),
       .enable    (|increment[index]),
       .scan_en   (scan_en),
@@ -258,7 +285,7 @@ module rsm_regs
 
   // The snapshot is not reset, so a core reset leaves the last result alone
   rsm_clock_gate u_read_gate (
-    .clk       (clk),
+    .clk       (unit_clk),
     .reset     (1'b0),
     .enable    (read_access),
     .scan_en   (scan_en),
@@ -268,5 +295,22 @@ module rsm_regs
   always_ff @(posedge read_gated_clk) begin
     ack_rdata <= read_data;
   end
+
+  // --------------------------------------------------------------------------
+  // Unit enable
+  // --------------------------------------------------------------------------
+
+  logic [COUNTERS-1:0] counting;
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counting
+    assign counting[index] = |increment[index];
+  end
+
+  assign unit_enable = events_pending || (|events_q) || (req_sync != ack_toggle);
+
+  assert property (@(posedge clk) disable iff (reset)
+                   !((|events_used) || (|events_q) || config_write || status_write
+                     || (|status_set) || (|counting) || read_access)
+                   || unit_enable);
 
 endmodule

@@ -40,6 +40,16 @@ name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Idle, clock gating and reset cases
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "rsm_gating_tb"
+files    = ["tests/rsm_gating_tb.sv"]
+plusargs = ["+test=idle_first", "+test=stalled_landing", "+test=backlog_landing", "+test=both_start",
+            "+test=gate_close_burst", "+test=idle_reset", "+test=ring_idle", "+test=idle_timeout"]
+
+# ----------------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------------
 

@@ -31,7 +31,7 @@ equivalence, the bench on RTL and netlists, coverage, mutants and power pass.
 Setup (-130.9 ps), hold, clock-pin slew, one port register's skew and the slew
 of one signal net miss, and so do skew, insertion delay and idle power in the
 project's own scripts. This was the third of three full passes at closure
-(runs 04, 05 and 07), so each miss stands in `signoff/pending` with its best
+(runs 04, 05 and 07), so each miss stands in `tb/pending` with its best
 figure and cause.
 
 For the respin (run 13), `make eco` reconnected 42 spare cells and rerouted 82
