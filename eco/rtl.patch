@@ -1,6 +1,24 @@
+--- a/rtl/rsm.sv
++++ b/rtl/rsm.sv
+@@ -317,6 +317,7 @@
+ 
+   rsm_merge u_merge (
+     .clk              (clk_core),
++    .free_clk         (free_clk),
+     .reset            (core_reset),
+     .scan_en          (scan_en),
+     .hdr_valid        (hdr_valid),
 --- a/rtl/rsm_merge.sv
 +++ b/rtl/rsm_merge.sv
-@@ -317,14 +317,14 @@
+@@ -6,6 +6,7 @@
+   import rsm_pkg::*;
+ (
+   input  logic                                clk,
++  input  logic                                free_clk,
+   input  logic                                reset,
+   input  logic                                scan_en,
+ 
+@@ -324,14 +325,14 @@
  
    logic                            last_winner;
  
@@ -13,15 +31,15 @@
 +    tie_line = last_winner;
    end
  
--  always_ff @(posedge unit_clk) begin
-+  // The flop is a spare on the ungated clock, so the enable is in its data
-+  always_ff @(posedge clk) begin
+-  always_ff @(posedge own_clk) begin
++  // The flop is a spare on the always-open clock, so the enable is in its data
++  always_ff @(posedge free_clk) begin
      if (reset)
        last_winner <= 1'b0;
      else if (any_issue)
 --- a/rtl/rsm_regs.sv
 +++ b/rtl/rsm_regs.sv
-@@ -97,11 +97,7 @@
+@@ -124,11 +124,7 @@
      end
    end
  
@@ -33,7 +51,7 @@
  
    assign timeout_event = events.timeout;
  
-@@ -179,9 +175,11 @@
+@@ -206,9 +202,11 @@
      end
    end
  
@@ -47,7 +65,7 @@
  
    for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_reserved
      TIELOx1_ASAP7_75t_L u_tie (
-@@ -190,6 +188,25 @@
+@@ -217,6 +215,25 @@
    end
  
    // --------------------------------------------------------------------------
@@ -59,9 +77,9 @@
 +
 +  assign timeout_clear = status_write ? req_wdata[15:12] : '0;
 +
-+  // Spare flops on the ungated clock. The event is taken straight from the
++  // Spare flops on the always-open clock. The event is taken straight from the
 +  // ager, so a flag is set two cycles earlier than a registered STATUS bit.
-+  always_ff @(posedge clk) begin
++  always_ff @(posedge free_clk) begin
 +    if (reset) begin
 +      timeout_flag <= '0;
 +    end else begin
@@ -73,7 +91,7 @@
    // Counters
    // --------------------------------------------------------------------------
  
-@@ -249,7 +266,7 @@
+@@ -276,7 +293,7 @@
      read_data |= {RING_W{req_addr == ADDR_CONTROL}} & RING_W'(config_regs.channel_enable);
      read_data |= {RING_W{req_addr == ADDR_TIMEOUT}} & RING_W'(config_regs.timeout);
      read_data |= {RING_W{req_addr == ADDR_TICK}}    & config_regs.tick_period;
@@ -82,9 +100,9 @@
  
      for (int index = 0; index < COUNTERS; index++) begin
        read_data |= {RING_W{req_addr == ADDR_COUNTER + REG_ADDR_W'(index)}} & counter[index];
-@@ -269,4 +286,14 @@
-     ack_rdata <= read_data;
-   end
+@@ -313,4 +330,14 @@
+                      || (|status_set) || (|counting) || read_access)
+                    || unit_enable);
  
 +  // --------------------------------------------------------------------------
 +  // Assertions
@@ -92,7 +110,7 @@
 +
 +  // A timeout outside reset leaves its flag set, even with a clear in its cycle
 +  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_flag_check
-+    assert property (@(posedge clk) disable iff (reset)
++    assert property (@(posedge free_clk) disable iff (reset)
 +                     !$past(timeout_event[channel] && !reset) || timeout_flag[channel]);
 +  end
 +
