@@ -79,14 +79,115 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
   unset -nocomplain ::env(FLOW_SCAN_ENABLE_FREE)
   read_sdc constraints/$mode.sdc
 
-  # With SE held at 1 by case analysis, OpenSTA gives the ICGs and every sink behind them no rising
-  # arrival, so the case on scan_en is removed again in this session. The CLK to GCLK rise arc of the ICG
-  # has no condition on SE, so the rising arrival and slew at every sink stay those of the shift mode.
-  set scan_enable [sta::get_port_pin_error port scan_en]
-  if {[sta::pin_sim_logic_value $scan_enable] eq "1"} {
-    unset_case_analysis [get_ports scan_en]
-    puts [list CLOCK_TREE released scan_en]
+  # Role of a library cell in the tree, from its timing arcs: a clock gate has a combinational arc from
+  # the pin that its setup checks start from
+  set roles [dict create]
+  proc cell_role {cell} {
+    global roles
+    set name [$cell name]
+    if {[dict exists $roles $name]} {
+      return [dict get $roles $name]
+    }
+    set role [list other {} {} {}]
+    if {[$cell is_buffer] || [$cell is_inverter]} {
+      set ports [dict create input {} output {}]
+      set iterator [$cell liberty_port_iterator]
+      while {[$iterator has_next]} {
+        set port [$iterator next]
+        dict lappend ports [get_property $port direction] [$port bus_name]
+      }
+      $iterator finish
+      set role [list buffer [lindex [dict get $ports input] 0] [lindex [dict get $ports output] 0] {}]
+    } else {
+      set arcs [dict create]
+      foreach arc_set [$cell timing_arc_sets] {
+        dict lappend arcs [$arc_set role] [list [[$arc_set from] bus_name] [[$arc_set to] bus_name]]
+      }
+      set checked [lsort -unique [lmap arc [expr {[dict exists $arcs setup] ? [dict get $arcs setup] : {}}] {lindex $arc 0}]]
+      foreach kind {{Reg Clk to Q} {Latch En to Q}} {
+        if {[dict exists $arcs $kind]} {
+          set role [list register [lindex [dict get $arcs $kind] 0 0] {} {}]
+        }
+      }
+      if {[lindex $role 0] eq "other" && [dict exists $arcs combinational]} {
+        foreach arc [dict get $arcs combinational] {
+          lassign $arc from to
+          if {$from in $checked} {
+            set enables [list]
+            foreach check [dict get $arcs setup] {
+              if {[lindex $check 0] eq $from} {
+                lappend enables [lindex $check 1]
+              }
+            }
+            set role [list gate $from $to [lsort -unique $enables]]
+          }
+        }
+      }
+    }
+    dict set roles $name $role
+    return $role
   }
+
+  # Clock network of clk_core from its port. Each sink keeps the clock pins of the gates above it.
+  set tree_clock   clk_core
+  set tree_sinks   [list]
+  set tree_gates   [dict create]
+  set tree_through [list]
+  set tree_root    [lindex [get_property [get_clocks $tree_clock] sources] 0]
+  set stack [list [list [[[sta::get_port_pin_error port [get_full_name $tree_root]] term] net] {}]]
+  while {[llength $stack]} {
+    set stack [lassign $stack entry]
+    lassign $entry net above
+    set iterator [$net pin_iterator]
+    while {[$iterator has_next]} {
+      set pin [$iterator next]
+      if {![$pin is_load] || [$pin is_top_level_port]} {
+        continue
+      }
+      set inst [$pin instance]
+      set port [$pin port_name]
+      set inst_name [get_full_name $inst]
+      lassign [cell_role [$inst liberty_cell]] role input output enables
+      if {$role eq "buffer" && $port eq $input} {
+        set next [[$inst find_pin $output] net]
+        if {$next ne "NULL"} {
+          lappend stack [list $next $above]
+        }
+      } elseif {$role eq "gate" && $port eq $input} {
+        dict set tree_gates $inst_name [list $pin [lmap enable $enables {$inst find_pin $enable}] [llength $above] $above]
+        set next [[$inst find_pin $output] net]
+        if {$next ne "NULL"} {
+          lappend stack [list $next [concat $above [list $pin]]]
+        }
+      } elseif {[dict exists $macro_insts $inst_name] && [get_property [$pin liberty_port] is_clock]} {
+        lappend tree_sinks [list $pin macros $above]
+      } elseif {$role eq "register" && $port eq $input} {
+        lappend tree_sinks [list $pin registers $above]
+      } else {
+        lappend tree_through [get_full_name $pin]
+      }
+    }
+    $iterator finish
+  }
+
+  # A gate is always open when scan_en low holds one of its enables high, as ~scan_en on ENA does
+  set always_open [dict create]
+  set scan_enable [get_ports scan_en]
+  set_case_analysis 0 $scan_enable
+  dict for {name gate} $tree_gates {
+    foreach enable [lindex $gate 1] {
+      if {[sta::pin_sim_logic_value $enable] eq "1"} {
+        dict set always_open $name 1
+      }
+    }
+  }
+
+  # With ENA or SE held at 1 by case analysis, OpenSTA gives the ICG and every sink behind it no rising
+  # arrival. scan_en low holds ENA of the always-open cells high and scan_en high holds SE of every gate,
+  # so the case on scan_en is removed in every mode. The CLK to GCLK rise arc has no condition on ENA or
+  # SE, so the rising arrival and slew at every sink stay those of the mode.
+  unset_case_analysis $scan_enable
+  puts [list CLOCK_TREE released scan_en]
   set_propagated_clock [all_clocks]
   sta::find_timing_cmd 1
 
@@ -183,6 +284,100 @@ if {[info exists ::env(CLOCK_TREE_MODE)]} {
       }
       puts [list CLOCK_TREE buffers $name $buffers]
     }
+
+    # Gate levels of clk_core: pin to the first gate, first to second gate, last gate to the register
+    proc rise_arrival {pin} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+        return ""
+      }
+      return $arrival
+    }
+
+    set levels    [dict create 1 {} 2 {} 3 {}]
+    set depths    [dict create]
+    set units     [dict create]
+    set banks     [dict create]
+    set unclocked [list]
+    foreach sink $tree_sinks {
+      lassign $sink pin group above
+      set pin_name [get_full_name $pin]
+      set arrival  [rise_arrival $pin]
+      set times    [lmap gate $above {rise_arrival $gate}]
+      if {$arrival eq "" || "" in $times} {
+        lappend unclocked $pin_name
+        continue
+      }
+      set unit [expr {[llength $above] ? [get_full_name [[lindex $above 0] instance]] : "-"}]
+      if {$group eq "macros"} {
+        if {[regexp {bank\D*([0-9]+)} [get_full_name [$pin instance]] -> index]} {
+          dict lappend banks [expr {$index < 8 ? "west" : "east"}] [list $arrival $unit [llength $above] $index]
+        }
+        dict lappend units $unit [list macro]
+        continue
+      }
+      dict lappend depths [llength $above] $pin_name
+      if {![llength $above]} {
+        continue
+      }
+      set steps [list [lindex $times 0]]
+      if {[llength $above] >= 2} {
+        lappend steps [expr {[lindex $times 1] - [lindex $times 0]}] [expr {$arrival - [lindex $times 1]}]
+      } else {
+        lappend steps "" [expr {$arrival - [lindex $times 0]}]
+      }
+      foreach level {1 2 3} step $steps {
+        if {$step ne ""} {
+          dict lappend levels $level [list $step $pin_name]
+        }
+      }
+      dict lappend units $unit [list register {*}$steps]
+    }
+
+    proc spread {values} {
+      if {![llength $values]} {
+        return {- - -}
+      }
+      set values [lsort -real $values]
+      return [list [lindex $values 0] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [lindex $values end]]
+    }
+
+    puts [list CLOCK_TREE tree $tree_clock [llength $tree_sinks] [llength $unclocked] [lrange [lsort $unclocked] 0 2] \
+            [dict size $tree_gates] [dict size $always_open] [llength $tree_through] [lrange [lsort $tree_through] 0 2]]
+    foreach depth [lsort -integer [dict keys $depths]] {
+      set names [lsort [dict get $depths $depth]]
+      puts [list CLOCK_TREE depth $depth [llength $names] [lrange $names 0 2]]
+    }
+    foreach level {1 2 3} {
+      set entries [lsort -real -index 0 [dict get $levels $level]]
+      puts [list CLOCK_TREE level $level [llength $entries] {*}[spread [lmap entry $entries {lindex $entry 0}]] \
+              [lindex $entries end 1]]
+    }
+    dict for {unit entries} $units {
+      set registers [lsearch -all -inline -exact -index 0 $entries register]
+      set macros    [expr {[llength $entries] - [llength $registers]}]
+      if {$unit eq "-"} {
+        puts [list CLOCK_TREE unit - - - [llength $registers] $macros - {- - -} {- - -} 0]
+        continue
+      }
+      set gate [dict get $tree_gates $unit]
+      set below 0
+      dict for {name other} $tree_gates {
+        if {[lindex $other 2] == 1 && [get_full_name [[lindex [lindex $other 3] 0] instance]] eq $unit} {
+          incr below
+        }
+      }
+      puts [list CLOCK_TREE unit $unit [get_property [[lindex $gate 0] instance] ref_name] \
+              [expr {[dict exists $always_open $unit] ? "open" : "gated"}] [llength $registers] $macros \
+              [rise_arrival [lindex $gate 0]] [spread [lsearch -all -inline -not -exact [lmap entry $registers {lindex $entry 2}] {}]] \
+              [spread [lmap entry $registers {lindex $entry 3}]] $below]
+    }
+    foreach group {west east} {
+      set entries [expr {[dict exists $banks $group] ? [dict get $banks $group] : {}}]
+      puts [list CLOCK_TREE banks $group [llength $entries] {*}[spread [lmap entry $entries {lindex $entry 0}]] \
+              [lsort -unique [lmap entry $entries {lindex $entry 1}]] [lsort -unique -integer [lmap entry $entries {lindex $entry 2}]] \
+              [lsort -integer [lmap entry $entries {lindex $entry 3}]]]
+    }
   }
 
   # Slew at every pin of the clock network, where the SDC limits it
@@ -246,11 +441,20 @@ foreach file $inputs {
 file mkdir $log_dir
 
 set script    [file normalize [info script]]
+set sessions  [expr {[info exists ::env(CLOCK_TREE_SESSIONS)] ? max(1, int($::env(CLOCK_TREE_SESSIONS))) : [llength $modes]}]
 set failures  0
 set results   [dict create]
 
-# Sessions run side by side, one for each mode, and each one reports in its log
+# Sessions run side by side, one for each mode unless CLOCK_TREE_SESSIONS allows fewer, and each one
+# reports in its log
 proc run_sessions {corner modes} {
+  global sessions
+  for {set first 0} {$first < [llength $modes]} {incr first $sessions} {
+    run_batch $corner [lrange $modes $first [expr {$first + $sessions - 1}]]
+  }
+}
+
+proc run_batch {corner modes} {
   global script log_dir results failures
   set pipes [dict create]
   foreach mode $modes {
@@ -302,7 +506,7 @@ foreach mode $modes {
   }
 }
 puts "Skew:        latest less earliest register arrival, macros left out"
-puts "Limits:      skew $skew_limit ps, insertion $delay_limit ps"
+puts "Limits:      skew $skew_limit ps, insertion $delay_limit ps, levels 150, 100 and 100 ps, two gates to every register"
 puts ""
 
 # ----------------------------------------------------------------------------
@@ -376,6 +580,133 @@ dict for {mode names} $extremes {
   }
 }
 puts ""
+
+# ----------------------------------------------------------------------------
+# Gate levels of clk_core
+# ----------------------------------------------------------------------------
+
+set level_names  {1 "pin to unit gate" 2 "unit gate to entry gate" 3 "entry gate to register"}
+set level_limits {1 150.0 2 100.0 3 100.0}
+
+puts "Gate levels of the clk_core registers, from the arrival at each gate's clock pin. A register one gate"
+puts "deep has no second level, and its last level runs from that gate."
+puts [format "%-8s %-24s %7s %9s %8s %8s %8s  %-50s %s" mode level limit registers min mean max latest verdict]
+foreach mode $modes {
+  if {![dict exists $results $mode slow]} {
+    continue
+  }
+  set tree [lindex [lines_of $mode slow tree] 0]
+  if {$tree eq ""} {
+    puts "FAIL   $mode: no clk_core tree in the log"
+    incr failures
+    continue
+  }
+  lassign $tree -> -> sinks unclocked unclocked_examples gates open through through_examples
+  if {$unclocked} {
+    puts "FAIL   $mode: $unclocked of $sinks clk_core sinks have no rising arrival at the sink or a gate above it (e.g. [join $unclocked_examples {, }])"
+    incr failures
+  }
+  if {$through} {
+    puts "FAIL   $mode: clk_core reaches $through pins that are neither a buffer, a gate nor a register clock (e.g. [join $through_examples {, }])"
+    incr failures
+  }
+  foreach level {1 2 3} {
+    lassign [lsearch -inline -exact -index 1 [lines_of $mode slow level] $level] -> -> count low mean high latest
+    set limit [dict get $level_limits $level]
+    if {$count eq "" || $count == 0} {
+      puts [format "%-8s %-24s %7.1f %9d %8s %8s %8s  %-50s %s" $mode [dict get $level_names $level] $limit 0 - - - \
+              "no register at this level" FAIL]
+      incr failures
+      continue
+    }
+    set passed [expr {$high <= $limit}]
+    puts [format "%-8s %-24s %7.1f %9d %8.1f %8.1f %8.1f  %-50s %s" $mode [dict get $level_names $level] $limit $count \
+            $low $mean $high $latest [expr {$passed ? "PASS" : "FAIL"}]]
+    if {!$passed} {
+      incr failures
+    }
+  }
+}
+puts ""
+
+# Structure from the first mode that finished, since every mode times the same tree
+set structure_mode ""
+foreach mode $modes {
+  if {[dict exists $results $mode slow] && [llength [lines_of $mode slow tree]]} {
+    set structure_mode $mode
+    break
+  }
+}
+if {$structure_mode ne ""} {
+  lassign [lindex [lines_of $structure_mode slow tree] 0] -> -> sinks -> -> gates open
+  puts "Gate depth of the clk_core registers ($gates gates, $open of them always open, by the tree of $structure_mode)"
+  set shallow 0
+  set total   0
+  set examples [list]
+  foreach entry [lines_of $structure_mode slow depth] {
+    lassign $entry -> depth count names
+    puts [format "  %d gates deep  %6d registers  e.g. %s" $depth $count [join $names {, }]]
+    incr total $count
+    if {$depth != 2} {
+      incr shallow $count
+      lappend examples {*}$names
+    }
+  }
+  if {![llength [lines_of $structure_mode slow depth]]} {
+    puts "FAIL   no clk_core register found below the port"
+    incr failures
+  } elseif {$shallow} {
+    puts "FAIL   $shallow of $total clk_core registers are not exactly two gates deep (e.g. [join [lrange $examples 0 4] {, }])"
+    incr failures
+  } else {
+    puts "PASS   every clk_core register is two gates deep"
+  }
+  puts ""
+
+  # Worst first-level gates by their latest register
+  set units [list]
+  foreach entry [lines_of $structure_mode slow unit] {
+    lassign $entry -> unit cell kind registers macros arrival second third below
+    set latest [expr {$registers && $arrival ne "-" ? $arrival + ([lindex $second 2] eq "-" ? 0.0 : [lindex $second 2]) + [lindex $third 2] : 0.0}]
+    lappend units [list $latest {*}[lrange $entry 1 end]]
+  }
+  set units [lsort -real -decreasing -index 0 $units]
+  set shown 40
+  puts "First-level gates of clk_core in $structure_mode, latest register first (arrivals and levels in ps)"
+  puts [format "%-52s %-18s %-6s %5s %6s %5s %7s  %-23s %s" "gate" cell kind regs macros gates "at pin" \
+          "to entry min/mean/max" "to register min/mean/max"]
+  foreach entry [lrange $units 0 [expr {$shown - 1}]] {
+    lassign $entry -> unit cell kind registers macros arrival second third below
+    set levels [lmap values [list $second $third] {
+      join [lmap value $values {expr {$value eq "-" ? "-" : [format %.1f $value]}}] /
+    }]
+    puts [format "%-52s %-18s %-6s %5d %6d %5d %7s  %-23s %s" $unit $cell $kind $registers $macros $below \
+            [expr {$arrival eq "-" ? "-" : [format %.1f $arrival]}] {*}$levels]
+  }
+  if {[llength $units] > $shown} {
+    set rest [lrange $units $shown end]
+    puts "... and [llength $rest] more gates with [tcl::mathop::+ {*}[lmap entry $rest {lindex $entry 4}]] registers"
+  }
+  puts ""
+
+  # Bank offsets by group, against the register mean of the same mode
+  set registers [lsearch -inline -exact -index 1 [lines_of $structure_mode slow registers] clk_core]
+  set mean [lindex $registers 5]
+  puts "Bank clock arrival by group in $structure_mode against the clk_core register mean of [format %.1f $mean] ps (plan: west -50, east +40)"
+  puts [format "%-6s %-10s %6s %9s %8s %15s  %-6s %s" group banks count arrival offset "offset range" depth "gates above"]
+  foreach group {west east} {
+    lassign [lsearch -inline -exact -index 1 [lines_of $structure_mode slow banks] $group] -> -> count low average high gates depth indices
+    if {$count eq "" || $count != 8} {
+      puts "FAIL   $group bank group: [expr {$count eq "" ? 0 : $count}] banks found below clk_core, 8 expected"
+      incr failures
+      continue
+    }
+    set gate_names [expr {[llength $gates] > 3 ? "[join [lrange $gates 0 2] {, }] and [expr {[llength $gates] - 3}] more" : [join $gates {, }]}]
+    puts [format "%-6s %-10s %6d %9.1f %+8.1f %15s  %-6s %s" $group "[lindex $indices 0]..[lindex $indices end]" $count $average \
+            [expr {$average - $mean}] [format "%+.1f..%+.1f" [expr {$low - $mean}] [expr {$high - $mean}]] [join $depth ,] $gate_names]
+  }
+  puts ""
+}
 
 # ----------------------------------------------------------------------------
 # Clock-path slew

@@ -85,7 +85,7 @@ if {![file readable design.json] || ![file readable [info script]]} {
 
 set limit_pct     15.0
 set annotated_min 95.0
-set threads       4
+set threads       [setting IDLE_POWER_THREADS 4]
 
 foreach file [list $netlist $sdc $probe $analysis design.json] {
   if {![file readable $file]} {
@@ -397,7 +397,9 @@ foreach {run figures} $windows {
   if {[job_status $log] != 0} {
     fail "power of run $run failed, see $log"
   }
-  foreach key {pins annotated total_mw macro_mw macros cell_mw sequential_mw combinational_mw clock_mw leakage_mw} {
+  foreach key {pins annotated total_mw macro_mw macros cell_mw sequential_mw combinational_mw clock_mw leakage_mw
+               trunk_cells trunk_mw open_cells open_mw macro_buffers_cells macro_buffers_mw units_cells units_mw
+               registers_cells registers_mw other_cells other_mw unit_gates open_gates} {
     if {![regexp -line "^POWER $key\\s+(\[-0-9.eE+\]+)$" $text -> value]} {
       fail "power of run $run gave no $key, see $log"
     }
@@ -423,6 +425,29 @@ foreach {run figures} $windows {
 }
 puts ""
 
+# Parts of the standard-cell power by the clock tree
+set parts {
+  trunk         "trunk to the unit gates"
+  open          "always-open group"
+  macro_buffers "macro clock buffers"
+  units         "unit gates and below"
+  registers     "registers"
+  other         "other cells"
+}
+puts "Standard-cell power by part of the clk_core tree, typical corner ([dict get $power idle unit_gates] gated and\
+[dict get $power idle open_gates] always-open first gates)"
+puts [format "%-26s %7s %11s %11s" part cells "idle mW" "load mW"]
+foreach {part title} $parts {
+  puts [format "%-26s %7d %11.3f %11.3f" $title [dict get $power idle ${part}_cells] \
+    [dict get $power idle ${part}_mw] [dict get $power workload ${part}_mw]]
+}
+set sums [lmap run {idle workload} {
+  tcl::mathop::+ {*}[lmap {part title} $parts {dict get $power $run ${part}_mw}]
+}]
+puts [format "%-26s %7s %11.3f %11.3f" "sum of the parts" "" {*}$sums]
+puts "The trunk holds the first always-open cells, and a macro clock buffer drives only macro clock pins."
+puts ""
+
 set failures 0
 foreach {run figures} $windows {
   set figure [dict get $power $run]
@@ -438,6 +463,22 @@ foreach {run figures} $windows {
     puts [format "%-6s %-22s %d macro instances found, 19 expected" FAIL "macros $run" [dict get $figure macros]]
   }
 }
+
+# The parts must account for the standard-cell power, or an instance was left out
+foreach {run figures} $windows sum $sums {
+  set cell_mw [dict get $power $run cell_mw]
+  if {abs($sum - $cell_mw) > 0.01 * $cell_mw} {
+    incr failures
+    puts [format "%-6s %-22s the parts add up to %.3f mW of %.3f mW" FAIL "parts $run" $sum $cell_mw]
+  }
+}
+
+set idle_budget_mw 0.75
+set tree_mw [expr {[dict get $power idle trunk_mw] + [dict get $power idle open_mw] + [dict get $power idle macro_buffers_mw]}]
+set passed  [expr {$tree_mw <= $idle_budget_mw}]
+incr failures [expr {!$passed}]
+puts [format "%-6s %-22s %.3f mW idle in the trunk, the always-open group and the macro clock buffers (at most %.2f mW)" \
+  [expr {$passed ? "PASS" : "FAIL"}] "idle clock tree" $tree_mw $idle_budget_mw]
 
 set idle_mw [dict get $power idle cell_mw]
 set load_mw [dict get $power workload cell_mw]
