@@ -1,136 +1,73 @@
 # ============================================================================
-# clock_balance.tcl    Gate-level balancing of the clk_core tree
+# clock_balance.tcl    Delays for early leaves of the clk_core tree
 # ============================================================================
 
-# Every clk_core register sits below exactly one gate (a clock gate, a clone or a gate-level buffer), and
-# the subtrees below the gates differ by a level at most. What is left is the trunk and those levels: gates
-# on late taps arrive up to 80 ps after gates on early ones (CTS study on the frozen RTL). A gate whose
-# registers are early gets a BUFx2, up to one a round, until their mean lies within the tolerance of the
-# ninetieth percentile of all register arrivals. Moving late gates up the trunk instead loaded the trunk's
-# long nets and made every other gate later. Clocks must be propagated and parasitics estimated before
-# this file is sourced.
-#
-# The delay goes after the gate, so that it stops with the gate's registers. In front of the gates, run 05's
-# 862 delays drew 1.56 mW of the 6.65 mW idle power. The gate's latch is then clocked that much earlier than
-# its registers, which cost the enables 10 ps of setup after repair in the CTS study of pass 3.
+# The tree is balanced by its structure and its sizes (flow/cts_pre.tcl), so this step only catches a leaf
+# whose registers arrive so early that the skew would pass its limit. Such a leaf gets a BUFx2 after its
+# driver, one a round, until its mean lies within the window below the latest register. The delay goes after
+# the driver, so that it stops with the gate above it. Clocks must be propagated and parasitics estimated
+# before this file is sourced. The window of 70 ps leaves 10 ps of the 80 ps limit to routing.
+set skew_window_ps 70.0
+set balance_rounds 3
+set delay_master   [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set block          [ord::get_db_block]
 
-set balance_tolerance_ps 20.0
-set balance_percentile   90
-set balance_rounds       3
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set block [ord::get_db_block]
-
-proc gate_registers {inst} {
-  set output [expr {[string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y"}]
-  set pending [list [[$inst findITerm $output] getNet]]
-  set registers {}
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$net eq "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set load [$iterm getInst]
-      set master [[$load getMaster] getName]
-      if {[string match SDFH* $master]} {
-        lappend registers [$load getName]/CLK
-      } elseif {[string match BUF* $master]} {
-        lappend pending [[$load findITerm Y] getNet]
+# Leaves of clk_core: the cells that drive register clock pins
+proc clock_leaves {block} {
+  set leaves [dict create]
+  foreach unit [unit_gates $block] {
+    foreach entry [entry_gates $unit] {
+      foreach iterm [gate_sinks $entry] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+          continue
+        }
+        set driver [net_driver [$iterm getNet]]
+        dict lappend leaves [$driver getInst] [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       }
     }
   }
-  return $registers
+  return $leaves
 }
 
-proc pin_arrival {name} {
-  set arrival [get_property [get_pins $name] arrival_max_rise]
-  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
-    return ""
-  }
-  return $arrival
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# Gates of clk_core, each with its input pin and registers
-set gates {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
-    set input [$inst findITerm CLK]
-  } elseif {[string match clk_level_clk_core_* [$inst getName]]} {
-    set input [$inst findITerm A]
-  } else {
-    continue
-  }
-  if {[clock_port $input 0] ne "clk_core"} {
-    continue
-  }
-  set registers [gate_registers $inst]
-  if {[llength $registers] > 0} {
-    lappend gates [list $inst $registers]
-  }
-}
-
+set ::balance_delays 0
 for {set round 0} {$round < $balance_rounds} {incr round} {
-  set means {}
-  set all {}
-  foreach gate $gates {
-    lassign $gate inst registers
-    set sum 0.0
-    set count 0
-    foreach pin $registers {
+  set leaves [clock_leaves $block]
+  set means  [dict create]
+  set latest 0.0
+  dict for {driver pins} $leaves {
+    set arrivals {}
+    foreach pin $pins {
       set arrival [pin_arrival $pin]
       if {$arrival ne ""} {
-        set sum [expr {$sum + $arrival}]
-        incr count
-        lappend all $arrival
+        lappend arrivals $arrival
+        set latest [expr {max($latest, $arrival)}]
       }
     }
-    lappend means [expr {$count ? $sum / $count : ""}]
+    if {[llength $arrivals] > 0} {
+      dict set means $driver [mean_of $arrivals]
+    }
   }
-  set all [lsort -real $all]
-  set target [lindex $all [expr {[llength $all] * $balance_percentile / 100}]]
 
   set delayed 0
-  foreach gate $gates mean $means {
-    if {$mean eq ""} {
+  dict for {driver mean} $means {
+    if {$mean > $latest - $skew_window_ps} {
       continue
     }
-    lassign $gate inst registers
-    set error [expr {$mean - $target}]
-
-    # Early: a delay buffer between the gate and its subtree
-    if {$error < -$balance_tolerance_ps} {
-      set name    [$inst getName]_delay_$round
-      set name    [string map {[ _ ] _ \\ {}} $name]
-      set delay   [odb::dbInst_create $block $delay_master $name]
-      set net     [odb::dbNet_create $block ${name}_clk]
-      set output  [expr {[string match ICG* [[$inst getMaster] getName]] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
-      set subtree [$output getNet]
-      $net setSigType CLOCK
-      $output disconnect
-      $output connect $net
-      [$delay findITerm A] connect $net
-      [$delay findITerm Y] connect $subtree
-      lassign [$output getAvgXY] found x y
-      $delay setLocation $x $y
-      $delay setPlacementStatus PLACED
-      incr delayed
-    }
+    set output  [expr {[is_gate $driver] ? [$driver findITerm GCLK] : [$driver findITerm Y]}]
+    set subtree [$output getNet]
+    set name    [string map {[ _ ] _ \\ {} . _} [$driver getName]]_delay_$round
+    set delay   [odb::dbInst_create $block $delay_master $name]
+    set net     [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    $output disconnect
+    $output connect $net
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $subtree
+    place_at $delay [lrange [$output getAvgXY] 1 2]
+    incr delayed
   }
-  utl::info FLW 963 [format "balance round %d: target %.1f ps, %d gates delayed" $round $target $delayed]
+  incr ::balance_delays $delayed
+  utl::info FLW 963 [format "balance round %d: latest register %.1f ps, %d leaves delayed" $round $latest $delayed]
   if {$delayed == 0} {
     break
   }

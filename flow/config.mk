@@ -93,12 +93,12 @@ export GPL_ROUTABILITY_DRIVEN           = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The tree is built in three parts. flow/cts_pre.tcl clones every clock gate that clocks more than 24
-# registers and puts the few ungated registers behind gate-level buffers, so that each register sits one
-# gate and one subtree below the trunk. The builder then makes the trunk and the subtrees, with leaves of
-# up to 10 registers within 20 um and BUFx8 to BUFx16f buffers. A BUFx16f root slowed the clock pin's
-# BUFx2 driver by 30 ps, so the root is a BUFx8. Its own latency balancing put strings of delay buffers in
-# front of whole units, so flow/clock_balance.tcl balances the gates after the tree instead.
+# flow/cts_pre.tcl builds the clk_core tree itself from the two gate levels of the netlist: a trunk along
+# the spine to the unit gates, a branch buffer level to the entry gates, and entry gates cloned where their
+# registers lie, each copy driving one leaf. Each level is sized so that its arrivals agree. The builder
+# makes only the clk_ring tree, whose nets flow/cts_pre.tcl appends to these arguments, with leaves of up to
+# 10 registers within 20 um and BUFx8 to BUFx16f buffers. Its own latency balancing put strings of delay
+# buffers in front of whole units, so it stays off.
 export CTS_ARGS                         = -sink_clustering_enable \
                                           -sink_clustering_size 10 \
                                           -sink_clustering_max_diameter 20 \
@@ -114,17 +114,28 @@ export POST_CTS_TCL                     = flow/cts_post.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-# Setup and hold are repaired after the tree (flow/cts_post.tcl), so global routing goes straight on
-export SKIP_INCREMENTAL_REPAIR          = 1
-
 # Global routing runs with a fifth of every layer in reserve (flow/global_route_pre.tcl) and must end with
 # no overflow, so a run that overflows stops here. Pass 2 routed with none at that reserve.
 export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
 
-export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
+# Setup lost 76 ps between the tree's repair and global route in run 07, so timing is repaired again on
+# global-route parasitics in flow/global_route_post.tcl. The stock repair there would time the function
+# mode alone, so it stays off and the script repairs hold in the test modes too, with the tree held.
+export SKIP_INCREMENTAL_REPAIR          = 1
+export RSM_TEST_SDC_FILES               = constraints/shift.sdc constraints/capture.sdc
 
-# flow/route_eco.tcl, the repair on the routed database, runs after the flow as make route-eco and writes
-# the flow variant repair. It is not part of make signoff yet (runs/07).
+export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
+
+# The detailed router's memory does not follow its thread count (run 07: 34.1 GB at eight threads, the
+# respin's: 39.2 GB at four). Run 07's router held 29.6 GB from its first round to its end, with the
+# violations gone, while the routed database loads in under 1 GB. Most of that is memory that its workers
+# freed and glibc kept, so the route step runs with jemalloc, which returns freed pages.
+ROUTE_ALLOCATOR                         = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+do-5_2_route: export LD_PRELOAD         = $(wildcard $(ROUTE_ALLOCATOR))
+
+# flow/route_eco.tcl repairs the last few paths of a routed database as make route-eco, and the stock
+# route and finish steps follow in the flow variant repair. It is not part of make signoff (runs/07).
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7

@@ -1,10 +1,9 @@
 # ============================================================================
-# cts_post.tcl    Bank clocks, chain order, port buffers and repair
+# cts_post.tcl    Bank offsets, chain order, port buffers and repair
 # ============================================================================
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
-set dbu   [$block getDbUnitsPerMicron]
 
 source flow/clock_trace.tcl
 
@@ -14,20 +13,14 @@ proc centre {iterm} {
 }
 
 proc mean_arrival {pins} {
-  set sum 0.0
-  set count 0
+  set arrivals {}
   foreach pin $pins {
     set arrival [get_property $pin arrival_max_rise]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
-      set sum [expr {$sum + $arrival}]
-      incr count
+      lappend arrivals $arrival
     }
   }
-  return [expr {$count ? $sum / $count : 0.0}]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+  return [expr {[llength $arrivals] ? [mean_of $arrivals] : 0.0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -42,150 +35,90 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Gate-level balance
+# Early leaves
 # ----------------------------------------------------------------------------
 
 source flow/clock_balance.tcl
 
 # ----------------------------------------------------------------------------
-# Gate-level nets
+# Bank offsets
 # ----------------------------------------------------------------------------
 
-# The nets that feed the clock gates, the gate-level buffers and the tree's own buffers are the taps that
-# a bank can join. Each is tagged with the clock port above it, so that a bank joins its own clock.
-set taps [dict create]
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin    [[$iterm getMTerm] getName]
-    if {([string match ICG* $master] && $pin eq "CLK") || ([string match clk_level_* [$inst getName]] && $pin eq "A")
-        || ([string match clkbuf_* [$inst getName]] && $pin eq "A")} {
-      set port [clock_port $iterm 0]
-      if {$port ne ""} {
-        dict lappend taps $port [list $iterm [centre $iterm]]
-      }
-    }
-  }
-}
+# The bank pair buffers hang below their group gates (flow/cts_pre.tcl). The west group must be 50 ps
+# ahead of the register mean, for the banks' input hold, and the east group 40 ps behind it, because its
+# write data comes from the far line buffers (run 05 missed setup there by 178 ps with the east banks
+# early). A pair that is earlier than its offset gets a chain of BUFx4f between its tap and its buffer, as
+# long as the measured offset needs, so that the delay stops with the group gate, and three rounds correct
+# the chain by the measured stage delay. A later pair stays as it is: the west copies stand at the core's
+# edge beside the banks' clock pins, up to 96 um from the spine, and a larger buffer or gate there gained
+# under 2 ps.
+set delay_master        [$db findMaster BUFx4f_ASAP7_75t_L]
+set offset_tolerance_ps 10.0
+set stage_ps            20.0
 
-# ----------------------------------------------------------------------------
-# Bank clocks
-# ----------------------------------------------------------------------------
-
-# Each facing pair of banks gets a BUFx16f in its channel, since the two clock pins load it with 50 fF.
-# Its tap is the one whose arrival, after the buffer and the wire, puts the west group's banks 50 ps ahead
-# of the register mean, which meets their 50 ps input hold without delay cells, and the east group's 40 ps
-# after it, because their write data comes from the far line buffers (pass 2 missed setup there by up to
-# 200 ps at global route). The buffer's delay is first estimated, then measured, and the tap chosen again
-# with the measured figure.
-set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
-
-# Pairs 0 to 3 form the west group, 4 to 7 the east group
 proc bank_offset {pair} {
   return [expr {$pair >= 4 ? 40.0 : -50.0}]
 }
-set tap_reach_um   60.0
-set wire_ps_per_um 0.4
-
-set pairs [dict create]
-foreach entry $::bank_clock_pins {
-  lassign $entry name port
-  if {![regexp {u_bank_(\d+)\.} $name -> index]} {
-    utl::error FLW 956 "bank $name has no index"
-  }
-  # Banks i and i + 2 face each other across a channel when i / 2 is even (flow/macros.tcl)
-  set pair [expr {$index % 2 + 2 * ($index / 4)}]
-  dict lappend pairs $pair [list $name $port]
-}
 
 set register_clocks [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ SDFH*"] -filter "name == CLK"]
-set register_mean   [mean_arrival $register_clocks]
 
-# Buffers in their channels
-set buffers [dict create]
-set here    [dict create]
-dict for {pair members} $pairs {
-  set buffer [odb::dbInst_create $block $buffer_master clk_bank_pair_$pair]
-  set net    [odb::dbNet_create $block clk_bank_pair_${pair}_clk]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  set sum_x 0
-  set sum_y 0
-  foreach member $members {
-    lassign $member name port
-    set iterm [[$block findInst $name] findITerm clk]
-    $iterm connect $net
-    lassign [centre $iterm] x y
-    incr sum_x $x
-    incr sum_y $y
+set pairs [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_bank_pair_(\d+)$} [$inst getName] -> pair]} {
+    dict set pairs $pair [list $inst [[$inst findITerm A] getNet] {}]
   }
-  dict set here $pair [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
-  $buffer setLocation {*}[dict get $here $pair]
-  $buffer setPlacementStatus PLACED
-  dict set buffers $pair [list $buffer $port 35.0]
 }
 
-for {set round 0} {$round < 3} {incr round} {
-  dict for {pair entry} $buffers {
-    lassign $entry buffer port buffer_ps
-    set best ""
-    set best_cost inf
-    foreach tap [dict get $taps $port] {
-      lassign $tap iterm location
-      set tap_distance [distance $location [dict get $here $pair]]
-      if {$tap_distance > $tap_reach_um * $dbu} {
-        continue
-      }
-      set arrival [pin_arrival [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$arrival eq ""} {
-        continue
-      }
-      set expected [expr {$arrival + $buffer_ps + $wire_ps_per_um * $tap_distance / $dbu}]
-      set cost [expr {abs($expected - ($register_mean + [bank_offset $pair]))}]
-      if {$cost < $best_cost} {
-        set best $iterm
-        set best_cost $cost
-        set best_wire [expr {$wire_ps_per_um * $tap_distance / $dbu}]
-      }
+for {set round 0} {$round < 4} {incr round} {
+  set register_mean [mean_arrival $register_clocks]
+  set changed 0
+  dict for {pair entry} $pairs {
+    lassign $entry buffer tap chain
+    set banks {}
+    foreach iterm [net_loads [[$buffer findITerm Y] getNet]] {
+      lappend banks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     }
-    if {$best eq ""} {
-      utl::error FLW 964 "no tap within $tap_reach_um um of bank pair $pair"
+    set offset [expr {[mean_arrival $banks] - $register_mean}]
+    utl::info FLW 957 [format "round %d, %s: banks %+.1f ps from the register mean %.1f ps, %d chain stages" \
+      $round [$buffer getName] $offset $register_mean [llength $chain]]
+    set error [expr {[bank_offset $pair] - $offset}]
+    if {$round == 3 || abs($error) < $offset_tolerance_ps} {
+      continue
     }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne [$best getNet]} {
-      if {[$input getNet] ne "NULL"} {
-        $input disconnect
-      }
-      $input connect [$best getNet]
+
+    set stages [expr {max(0, [llength $chain] + round($error / $stage_ps))}]
+    if {$stages == [llength $chain]} {
+      continue
     }
-    dict set buffers $pair [list $buffer $port $buffer_ps $best $best_wire]
+
+    foreach stage $chain {
+      set net [[$stage findITerm Y] getNet]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+    }
+    set chain {}
+    set input $tap
+    for {set index 0} {$index < $stages} {incr index} {
+      set stage [odb::dbInst_create $block $delay_master clk_bank_pair_${pair}_delay_$index]
+      set net   [odb::dbNet_create $block clk_bank_pair_${pair}_delay_${index}_clk]
+      $net setSigType CLOCK
+      [$stage findITerm A] connect $input
+      [$stage findITerm Y] connect $net
+      place_at $stage [centre [$buffer findITerm A]]
+      lappend chain $stage
+      set input $net
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    dict set pairs $pair [list $buffer $tap $chain]
+    incr changed
+  }
+  if {$changed == 0} {
+    break
   }
   global_connect
   detailed_placement
   estimate_parasitics -placement
-
-  # Measured buffer delay: bank arrival less the tap's arrival and the wire estimate
-  set worst 0.0
-  dict for {pair entry} $buffers {
-    lassign $entry buffer port buffer_ps tap wire
-    set banks {}
-    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "clk"} {
-        lappend banks [get_pins [[$iterm getInst] getName]/clk]
-      }
-    }
-    set bank_arrival [mean_arrival $banks]
-    set tap_arrival  [pin_arrival [[$tap getInst] getName]/[[$tap getMTerm] getName]]
-    set lead [expr {$register_mean - $bank_arrival}]
-    utl::info FLW 957 [format "round %d, %s: banks %.1f ps ahead of the register mean %.1f ps" \
-      $round [$buffer getName] $lead $register_mean]
-    set worst [expr {max($worst, abs($lead + [bank_offset $pair]))}]
-    dict set buffers $pair [list $buffer $port [expr {$bank_arrival - $tap_arrival - $wire}]]
-  }
-  if {$worst < 15.0} {
-    break
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -345,6 +278,20 @@ estimate_parasitics -placement
 # Repair
 # ----------------------------------------------------------------------------
 
+# The repair would swap the tree's buffers to faster cells on the worst paths, which undoes the balance,
+# so they are held until it ends. The gates stay free, since their enable nets need buffers.
+set held {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+
 # The clones joined their originals' test enable nets, which then missed the slew limit at up to 0.97 ns
 # (run 05), so the nets are repaired before timing.
 repair_design
@@ -356,8 +303,91 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -ma
 # Hold is repaired at both corners with the flow's margin, after the chains follow the tree
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -allow_setup_violations
 
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+
 detailed_placement
 global_connect
 utl::info FLW 954 "Placement violations after the tree's repair [check_placement -verbose]."
 estimate_parasitics -placement
 report_metrics 4 "cts repair" true false
+
+# ----------------------------------------------------------------------------
+# Tree report
+# ----------------------------------------------------------------------------
+
+# Late rise arrivals at the slow corner with placement parasitics, by gate level
+proc spread {values} {
+  set sorted [lsort -real $values]
+  return [format "%.1f / %.1f / %.1f ps" [lindex $sorted 0] [mean_of $sorted] [lindex $sorted end]]
+}
+
+set unit_times  {}
+set entry_times {}
+set leaf_times  {}
+set registers   {}
+foreach unit [unit_gates $block] {
+  set unit_clock [iterm_arrival [$unit findITerm CLK]]
+  if {$unit_clock eq ""} {
+    utl::error FLW 974 "[$unit getName] has no clock arrival"
+  }
+  lappend unit_times $unit_clock
+  foreach entry [entry_gates $unit] {
+    set entry_clock [iterm_arrival [$entry findITerm CLK]]
+    lappend entry_times [expr {$entry_clock - $unit_clock}]
+    foreach iterm [gate_sinks $entry] {
+      set arrival [iterm_arrival $iterm]
+      if {$arrival eq ""} {
+        utl::error FLW 975 "[[$iterm getInst] getName] has no clock arrival"
+      }
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        lappend leaf_times [expr {$arrival - $entry_clock}]
+        lappend registers $arrival
+      }
+    }
+  }
+}
+utl::info FLW 970 "clk_core registers (min / mean / max): [spread $registers], [llength $registers] pins"
+utl::info FLW 971 "pin to unit gate [spread $unit_times], unit gate to entry gate [spread $entry_times], entry gate to register [spread $leaf_times]"
+set ring_times [lmap pin [get_pins -of_objects [all_registers -clock clk_ring] -filter "name == CLK"] {
+  get_property $pin arrival_max_rise
+}]
+utl::info FLW 977 "clk_ring registers (min / mean / max): [spread $ring_times], [llength $ring_times] pins"
+
+# Clock cells and capacitance that run in idle: the trunk from the port to the unit gates, and the
+# always-open cells with everything below them
+proc idle_load {nets through_gates} {
+  set cells    0
+  set pin_cap  0.0
+  set wire_cap 0.0
+  set pending  $nets
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sta_net  [get_nets [$net getName]]
+    set pin_cap  [expr {$pin_cap + [$sta_net pin_capacitance [sta::cmd_scene] max]}]
+    set wire_cap [expr {$wire_cap + [$sta_net wire_capacitance [sta::cmd_scene] max]}]
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        incr cells
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {$through_gates && [is_gate $inst]} {
+        incr cells
+        lappend pending [gate_output $inst]
+      }
+    }
+  }
+  return [format "%d cells, %.1f fF of pins, %.1f fF of wire" $cells [expr {$pin_cap * 1e15}] [expr {$wire_cap * 1e15}]]
+}
+
+set open_nets {}
+foreach unit [unit_gates $block] {
+  if {[always_open $unit]} {
+    lappend open_nets [gate_output $unit]
+  }
+}
+utl::info FLW 972 "trunk to [llength $unit_times] unit gates: [idle_load [list [[$block findBTerm clk_core] getNet]] 0]"
+utl::info FLW 976 "always-open group below [llength $open_nets] cells: [idle_load $open_nets 1]"
+utl::info FLW 973 "$::balance_delays balance delays"

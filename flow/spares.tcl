@@ -145,8 +145,40 @@ foreach key [lsort -dictionary [array names logic_area]] {
 # Creation
 # ----------------------------------------------------------------------------
 
-set clock_net  [[$block findBTerm clk_core] getNet]
 set enable_net [[$block findBTerm scan_en] getNet]
+
+# Spare flops are clocked like the registers that are never gated, below the second cell of an always-open
+# pair, so that they too sit two gates deep. Each tile takes the nearest pair, and the tree step clones
+# the second cell where its registers lie.
+source flow/clock_trace.tcl
+
+set open_cells {}
+foreach first [[[$block findBTerm clk_core] getNet] getITerms] {
+  if {![always_open [$first getInst]]} {
+    continue
+  }
+  foreach second [[[[$first getInst] findITerm GCLK] getNet] getITerms] {
+    if {[$second isInputSignal] && [always_open [$second getInst]]} {
+      lappend open_cells [$second getInst]
+    }
+  }
+}
+if {[llength $open_cells] == 0} {
+  utl::error FLW 933 "no always-open pair on clk_core to clock the spare flops"
+}
+
+proc nearest_open_clock {cells x y} {
+  set best ""
+  foreach cell $cells {
+    lassign [$cell getLocation] cell_x cell_y
+    set reach [expr {abs($cell_x - $x) + abs($cell_y - $y)}]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $cell
+      set best_reach $reach
+    }
+  }
+  return [[$best findITerm GCLK] getNet]
+}
 
 set spare_area  0.0
 set spare_count 0
@@ -166,6 +198,7 @@ dict for {key entry} $plan {
   lappend held $tie
 
   # Modules, stacked a row apart around the tile's logic centroid
+  set clock_net [nearest_open_clock $open_cells $centre_x $centre_y]
   for {set index 0} {$index < $count} {incr index} {
     set x [expr {int($centre_x)}]
     set y [expr {int($centre_y + ($index - $count / 2) * $row_height)}]
@@ -178,8 +211,8 @@ dict for {key entry} $plan {
       set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
       incr spare_count
 
-      # Flops take the root clock and join a chain when the chains are stitched. Their data input is
-      # tied. They stay free of dont_touch, since the tree builder refuses such a sink.
+      # Flops join a chain when the chains are stitched. Their data input is tied. They stay free of
+      # dont_touch, since the tree step moves their clock pins.
       if {[string match flop* $role]} {
         [$inst findITerm CLK] connect $clock_net
         [$inst findITerm SE] connect $enable_net

@@ -1,0 +1,218 @@
+# ============================================================================
+# global_route_post.tcl    Timing repair on global-route parasitics
+# ============================================================================
+
+set block [ord::get_db_block]
+set ::repair_start [clock seconds]
+
+set slew_margin_pct 25
+set cap_margin_pct  10
+set setup_margin_ps $::env(SETUP_SLACK_MARGIN)
+set hold_margin_ps  $::env(HOLD_SLACK_MARGIN)
+
+# ----------------------------------------------------------------------------
+# Procedures
+# ----------------------------------------------------------------------------
+
+proc violating_endpoints {corner side} {
+  return [llength [find_timing_paths -scenes $corner -path_delay $side -slack_max 0.0 \
+                     -group_path_count 1000000 -endpoint_path_count 1]]
+}
+
+proc report_step {step mode {sides {max min}}} {
+  set minutes [expr {([clock seconds] - $::repair_start) / 60.0}]
+  foreach corner $::env(CORNERS) {
+    foreach side $sides {
+      utl::info FLW 1101 [format "%5.1f min  %-7s %-7s %-4s %-5s worst %8.1f ps  TNS %10.1f ps  %5d endpoints" \
+        $minutes $step $mode $corner [expr {$side eq "max" ? "setup" : "hold"}] \
+        [sta::worst_slack -scene $corner -$side] [sta::total_negative_slack -scene $corner -$side] \
+        [violating_endpoints $corner $side]]
+    }
+  }
+  utl::info FLW 1102 [format "%5.1f min  %-7s %-7s slew %d pins, capacitance %d pins over" $minutes $step $mode \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc remove_exceptions_from {ports} {
+  array set keys [list -from $ports]
+  set failed 0
+  set from [sta::parse_from_arg keys failed]
+  sta::reset_path_cmd $from {} NULL min_max
+}
+
+# The tree's cells and every cell that it clocks stay where they are, so that no clock wire changes
+proc legalize {anchored} {
+  set block  [ord::get_db_block]
+  set locked {}
+  dict for {name entry} $anchored {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  utl::info FLW 1104 "Placement violations after the repair [check_placement -verbose]."
+  estimate_parasitics -global_routing
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Every buffer and inverter from the clock ports down through the gates keeps its master and place, and
+# no clock net is buffered. The gates are dont-use already, and their enable nets stay open to repair.
+set tree_nets {}
+foreach clock [all_clocks] {
+  foreach port [get_property $clock sources] {
+    lappend tree_nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+}
+set tree_cells {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+  set net [lindex $tree_nets $index]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      $inst setDoNotTouch 1
+      lappend tree_cells $inst
+      set output [$inst findITerm Y]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend tree_cells $inst
+      set output [$inst findITerm GCLK]
+    } else {
+      continue
+    }
+    if {[$output getNet] ne "NULL"} {
+      lappend tree_nets [$output getNet]
+    }
+  }
+}
+
+set anchored [dict create]
+foreach net $tree_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    dict set anchored [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+utl::info FLW 1103 "[llength $tree_cells] clock tree cells, [llength $tree_nets] clock nets and\
+  [dict size $anchored] clocked or clocking cells held"
+
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+report_step "routed" func
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+
+# Global-route estimates read slew 17% under extraction on long nets (a BUFx5 net to 106 inputs: 0.437
+# against 0.529 ns in run 07), so slew is repaired to three quarters of the limit
+repair_design -slew_margin $slew_margin_pct -cap_margin $cap_margin_pct -verbose
+report_step "design" func
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+# Most endpoints that stay short are clock gate enables, whose gate takes the clock about 120 ps before
+# the registers do. The repair stalls on those in its last few hundred moves, and only the tree can move
+# them.
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
+report_step "setup" func
+
+# Legalizing 1,400 new and resized cells together cost 8 ps of hold margin in a trial on run 07, so the
+# setup repair is legalized before hold is repaired. Legalization and the routes of the moved cells then
+# cost 15 ps of setup on run 07 (-16.2 to -31.1 ps), which a second pass takes back.
+legalize $anchored
+report_step "legal" func
+repair_timing -setup -setup_margin $setup_margin_ps -verbose
+report_step "setup" func
+
+# ----------------------------------------------------------------------------
+# Hold in every mode
+# ----------------------------------------------------------------------------
+
+repair_timing -hold -hold_margin $hold_margin_ps -verbose
+report_step "hold" func
+
+# The function mode's constraints hide the test modes' hold paths, above all the reset pin's path through
+# the test-mode reset bypass, which they make a hold false path. Each test mode's file is read over the
+# function mode's, which keeps clocks and port delays by name, and the reset pins lose the function mode's
+# exceptions. The function mode is read again afterwards.
+set ::clock_tree_built 1
+foreach sdc $::env(RSM_TEST_SDC_FILES) {
+  set mode [file rootname [file tail $sdc]]
+  source $sdc
+  remove_exceptions_from [get_ports {rst_core_n rst_ring_n}]
+  set_propagated_clock [all_clocks]
+  report_step "test" $mode min
+  repair_timing -hold -hold_margin $hold_margin_ps -verbose
+  report_step "hold" $mode min
+}
+unset_case_analysis [get_ports scan_en]
+source $::env(RSM_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+legalize $anchored
+report_step "legal" func
+
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]]} {
+    incr added
+  }
+}
+set resized 0
+dict for {name master} $masters {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne $master} {
+    incr resized
+  }
+}
+utl::info FLW 1105 "$added cells added, $resized cells resized"
+
+# ----------------------------------------------------------------------------
+# Clock tree as built
+# ----------------------------------------------------------------------------
+
+set moved 0
+dict for {name entry} $anchored {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || $entry ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    incr moved
+  }
+}
+foreach inst $tree_cells {
+  $inst setDoNotTouch 0
+}
+foreach net $tree_nets {
+  $net setDoNotTouch 0
+}
+if {$moved > 0} {
+  utl::error FLW 1106 "$moved clock tree or clocked cells were moved, resized or removed"
+}
+
+# ----------------------------------------------------------------------------
+# Guides and report
+# ----------------------------------------------------------------------------
+
+# The flow wrote its guides before this script, so they are written again for the repaired netlist
+write_guides $::env(RESULTS_DIR)/route.guide
+report_checks -path_delay max -scenes slow -fields {capacitance slew fanout} -digits 1
+report_checks -path_delay min -scenes fast -fields {capacitance slew fanout} -digits 1
+report_metrics 5 "global route repair" true false
