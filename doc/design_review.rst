@@ -14,7 +14,9 @@ The plan was reviewed twice before design work by reviewers who had no part in
 it and were given only the requirements and the plan. They worked concrete
 cases through it and recomputed its budgets. The first review gave R1 to R14
 and the second R15 to R20. Every finding was fixed in the plan, and the
-specification carries the fix.
+specification carries the fix. The respin was reviewed on its own (R21 to R23),
+and so were the closure plan after release 1.0 (R24 to R28) and its RTL change,
+the clock gates in two levels (R29 to R31).
 
 2. Findings
 ===========
@@ -253,3 +255,123 @@ The findings are listed below.
        counts as won" and "tie rule: a winner dropped in C2 for want of a
        slot still counts as won". ``timeout``, case "timeout flags: set by a
        timeout during a ring reset"
+
+4. Closure plan review (release 2.0)
+====================================
+
+The plan for closure after release 1.0 (clock gates in two levels, the tree's
+budget by level, repair before routing and the west copy of the read bank) was
+reviewed by one reader who had no part in it, against the requirements, the
+whole plan and the RTL and records of release 1.0. The findings are listed
+below with the run or test that covers each. The extra bench is
+``tests/rsm_gating_tb.sv``, whose runs are named below as ``gating:NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - A one-beat message lands after idle while egress reads nothing, so a
+       group gate that opens only for reads is closed, the bank gets no edge
+       and egress sends the slot's old contents. Landings while
+       ``out_tready`` is low fail the same way.
+     - serious
+     - Each group gate also opens on both lines' registered write valids to
+       its banks.
+     - ``gating:idle_first``, ``gating:stalled_landing``, every payload
+       byte checked at egress
+   * - R25
+     - A west copy registered from ``rd_bank`` names the bank read one cycle
+       earlier, so a line writes the bank that egress reads and the write is
+       dropped.
+     - serious
+     - The copy loads egress's next value on the same edge as ``rd_bank``;
+       an assertion in the payload holds it equal to ``rd_valid`` and
+       ``rd_bank`` in every cycle.
+     - ``gating:backlog_landing``, ``backlog``, ``latency`` (12 cycles)
+   * - R26
+     - A unit gate enabled from C2's accept, the end of the single-cycle loop,
+       with the gate clocked up to 100 ps before the gates below it.
+     - serious
+     - Unit gate enables come from registers; the free list opens on C1's
+       valid.
+     - run 14 at placement, every first-level enable at +225 ps or more with
+       ideal clocks (``runs/14-two-level-gates.rst``)
+   * - R27
+     - Banks hung one level above their neighbouring registers make the east
+       group early again, and line A's write data to bank 10 misses setup.
+     - serious
+     - Two bank offsets, the west group 50 ps ahead of the register mean and
+       the east group 40 ps behind it, the east delay below its gate.
+     - the tree step of run 14 (bank offsets by group)
+   * - R28
+     - Registers one gate deep beside registers two gates deep (egress's unit
+       gate clocking ``out_tvalid`` while its output gate clocks
+       ``out_tdata``) put port registers out of their 55.6 ps band.
+     - serious
+     - Each unit's own registers hang below a second-level cell under their
+       unit gate, and never-gated registers below a pair of always-open
+       cells.
+     - synthesis of run 14 (12,016 of 12,016 clk_core registers two cells
+       deep), ``scripts/clock_tree.tcl`` on the layout
+
+5. Review of the clock gates in two levels
+==========================================
+
+The RTL change was reviewed by one reader who had no part in it, against the
+requirements, the plan and the specification. The reader worked the cases
+below through the RTL by hand and in simulation, and ran the gated RTL in
+lockstep with a copy whose first-level gates and line own gates were forced
+open, comparing every port in every cycle of the eight ``gating`` runs
+(198,351 cycles, no mismatch; a planted fault in egress's enable failed on the
+first message). Cases worked without a fault were the depth of every register,
+the test enable and reset of every gate, a line's ready falling while it idles,
+the line own registers while their gate is closed, the west copy in reset, in
+the first cycle after it and with ``out_tready`` low, free list pops and
+pushes, the completion unit's enable against every read and write of its
+macros, ager ticks and timeouts while the lines idle, ring accesses while the
+core idles, writes with no read, and the merge's renamed synchronisation flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - In a small netlist built like the RTL, OpenSTA under the mode
+       constraints passes no rising edge through an always-open cell, whose
+       enable is then held at 1, nor in shift through any gate, so the
+       registers below would go untimed.
+     - serious
+     - None in the design. The sign-off command times registers behind a gate
+       whose enable or test enable is held at 1, and the layout flow times
+       the func mode with ``scan_en`` free. ``scripts/clock_tree.tcl`` lifts
+       the case on ``scan_en`` to measure the tree.
+     - ``signoff run --early`` on run 14's placement: constrained 26 of 26,
+       81,596 timed endpoints
+   * - R30
+     - The respin's RTL patch did not apply to the new merge, and its tie
+       flop and timeout flags sat on the root clock, no gate deep.
+     - serious
+     - The patch was made again: both take the always-open clock, as the
+       spare flops that carry them do.
+     - the respin's bench on the patched copy (12 runs pass)
+   * - R31
+     - Some first-level enables are decodes of another unit's registers
+       (egress's ready contexts from the completion unit's state) or cross
+       the core (the group gates from egress's read request and the lines'
+       write valids). No failing case was shown.
+     - minor
+     - None. Each is a shallow decode of registers, and its slack is read at
+       placement and at the tree step.
+     - run 14 at placement (egress +225 ps, west group +628 ps, east group
+       +512 ps with ideal clocks)

@@ -100,7 +100,8 @@ Spare modules of a scan flop and eight gates (two NAND2, NOR2, AOI22, OAI22,
 AO22 used as a multiplexer, inverter, buffer and XOR2) stand on a 25 um grid,
 with two more modules in each square within 30 um of the merge and of the
 register block. Their inputs are tied low through one tie cell for each
-square, and their flops take the root clock. ``make spare-density`` writes
+square, and their flops are clocked below the nearest always-open pair of
+gate cells, two gate cells deep like every other register. ``make spare-density`` writes
 the spare-cell map (instance, cell, position and square) of each revision to
 ``build/checks/base/spare_map.csv`` and ``build/checks/respin/spare_map.csv``,
 so that the two maps show which spares the respin used.

@@ -817,8 +817,8 @@ so its unit gate is open whenever the line is ready, in idle too. Its own
 registers therefore hang below ``u_own_gate``, which opens only on an accepted
 beat or pending work, rather than below an always-open cell, and they keep
 still in idle. The banks write with no read, so the group gates also open on
-the lines' write valids. Spare flops hang below always-open pairs that the
-layout adds in each band.
+the lines' write valids. Spare flops hang below the always-open pairs
+(section 13.2).
 
 With no traffic every gate below the first level closes, and of the first level
 only the two line gates and the always-open pairs stay open. The idle power
@@ -1083,8 +1083,10 @@ logic holds at least one spare flop and four spare gates. The core has at most
 13 x 8 = 104 such squares, so the density rule needs about 68 µm² and the
 area rule governs, with about 240 sets. The surplus goes beside the merge (at
 least 2 flops and 15 gates) and the register block (at least 4 flops and 20
-gates), where the respin needs them. Spare flops are clocked by clk_core, sit
-on its scan chains, and have their inputs tied low.
+gates), where the respin needs them. Spare flops are clocked by clk_core below
+the second cell of the nearest always-open pair, so they sit two gate cells
+deep like every other register, sit on its scan chains, and have their inputs
+tied low.
 
 14. Respin
 ==========

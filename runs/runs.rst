@@ -12,7 +12,9 @@ are at the slow corner (SS, 0.63 V, 100 C) in the func mode unless a record says
 otherwise. Area is standard cells and macros. From run 04 on, slack and DRC
 come from ``signoff`` on the final database, and the DRC column counts the
 markers that a stock block does not have. Runs 09 and 12 stopped before
-routing ended, so their figures are the repair's own estimates before it.
+routing ended, so their figures are the repair's own estimates before it. Run
+15 is the repair after global route on run 07's tree, with global-route
+parasitics.
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -30,4 +32,6 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 11    eca1350     respin GDS, sign-off       -159.2     -28.2       -16.2     0          0          34,159
 12    1352c33     routed repair, stopped     -3.2       -0.01       +10.0     n/a        n/a        n/a
 13    c23d447     respin GDS, sign-off       -159.6     -28.2       -16.8     0          0          34,159
+14    7a062e2     placement (ideal clocks)   -0.3       -0.00       n/a       n/a        n/a        33,277
+15    58e0262     repair at global route     -2.1       -0.00       +15.0     0          n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

@@ -20,7 +20,34 @@ macros in the centre band, standard cells (blue) and the signal pins (red).
 
 ## Status
 
-Neither revision is **signed off**. Release 1.0 is commit `c23d447`. Its base
+Neither revision is **signed off**. Release 1.0 is commit `c23d447`, and the
+table below gives its figures. Main has moved on since then towards release
+2.0, and no layout of main's RTL has been routed or signed off yet.
+
+Since release 1.0 the RTL nests every entry, context, slot and skid clock gate
+below its unit gate (commit `c7a20a7`), so that the clk_core root reaches
+only twelve first-level cells and every register sits exactly two gate cells
+deep (12,016 of 12,016 in synthesis), and the lines choose their bank writes
+from a west copy of egress's read request. The released testbench is now
+locked and passes unchanged on this RTL (line and egress 115.21 Gb/s, latency
+12 cycles), as do the eight runs of the extra bench `tests/rsm_gating_tb.sv`
+(idle, gating and reset cases), coverage (100% lines, 98.7% branches) and
+mutants (27 of 30, 18 of 20 control), by `make test` at `c7a20a7`. The
+respin's RTL patch was made again for it and passes the respin's bench.
+The flow builds the new two-level tree (`flow/cts_pre.tcl`) and repairs
+timing after global route in every mode (`flow/global_route_post.tcl`). Run
+14 took the new RTL through placement (-0.3 ps of setup with ideal clocks,
+every unit gate enable at +225 ps or more) and the tree step, whose level
+budgets are not met yet: the trunk to the unit gates takes up to 205 ps
+against 150 by the flow's estimate, skew reads 193 ps and insertion 490 ps by
+`scripts/clock_tree.tcl` with the platform's clock wire estimate, and hold
+repair after the tree adds 6,700 buffers. Run 15 showed the repair after
+global route on run 07's tree taking setup from -150.4 to -2.1 ps and hold
+to +15 ps in func, shift and capture. Both records are in
+`runs/14-two-level-gates.rst`. These figures come from placement and
+global-route estimates, not from sign-off.
+
+The rest of this section describes release 1.0. Its base
 is run 07, built by the release run (`make signoff SIGNOFF_FLAGS=--record`
 from a clean checkout, `runs/07-release.rst`), and its respin is run 13,
 made by `make eco` on run 07's database at `c23d447` and signed off with
@@ -100,7 +127,12 @@ The RTL was frozen at commit `965f281`. One change followed, with its reason
 in its commit: commit `6de51fc` reduces the read data inside each bank group,
 because flat synthesis paired west and east banks in the read OR trees and
 sent about 700 read wires over the east bank rows (run 04's overflow). The
-function is unchanged. The respin's RTL changes live only in `eco/rtl.patch`.
+function is unchanged. After release 1.0, commit `c7a20a7` nests the clock
+gates in two levels and adds the west copy of the read request, for the tree
+and idle targets and the worst path of release 1.0. It changes no function,
+port, memory, rate or latency, and it was reviewed as an architecture change
+(`doc/design_review.rst`, sections 4 and 5). The respin's RTL changes live
+only in `eco/rtl.patch`.
 
 ## Open items
 
@@ -125,9 +157,12 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
   leaf nets of the line buffer entries' clones spread up to 72 by 62 um,
   which sets the clock-pin slew at 184 ps.
 - Idle power is 31.6% against 15%. With the balance delays after the gates,
-  the trunk that reaches some 580 gate clock pins is what remains, and only
-  nesting the entry gates under their unit gates in the RTL can bring it
-  within the budget.
+  the trunk that reaches some 580 gate clock pins is what remains. Main's
+  RTL now nests the entry gates under their unit gates, and its tree is the
+  next work: the trunk's nets must be routed on M5 and M6, as the flow's
+  estimate assumes, the two upper levels brought within their budgets, and
+  the entry gate clones' enables given the time that their early clock takes
+  (`runs/14-two-level-gates.rst`, section 6).
 - One net from placement repair drives 106 inputs at 0.53 ns of slew.
 - One spare flop on a scan port path lies 62.5 ps from the mean arrival.
 - Five mutants of the two draws survive; none changes a port in a simulation
@@ -146,8 +181,9 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
 
 The project needs the `signoff` command (the sign-off tool of this project),
 OpenROAD, Yosys with its slang front end, OpenROAD-flow-scripts under
-`$FLOW_HOME`, Verilator, and the ASAP7 platform of the flow. `make model`
-also needs rumur and a C compiler.
+`$FLOW_HOME`, Verilator, and the ASAP7 platform of the flow. The route step
+preloads jemalloc (Debian's `libjemalloc2`). `make model` also needs rumur
+and a C compiler.
 
 | Command | What it does |
 |---|---|
@@ -175,12 +211,13 @@ also needs rumur and a C compiler.
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `macros/` | behavioural models of the two SRAM macros |
-| `tb/` | testbench and reference model |
+| `tb/` | locked testbench, reference model and the open items |
 | `model/` | Murphi models and the bank scheduler model |
 | `constraints/` | one SDC per mode |
 | `flow/` | ORFS configuration and hooks |
 | `scripts/` | the project's own checks and the layout picture |
-| `signoff/` | sign-off configuration, locked limits, bump feed points and open items |
+| `signoff/` | sign-off configuration, locked limits and bump feed points |
+| `tests/` | the extra bench of idle, gating and reset cases |
 | `tests/cases/` | generators of damaged inputs that show each project check failing |
 | `doc/` | specification, interface, design review and models |
 | `eco/` | the respin's RTL and testbench patches, make targets and ECO script |
