@@ -330,7 +330,7 @@ set registers   {}
 foreach unit [unit_gates $block] {
   set unit_clock [iterm_arrival [$unit findITerm CLK]]
   if {$unit_clock eq ""} {
-    utl::error FLW 974 "[$unit getName] has no clock arrival"
+    utl::error FLW 1079 "[$unit getName] has no clock arrival"
   }
   lappend unit_times $unit_clock
   foreach entry [entry_gates $unit] {
@@ -339,7 +339,7 @@ foreach unit [unit_gates $block] {
     foreach iterm [gate_sinks $entry] {
       set arrival [iterm_arrival $iterm]
       if {$arrival eq ""} {
-        utl::error FLW 975 "[[$iterm getInst] getName] has no clock arrival"
+        utl::error FLW 1080 "[[$iterm getInst] getName] has no clock arrival"
       }
       if {![[[$iterm getInst] getMaster] isBlock]} {
         lappend leaf_times [expr {$arrival - $entry_clock}]
@@ -348,12 +348,12 @@ foreach unit [unit_gates $block] {
     }
   }
 }
-utl::info FLW 970 "clk_core registers (min / mean / max): [spread $registers], [llength $registers] pins"
-utl::info FLW 971 "pin to unit gate [spread $unit_times], unit gate to entry gate [spread $entry_times], entry gate to register [spread $leaf_times]"
+utl::info FLW 1073 "clk_core registers (min / mean / max): [spread $registers], [llength $registers] pins"
+utl::info FLW 1074 "pin to unit gate [spread $unit_times], unit gate to entry gate [spread $entry_times], entry gate to register [spread $leaf_times]"
 set ring_times [lmap pin [get_pins -of_objects [all_registers -clock clk_ring] -filter "name == CLK"] {
   get_property $pin arrival_max_rise
 }]
-utl::info FLW 977 "clk_ring registers (min / mean / max): [spread $ring_times], [llength $ring_times] pins"
+utl::info FLW 1075 "clk_ring registers (min / mean / max): [spread $ring_times], [llength $ring_times] pins"
 
 # Clock cells and capacitance that run in idle: the trunk from the port to the unit gates, and the
 # always-open cells with everything below them
@@ -388,6 +388,6 @@ foreach unit [unit_gates $block] {
     lappend open_nets [gate_output $unit]
   }
 }
-utl::info FLW 972 "trunk to [llength $unit_times] unit gates: [idle_load [list [[$block findBTerm clk_core] getNet]] 0]"
-utl::info FLW 976 "always-open group below [llength $open_nets] cells: [idle_load $open_nets 1]"
-utl::info FLW 973 "$::balance_delays balance delays"
+utl::info FLW 1076 "trunk to [llength $unit_times] unit gates: [idle_load [list [[$block findBTerm clk_core] getNet]] 0]"
+utl::info FLW 1077 "always-open group below [llength $open_nets] cells: [idle_load $open_nets 1]"
+utl::info FLW 1078 "$::balance_delays balance delays"

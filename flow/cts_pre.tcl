@@ -78,7 +78,7 @@ set units {}
 foreach iterm [net_loads $root] {
   set inst [$iterm getInst]
   if {![is_gate $inst]} {
-    utl::error FLW 940 "[$inst getName] ([[$inst getMaster] getName]) hangs on clk_core without a clock gate"
+    utl::error FLW 1061 "[$inst getName] ([[$inst getMaster] getName]) hangs on clk_core without a clock gate"
   }
   lappend units $inst
 }
@@ -89,7 +89,7 @@ foreach unit $units {
   foreach iterm [net_loads [gate_output $unit]] {
     set inst [$iterm getInst]
     if {![is_gate $inst]} {
-      utl::error FLW 941 "[$inst getName] is one clock gate deep, below [$unit getName]"
+      utl::error FLW 1062 "[$inst getName] is one clock gate deep, below [$unit getName]"
     }
     lappend entries $inst
   }
@@ -98,15 +98,15 @@ foreach entry $entries {
   foreach iterm [net_loads [gate_output $entry]] {
     set inst [$iterm getInst]
     if {[is_gate $inst]} {
-      utl::error FLW 942 "[$inst getName] is a third clock gate, below [$entry getName]"
+      utl::error FLW 1063 "[$inst getName] is a third clock gate, below [$entry getName]"
     }
     if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
-      utl::error FLW 943 "[$inst getName] ([[$inst getMaster] getName]) is neither a register nor a macro, below [$entry getName]"
+      utl::error FLW 1064 "[$inst getName] ([[$inst getMaster] getName]) is neither a register nor a macro, below [$entry getName]"
     }
     incr register_count
   }
 }
-utl::info FLW 944 "clk_core: [llength $units] unit gates, [llength $entries] entry gates, $register_count clock pins below them"
+utl::info FLW 1065 "clk_core: [llength $units] unit gates, [llength $entries] entry gates, $register_count clock pins below them"
 
 # ----------------------------------------------------------------------------
 # Entry gate clones
@@ -150,7 +150,7 @@ foreach gate $entries {
   }
   incr leaf_count [llength $leaves]
 }
-utl::info FLW 945 "$clones entry gate clones for $leaf_count leaves of at most $leaf_count_limit pins within 20 um"
+utl::info FLW 1066 "$clones entry gate clones for $leaf_count leaves of at most $leaf_count_limit pins within 20 um"
 
 # ----------------------------------------------------------------------------
 # Unit gate clones and branch buffers
@@ -174,7 +174,7 @@ set unit_clones 0
 foreach unit $units {
   set feeds [net_loads [gate_output $unit]]
   if {[llength $feeds] == 0} {
-    utl::error FLW 939 "[$unit getName] clocks nothing but banks"
+    utl::error FLW 1060 "[$unit getName] clocks nothing but banks"
   }
   set branches {}
   foreach points [split_points [iterm_points $feeds] $branch_count_limit $branch_extent] {
@@ -209,7 +209,7 @@ foreach unit $units {
     incr index
   }
 }
-utl::info FLW 946 "$unit_clones unit gate clones, [llength $::branch_buffers] branch buffers"
+utl::info FLW 1067 "$unit_clones unit gate clones, [llength $::branch_buffers] branch buffers"
 
 # ----------------------------------------------------------------------------
 # Banks below their group gates
@@ -281,7 +281,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {[llength $north] == 0 || [llength $south] == 0} {
-  utl::error FLW 947 "no bank rows found to run the trunk between"
+  utl::error FLW 1068 "no bank rows found to run the trunk between"
 }
 set spine_y [expr {([tcl::mathfunc::min {*}$north] + [tcl::mathfunc::max {*}$south]) / 2}]
 
@@ -345,7 +345,7 @@ foreach entry $columns {
   incr number
 }
 set ::trunk_cells [concat [list $root_buffer] $::trunk_hubs $::trunk_taps]
-utl::info FLW 948 [format "trunk: spine at y %.1f um, %d taps for %d unit gates" \
+utl::info FLW 1069 [format "trunk: spine at y %.1f um, %d taps for %d unit gates" \
   [expr {$spine_y / double($dbu)}] [llength $::trunk_taps] [llength $unit_pins]]
 
 # ----------------------------------------------------------------------------
@@ -448,7 +448,7 @@ set targets [list \
   [balance_level $::unit_cells       GCLK $gate_ladder   $balance_percentile $slew_limit_ps] \
   [balance_level $::branch_buffers   Y    $buffer_ladder $balance_percentile $slew_limit_ps] \
   [balance_level $::entry_cells      GCLK $gate_ladder   $balance_percentile $slew_limit_ps]]
-utl::info FLW 949 [format "arrival targets at SS: hubs %.1f, taps %.1f, unit gates %.1f, branch buffers %.1f, entry gates %.1f, registers %.1f ps" {*}$targets]
+utl::info FLW 1070 [format "arrival targets at SS: hubs %.1f, taps %.1f, unit gates %.1f, branch buffers %.1f, entry gates %.1f, registers %.1f ps" {*}$targets]
 unset_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -485,7 +485,7 @@ foreach iterm [net_loads $ring_root] {
   } elseif {[[$inst getMaster] isSequential]} {
     lappend ring_registers $iterm
   } else {
-    utl::error FLW 953 "[$inst getName] ([[$inst getMaster] getName]) hangs on clk_ring"
+    utl::error FLW 1072 "[$inst getName] ([[$inst getMaster] getName]) hangs on clk_ring"
   }
 }
 set register_leaves {}
@@ -500,5 +500,5 @@ foreach leaf $register_leaves {
   incr ring_leaves
 }
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [$ring_root getName]]]
-utl::info FLW 952 "clk_ring: $ring_leaves leaves, the builder makes their trunk"
+utl::info FLW 1071 "clk_ring: $ring_leaves leaves, the builder makes their trunk"
 global_connect
