@@ -94,48 +94,68 @@ The tree for the two levels is built by ``flow/cts_pre.tcl``,
 ``flow/clock_balance.tcl`` and ``flow/cts_post.tcl`` from run 14's RTL and
 flow, placed again with spare flops below the always-open pairs. Every entry
 gate is cloned by where its registers lie, one clone to a leaf of at most 16
-clock pins within 20 µm, and each unit gate by where its entry gates lie. A
-trunk of hub and tap buffers runs along the spine to the 120 unit gates and
-their clones, and the banks hang below their group gate with the offsets of
-the plan. The step was run five times from one placement while the scripts
-were written (attempts B1 to B5, four threads, 16 to 21 minutes each), and
-judged by the flow's own figures, which estimate clock wires with the M5 and
-M6 values, and by ``scripts/clock_tree.tcl``, which estimates them with the
-platform's clock wire (51 Ω/µm) and adds the 5% late derate.
+clock pins within 20 µm with no buffer. Each unit gate feeds branch buffers,
+one to eight entry gates within 30 µm, and is cloned by region, each clone at
+the centre of the entry gates that it feeds. A root buffer, two hubs and 23
+taps along the spine feed the 120 unit gates and clones, each level sized so
+that its arrivals agree. The banks hang below their group gate with the
+plan's offsets, a copy of the group gate for each west pair and a branch
+buffer and a delay chain for each east pair.
 
-The figures of attempt B5 are listed below at SS, with placement parasitics.
+The step was run on a copy of run 07's placement with its clock net rebuilt
+into two levels while the scripts were written, then six times (B1 to B6)
+from one placement of the new RTL, at four threads and 16 to 21 minutes
+each. B4 and B5 tried smaller cells within a few ps at each level and were
+reverted; the committed scripts give B3, and B6 repeated it exactly. Each
+attempt was judged by the flow's own figures, which estimate clock wires with
+the M5 and M6 values, and by ``scripts/clock_tree.tcl``, which estimates them
+with the platform's clock wire (51 Ω/µm) and adds the 5% late derate.
 
-===========================================  ==================  ==================
-Figure                                       Flow (M5/M6 wire)   Project script
-===========================================  ==================  ==================
-Register arrival, min / mean / max           280 / 320 / 350 ps  297 / - / 490 ps
-Skew over clk_core registers                 70 ps               193 ps
-Pin to unit gate, min / max                  138 / 205 ps        163 / 351 ps
-Unit gate to entry gate, min / max           58 / 132 ps         64 / 140 ps
-Entry gate to register, min / max            18 / 67 ps          18 / 67 ps
-Registers two gates deep                     12,191 of 12,191    12,191 of 12,191
-West bank pairs against the register mean    -30 to -50 ps       -53 to +13 ps
-East bank pairs against the register mean    +38 to +46 ps       +44 to +63 ps
-Entry gate clones                            1,863               n/a
-Unit gate clones, branch buffers             104, 454            n/a
-Trunk to the unit gates                      26 cells, 748 fF    n/a
-Balance delays                               105                 n/a
-===========================================  ==================  ==================
+The figures of the committed tree are listed below at SS with placement
+parasitics, in func (shift and capture read the same).
 
-Release 1.0 needed 894 balance delays; the two levels need 105. The two
-estimates differ by up to 140 ps at the latest register, because the trunk's
-long nets dominate the insertion delay and their resistance depends on the
-layer that routing gives them. Neither meets the level budgets: the trunk to
-the unit gates takes up to 205 ps against 150 by the flow's own estimate. The
-tree is not judged further until its clock nets are routed on the layers that
-the estimate assumes.
+===========================================  ======================  ======================
+Figure                                       Flow (M5/M6 wire)       Project script
+===========================================  ======================  ======================
+Register arrival, min / max                  277.3 / 347.4 ps        293.8 / 489.2 ps
+Skew over clk_core registers                 70.1 ps                 195.4 ps
+Pin to unit gate, min / max                  137.8 / 205.3 ps        162.7 / 351.3 ps
+Unit gate to entry gate, min / max           58.0 / 132.1 ps         64.3 / 140.2 ps
+Entry gate to register, min / max            19.1 / 69.2 ps          19.1 / 69.0 ps
+Registers two gates deep                     12,191 of 12,191        12,191 of 12,191
+West bank pairs against the register mean    -29.9 to -49.8 ps       -52.0 to +13.6 ps
+East bank pairs against the register mean    +38.4 to +46.4 ps       +43.4 to +62.4 ps
+Clock-pin slew at TT, worst                  59.7 ps, none over 60   n/a
+Port registers, worst from the mean          33.8 ps (663)           n/a
+Entry gate clones                            1,863                   n/a
+Unit gate clones, branch buffers             104, 454                n/a
+Trunk to the unit gates                      26 cells, 748 fF        n/a
+Always-open group                            164 cells, 886 fF       n/a
+Balance delays                               58                      n/a
+===========================================  ======================  ======================
 
-The repair after the tree then found 1,395 setup endpoints at up to -259 ps,
+Release 1.0 needed 894 balance delays; the two levels need 58. By the flow's
+estimate the tree meets skew, insertion, clock-pin slew and the port register
+window, but not the level budgets: the trunk takes up to 205 ps against 150
+at the ends of the spine, and the unit level up to 132 ps against 100,
+because each unit's registers spread over the die and its gate is cloned into
+60 µm regions. The project script reads up to 140 ps more at the latest
+register, because the trunk's long nets dominate the insertion delay and
+their resistance depends on the layer that routing gives them. The figure
+that counts is the extracted one, so the trunk must be routed on M5 and M6.
+The east banks, 40 ps after a mean of 319 ps, arrive at 359 to 366 ps,
+over the 350 ps that the script holds macros to.
+
+The repair after the tree then found 1,399 setup endpoints at up to -259 ps,
 mostly the enables of entry gate clones whose clock arrives up to 100 ps
-before their registers', and ended at -51.9 ps. Hold repair inserted 6,723
-buffers at 3,017 endpoints (+1.4% of area), against about 800 in run 07. Both
-follow from the entry gates' early clock and are the next work on the tree,
-together with the trunk's layers (section 6).
+before their registers', and ended at -54.6 ps (48 register inputs and 165
+clone enables). Hold repair inserted 6,689 buffers (+1.4% of area), against
+about 800 in run 07. Every unit gate enable keeps +52.8 ps and every path from
+the line buffers to the east banks +89.2 ps. A rough power report at TT with
+default activity, not the idle run, gave 0.54 mW for the trunk and 0.87 mW
+for the always-open group, about 1.6 mW with the unit gates against the
+0.75 mW budget; the spare flops in every tile spread the open group over the
+whole die. ``scripts/idle_power.tcl`` was not run on this tree.
 
 5. Repair after global route (run 15)
 =====================================
@@ -180,7 +200,12 @@ routing works on run 07's tree. What remains before a release run is the tree:
   judge the tree again with both estimates, then with global-route
   parasitics;
 - bring the trunk to the unit gates within 150 ps and the unit gate to entry
-  gate level within 100 ps;
+  gate level within 100 ps, and the east banks within 350 ps;
+- bring the always-open group, which the spare flops spread over the whole
+  die, within the idle budget;
 - give the entry gate clones' enables the time that their early clock takes,
   so that the repair after the tree does not start at -259 ps and hold repair
-  does not add 6,700 buffers.
+  does not add 6,700 buffers;
+- check the resized gate cells (ICGx1 to ICGx5) by equivalence, and add a
+  case under ``tests/cases/`` for the tree's depth guard (FLW-1061 to 1064),
+  which fired as expected on the rebuilt copy of run 07.

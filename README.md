@@ -39,7 +39,7 @@ timing after global route in every mode (`flow/global_route_post.tcl`). Run
 14 took the new RTL through placement (-0.3 ps of setup with ideal clocks,
 every unit gate enable at +225 ps or more) and the tree step, whose level
 budgets are not met yet: the trunk to the unit gates takes up to 205 ps
-against 150 by the flow's estimate, skew reads 193 ps and insertion 490 ps by
+against 150 by the flow's estimate, skew reads 195 ps and insertion 489 ps by
 `scripts/clock_tree.tcl` with the platform's clock wire estimate, and hold
 repair after the tree adds 6,700 buffers. Run 15 showed the repair after
 global route on run 07's tree taking setup from -150.4 to -2.1 ps and hold
