@@ -185,10 +185,34 @@ Before the repair, shift mode read -29.2 ps of hold at SS on the two registers
 that ``rst_core_n`` reaches through the test-mode bypass, which the func
 constraints hide. One pin stays over the slew limit. The repair took an hour
 at six threads, most of it in the first setup pass over 621 endpoints, so the
-tree must start closer to timing than run 07's did. Run 07's router held
-29.6 GB from its first round to its end; the route step now preloads jemalloc.
-The routed result of run 15 is not recorded here, because its router was still
-running when this record was written.
+tree must start closer to timing than run 07's did.
+
+The repaired result was then routed once from its guides, at six threads with
+jemalloc preloaded. The router ended with no violation and no antenna in 58
+minutes, and the flow's final report (its own extraction, not sign-off) read
+the figures below.
+
+==========================================  ==================  ==================
+Figure                                      Run 07              Run 15
+==========================================  ==================  ==================
+Setup at SS, flow's final report            -130.9 ps (signoff) -51.1 ps
+Setup TNS                                   -24.8 ns            -0.65 ns
+Worst setup path                            egress read bank    line B header to
+                                            to line A's state   line A's queue gate
+Hold at FF, worst                           -8.8 ps (signoff)   -6.4 ps (bank 9 input)
+Router violations, last round               0                   0
+Router time, threads                        50 min, 8           58 min, 6
+Router peak memory                          34.9 GB             30.9 GB
+==========================================  ==================  ==================
+
+Setup lost 49 ps between the repair's estimate and the routed extraction,
+so the repair's margin must grow or its estimate follow the routed wires more
+closely. Run 07, without the repair, went from -150.4 ps at global route to
+-130.9 ps signed off. The
+router's memory fell by 4 GB only: jemalloc does not return what the router
+keeps in use, and 31 GB still leaves no room for a placement beside it. Run
+15 was not signed off, and its hold at FF shows that the repair's fast
+estimate was 21 ps more optimistic than the extraction at one bank input.
 
 6. Next steps
 =============

@@ -13,8 +13,8 @@ otherwise. Area is standard cells and macros. From run 04 on, slack and DRC
 come from ``signoff`` on the final database, and the DRC column counts the
 markers that a stock block does not have. Runs 09 and 12 stopped before
 routing ended, so their figures are the repair's own estimates before it. Run
-15 is the repair after global route on run 07's tree, with global-route
-parasitics.
+15 is the repair after global route on run 07's tree, routed, with the
+figures of the flow's own final report.
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -33,5 +33,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 12    1352c33     routed repair, stopped     -3.2       -0.01       +10.0     n/a        n/a        n/a
 13    c23d447     respin GDS, sign-off       -159.6     -28.2       -16.8     0          0          34,159
 14    7a062e2     placement (ideal clocks)   -0.3       -0.00       n/a       n/a        n/a        33,277
-15    58e0262     repair at global route     -2.1       -0.00       +15.0     0          n/a        n/a
+15    58e0262     routed, flow report        -51.1      -0.65       -6.4      0          n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

@@ -43,7 +43,9 @@ against 150 by the flow's estimate, skew reads 195 ps and insertion 489 ps by
 `scripts/clock_tree.tcl` with the platform's clock wire estimate, and hold
 repair after the tree adds 6,700 buffers. Run 15 showed the repair after
 global route on run 07's tree taking setup from -150.4 to -2.1 ps and hold
-to +15 ps in func, shift and capture. Both records are in
+to +15 ps in func, shift and capture; routed once with no violation, it read
+-51.1 ps of setup in the flow's final report, against run 07's -130.9 ps
+signed off, and its router peaked at 30.9 GB. Both records are in
 `runs/14-two-level-gates.rst`. These figures come from placement and
 global-route estimates, not from sign-off.
 
