@@ -142,14 +142,12 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
 
 - Setup misses by 131 ps, worst from the egress read bank select to line A's
   fragment state, then on the write data to the far banks and on the context
-  state's gate enables. The repair on the routed database (`make route-eco`)
-  took run 07 to -3.2 ps of setup, +10.0 ps of hold and no slew miss by its
-  own estimates before routing (run 12), but its detailed routing diverged to
-  2.86 million violations in the first round, alone on the machine, as it had
-  on run 05's database. It has no routed result, and `make signoff` does not
-  include it. The next attempt routes the repaired database from its guides
-  in a session of its own, with every signal wire destroyed, as the base's
-  route stage does (`runs/10-respin-timing.rst`).
+  state's gate enables. Main's flow now repairs timing after global route in
+  every mode and routes the result once: on run 07's tree (run 15) that
+  routed with no violation and read -51.1 ps in the flow's final report,
+  not yet signed off. The repair on the routed database (`make route-eco`)
+  has never finished on this design (runs 09 and 12, whose routers diverged),
+  so `make signoff` does not include it.
 - Hold misses by 9 ps at FF in func on 40 egress counter bits, and in the
   test modes by 26 ps at SS on the reset pin's first stage and by 23 ps at FF
   on 71 registers that the pin reaches through the test-mode bypass, which
