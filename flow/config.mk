@@ -127,10 +127,10 @@ export RSM_TEST_SDC_FILES               = constraints/shift.sdc constraints/capt
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
 
-# The detailed router's memory does not follow its thread count (run 07: 34.1 GB at eight threads, the
-# respin's: 39.2 GB at four). Run 07's router held 29.6 GB from its first round to its end, with the
-# violations gone, while the routed database loads in under 1 GB. Most of that is memory that its workers
-# freed and glibc kept, so the route step runs with jemalloc, which returns freed pages.
+# The detailed router keeps the work of each batch, a quarter of the block, until the batch ends, so its
+# memory follows the block's area rather than its threads. glibc kept the memory that the workers freed, and
+# run 07's router held 29.6 GB from its first round to its end, while the routed database needs under 1 GB.
+# With jemalloc the router falls back to about 4 GB between rounds, and its peak fell from 34.1 to 30.2 GB.
 ROUTE_ALLOCATOR                         = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 do-5_2_route: export LD_PRELOAD         = $(wildcard $(ROUTE_ALLOCATOR))
 

@@ -46,8 +46,9 @@ global route on run 07's tree taking setup from -150.4 to -2.1 ps and hold
 to +15 ps in func, shift and capture; routed once with no violation, it read
 -51.1 ps of setup in the flow's final report, against run 07's -130.9 ps
 signed off, and its router peaked at 30.9 GB. Both records are in
-`runs/14-two-level-gates.rst`. These figures come from placement and
-global-route estimates, not from sign-off.
+`runs/14-two-level-gates.rst`. These figures come from the flow's own
+estimates at placement, the tree, global route and its final report, not
+from sign-off.
 
 The rest of this section describes release 1.0. Its base
 is run 07, built by the release run (`make signoff SIGNOFF_FLAGS=--record`
