@@ -164,6 +164,10 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
   estimate assumes, the two upper levels brought within their budgets, and
   the entry gate clones' enables given the time that their early clock takes
   (`runs/14-two-level-gates.rst`, section 6).
+- The locked testbench applies its shortest resets for 40.1 ns, while the
+  specification's minimum reset length is 48.9 ns, so its reset runs test
+  shorter pulses than the stated minimum but never the minimum itself. The
+  extra bench applies each reset at the specification's length.
 - One net from placement repair drives 106 inputs at 0.53 ns of slew.
 - One spare flop on a scan port path lies 62.5 ps from the mean arrival.
 - Five mutants of the two draws survive; none changes a port in a simulation
