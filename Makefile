@@ -13,7 +13,6 @@ PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
 all: test
 
 include flow/flow.mk
-include flow/route_eco.mk
 include flow/views.mk
 include eco/eco.mk
 

@@ -134,8 +134,8 @@ export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
 ROUTE_ALLOCATOR                         = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 do-5_2_route: export LD_PRELOAD         = $(wildcard $(ROUTE_ALLOCATOR))
 
-# flow/route_eco.tcl repairs the last few paths of a routed database as make route-eco, and the stock
-# route and finish steps follow in the flow variant repair. It is not part of make signoff (runs/07).
+# A repair on the routed database is not part of the flow: its router diverged on this design in runs 09,
+# 12 and on run 15's result, up to 2.9 million violations on untouched nets, so paths close before routing.
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7

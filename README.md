@@ -146,9 +146,11 @@ The main misses of run 07 and their causes (records in `runs/07-release.rst`):
   state's gate enables. Main's flow now repairs timing after global route in
   every mode and routes the result once: on run 07's tree (run 15) that
   routed with no violation and read -51.1 ps in the flow's final report,
-  not yet signed off. The repair on the routed database (`make route-eco`)
-  has never finished on this design (runs 09 and 12, whose routers diverged),
-  so `make signoff` does not include it.
+  not yet signed off. The repair on the routed database has never finished on this design (its
+  router diverged in runs 09 and 12 and again on run 15's result), so it was
+  removed from the flow, and the last paths must close before routing. After
+  routing, run 15 lost up to 62 ps against the global-route estimate, so the
+  repair's 10 ps margin is too small for this block.
 - Hold misses by 9 ps at FF in func on 40 egress counter bits, and in the
   test modes by 26 ps at SS on the reset pin's first stage and by 23 ps at FF
   on 71 registers that the pin reaches through the test-mode bypass, which
@@ -201,7 +203,6 @@ and a C compiler.
 | `make ci` | what CI runs: test, place, early, check-layout |
 | `make finish` | the layout through clock tree, routing, fill and GDS |
 | `make signoff` | rebuilds the base layout to GDS and the respin from it, runs `signoff` and every project check below on both, and fails if any fails |
-| `make route-eco` | the repair of setup, hold and slew on the base's routed database, written as the flow variant `repair` (not part of `make signoff` yet) |
 | `make eco` | the respin: patches a copy of the RTL and testbench from `eco/`, synthesises it, and applies `eco/eco.tcl` to the base's final database |
 | `make views` | the hand-off views of both revisions under `build/views` (GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, reports, spare-cell maps) |
 | `make scan-flush`, `reset-xcheck` | scan shift through every chain, and the four-state reset check, on the final netlist |
