@@ -124,6 +124,12 @@ export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_
 export SKIP_INCREMENTAL_REPAIR          = 1
 export RSM_TEST_SDC_FILES               = constraints/shift.sdc constraints/capture.sdc
 
+# The repair after global route aims above zero by what run 15 lost between its estimate and the routed
+# extraction: setup at the worst path 49 ps (up to 62 ps on clock gate enables), hold at FF 21 ps at one
+# bank input. The tree step keeps SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN.
+export RSM_GRT_SETUP_MARGIN             = 50
+export RSM_GRT_HOLD_MARGIN              = 35
+
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
 

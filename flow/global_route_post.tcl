@@ -7,8 +7,8 @@ set ::repair_start [clock seconds]
 
 set slew_margin_pct 25
 set cap_margin_pct  10
-set setup_margin_ps $::env(SETUP_SLACK_MARGIN)
-set hold_margin_ps  $::env(HOLD_SLACK_MARGIN)
+set setup_margin_ps $::env(RSM_GRT_SETUP_MARGIN)
+set hold_margin_ps  $::env(RSM_GRT_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # Procedures
