@@ -126,9 +126,10 @@ export RSM_TEST_SDC_FILES               = constraints/shift.sdc constraints/capt
 
 # The repair after global route aims above zero by what run 15 lost between its estimate and the routed
 # extraction: setup at the worst path 49 ps (up to 62 ps on clock gate enables), hold at FF 21 ps at one
-# bank input. The tree step keeps SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN.
+# bank input. A hold margin of 35 ps put 14,341 endpoints in repair, which had not ended after 35 minutes
+# (run 16), so hold keeps 25 ps. The tree step keeps SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN.
 export RSM_GRT_SETUP_MARGIN             = 50
-export RSM_GRT_HOLD_MARGIN              = 35
+export RSM_GRT_HOLD_MARGIN              = 25
 
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
