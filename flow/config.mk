@@ -126,10 +126,11 @@ export RSM_TEST_SDC_FILES               = constraints/shift.sdc constraints/capt
 
 # The repair after global route aims above zero by what run 15 lost between its estimate and the routed
 # extraction: setup at the worst path 49 ps (up to 62 ps on clock gate enables), hold at FF 21 ps at one
-# bank input. A hold margin of 35 ps put 14,341 endpoints in repair, which had not ended after 35 minutes
-# (run 16), so hold keeps 25 ps. The tree step keeps SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN.
+# bank input. On the two-level tree a hold margin of 35 ps put 14,341 endpoints in repair and 25 ps put
+# 10,760, at about 20 to 60 a minute (run 16), so hold keeps the tree step's 15 ps and the fast estimate's
+# error stays open. The tree step keeps SETUP_SLACK_MARGIN and HOLD_SLACK_MARGIN.
 export RSM_GRT_SETUP_MARGIN             = 50
-export RSM_GRT_HOLD_MARGIN              = 25
+export RSM_GRT_HOLD_MARGIN              = 15
 
 export PRE_GLOBAL_ROUTE_TCL             = flow/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
