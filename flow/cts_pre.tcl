@@ -48,65 +48,11 @@ proc clone_gate {gate name loads} {
 }
 
 # ----------------------------------------------------------------------------
-# Banks off the tree
-# ----------------------------------------------------------------------------
-
-# The bank clock pins leave their group gate's net while the gate levels are split, and come back below the
-# group gate's copies once those exist.
-set ::bank_clock_pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} {
-    continue
-  }
-  set iterm  [$inst findITerm clk]
-  set driver [net_driver [$iterm getNet]]
-  if {$driver eq "" || ![is_gate [$driver getInst]] || [[[$driver getInst] findITerm CLK] getNet] ne $root} {
-    utl::error FLW 950 "bank [$inst getName] is not clocked by a group gate on clk_core"
-  }
-  lappend ::bank_clock_pins [list [$inst getName] [[$driver getInst] getName]]
-  $iterm disconnect
-}
-utl::info FLW 951 "[llength $::bank_clock_pins] bank clock pins taken off their group gates"
-
-# ----------------------------------------------------------------------------
 # Gate levels
 # ----------------------------------------------------------------------------
 
-# Every clk_core register must sit exactly two clock gates below the port, so that equal depth comes from
-# the netlist. A cell in the wrong level stops the flow.
-set units {}
-foreach iterm [net_loads $root] {
-  set inst [$iterm getInst]
-  if {![is_gate $inst]} {
-    utl::error FLW 1061 "[$inst getName] ([[$inst getMaster] getName]) hangs on clk_core without a clock gate"
-  }
-  lappend units $inst
-}
-
-set entries {}
-set register_count 0
-foreach unit $units {
-  foreach iterm [net_loads [gate_output $unit]] {
-    set inst [$iterm getInst]
-    if {![is_gate $inst]} {
-      utl::error FLW 1062 "[$inst getName] is one clock gate deep, below [$unit getName]"
-    }
-    lappend entries $inst
-  }
-}
-foreach entry $entries {
-  foreach iterm [net_loads [gate_output $entry]] {
-    set inst [$iterm getInst]
-    if {[is_gate $inst]} {
-      utl::error FLW 1063 "[$inst getName] is a third clock gate, below [$entry getName]"
-    }
-    if {![[$inst getMaster] isBlock] && ![[$inst getMaster] isSequential]} {
-      utl::error FLW 1064 "[$inst getName] ([[$inst getMaster] getName]) is neither a register nor a macro, below [$entry getName]"
-    }
-    incr register_count
-  }
-}
-utl::info FLW 1065 "clk_core: [llength $units] unit gates, [llength $entries] entry gates, $register_count clock pins below them"
+# The banks leave the tree and the depth of every register is checked
+source flow/clock_levels.tcl
 
 # ----------------------------------------------------------------------------
 # Entry gate clones
@@ -354,11 +300,19 @@ utl::info FLW 1069 [format "trunk: spine at y %.1f um, %d taps for %d unit gates
 
 # The levels are balanced by size from the trunk down. Each cell of a level is timed at every size of its
 # ladder, with placement parasitics and its output wire, and takes the size whose arrival at its loads lies
-# nearest the level's target: the 80th percentile of the cells' earliest arrivals. Sizes that leave more
-# than 85 ps of slew at a load at SS are passed over, since the clock pins may see 60 ps at TT and these
-# cells' slews at TT are about two thirds of those at SS. A cell that cannot reach the target keeps its
-# fastest size. The root and the hubs take their fastest size.
+# nearest the level's target, a percentile of the cells' earliest arrivals. Sizes that leave more than
+# 85 ps of slew at a load at SS are passed over, since the clock pins may see 60 ps at TT and these cells'
+# slews at TT are about two thirds of those at SS. The root and the hubs take their fastest size.
 set slew_limit_ps 85.0
+
+# Below the trunk a cell is never slowed past its level's budget, less 10 ps for the spread of its loads:
+# the unit gate to its branch buffers 50 ps, the unit gate to the entry gates 90 ps and the entry gate to
+# its registers 90 ps. Balanced freely, the unit level took up the trunk's 67 ps of spread and reached
+# 132 ps, and its slowest cells set the latest registers. The rest of an early branch is evened out further
+# down, or by flow/clock_balance.tcl.
+set unit_stage_ps  50.0
+set unit_level_ps  90.0
+set entry_level_ps 90.0
 
 proc load_timing {driver output} {
   set arrivals {}
@@ -376,8 +330,10 @@ proc load_timing {driver output} {
   return [list [mean_of $arrivals] $slew]
 }
 
-# A swap drops the estimate of the nets on the cell, so every size is estimated again.
-proc balance_level {drivers output ladder percentile slew_limit} {
+# A swap drops the estimate of the nets on the cell, so every size is estimated again. Limits holds the
+# latest arrival allowed at a cell's loads. A cell that no size brings within its limit takes its fastest
+# size within the slew limit.
+proc balance_level {drivers output ladder percentile slew_limit {limits {}}} {
   if {[llength $drivers] == 0} {
     return 0.0
   }
@@ -409,6 +365,19 @@ proc balance_level {drivers output ladder percentile slew_limit} {
     if {[llength $steps] == 0} {
       set steps [list [expr {[llength $ladder] - 1}]]
     }
+    if {[dict exists $limits $driver]} {
+      set allowed {}
+      set fastest [lindex $steps 0]
+      foreach step $steps {
+        if {[lindex $times $step 0] <= [dict get $limits $driver]} {
+          lappend allowed $step
+        }
+        if {[lindex $times $step 0] < [lindex $times $fastest 0]} {
+          set fastest $step
+        }
+      }
+      set steps [expr {[llength $allowed] > 0 ? $allowed : [list $fastest]}]
+    }
     dict set choices $driver $steps
     lappend earliest [tcl::mathfunc::min {*}[lmap step $steps {lindex $times $step 0}]]
   }
@@ -432,7 +401,8 @@ proc balance_level {drivers output ladder percentile slew_limit} {
 set tap_ladder    {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set buffer_ladder {BUFx2_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set gate_ladder   {ICGx1_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-set balance_percentile 80
+set trunk_percentile   80
+set balance_percentile 60
 
 set ::entry_cells {}
 foreach unit [unit_gates $block] {
@@ -442,12 +412,29 @@ foreach unit [unit_gates $block] {
 global_connect
 set_propagated_clock [all_clocks]
 set targets [list \
-  [balance_level [list $root_buffer] Y    $tap_ladder    0                   $slew_limit_ps] \
-  [balance_level $::trunk_hubs       Y    $tap_ladder    0                   $slew_limit_ps] \
-  [balance_level $::trunk_taps       Y    $tap_ladder    $balance_percentile $slew_limit_ps] \
-  [balance_level $::unit_cells       GCLK $gate_ladder   $balance_percentile $slew_limit_ps] \
-  [balance_level $::branch_buffers   Y    $buffer_ladder $balance_percentile $slew_limit_ps] \
-  [balance_level $::entry_cells      GCLK $gate_ladder   $balance_percentile $slew_limit_ps]]
+  [balance_level [list $root_buffer] Y    $tap_ladder    0                 $slew_limit_ps] \
+  [balance_level $::trunk_hubs       Y    $tap_ladder    0                 $slew_limit_ps] \
+  [balance_level $::trunk_taps       Y    $tap_ladder    $trunk_percentile $slew_limit_ps]]
+
+# Limits from each cell's clock arrival, or from that of the unit gate above a branch buffer
+proc level_limits {cells budget} {
+  set limits [dict create]
+  foreach cell $cells {
+    set gate [expr {[is_gate $cell] ? $cell : [[net_driver [[$cell findITerm A] getNet]] getInst]}]
+    set arrival [iterm_arrival [$gate findITerm CLK]]
+    if {$arrival ne ""} {
+      dict set limits $cell [expr {$arrival + $budget}]
+    }
+  }
+  return $limits
+}
+
+lappend targets [balance_level $::unit_cells GCLK $gate_ladder $balance_percentile $slew_limit_ps \
+                   [level_limits $::unit_cells $unit_stage_ps]]
+lappend targets [balance_level $::branch_buffers Y $buffer_ladder $balance_percentile $slew_limit_ps \
+                   [level_limits $::branch_buffers $unit_level_ps]]
+lappend targets [balance_level $::entry_cells GCLK $gate_ladder $balance_percentile $slew_limit_ps \
+                   [level_limits $::entry_cells $entry_level_ps]]
 utl::info FLW 1070 [format "arrival targets at SS: hubs %.1f, taps %.1f, unit gates %.1f, branch buffers %.1f, entry gates %.1f, registers %.1f ps" {*}$targets]
 unset_propagated_clock [all_clocks]
 
