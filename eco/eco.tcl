@@ -181,6 +181,42 @@ proc fanin {net depth} {
   return $nets
 }
 
+# The first clock gate above a register, through clock buffers
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    if {[string match ICG* [cell_of $source]]} {
+      return [$source getInst]
+    }
+    if {![regexp {^(BUF|HB)} [cell_of $source]]} {
+      return ""
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst other} {
+  set box       [$inst getBBox]
+  set other_box [$other getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax] - [$other_box xMin] - [$other_box xMax]) / 2)
+              + abs(([$box yMin] + [$box yMax] - [$other_box yMin] - [$other_box yMax]) / 2)}]
+}
+
 # ----------------------------------------------------------------------------
 # Base synthesis netlist
 # ----------------------------------------------------------------------------
@@ -235,10 +271,25 @@ proc spare_is_free {inst} {
   return [expr {$output eq "NULL" || [llength [$output getITerms]] == 1}]
 }
 
+# Spare flops of the respin run on the clock of the core reset synchroniser, which is never gated. The
+# tree step clones that clock's always-open cell and names each clone after it.
+proc free_clock_cell {inst} {
+  set gate [clock_gate_of $inst]
+  if {$gate eq ""} {
+    return ""
+  }
+  return [regsub {_clone_\d+$} [plain_name $gate] {}]
+}
+
+# The anchor is a cell or a point
 proc take_spare {role anchor} {
-  set box    [$anchor getBBox]
-  set x      [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y      [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {[llength $anchor] == 2} {
+    lassign $anchor x y
+  } else {
+    set box [$anchor getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
   set best   ""
   set reach  0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -246,6 +297,9 @@ proc take_spare {role anchor} {
       continue
     }
     if {[dict exists $::taken [$inst getName]] || ![spare_is_free $inst]} {
+      continue
+    }
+    if {[string match flop* $role] && [free_clock_cell $inst] ne $::free_clock} {
       continue
     }
     set spare_box [$inst getBBox]
@@ -263,9 +317,10 @@ proc take_spare {role anchor} {
   return $best
 }
 
-set taken   [dict create]
-set touched [dict create]
-set serial  0
+set taken     [dict create]
+set touched   [dict create]
+set new_loads {}
+set serial    0
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -285,6 +340,9 @@ proc attach {inst pin net} {
   }
   $iterm connect $net
   touch $net
+  if {[$iterm isInputSignal]} {
+    lappend ::new_loads $iterm
+  }
 }
 
 proc fresh_net {} {
@@ -343,26 +401,39 @@ if {$reset_mux eq ""} {
   utl::error FLW 1005 "the core reset multiplexer is not found behind u_core_reset.stage2"
 }
 set reset_parity [expr {[is_inverting $reset_mux] ? 0 : 1}]
-set core_reset_nets {}
+set core_reset_nets   {}
+set core_running_nets {}
 foreach entry [repeater_tree [pin_net $reset_mux Y]] {
   lassign $entry net parity
   if {[expr {($parity + $reset_parity) % 2}] == 0} {
     lappend core_reset_nets $net
+  } else {
+    lappend core_running_nets $net
   }
 }
 if {[llength $core_reset_nets] == 0} {
   utl::error FLW 1006 "no net of the core reset tree has the active-high polarity"
 }
 set core_reset [lindex $core_reset_nets 0]
-utl::info FLW 1010 "core reset [$core_reset getName], [llength $core_reset_nets] nets of that polarity"
+if {[llength $core_running_nets] == 0} {
+  utl::error FLW 1006 "no net of the core reset tree has the active-low polarity"
+}
+utl::info FLW 1010 "core reset [$core_reset getName], [llength $core_reset_nets] nets of that polarity and\
+  [llength $core_running_nets] of the other"
 
-# The reset net of that polarity with a pin nearest to a cell, so that a spare gate far from the
-# register block adds no long branch to the reset tree
-proc core_reset_near {anchor} {
+set free_clock [free_clock_cell [find_inst {u_core_reset.stage1*}]]
+if {$free_clock eq ""} {
+  utl::error FLW 1007 "u_core_reset.stage1 has no clock gate above it"
+}
+utl::info FLW 1008 "spare flops clocked below $free_clock or its clones"
+
+# The reset net with a pin nearest to a cell, so that a spare gate far from the register block adds no
+# long branch to the reset tree
+proc core_reset_near {anchor {polarity high}} {
   set box   [$anchor getBBox]
   set best  ""
   set reach 0
-  foreach net $::core_reset_nets {
+  foreach net [expr {$polarity eq "high" ? $::core_reset_nets : $::core_running_nets}] {
     foreach iterm [$net getITerms] {
       set pin_box  [[$iterm getInst] getBBox]
       set distance [expr {abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin])}]
@@ -380,24 +451,25 @@ proc core_reset_near {anchor} {
 # ----------------------------------------------------------------------------
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner through an inverter from an AO21, whose output is
-  # high while line A keeps the head: A issuable with the select, or B not issuable
+  # The line bit of the merge register takes the winner through an inverter from an OAI21, whose output is
+  # high while line A keeps the head. Its OR inputs are the inverted select and line A's inverted
+  # issuable, and its AND input is line B's issuable.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
   set valid_n    [pin_net $valid_flop QN]
   lassign [logic_root [pin_net $line_flop D]] not_winner root_iterm winner_parity
   set root_gate [$root_iterm getInst]
-  if {![string match AO21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AO21 with the inverted winner"
+  if {![string match OAI21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OAI21 with the inverted winner"
   }
 
-  # The select is the AND input that an OR gate of the issue valid flop drives. It is high when A keeps a
-  # head that both lines offer: no issue last cycle, B issued last, or equal keys.
+  # The select comes through an inverter from an OR gate of the issue valid flop. It is high when A keeps
+  # a head that both lines offer: no issue last cycle, B issued last, or equal keys.
   set select ""
   foreach pin {A1 A2} {
     lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
     set gate [$iterm getInst]
-    if {$parity != 0 || ![string match OR* [[$gate getMaster] getName]]} {
+    if {$parity != 1 || ![string match OR* [[$gate getMaster] getName]]} {
       continue
     }
     foreach input [inputs_of $gate] {
@@ -411,8 +483,8 @@ if {[lsearch $parts merge] >= 0} {
   if {$select eq ""} {
     utl::error FLW 1012 "the winner's select (alternation and key match) is not found"
   }
-  set issuable_a   [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
-  set issuable_b_n [pin_net $root_gate B]
+  set issuable_a_n [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
+  set issuable_b   [pin_net $root_gate B]
 
   # The key match is the select's input that neither the valid nor the line flop drives
   set key_match ""
@@ -429,179 +501,196 @@ if {[lsearch $parts merge] >= 0} {
     utl::error FLW 1013 "the key match of the two line heads is not found"
   }
 
-  # Line A's take: the gate of A issuable and A keeping the head whose output reaches line A's header
-  # valid. The wait timer must keep the new winner, so a gate that also feeds it cannot be patched.
-  set take_gates {}
-  foreach entry [repeater_tree $not_winner] {
-    lassign $entry net parity
-    if {$parity != 0} {
-      continue
+  # The key mismatch, an OR of the same comparisons that the key match NORs. It and the key match reach
+  # line B's tie terms, before its duplicate flop.
+  set key_gate    [[driver $key_match] getInst]
+  set comparisons [lsort [lmap input [inputs_of $key_gate] {lindex [logic_root $input] 0}]]
+  set key_differ  ""
+  foreach input [inputs_of $key_gate] {
+    foreach iterm [$input getITerms] {
+      set gate [$iterm getInst]
+      if {![$iterm isInputSignal] || $gate eq $key_gate || ![string match OR* [[$gate getMaster] getName]]
+          || [lsort [lmap other [inputs_of $gate] {lindex [logic_root $other] 0}]] ne $comparisons} {
+        continue
+      }
+      set key_differ [pin_net $gate Y]
     }
+  }
+  if {$key_differ eq ""} {
+    utl::error FLW 1013 "the key mismatch beside [$key_gate getName] is not found"
+  }
+  set tie_terms {}
+  foreach net [list $key_match $key_differ] {
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [is_repeater $iterm]} {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $alternation} {
         continue
       }
       set gate    [$iterm getInst]
-      set reads_a 0
-      foreach input [inputs_of $gate] {
-        if {$input ne $net && [same_signal $input $issuable_a]} {
-          set reads_a 1
-        }
+      set reached [lmap pin [endpoints [pin_net $gate Y]] {string map {\\ {}} $pin}]
+      if {[lsearch -glob $reached {u_merge.fragment_duplicate\[1\]*}] < 0
+          || [lsearch -glob $reached {u_merge.issue\[*}] >= 0} {
+        utl::error FLW 1017 "[$gate getName] reads the key match outside the select and line B's tie"
       }
-      if {!$reads_a || [$gate findITerm Y] eq "NULL" || [[$gate findITerm Y] getNet] eq "NULL"} {
-        continue
-      }
-      set reached [endpoints [pin_net $gate Y]]
-      if {[llength [lsearch -all -glob $reached {u_ingress_a.hdr_valid*}]] == 0} {
-        continue
-      }
-      if {[llength [lsearch -all -glob $reached {u_merge.wait_count*}]] > 0} {
-        utl::error FLW 1016 "[$gate getName] mixes the take of line A with the wait timer"
-      }
-      lappend take_gates $gate
-      set take_pin [[$iterm getMTerm] getName]
-    }
-  }
-  if {[llength $take_gates] != 1} {
-    utl::error FLW 1015 "[llength $take_gates] gates found for the take of line A, one expected"
-  }
-  set take_a [pin_net [lindex $take_gates 0] Y]
-  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key match [$key_match getName],\
-    issuable A [$issuable_a getName], take of line A [$take_a getName]"
-
-  # Last winner, a spare flop that keeps its scan connection
-  set winner_flop   [take_spare flop0 $root_gate]
-  set last_winner_n [pin_net $winner_flop QN]
-  set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
-  set key_last_n    [spare_gate nand0 $root_gate A $key_match B $last_winner]
-
-  # Line A keeps a tie only when it did not win last. The select stays off the issuable terms, which
-  # are the late ones.
-  set select_moved [split_driver $select]
-  set select_inst  [take_spare mux0 $root_gate]
-  attach $select_inst A1 $select_moved
-  attach $select_inst A2 $key_last_n
-  attach $select_inst Y $select
-
-  # Tie that line B now wins. Its gates read the buffered copies of issuable A and B, so that the weak
-  # gates driving those late nets carry one new load each, the winner copy below.
-  set tie_b   [spare_gate nor0 $root_gate A [buffered_copy $issuable_b_n] B $key_last_n]
-  set tie_b_n [spare_gate nand0 $root_gate A [buffered_copy $issuable_a] B $tie_b]
-
-  # Line A still takes its head on a tie that B wins, as the losing side. Its take gate reads a copy
-  # of the winner gate whose select also holds on that tie, so that the late issuable terms pass
-  # the same depth of logic as in the base.
-  set select_take [spare_gate mux0 $root_gate A1 $select_moved A2 $select_moved B1 $key_match B2 $last_winner]
-  set winner_take [spare_gate mux0 $root_gate A1 $issuable_a A2 $select_take B1 $issuable_b_n B2 $issuable_b_n]
-  attach [lindex $take_gates 0] $take_pin $winner_take
-
-  # Line A's sync arming clears on its take, which synthesis built from A's issue alone. That issue term
-  # also feeds line A's wait timer, which must keep it, so only the arming gate's input moves.
-  set armed_flop [find_inst {u_merge.sync_armed\[0\]$*}]
-  set armed_cone [fanin [pin_net $armed_flop D] 4]
-  set arm_inputs {}
-  foreach net $armed_cone {
-    set source [[driver $net] getInst]
-    if {[regexp {^(SDF|DFF|TIE|fake)} [[$source getMaster] getName]]} {
-      continue
-    }
-    set reads_a 0
-    set reads_winner 0
-    foreach input [inputs_of $source] {
-      if {[same_signal $input $issuable_a]} {
-        set reads_a 1
-      } elseif {[same_signal $input $not_winner]} {
-        set reads_winner 1
-      }
-    }
-    if {!$reads_a || !$reads_winner} {
-      continue
-    }
-    if {![string match NAND2* [[$source getMaster] getName]]} {
-      utl::error FLW 1040 "[$source getName], line A's issue term before its sync arming, is not a NAND2"
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set gate   [$iterm getInst]
-      set output [driver_of_gate $gate]
-      if {$output eq "" || [lsearch -exact $armed_cone [$output getNet]] < 0} {
-        continue
-      }
-      set reached [lsort -unique [lmap pin [endpoints [$output getNet]] {string map {\\ {}} $pin}]]
-      if {[llength $reached] != 1 || ![string match {u_merge.sync_armed\[0\]$*/D} [lindex $reached 0]]} {
-        utl::error FLW 1041 "[$gate getName] also reaches [join $reached {, }] besides the sync arming of line A"
-      }
-      lappend arm_inputs [list $gate [[$iterm getMTerm] getName] $net]
-    }
-  }
-  if {[llength $arm_inputs] != 1} {
-    utl::error FLW 1042 "[llength $arm_inputs] gate inputs found for line A's issue before its sync arming, one expected"
-  }
-  lassign [lindex $arm_inputs 0] arm_gate arm_pin issued_a_n
-  utl::info FLW 1043 "sync arming of line A at [$arm_gate getName]/$arm_pin, issue term [$issued_a_n getName]"
-  set taken_a_n [spare_gate mux0 $root_gate A1 $issued_a_n A2 $tie_b_n]
-  attach $arm_gate $arm_pin $taken_a_n
-
-  # Last winner follows the winner of every issue and holds otherwise. The issue gate's enable is
-  # the issue or the reset, and the reset clears the flop in any case.
-  set issue_or_reset [pin_net [find_inst {u_merge.u_gate_issue.u_icg}] ENA]
-  set held_n [spare_gate mux0 $root_gate A1 $last_winner_n A2 $last_winner_n B1 $issue_or_reset B2 $issue_or_reset]
-  set merge_reset [core_reset_near $root_gate]
-  set next   [spare_gate aoi0 $root_gate A1 $merge_reset A2 $merge_reset B1 $not_winner B2 $held_n]
-  attach $winner_flop D $next
-
-  # Line A counts a duplicate and drops the fragment on that tie, outside reset
-  set tie_b_run [spare_gate nor0 $root_gate A $merge_reset B $tie_b_n]
-  foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
-    set flop [find_inst $pattern]
-    set data [pin_net $flop D]
-    attach $flop D [spare_gate mux0 $root_gate A1 $data A2 $data B1 $tie_b_run B2 $tie_b_run]
-  }
-
-  # Line B loses a tie only when A won last. Its tie terms, issuable A with the key match in the gates
-  # before its duplicate flop, take the key match only while B did not win last. The key match settles
-  # well before issuable A, so the late term keeps its depth.
-  set duplicate_b [pin_net [find_inst {u_merge.fragment_duplicate\[1\]$*}] D]
-  set tie_terms {}
-  foreach net [fanin $duplicate_b 5] {
-    foreach iterm [$net getITerms] {
-      set gate [$iterm getInst]
-      if {![$iterm isInputSignal] || [lsearch -exact $tie_terms $gate] >= 0
-          || [string match spare_* [$gate getName]]
-          || [lsearch -exact [inputs_of $gate] $key_match] < 0
-          || [lsearch -exact [fanin $duplicate_b 5] [[driver_of_gate $gate] getNet]] < 0} {
-        continue
-      }
-      lappend tie_terms $gate
+      lappend tie_terms [list $iterm [expr {$net eq $key_differ}]]
     }
   }
   if {[llength $tie_terms] == 0} {
     utl::error FLW 1017 "no tie term of line B's duplicate is found"
   }
-  set key_match_lost [spare_gate mux0 $root_gate A1 $key_match A2 $last_winner_n]
-  foreach gate $tie_terms {
-    set issuable_pins {}
-    set key_pins      {}
-    foreach iterm [$gate getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+
+  # Line A's issue terms OR its inverted issuable with the winner. Line A still takes its head on a tie
+  # that B now wins, as the losing side, so its take keeps the base winner, while its wait timer follows
+  # the new one. A term that feeds both keeps the new winner, and its other loads get a copy of it.
+  set take_terms {}
+  foreach entry [repeater_tree $not_winner] {
+    lassign $entry net parity
+    if {$parity != 1} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [regexp {^(BUF|HB|INV|SDF|DFF|ICG)} [cell_of $iterm]]} {
         continue
       }
-      if {[same_signal [$iterm getNet] $issuable_a]} {
-        lappend issuable_pins [[$iterm getMTerm] getName]
+      set gate  [$iterm getInst]
+      set a_pin ""
+      foreach input [$gate getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [same_signal [$input getNet] $issuable_a_n]} {
+          set a_pin [[$input getMTerm] getName]
+        }
       }
-      if {[$iterm getNet] eq $key_match} {
-        lappend key_pins [[$iterm getMTerm] getName]
+      if {$a_pin eq ""} {
+        continue
       }
+      set winner_pin [[$iterm getMTerm] getName]
+      if {![regexp {^OA211?x} [[$gate getMaster] getName]] || [lsort [list $a_pin $winner_pin]] ne {A1 A2}} {
+        utl::error FLW 1015 "[$gate getName] reads line A's issuable and the winner other than as the OR of an OA21 or OA211"
+      }
+
+      set take_loads {}
+      set timer_loads 0
+      foreach load [[pin_net $gate Y] getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set output  [driver_of_gate [$load getInst]]
+        set reached [expr {$output eq "" ? {} : [endpoints [$output getNet]]}]
+        if {[regexp {^(SDF|DFF|ICG)} [cell_of $load]]} {
+          set reached [list [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+        set timer [llength [lsearch -all -glob $reached {u_merge.wait_count*}]]
+        if {$timer > 0 && $timer != [llength $reached]} {
+          utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
+        }
+        if {$timer > 0} {
+          incr timer_loads
+        } else {
+          lappend take_loads $load
+        }
+      }
+      if {$timer_loads > 0 && ![string match OA21x* [[$gate getMaster] getName]]} {
+        utl::error FLW 1016 "[$gate getName] feeds line A's wait timer and is not an OA21"
+      }
+      lappend take_terms [list $gate $winner_pin $a_pin $timer_loads $take_loads]
     }
-    if {[llength $issuable_pins] != 1 || [llength $key_pins] != 1} {
-      utl::error FLW 1018 "[$gate getName] has [llength $issuable_pins] inputs from issuable A and\
-        [llength $key_pins] from the key match, one each expected"
-    }
-    utl::info FLW 1019 "tie term [$gate getName]/[lindex $key_pins 0] of line B"
-    attach $gate [lindex $key_pins 0] $key_match_lost
   }
+  if {[llength $take_terms] == 0} {
+    utl::error FLW 1015 "no issue term of line A is found on the winner"
+  }
+
+  # The select reaches the winner gate through one inverter
+  set select_n      [pin_net $root_gate $select_pin]
+  set select_invert [[driver $select_n] getInst]
+  if {![string match INVx* [[$select_invert getMaster] getName]] || [pin_net $select_invert A] ne $select} {
+    utl::error FLW 1012 "the select reaches [$root_gate getName] through more than one inverter"
+  }
+  set select_loads {}
+  foreach iterm [$select getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $select_invert} {
+      lappend select_loads $iterm
+    }
+  }
+
+  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key match [$key_match getName],\
+    key mismatch [$key_differ getName], issuable A inverted [$issuable_a_n getName], issuable B [$issuable_b getName]"
+  foreach entry $tie_terms {
+    set iterm [lindex $entry 0]
+    utl::info FLW 1019 "tie term [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of line B"
+  }
+
+  # Last winner, a spare flop that keeps its scan connection
+  set winner_flop   [take_spare flop0 $root_gate]
+  set last_winner_n [pin_net $winner_flop QN]
+  set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
+
+  # The key terms read the key mismatch, because the key match comes from a weak gate that the select
+  # waits for. The mismatch settles with the match and has no other load once line B's term moves.
+  set key_last_n [spare_gate mux0 $root_gate A1 $key_differ A2 $key_differ B1 $last_winner_n B2 $last_winner_n]
+
+  # Line A keeps a tie only when it did not win last. A NAND2 of the select and that term takes the place
+  # of the select's inverter, which then turns the new select back for the select's other loads. The
+  # select stays off the issuable terms, which are the late ones.
+  set select_new_n [spare_gate nand0 $root_gate A $select B $key_last_n]
+  foreach iterm [lsearch -all -inline -not -exact [$select_n getITerms] [driver $select_n]] {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new_n
+  }
+  foreach iterm $select_loads {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_n
+  }
+  attach $select_invert A $select_new_n
+
+  # The base winner equals the new one except on a tie that A won last. It is taken from the inverter
+  # of the winner gate, a strong driver whose load stays the same once the first issue term moves.
+  set winner      [lindex [lsearch -index 1 -inline [lrange [repeater_tree $not_winner] 1 end] 1] 0]
+  set base_winner [spare_gate mux0 $root_gate A1 $winner A2 $key_last_n]
+  foreach entry $take_terms {
+    lassign $entry gate winner_pin a_pin timer_loads take_loads
+    if {$timer_loads == 0} {
+      attach $gate $winner_pin $base_winner
+      utl::info FLW 1018 "issue term of line A [$gate getName]/$winner_pin takes the base winner"
+      continue
+    }
+    if {[llength $take_loads] == 0} {
+      continue
+    }
+    set enable [pin_net $gate B]
+    set copy   [spare_gate mux0 [[driver $base_winner] getInst] A1 [pin_net $gate $a_pin] A2 $enable \
+                                                              B1 $base_winner B2 $enable]
+    foreach load $take_loads {
+      attach [$load getInst] [[$load getMTerm] getName] $copy
+      utl::info FLW 1040 "[[$load getInst] getName]/[[$load getMTerm] getName] takes a copy of [$gate getName]\
+        with the base winner, which keeps the new one for the wait timer"
+    }
+  }
+
+  # Line B loses a tie only when A won last, so its tie terms take the key match and mismatch gated by the
+  # last winner. Both settle well before the issuable terms, so the late terms keep their depth.
+  set key_match_lost   [spare_gate nor0 $root_gate A $key_differ B $last_winner]
+  set key_match_lost_n [spare_gate inv0 $root_gate A $key_match_lost]
+  foreach entry $tie_terms {
+    lassign $entry iterm inverted
+    attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$inverted ? $key_match_lost_n : $key_match_lost}]
+  }
+
+  # Line A loses a tie when it won last, and then counts a duplicate and drops the fragment, outside reset
+  set merge_reset [core_reset_near $root_gate]
+  set tie_a_key   [spare_gate nor0 $root_gate A [buffered_copy $issuable_a_n] B $key_last_n]
+  set tie_a_n     [spare_gate nand0 $root_gate A [buffered_copy $issuable_b] B $tie_a_key]
+  set tie_a_run   [spare_gate nor0 $root_gate A $merge_reset B $tie_a_n]
+  foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
+    set flop [find_inst $pattern]
+    set data [pin_net $flop D]
+    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $tie_a_run B2 $tie_a_run]
+  }
+
+  # Last winner follows the winner of every issue and holds otherwise, outside reset. The winner is low
+  # without an issue, and the issue valid flop's next state is the issue outside reset. The winner comes
+  # from the line flop's own copy, whose loads have time to spare.
+  set winner_copy   [pin_net $line_flop D]
+  set merge_running [core_reset_near $root_gate low]
+  set issue_next    [pin_net $valid_flop D]
+  set held          [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
+  set next          [spare_gate mux0 $winner_flop A1 $winner_copy A2 $merge_running B1 $held B2 $merge_running]
+  attach $winner_flop D $next
 }
 
 # ----------------------------------------------------------------------------
@@ -609,15 +698,23 @@ if {[lsearch $parts merge] >= 0} {
 # ----------------------------------------------------------------------------
 
 if {[lsearch $parts flags] >= 0} {
-  # Status write strobe, common to the status gate's enable and every status bit. Repair can put buffers
-  # between the strobe and some of the bits, so the cones reach five nets back and are compared through
-  # repeaters.
-  set status_gate [find_inst {u_regs.u_status_gate.u_icg}]
-  set candidates  [inputs_of [[driver [pin_net $status_gate ENA]] getInst]]
-  foreach flop_index {0 1 2 3 4 5 6 7 8 9 10 11} {
+  # Status write strobe, the latest net that the next states of all twelve status bits share. Repair can
+  # put buffers between the strobe and some of the bits, so the cones reach five nets back and are
+  # compared through repeaters.
+  set reset_root [lindex [logic_root $core_reset] 0]
+  set shared {}
+  foreach net [fanin [pin_net [find_inst {u_regs.status\[0\]$*}] D] 5] {
+    lassign [logic_root $net] root root_iterm
+    if {[regexp {^(SDF|DFF|TIE|fake)} [cell_of $root_iterm]] || $root eq $reset_root
+        || [lsearch -exact $shared $root] >= 0} {
+      continue
+    }
+    lappend shared $root
+  }
+  for {set flop_index 1} {$flop_index < 12} {incr flop_index} {
     set cone [fanin [pin_net [find_inst "u_regs.status\\\[$flop_index\\\]\$*"] D] 5]
     set kept {}
-    foreach net $candidates {
+    foreach net $shared {
       foreach other $cone {
         if {[same_signal $net $other]} {
           lappend kept $net
@@ -625,12 +722,17 @@ if {[lsearch $parts flags] >= 0} {
         }
       }
     }
-    set candidates $kept
+    set shared $kept
   }
   set strobes {}
-  foreach net $candidates {
-    if {[lsearch -exact [fanin $net 1] $core_reset] < 0 && $net ne $core_reset
-        && ![regexp {^(BUF|INV)} [cell_of [driver $net]]]} {
+  foreach net $shared {
+    set later 0
+    foreach other $shared {
+      if {$other ne $net && [lsearch -exact [lmap input [fanin $other 4] {lindex [logic_root $input] 0}] $net] >= 0} {
+        set later 1
+      }
+    }
+    if {!$later} {
       lappend strobes $net
     }
   }
@@ -638,6 +740,15 @@ if {[lsearch $parts flags] >= 0} {
     utl::error FLW 1020 "[llength $strobes] nets found for the status write strobe, one expected"
   }
   set status_write [lindex $strobes 0]
+  set from_write 0
+  foreach net [fanin $status_write 3] {
+    if {[string match {u_ring_node.req_write$*} [plain_name [[driver $net] getInst]]]} {
+      set from_write 1
+    }
+  }
+  if {!$from_write} {
+    utl::error FLW 1020 "[$status_write getName], the status write strobe, does not come from u_ring_node.req_write"
+  }
   utl::info FLW 1021 "status write [$status_write getName]"
 
   # The strobe reaches the far flags through a spare buffer, so that its own loads keep their timing
@@ -741,21 +852,28 @@ if {[lsearch $parts flags] >= 0} {
     }
 
     # Flag set by the event, cleared by a one written to its bit and by the reset, read in place of the tie.
-    # The event inputs also enable the context state gates, so the flag sits beside their source and only
-    # its clear and read wires cross to the register block, each driven by a spare INVx4 or BUFx4f.
+    # The event is late and also enables the context state gates, so the flag sits beside the event's
+    # source and its gate reads the buffered copies of the event inputs. Only the clear and read wires,
+    # which have time to spare, cross the 190 um to the register block.
     set source       [[driver [lindex $event_inputs 0]] getInst]
-    set flag_reset   [core_reset_near $source]
     set data_flop    [find_inst "u_ring_node.req_wdata\\\[$bit\\\]\$*"]
     set write_data_n [pin_net $data_flop QN]
     set flag_flop    [take_spare flop0 $source]
     set flag_n       [pin_net $flag_flop QN]
-    set event_n      [spare_gate nor0 $source A [lindex $event_inputs 0] B [lindex $event_inputs 1]]
+    if {$channel == 0} {
+      # The four flags share one spare buffer of the reset, so that the reset net keeps its slew
+      set flag_reset [spare_gate buf0 $flag_flop A [core_reset_near $flag_flop]]
+    }
+    set event_n      [spare_gate nor0 $source A [buffered_copy [lindex $event_inputs 0]] \
+                                             B [buffered_copy [lindex $event_inputs 1]]]
     set write_data   [spare_gate inv0 $data_flop A $write_data_n]
     set kept_n       [spare_gate mux0 $flag_flop A1 $flag_n A2 $flag_n B1 $status_far B2 $write_data]
     set next         [spare_gate aoi0 $flag_flop A1 $kept_n A2 $event_n B1 $flag_reset B2 $flag_reset]
     attach $flag_flop D $next
     set flag [spare_gate inv0 $flag_flop A $flag_n]
     attach [$tie_load getInst] [[$tie_load getMTerm] getName] $flag
+    utl::info FLW 1028 [format "timeout flag %d in %s, %.0f um from the read multiplexer" $channel [$flag_flop getName] \
+      [expr {[distance $flag_flop [$tie_load getInst]] / double([$block getDbUnitsPerMicron])}]]
   }
 }
 
@@ -778,6 +896,56 @@ if {[lsearch $parts hold] >= 0} {
   attach $second A $first
   attach $second Y $data
   utl::info FLW 1051 "reset pin's first stage behind [[[driver $first] getInst] getName] and [$second getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters on long new wires
+# ----------------------------------------------------------------------------
+
+# A new load over 100 um from its driver is moved behind spare buffers: one beside a base driver, so that
+# its own loads keep their timing, and then one about every 90 um on the way, so that no segment of the
+# new wire is much over 100 um and its slew stays within the library's limit.
+set dbu          [$block getDbUnitsPerMicron]
+set repeat_reach [expr {100 * $dbu}]
+set repeat_step  [expr {90 * $dbu}]
+set far_loads    [dict create]
+set seen_loads   [dict create]
+foreach iterm $new_loads {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $seen_loads $iterm]} {
+    continue
+  }
+  dict set seen_loads $iterm 1
+  if {[distance [[driver $net] getInst] [$iterm getInst]] > $repeat_reach} {
+    dict lappend far_loads [$net getName] $iterm
+  }
+}
+
+dict for {name iterms} $far_loads {
+  set net    [$block findNet $name]
+  set source [[driver $net] getInst]
+  set target [[lindex $iterms 0] getInst]
+  set chain  {}
+  if {![string match spare_* [$source getName]]} {
+    set net [spare_gate buf0 $source A $net]
+    lappend chain [[driver $net] getInst]
+  }
+  while {[distance [[driver $net] getInst] $target] > $repeat_reach} {
+    set left [distance [[driver $net] getInst] $target]
+    lassign [centre [[driver $net] getInst]] from_x from_y
+    lassign [centre $target] to_x to_y
+    set share [expr {double($repeat_step) / $left}]
+    set net   [spare_gate buf0 [list [expr {int($from_x + $share * ($to_x - $from_x))}] \
+                                     [expr {int($from_y + $share * ($to_y - $from_y))}]] A $net]
+    lappend chain [[driver $net] getInst]
+    if {[distance [lindex $chain end] $target] >= $left} {
+      utl::error FLW 1035 "no spare buffer brings $name nearer to [$target getName]"
+    }
+  }
+  foreach iterm $iterms {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $net
+  }
+  utl::info FLW 1034 "$name reaches [llength $iterms] far load pins through [join [lmap inst $chain {$inst getName}] {, }]"
 }
 
 # ----------------------------------------------------------------------------
