@@ -89,7 +89,17 @@ Hold at FF, shift                           -23.0 ps                    -4.0 ps,
 Hold at SS, shift and capture               -26.3 ps                    met
 Signal slew and capacitance                 0.529 ns on one net         met (electrical passes)
 Cells, SLVT share                           73,306, 2.26%               73,623, 3.07%
+Clock-pin slew at TT                        184.4 ps, 377 pins          66.5 ps, 69 pins
+Port registers from the mean                62.5 ps, 1 of 690           65.2 ps, 8 of 689
 ==========================================  ==========================  ==========================
+
+The run ended in ``SIGNOFF FAIL rsm (not signed off): 25 passed; failed:
+electrical, record; open: slack, clocks``. DRC (on 128 of the 640 windows),
+LVS, equivalence (6 of 6), IR drop (2.17% on VSS, 1.70% on VDD), the bench on
+RTL and netlists, gate simulation, coverage, mutants (the same five
+survivors) and power passed. ``electrical`` failed only on its pending row,
+which no longer had a miss to cover, and ``record`` because
+``runs/signoff.csv`` holds release 1.0's figures.
 
 The cross-die path of release 1.0 is gone from the report. The worst setup
 paths end at entry gate enables, as at every step since the tree, and the

@@ -14,7 +14,9 @@ come from ``signoff`` on the final database, and the DRC column counts the
 markers that a stock block does not have. Runs 09 and 12 stopped before
 routing ended, so their figures are the repair's own estimates before it. Run
 15 is the repair after global route on run 07's tree, routed, with the
-figures of the flow's own final report.
+figures of the flow's own final report. Run 16 continues from run 14's
+placement and the tree of ``58e0262``, and runs 17 and 18 are tree attempts
+judged at the tree step alone (``runs/16-two-level-base.rst``).
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -34,4 +36,7 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 13    c23d447     respin GDS, sign-off       -159.6     -28.2       -16.8     0          0          34,159
 14    7a062e2     placement (ideal clocks)   -0.3       -0.00       n/a       n/a        n/a        33,277
 15    58e0262     routed, flow report        -51.1      -0.65       -6.4      0          n/a        n/a
+16    43080f3     GDS, whole sign-off        -4.8       -0.01       -10.9     0          0          34,487
+17    51c3a93     tree step                  n/a        n/a         n/a       n/a        n/a        n/a
+18    n/a         tree step, not kept        n/a        n/a         n/a       n/a        n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

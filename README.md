@@ -21,34 +21,46 @@ macros in the centre band, standard cells (blue) and the signal pins (red).
 ## Status
 
 Neither revision is **signed off**. Release 1.0 is commit `c23d447`, and the
-table below gives its figures. Main has moved on since then towards release
-2.0, and no layout of main's RTL has been routed or signed off yet.
+table below gives its figures beside those of run 16, the first routed base
+of main's RTL. Release 2.0 has not been made.
 
 Since release 1.0 the RTL nests every entry, context, slot and skid clock gate
 below its unit gate (commit `c7a20a7`), so that the clk_core root reaches
 only twelve first-level cells and every register sits exactly two gate cells
-deep (12,016 of 12,016 in synthesis), and the lines choose their bank writes
-from a west copy of egress's read request. The released testbench is now
-locked and passes unchanged on this RTL (line and egress 115.21 Gb/s, latency
-12 cycles), as do the eight runs of the extra bench `tests/rsm_gating_tb.sv`
-(idle, gating and reset cases), coverage (100% lines, 98.7% branches) and
-mutants (27 of 30, 18 of 20 control), by `make test` at `c7a20a7`. The
-respin's RTL patch was made again for it and passes the respin's bench.
-The flow builds the new two-level tree (`flow/cts_pre.tcl`) and repairs
-timing after global route in every mode (`flow/global_route_post.tcl`). Run
-14 took the new RTL through placement (-0.3 ps of setup with ideal clocks,
-every unit gate enable at +225 ps or more) and the tree step, whose level
-budgets are not met yet: the trunk to the unit gates takes up to 205 ps
-against 150 by the flow's estimate, skew reads 195 ps and insertion 489 ps by
-`scripts/clock_tree.tcl` with the platform's clock wire estimate, and hold
-repair after the tree adds 6,700 buffers. Run 15 showed the repair after
-global route on run 07's tree taking setup from -150.4 to -2.1 ps and hold
-to +15 ps in func, shift and capture; routed once with no violation, it read
--51.1 ps of setup in the flow's final report, against run 07's -130.9 ps
-signed off, and its router peaked at 30.9 GB. Both records are in
-`runs/14-two-level-gates.rst`. These figures come from the flow's own
-estimates at placement, the tree, global route and its final report, not
-from sign-off.
+deep, and the lines choose their bank writes from a west copy of egress's
+read request. The released testbench is locked and passes unchanged on this
+RTL (line and egress 115.21 Gb/s, latency 12 cycles), as do the eight runs of
+the extra bench `tests/rsm_gating_tb.sv`, coverage (100% lines, 98.7%
+branches) and mutants (27 of 30, 18 of 20 control), by `make test` at
+`c7a20a7`. The flow builds the two-level tree (`flow/cts_pre.tcl`) and
+repairs timing after global route in every mode with margins of its own
+(`flow/global_route_post.tcl`), and routes the result once.
+
+Run 16 took that RTL to GDS from run 14's placement and the tree of
+`58e0262`, with the repair and routing of `43080f3`, and `signoff` read
+-4.8 ps of setup at SS on 4 endpoints (run 07: -130.9 ps on 550), -10.9 ps of
+hold at FF on 10 endpoints in func and capture and -4.0 ps on 5 in shift, no
+signal slew or capacitance miss, 66.5 ps of clock-pin slew at TT on 69 pins
+against 60, and 8 port registers up to 65.2 ps from the mean against 55.6. Scan flush, the reset check, the layout checks,
+the SLVT share and the spare density pass on it. The project's clock script
+reads 150.0 ps of skew and 416.7 ps of insertion against 80 and 350, because
+the routed trunk reaches the far unit gates 58 ps later than the tree step
+estimated, and idle power is still 32.07% against 15%. Three tree attempts
+miss the trunk's 150 ps and the unit level's 100 ps budgets, so both stay in
+`tb/pending` (`runs/16-two-level-base.rst`, section 5); main keeps attempt
+17 (`51c3a93`), which was not routed. The respin's script was brought to the
+new netlist (`bfce81d`) and proved equivalent on run 16 without routing; the
+respin has not been routed or signed off on run 16.
+
+Figures of run 16 come from `signoff` and the project scripts on its final
+database (records in `runs/16-two-level-base.rst`). That sign-off ended in
+`SIGNOFF FAIL`: slack and clocks are open, `electrical` failed only because
+its pending row was still listed although it passes (the row is now gone),
+and `record` failed because `runs/signoff.csv` holds release 1.0's figures,
+which only a release run with `--record` replaces. Every other group passed,
+among them DRC, LVS, equivalence, IR drop, the bench on the netlists,
+coverage and mutants. Runs 14 and 15 are in
+`runs/14-two-level-gates.rst`.
 
 The rest of this section describes release 1.0. Its base
 is run 07, built by the release run (`make signoff SIGNOFF_FLAGS=--record`
@@ -96,33 +108,34 @@ Figures of revision 1.0 come from run 07 (commit `a6c395d`, whose RTL and flow
 the release commit keeps) and figures of revision 1.1 from run 13 (eco/ of
 commit `c23d447` on run 07's database).
 
-The table compares the targets of the specification with the measured results.
+The table compares the targets of the specification with the measured results of
+release 1.0 and of main's base (run 16, no respin yet).
 
-| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 13) |
-|---|---|---|---|
-| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -159.6 ps, TNS -28.2 ns, 617 endpoints |
-| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | -8.8 ps at FF in func (39 endpoints); met at SS in shift and capture, -16.8 ps at FF there on 69 registers behind the test-mode reset bypass (base: -23.0 ps, 71) |
-| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass |
-| Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | 115.21 Gb/s |
-| Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | 12 cycles |
-| Cells | about 50,000 | 58,550 at synthesis, 73,306 placed with spares, tree and hold buffers | unchanged |
-| Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged |
-| Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged |
-| Pin sides | ingress west, egress east, ring north | all 693 signal pins on their sides | unchanged |
-| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) |
-| SLVT share | at most 28% | 2.26% of cells | 2.26% |
-| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 42 spare cells reconnected, 82 nets rerouted to no violation, DRC and LVS clean |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.7 ps, 503.2 ps (tree unchanged) |
-| Clock-pin slew | 60 ps at TT | 184.4 ps (377 of 12,238 pins) | as the base (tree frozen) |
-| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 529 ps on the base's net (235 pins at SS), among them two flag clear data inputs at 424 and 344 ps and three scan enable pins at 320.3 ps |
-| Idle standard-cell power | at most 15% of full load | 31.62% (4.788 of 15.145 mW at TT) | 31.61% (4.788 of 15.147 mW) |
-| Static IR drop | 3% per rail | 2.22% (15.5 mV on VSS), bumps modelled as 16 um pads | 2.22% |
-| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 42 spares used (1 flop and 14 gates for the tie rule, 4 flops and 21 gates for the flags, 2 buffers for the reset pin's hold) |
-| Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains |
-| Reset to known outputs | no unknown control output | passes on the final netlist | passes |
-| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control |
-| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,142 of 12,142 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved |
+| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 13) | Main base (run 16) |
+|---|---|---|---|---|
+| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -159.6 ps, TNS -28.2 ns, 617 endpoints | setup WNS -4.8 ps, TNS -0.008 ns, 4 endpoints |
+| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | -8.8 ps at FF in func (39 endpoints); met at SS in shift and capture, -16.8 ps at FF there on 69 registers behind the test-mode reset bypass (base: -23.0 ps, 71) | -10.9 ps at FF in func and capture (10 endpoints), -4.0 ps at FF in shift (5); met at SS |
+| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass | 115.21 Gb/s (`make test` at `c7a20a7`); bench on RTL and netlist passes |
+| Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | 115.21 Gb/s | 115.21 Gb/s |
+| Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | 12 cycles | 12 cycles |
+| Cells | about 50,000 | 58,550 at synthesis, 73,306 placed with spares, tree and hold buffers | unchanged | 58,696 at synthesis, 73,623 in the final layout, 11,313 um2 of cells |
+| Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged | unchanged outline |
+| Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged | unchanged |
+| Pin sides | ingress west, egress east, ring north | all 693 signal pins on their sides | unchanged | unchanged, layout checks pass |
+| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) | in the SDC from the mean arrival; 8 of 689 port registers up to 65.2 ps from the mean against 55.6 ps |
+| SLVT share | at most 28% | 2.26% of cells | 2.26% | 3.07% of cells |
+| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 42 spare cells reconnected, 82 nets rerouted to no violation, DRC and LVS clean | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC (128 of 640 windows) and LVS pass |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.7 ps, 503.2 ps (tree unchanged) | 150.0 ps, 416.7 ps; every register two gates deep |
+| Clock-pin slew | 60 ps at TT | 184.4 ps (377 of 12,238 pins) | as the base (tree frozen) | 66.5 ps (69 of 12,245 pins) |
+| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 529 ps on the base's net (235 pins at SS), among them two flag clear data inputs at 424 and 344 ps and three scan enable pins at 320.3 ps | met |
+| Idle standard-cell power | at most 15% of full load | 31.62% (4.788 of 15.145 mW at TT) | 31.61% (4.788 of 15.147 mW) | 32.07% (5.737 of 17.890 mW) |
+| Static IR drop | 3% per rail | 2.22% (15.5 mV on VSS), bumps modelled as 16 um pads | 2.22% | 2.17% (15.2 mV on VSS), 1.70% on VDD |
+| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 42 spares used (1 flop and 14 gates for the tie rule, 4 flops and 21 gates for the flags, 2 buffers for the reset pin's hold) | 2.58%, all 71 logic squares covered |
+| Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains | 16 chains flushed on the final netlist |
+| Reset to known outputs | no unknown control output | passes on the final netlist | passes | passes on the final netlist |
+| Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control (same survivors) |
+| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,142 of 12,142 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved | not routed; unrouted on run 16, equiv and frozen pass with 58 spares |
 
 ## RTL freeze
 
@@ -139,50 +152,45 @@ only in `eco/rtl.patch`.
 
 ## Open items
 
-The main misses of run 07 and their causes (records in `runs/07-release.rst`):
+The open items of main's base are those of run 16 (`runs/16-two-level-base.rst`);
+`tb/pending` lists each with its figure.
 
-- Setup misses by 131 ps, worst from the egress read bank select to line A's
-  fragment state, then on the write data to the far banks and on the context
-  state's gate enables. Main's flow now repairs timing after global route in
-  every mode and routes the result once: on run 07's tree (run 15) that
-  routed with no violation and read -51.1 ps in the flow's final report,
-  not yet signed off. The repair on the routed database has never finished on this design (its
-  router diverged in runs 09 and 12 and again on run 15's result), so it was
-  removed from the flow, and the last paths must close before routing. After
-  routing, run 15 lost up to 62 ps against the global-route estimate, so the
-  repair's 10 ps margin is too small for this block.
-- Hold misses by 9 ps at FF in func on 40 egress counter bits, and in the
-  test modes by 26 ps at SS on the reset pin's first stage and by 23 ps at FF
-  on 71 registers that the pin reaches through the test-mode bypass, which
-  the flow's hold repair does not see under the func constraints. The
-  respin's two spare buffers repair the first stage only.
-- The tree meets neither 80 ps of skew nor 350 ps of insertion delay, and the
-  leaf nets of the line buffer entries' clones spread up to 72 by 62 um,
-  which sets the clock-pin slew at 184 ps.
-- Idle power is 31.6% against 15%. With the balance delays after the gates,
-  the trunk that reaches some 580 gate clock pins is what remains. Main's
-  RTL now nests the entry gates under their unit gates, and its tree is the
-  next work: the trunk's nets must be routed on M5 and M6, as the flow's
-  estimate assumes, the two upper levels brought within their budgets, and
-  the entry gate clones' enables given the time that their early clock takes
-  (`runs/14-two-level-gates.rst`, section 6).
+- Setup misses by 4.8 ps on 4 endpoints, at entry gate enables whose clock
+  arrives about 100 ps before their registers'. Hold misses by up to 10.9 ps
+  at FF on 10 endpoints in func and capture and by 4.0 ps on 5 in shift,
+  which legalisation after the repair at global route left. A repair on the
+  routed database would close these, but its router diverged on this design
+  in runs 09 and 12 and on run 15's result, so it is not in the flow.
+- The tree misses 80 ps of skew (150.0 ps) and 350 ps of insertion (416.7 ps)
+  in `scripts/clock_tree.tcl`, and its trunk and unit level miss their 150 and
+  100 ps budgets. On this floorplan the trunk from the south-edge clock pin
+  along the spine takes over 150 ps at any cell size, and three attempts
+  missed it by 49 to 55 ps at the tree step. Routed, the trunk was another
+  58 ps slower than the tree step's M5 and M6 estimate.
+- Clock-pin slew reads 66.5 ps at TT on 69 of 12,245 pins against 60, and 8
+  of 689 port registers lie up to 65.2 ps from the mean against 55.6. Both
+  met at the tree step with placement estimates, and the pins have not yet
+  been traced.
+- Idle power is 32.07% against 15%. The trunk and the always-open group take
+  1.437 mW against their 0.75 mW budget, and the unit gates and the tree below
+  them 2.730 mW while idle, so some unit gates stay open in the idle run. That
+  cause has not been traced.
+- The respin has not been made on run 16. Its script applies and proves
+  equivalent there without routing, but line A's take then loses about 54 ps
+  and one merge endpoint goes to -2.4 ps with placement parasitics.
+  Run 13's figures stand for the respin meanwhile: setup 28.7 ps behind its
+  base, and two flag clear wires at 0.424 and 0.344 ns of slew, which the new
+  script repeats every 90 um.
 - The locked testbench applies its shortest resets for 40.1 ns, while the
   specification's minimum reset length is 48.9 ns, so its reset runs test
   shorter pulses than the stated minimum but never the minimum itself. The
   extra bench applies each reset at the specification's length.
-- One net from placement repair drives 106 inputs at 0.53 ns of slew.
-- One spare flop on a scan port path lies 62.5 ps from the mean arrival.
 - Five mutants of the two draws survive; none changes a port in a simulation
   without delays (the egress unit gate's enable held at 1 in two places, the
   clock of one line buffer slot gate inverted, the ring node's sample of the
   core reset inverted for its write data, and one pick decode held at 0).
-- The respin's setup misses by 28.7 ps more than the base's, on line B's
-  queue gate, because the tie rule's spare gates, 14 to 17 um away, load the
-  AO21x1 that drives issuable A and its buffered copy. Two of the flags'
-  clear data wires, some 200 um from the register block to the flags beside
-  the ager, read 0.424 and 0.344 ns of slew at SS from a spare INVx4; a spare
-  repeater halfway is the next fix. The respin's records are in
-  `runs/10-respin-timing.rst`.
+- `make views` and the release run from a clean checkout have not been run
+  on main; the views of release 1.0 come from runs 07 and 13.
 
 ## Using the repository
 
