@@ -175,7 +175,8 @@ A message of 1 to 8192 bytes is sent as 1 to 16 fragments. Every fragment but
 the last carries exactly 512 bytes (32 beats). The last fragment carries the
 remaining r = length − 512·(count − 1) bytes in ceil(r/16) beats. A line sends
 one fragment after another and never interleaves two. Fragments of different
-messages and channels may come in any order, and either line may lead.
+messages and channels may come in any order, and so may the fragments of one
+message. Either line may lead.
 
 The first beat of a fragment carries the header on ``tuser`` as shown below.
 ``tuser`` of later beats is ignored.
@@ -417,13 +418,16 @@ after it arrives. Every node forwards every frame with hop decreased by one,
 modulo 16. The node that receives a frame with hop 0 is its target and acts on
 it. The controller sends hop n to reach the n-th node after it (counting from
 0), so a chain holds at most 16 nodes, and a frame returns to the controller
-with hop (n − number of nodes) mod 16. Words that do not form a frame are
-forwarded unchanged and not acted on.
+with hop (n − number of nodes) mod 16. A word taken as word 0 leaves with its
+hop decreased, and at its target with its status set (section 5.3), even when
+no word 1 follows. Such a one-word frame, for example a frame cut after word 0
+by a reset, is never performed.
 
 5.3 Target node
 ---------------
 
-The target node answers each op as shown below, taking the first row that
+An idle frame (op 0) is never answered and passes with its status unchanged.
+The target node answers ops 1 to 3 as shown below, taking the first row that
 applies. Data passes unchanged except in a read result with status 1.
 
 .. list-table::
@@ -465,8 +469,10 @@ held. With the nominal clocks the acknowledge is seen at the second clk_ring
 edge after word 1, and a completed read is held as a result from the third. A
 read result frame whose word 0 reaches the node at edge W + n, where word 1 of
 the read was taken at edge W, therefore gets status 2 for n ≤ 3 and status 1
-for n ≥ 4. A held result is
-dropped when word 1 of the next accepted access passes, and by either reset.
+for n ≥ 4. After a write whose word 1 was taken at edge W, a frame whose word 0
+reaches the node at edge W + n gets status 2 for n ≤ 2 and is answered by the
+other rows of the table from n = 3. A held result is dropped when word 1 of the
+next accepted access passes, and by either reset.
 A read result after a write therefore gets status 3.
 
 6. Registers
@@ -552,7 +558,10 @@ ignored, and unused addresses read as 0.
 
 A write to CONTROL, TIMEOUT or TICK takes effect in the clk_core cycle after
 the core performs it. Headers already past the merge when a channel is
-disabled, and messages already open, are still completed and sent.
+disabled are still processed, and complete messages of the channel are still
+sent. Fragments that reach the merge after the disable are dropped as late,
+and a message that is still incomplete then leaves as a gap record of count 1
+after its timeout.
 
 6.2 STATUS bits
 ---------------
@@ -569,7 +578,9 @@ bit. The bits are listed below.
    * - [3:0]
      - A gap record of channel 0 to 3 leaves the egress port
    * - [7:4]
-     - Channel 0 to 3 resynchronises (not its first synchronisation)
+     - Channel 0 to 3 resynchronises to a header ahead of its window
+       (specification, section 4.5). The synchronisation after a core reset
+       or a disable does not set it.
    * - [8]
      - A fragment is dropped for want of a payload slot
    * - [9]
@@ -666,8 +677,12 @@ of the specification exclude the case, and an assertion in the RTL checks it.
    * - Merge
      - First headers of one unsynchronised channel on both lines
      - The header with the smaller sequence number synchronises the channel.
-       The other is classified against the new ``next_seq`` once the channel's
-       two-cycle hold after the synchronisation ends.
+       With equal numbers, headers of one fragment are a tie (rows above),
+       and of different fragments line A goes first, because nothing is
+       issued in the cycle in which the synchronisation is decided. A header
+       that neither synchronises the channel nor loses a tie is classified
+       against the new ``next_seq`` once the channel's two-cycle hold after
+       the synchronisation ends.
    * - Merge
      - Stored synchronisation of one line and a new header of the same
        channel at the head of the other line
@@ -675,7 +690,8 @@ of the specification exclude the case, and an assertion in the RTL checks it.
    * - Merge
      - Ahead headers of one channel with an empty window on both lines
      - The header with the smaller sequence number resynchronises the
-       channel.
+       channel. Equal numbers are arbitrated as for first headers of an
+       unsynchronised channel.
    * - Merge
      - Ahead header on one line and an in-window first copy of the same
        channel on the other
@@ -825,7 +841,8 @@ values. What each port shows is given below.
 
 After a core reset every channel is unsynchronised, all 128 payload slots are
 free, and no message is held. The first beat offered after the reset is taken in
-the first cycle in which ``tready`` is high and is processed like any other.
+the first cycle in which ``tready`` is high, as the first beat of a fragment,
+and its ``tuser`` is read as a header.
 
 8.3 Ring accesses across a reset
 --------------------------------

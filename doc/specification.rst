@@ -132,7 +132,10 @@ merge register or the C1 register. The first header of an enabled,
 unsynchronised channel synchronises it, which sets ``next_seq`` to the
 header's sequence number. When both lines offer a first header of one channel,
 the one with the smaller sequence number is used, so that the other is not made
-late.
+late. With equal numbers the lines are arbitrated as in section 4.6. Headers of
+one fragment are a tie, won by line A in revision 1.0 and by the last winner in
+revision 1.1 (section 14.1). Otherwise line A goes first, because nothing is
+issued in the cycle in which the synchronisation is decided.
 
 A synchronisation, and a resynchronisation (section 4.5), is decided in one
 cycle and stored for its line. In the next cycle the merge checks its
@@ -204,8 +207,9 @@ all of the following hold:
 ``channel_open`` counts every context of the channel that is not EMPTY: OPEN,
 GAP_FREEING, GAP_READY, and a retired context until its clear one cycle after
 the advance. When both lines hold ahead headers, the one with the smaller
-sequence number is used. Waiting for both lines keeps a slower line from losing
-a burst that it still delivers.
+sequence number is used, and equal numbers are arbitrated as at a
+synchronisation (section 4.2). Waiting for both lines keeps a slower line from
+losing a burst that it still delivers.
 
 The resynchronisation sets ``next_seq`` to the header's sequence number and
 posts one gap record for egress. The completion unit takes the first missing
@@ -914,14 +918,19 @@ and the counts include them.
      - 2 clk_ring cycles
      - Ring synchroniser and every gated ring register take the reset
    * - Both together
-     - ``rst_core_n``: 3 clk_ring plus 4 clk_core cycles (34.4 ns)
+     - ``rst_core_n``: 4 clk_ring plus 5 clk_core cycles (45.6 ns)
      - The ring node sees the core reset while it is itself in reset and
        clears its request, and the cleared toggle passes the core's
-       synchroniser and loads ``ack_toggle`` before the core leaves reset
+       synchroniser and loads ``ack_toggle`` before the core leaves reset.
+       The chain takes up to 3 clk_core cycles in the core synchroniser,
+       3 clk_ring cycles in the ring node's synchroniser of the core reset,
+       1 clk_ring cycle for the clear and 4 clk_core cycles for the toggle
+       synchroniser and the load of ``ack_toggle``, less the 2 clk_core
+       cycles by which the core synchroniser delays the end of the reset.
 
 Both pins have one minimum length, which covers the largest of these needs
-with a margin of one clk_ring cycle and four clk_core cycles: **4 clk_ring
-cycles plus 8 clk_core cycles**, 48.9 ns with the nominal clocks. It applies to
+with a margin of three clk_core cycles: **4 clk_ring cycles plus 8 clk_core
+cycles**, 48.9 ns with the nominal clocks. It applies to
 each pin alone and to both together. When both pins are low at once,
 ``rst_core_n`` must stay low for this time after the later of the two falls.
 At power-up both pins are applied together for at least this time, because only
