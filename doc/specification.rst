@@ -76,7 +76,7 @@ synchronisers are reached only through the wrappers ``rsm_bank``,
      - Input register, header checks, line buffer, bank write scheduling,
        landing, line stall timer
      - 16-beat line buffer, 16-entry fragment table, offer register and
-       2-entry header queue
+       5-entry header queue
    * - ``rsm_merge``
      - Classification, hold of headers ahead of the window,
        synchronisation, arbitration
@@ -575,15 +575,15 @@ built up as shown below.
 Cause                                              Beats
 =================================================  =====
 Verdict and write, cycles 2 to 6                   5
-One cycle lost to the other line at the merge      1
+Wait behind 4 headers of excess at the merge       4
 One cycle lost to a busy bank, or to line A        1
 Entries kept free behind ``tready``                2
-**Total**                                          **9**
+**Total**                                          **12**
 =================================================  =====
 
-Sixteen beats leave 7 spare. The fragment table also has 16 entries, one for
-each fragment from its header to its landing, and a line holds at most three
-headers for the merge, in the offer register and the 2-entry header queue.
+Sixteen beats leave 4 spare. The fragment table also has 16 entries, one for
+each fragment from its header to its landing, and a line holds at most six
+headers for the merge, in the offer register and the 5-entry header queue.
 ``tready`` is high only while the buffer, the fragment table and the header
 queue all have room. For one-beat fragments the header queue is the tighter
 limit (section 8.3).
@@ -609,15 +609,45 @@ the following hold:
 * every channel's headers stay within 16 messages of its ``next_seq``;
 * the messages open or waiting for egress fit in the 128 payload slots.
 
-The first bound is exceeded when both lines deliver distinct one-beat
-fragments at once, for example when the leading line loses a burst that the
-other line fills while the leading line goes on. The merge then alternates and
-each line is held to one header every two cycles, so its headers back up in
-the offer register and the header queue. A burst of 5 cycles stalls one line,
-and in longer bursts both lines stall in turn and run at half rate or better.
-Nothing is dropped, and the stall ends when the excess ends. Fragments of two or
-more beats cannot exceed the bound, since two lines then offer one header per
-cycle at most.
+Each cycle in which both lines offer a first copy leaves one header of excess,
+because the merge issues one header per cycle. The merge alternates while both
+lines have an issuable header, but the excess stays with the line that goes on.
+When the leading line loses a burst that the other line fills while the
+leading line goes on, the other line is served in every second cycle until its
+headers are gone. The leading line is then served once per cycle while it still
+receives one header per cycle, and the whole excess waits behind its offer
+register until its traffic pauses. A burst after which both lines go quiet
+splits the excess between them instead.
+
+A line must therefore hold 4 headers of excess and still take one header per
+cycle. A header enters the offer register or the header queue in cycle 1. The
+queue's room for it is judged before the pop of that cycle, which keeps the
+merge's take out of the header checks. The headers of a line at full rate with
+the whole excess are counted below.
+
+=================================================  =======
+Held in                                            Headers
+=================================================  =======
+Offer register, taken in this cycle                1
+Header queue, excess of the envelope               4
+Header queue, header entering while one leaves     1
+**Total**                                          **6**
+=================================================  =======
+
+The registered ``tready`` is judged on the queue as it stands after this
+cycle's push and pop, and it is high while the entry that the next header
+takes is free. With 4 headers of excess the queue holds 4 of its 5 entries at
+the end of each cycle, so ``tready`` stays high. A burst of 5 cycles can fill
+the queue of the line that goes on and stall it for a cycle, and in longer
+bursts both lines stall in turn and run at half rate or better. Nothing is
+dropped, and a stall ends when the excess is back within 4.
+
+The other limits of a line do not bind inside the envelope. A one-beat
+fragment holds its fragment table entry for 4 cycles on line A and 5 on
+line B, and each header of excess adds one, so a line uses at most 9 of the 16
+entries. Each header of excess also keeps one beat in the line buffer, which
+section 8.2 counts. Fragments of two or more beats cannot exceed the bound,
+since two lines then offer one header per cycle at most.
 
 When the second bound is broken, for example by a long message followed by
 short ones on its channel, the line with the ahead header stalls until the

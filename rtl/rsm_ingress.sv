@@ -64,7 +64,11 @@ module rsm_ingress
   localparam int POS_W    = $clog2(DEPTH);
   localparam int TAGS     = 2 ** TAG_W;
   localparam int BEAT_IDX = 5;
-  localparam int QUEUE    = 2;
+
+  // The queue holds the four headers of excess that the traffic envelope
+  // leaves behind the offer register, and one more, because a push needs its
+  // entry free before the pop of the same cycle.
+  localparam int QUEUE    = 5;
   localparam int QUEUE_W  = $clog2(QUEUE);
 
   typedef enum logic [1:0] {
@@ -82,6 +86,11 @@ module rsm_ingress
       first[e] = request[e] && !(|(request & ahead[e]));
     end
     return first;
+  endfunction
+
+  // Header queue entry after the given one
+  function automatic logic [QUEUE_W-1:0] next_entry(input logic [QUEUE_W-1:0] entry);
+    return (entry == QUEUE_W'(QUEUE - 1)) ? '0 : entry + QUEUE_W'(1);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -453,6 +462,7 @@ module rsm_ingress
   logic                         offer_load;
   logic                         offer_clk;
   logic                         queue_push;
+  logic                         queue_pop;
   header_t                      offer_header;
   logic [TAG_W-1:0]             offer_tag;
 
@@ -460,6 +470,7 @@ module rsm_ingress
   assign offer_from_queue = queue_valid[queue_read];
   assign offer_load       = offer_free && (offer_from_queue || allocate);
   assign queue_push       = allocate && !(offer_free && !offer_from_queue);
+  assign queue_pop        = offer_free && offer_from_queue;
 
   assign offer_header = offer_from_queue ? queue_header[queue_read] : in_header;
   assign offer_tag    = offer_from_queue ? queue_tag[queue_read] : alloc_ptr;
@@ -487,13 +498,13 @@ module rsm_ingress
       if (offer_free) begin
         hdr_valid <= offer_from_queue || allocate;
       end
-      if (offer_free && offer_from_queue) begin
+      if (queue_pop) begin
         queue_valid[queue_read] <= 1'b0;
-        queue_read              <= queue_read + QUEUE_W'(1);
+        queue_read              <= next_entry(queue_read);
       end
       if (queue_push) begin
         queue_valid[queue_write] <= 1'b1;
-        queue_write              <= queue_write + QUEUE_W'(1);
+        queue_write              <= next_entry(queue_write);
       end
     end
   end
@@ -904,14 +915,17 @@ module rsm_ingress
 
   assign tail_next        = tail + (POS_W + 1)'(store);
   assign alloc_next       = alloc_ptr + TAG_W'(allocate);
-  assign queue_write_next = queue_write + QUEUE_W'(queue_push);
+  assign queue_write_next = queue_push ? next_entry(queue_write) : queue_write;
 
-  // Ready promises room for the beat in the input register and one more,
-  // judged before this cycle's frees.
+  // Ready promises room in the line buffer for the beat in the input register
+  // and one more, and a free fragment table entry, judged before this cycle's
+  // frees. The header queue is judged after this cycle's pop. An occupied
+  // entry at the next write position is always the one at the read pointer,
+  // so a pop frees it.
   assign ready_next = (mode_next != MODE_PAD)
                    && ((tail_next - head_next) <= (POS_W + 1)'(DEPTH - 2))
                    && !frag_live[alloc_next]
-                   && !queue_valid[queue_write_next];
+                   && (!queue_valid[queue_write_next] || queue_pop);
 
   always_ff @(posedge own_clk) begin
     if (reset) begin
@@ -964,6 +978,8 @@ module rsm_ingress
   assert property (@(posedge clk) disable iff (reset) !(s_accept && in_valid && !in_consume));
   assert property (@(posedge clk) disable iff (reset) !(allocate && frag_live[alloc_ptr]));
   assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_room));
+  assert property (@(posedge clk) disable iff (reset)
+                   !(queue_pop && queue_valid[queue_write_next]) || (queue_read == queue_write_next));
   assert property (@(posedge clk) disable iff (reset) !verdict_valid || ((verdict_select & ~frag_live) == '0));
   assert property (@(posedge clk) disable iff (reset) (pick[0] & pick[1]) == '0);
   assert property (@(posedge clk) disable iff (reset) (store_here & buf_valid) == '0);

@@ -50,6 +50,15 @@ plusargs = ["+test=idle_first", "+test=stalled_landing", "+test=backlog_landing"
             "+test=gate_close_burst", "+test=idle_reset", "+test=ring_idle", "+test=idle_timeout"]
 
 # ----------------------------------------------------------------------------
+# Line ready inside the traffic envelope
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "rsm_envelope_tb"
+files    = ["tests/rsm_envelope_tb.sv"]
+plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+test=lossy_feed", "+test=five_burst"]
+
+# ----------------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------------
 

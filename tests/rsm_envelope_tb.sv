@@ -1,0 +1,1060 @@
+// ============================================================================
+// rsm_envelope_tb.sv    Line ready inside the traffic envelope
+// ============================================================================
+
+module rsm_envelope_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int LINES    = 2;
+  localparam int CHANNELS = 4;
+
+  localparam real RING_PERIOD_NS = 10.0;
+  localparam real RING_OFFSET_NS = 3.217;
+
+  // First copies may exceed one per cycle by this many, as in a burst of
+  // 4 cycles in which both lines offer one.
+  localparam int EXCESS_LIMIT = 4;
+
+  localparam int COPY_LEAD       = 8;
+  localparam int PLACED_SEGMENTS = 16;
+  localparam int PLACED_BEATS    = 240;
+  localparam int PLAIN_SEGMENTS  = 12;
+  localparam int PLAIN_BEATS     = 1500;
+  localparam int LOSS_PERCENT    = 5;
+  localparam int FILL_RUN        = 8;
+
+  // The lossy feed keeps every header within 12 messages of its channel's
+  // estimated next_seq, 3 inside the window of 16.
+  localparam int WINDOW_REACH    = 13;
+
+  localparam int JUDGE_ANY_DROP  = 0;
+  localparam int JUDGE_WAITING   = 1;
+  localparam int JUDGE_STALL     = 2;
+  localparam int JUDGE_NONE      = 3;
+
+  localparam int LONG_BURST      = 16;
+
+  typedef logic [127:0] beat_t;
+
+  // ==========================================================================
+  // Messages and offers
+  // ==========================================================================
+
+  // Every message of this bench is a single fragment
+  class message;
+    int          id;
+    int          channel;
+    logic [31:0] seq;
+    int          length;
+    beat_t       payload[$];
+    longint      first_header = -1;
+
+    function logic [56:0] header();
+      return {14'(length), 5'd1, 4'd0, seq, 2'(channel)};
+    endfunction
+  endclass
+
+  // One copy of a message on one line, from a given cycle
+  class offer;
+    message      owner;
+    longint      at;
+  endclass
+
+  class egress_record;
+    int          channel;
+    logic [31:0] seq;
+    bit          gap;
+    bit          error;
+    int          length;
+    logic [15:0] timestamp;
+    beat_t       beats[$];
+    logic [15:0] keep_last;
+    longint      first_valid;
+  endclass
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real    period_ns  = 1.111;
+  logic   clk_core   = 1'b0;
+  logic   clk_ring   = 1'b0;
+  logic   rst_core_n = 1'b0;
+  logic   rst_ring_n = 1'b0;
+  longint cycle      = 0;
+  string  test_name;
+  int     seed = 1;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns  = period_ns - high_ns;
+    forever begin
+      #(low_ns)  clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    #(RING_OFFSET_NS);
+    forever begin
+      clk_ring = 1'b1;
+      #(RING_PERIOD_NS / 2.0);
+      clk_ring = 1'b0;
+      #(RING_PERIOD_NS / 2.0);
+    end
+  end
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic         in_tvalid [LINES];
+  logic         in_tready [LINES];
+  logic [127:0] in_tdata  [LINES];
+  logic [15:0]  in_tkeep  [LINES];
+  logic         in_tlast  [LINES];
+  logic [56:0]  in_tuser  [LINES];
+
+  logic         out_tvalid;
+  logic         out_tready = 1'b1;
+  logic [127:0] out_tdata;
+  logic [15:0]  out_tkeep;
+  logic         out_tlast;
+  logic [65:0]  out_tuser;
+
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+  logic [15:0]  scan_out;
+
+  initial
+    for (int l = 0; l < LINES; l++) begin
+      in_tvalid[l] = 1'b0;
+      in_tdata[l]  = '0;
+      in_tkeep[l]  = '0;
+      in_tlast[l]  = 1'b0;
+      in_tuser[l]  = '0;
+    end
+
+  rsm dut (
+    .clk_core       (clk_core),
+    .clk_ring       (clk_ring),
+    .rst_core_n     (rst_core_n),
+    .rst_ring_n     (rst_ring_n),
+    .ina_tvalid     (in_tvalid[0]),
+    .ina_tready     (in_tready[0]),
+    .ina_tdata      (in_tdata[0]),
+    .ina_tkeep      (in_tkeep[0]),
+    .ina_tlast      (in_tlast[0]),
+    .ina_tuser      (in_tuser[0]),
+    .inb_tvalid     (in_tvalid[1]),
+    .inb_tready     (in_tready[1]),
+    .inb_tdata      (in_tdata[1]),
+    .inb_tkeep      (in_tkeep[1]),
+    .inb_tlast      (in_tlast[1]),
+    .inb_tuser      (in_tuser[1]),
+    .out_tvalid     (out_tvalid),
+    .out_tready     (out_tready),
+    .out_tdata      (out_tdata),
+    .out_tkeep      (out_tkeep),
+    .out_tlast      (out_tlast),
+    .out_tuser      (out_tuser),
+    .ring_in_valid  (1'b0),
+    .ring_in_data   (16'h0000),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (16'h0000),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  int           errors        = 0;
+  int           message_count = 0;
+
+  // line drivers
+  offer         line_queue   [LINES][$];
+  offer         line_current [LINES];
+  int           line_beat    [LINES];
+  longint       line_free    [LINES];
+
+  logic         next_valid [LINES];
+  logic [127:0] next_data  [LINES];
+  logic [15:0]  next_keep  [LINES];
+  logic         next_last  [LINES];
+  logic [56:0]  next_user  [LINES];
+
+  // stalls, drops and slips of the current event
+  bit           watching = 0;
+  longint       stall_cycles [LINES][$];
+  longint       drop_cycles  [LINES][$];
+  longint       first_take   [LINES];
+  longint       last_take    [LINES];
+  int           late_starts    = 0;
+  offer         event_offers[$];
+  int           stall_total    = 0;
+  int           drop_total     = 0;
+  int           stalled_events = 0;
+
+  // egress scoreboard
+  message       expected [CHANNELS][$];
+  logic [31:0]  feed     [CHANNELS];
+  egress_record out_record;
+  longint       out_first_valid = -1;
+  longint       egress_messages = 0;
+
+  int           core_high_edges = 0;
+  longint       release_cycle   = 0;
+
+  initial
+    for (int l = 0; l < LINES; l++) begin
+      next_valid[l] = 1'b0;
+      next_data[l]  = '0;
+      next_keep[l]  = '0;
+      next_last[l]  = 1'b0;
+      next_user[l]  = '0;
+      line_free[l]  = 0;
+    end
+
+  function automatic void fail(string text);
+    errors++;
+    $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, text);
+    if (errors >= 100) begin
+      $display("too many errors, stopping");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  function automatic string line_name(int l);
+    return l == 0 ? "A" : "B";
+  endfunction
+
+  // ==========================================================================
+  // Traffic
+  // ==========================================================================
+
+  function automatic beat_t random_beat();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  function automatic logic [15:0] keep_of(int length);
+    int bytes;
+    bytes = length % 16 == 0 ? 16 : length % 16;
+    return 16'((17'd1 << bytes) - 1);
+  endfunction
+
+  // New message of the channel's next sequence number, expected once
+  function automatic message new_message(int channel, int length);
+    message m;
+    m         = new();
+    m.id      = message_count++;
+    m.channel = channel;
+    m.seq     = feed[channel];
+    m.length  = length;
+    feed[channel]++;
+    repeat ((length + 15) / 16)
+      m.payload.push_back(random_beat());
+    expected[channel].push_back(m);
+    return m;
+  endfunction
+
+  function automatic message one_beat(int channel);
+    return new_message(channel, $urandom_range(16, 1));
+  endfunction
+
+  // Offer a copy of the message on a line from the given cycle
+  function automatic void schedule(int l, message m, longint at);
+    offer o;
+    if (at < line_free[l] || at <= cycle)
+      fail($sformatf("bench: offer on line %s at cycle %0d is past or overlaps the one before", line_name(l), at));
+    o       = new();
+    o.owner = m;
+    o.at    = at;
+    line_free[l] = at + m.payload.size();
+    line_queue[l].push_back(o);
+    event_offers.push_back(o);
+  endfunction
+
+  // Largest excess of first copies over one per cycle in the offers given,
+  // counted as a bucket that drains by one in every cycle. Copies of one
+  // message in one cycle count once, because the merge keeps only one.
+  function automatic int largest_excess(offer offers[$]);
+    longint first [int];
+    int     count [longint];
+    longint low;
+    longint high;
+    int     excess;
+    int     worst;
+    foreach (offers[i])
+      if (!first.exists(offers[i].owner.id) || offers[i].at < first[offers[i].owner.id])
+        first[offers[i].owner.id] = offers[i].at;
+    low  = -1;
+    high = -1;
+    foreach (first[id]) begin
+      if (!count.exists(first[id]))
+        count[first[id]] = 0;
+      count[first[id]]++;
+      if (low < 0 || first[id] < low)
+        low = first[id];
+      if (first[id] > high)
+        high = first[id];
+    end
+    excess = 0;
+    worst  = 0;
+    for (longint c = low; c <= high && low >= 0; c++) begin
+      excess += (count.exists(c) ? count[c] : 0) - 1;
+      if (excess < 0)
+        excess = 0;
+      if (excess > worst)
+        worst = excess;
+    end
+    return worst;
+  endfunction
+
+  // ==========================================================================
+  // Core-clock drivers
+  // ==========================================================================
+
+  // Filler for unused inputs comes from a generator of its own, so that the
+  // traffic drawn with $urandom does not depend on the design's timing.
+  logic [63:0] filler_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [63:0] filler();
+    filler_state ^= filler_state << 13;
+    filler_state ^= filler_state >> 7;
+    filler_state ^= filler_state << 17;
+    return filler_state;
+  endfunction
+
+  function automatic void drive_idle(int l);
+    next_valid[l] = 1'b0;
+    next_data[l]  = {filler(), filler()};
+    next_user[l]  = 57'(filler());
+    next_keep[l]  = 16'(filler());
+    next_last[l]  = 1'(filler());
+  endfunction
+
+  // The beat offered in the cycle before this edge is judged here. A beat
+  // that is not taken stays offered, and the rest of the line slips.
+  function automatic void drive_line(int l);
+    message m;
+    if (in_tvalid[l] && line_current[l] != null) begin
+      if (in_tready[l]) begin
+        m = line_current[l].owner;
+        if (line_beat[l] == 0 && (m.first_header < 0 || cycle < m.first_header))
+          m.first_header = cycle;
+        if (first_take[l] < 0)
+          first_take[l] = cycle - 1;
+        last_take[l] = cycle - 1;
+        line_beat[l]++;
+        if (line_beat[l] == m.payload.size())
+          line_current[l] = null;
+      end else
+        stall_cycles[l].push_back(cycle - 1);
+    end else if (watching && !in_tready[l])
+      drop_cycles[l].push_back(cycle - 1);
+
+    if (line_current[l] == null) begin
+      if (line_queue[l].size() == 0 || line_queue[l][0].at > cycle) begin
+        drive_idle(l);
+        return;
+      end
+      line_current[l] = line_queue[l].pop_front();
+      line_beat[l]    = 0;
+      if (line_current[l].at != cycle)
+        late_starts++;
+    end
+
+    m = line_current[l].owner;
+    next_valid[l] = 1'b1;
+    next_data[l]  = m.payload[line_beat[l]];
+    next_last[l]  = line_beat[l] == m.payload.size() - 1;
+    next_keep[l]  = next_last[l] ? keep_of(m.length) : 16'hffff;
+    next_user[l]  = line_beat[l] == 0 ? m.header() : 57'(filler());
+  endfunction
+
+  // ==========================================================================
+  // Egress scoreboard
+  // ==========================================================================
+
+  function automatic void check_record(egress_record r);
+    message e;
+    string  tag;
+    tag = $sformatf("egress ch %0d seq %0d", r.channel, r.seq);
+    if (r.gap)
+      tag = {tag, " gap"};
+    if (expected[r.channel].size() == 0) begin
+      fail($sformatf("%s: nothing expected on the channel", tag));
+      return;
+    end
+    e = expected[r.channel].pop_front();
+    if (r.seq != e.seq || r.gap) begin
+      fail($sformatf("%s: expected the message of seq %0d", tag, e.seq));
+      return;
+    end
+    if (r.error)
+      fail($sformatf("%s: error flag set", tag));
+
+    egress_messages++;
+    if (r.length != e.length || r.beats.size() != e.payload.size()) begin
+      fail($sformatf("%s: length %0d in %0d beats, expected %0d in %0d", tag, r.length, r.beats.size(), e.length,
+                     e.payload.size()));
+      return;
+    end
+    if (r.keep_last != keep_of(e.length))
+      fail($sformatf("%s: last tkeep %04h, expected %04h", tag, r.keep_last, keep_of(e.length)));
+    foreach (r.beats[b]) begin
+      beat_t mask;
+      mask = '1;
+      if (b == r.beats.size() - 1)
+        for (int i = 0; i < 16; i++)
+          if (!r.keep_last[i])
+            mask[8 * i +: 8] = 8'h00;
+      if ((r.beats[b] & mask) != (e.payload[b] & mask)) begin
+        fail($sformatf("%s: beat %0d of %0d is %032h, expected %032h", tag, b, r.beats.size(), r.beats[b],
+                       e.payload[b]));
+        break;
+      end
+    end
+
+    // The stamp counts from 0 two or three cycles after the first high edge
+    // of the pin, and is taken between the header and the first beat out.
+    begin
+      longint low;
+      longint high;
+      low  = e.first_header - release_cycle - 4;
+      high = r.first_valid - release_cycle;
+      if (e.first_header < 0 || longint'(16'(r.timestamp - 16'(low))) > high - low)
+        fail($sformatf("%s: timestamp %0d outside %0d to %0d", tag, r.timestamp, 16'(low), 16'(high)));
+    end
+  endfunction
+
+  function automatic void monitor_egress();
+    if (out_tvalid && out_first_valid < 0)
+      out_first_valid = cycle;
+    if (!(out_tvalid && out_tready))
+      return;
+
+    if (out_record == null) begin
+      out_record             = new();
+      out_record.error       = out_tuser[0];
+      out_record.gap         = out_tuser[1];
+      out_record.channel     = int'(out_tuser[3:2]);
+      out_record.seq         = out_tuser[35:4];
+      out_record.length      = int'(out_tuser[49:36]);
+      out_record.timestamp   = out_tuser[65:50];
+      out_record.first_valid = out_first_valid;
+    end else if (out_tuser != {out_record.timestamp, 14'(out_record.length), out_record.seq,
+                               2'(out_record.channel), out_record.gap, out_record.error})
+      fail($sformatf("ch %0d seq %0d: out_tuser changed within the message", out_record.channel, out_record.seq));
+    if (!out_tlast && out_tkeep != 16'hffff)
+      fail($sformatf("ch %0d seq %0d: partial tkeep before tlast", out_record.channel, out_record.seq));
+    out_record.beats.push_back(out_tdata);
+    out_first_valid = -1;
+    if (out_tlast) begin
+      out_record.keep_last = out_tkeep;
+      check_record(out_record);
+      out_record = null;
+    end else if (out_record.beats.size() > 32) begin
+      fail("egress message longer than one fragment");
+      out_record = null;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core-clock process
+  // ==========================================================================
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n)
+      core_high_edges = 0;
+    else
+      core_high_edges++;
+    if (rst_core_n && core_high_edges == 1)
+      release_cycle = cycle;
+
+    if (core_high_edges > 3)
+      monitor_egress();
+    for (int l = 0; l < LINES; l++)
+      drive_line(l);
+    cycle++;
+  end
+
+  // Inputs change 100 ps after the edge, clear of the gated flops that fire
+  // a delta after it.
+  always @(posedge clk_core) begin
+    #0.1;
+    for (int l = 0; l < LINES; l++) begin
+      in_tvalid[l] = next_valid[l];
+      in_tdata[l]  = next_data[l];
+      in_tkeep[l]  = next_keep[l];
+      in_tlast[l]  = next_last[l];
+      in_tuser[l]  = next_user[l];
+    end
+  end
+
+  // ==========================================================================
+  // Waits and events
+  // ==========================================================================
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  function automatic bit lines_idle();
+    for (int l = 0; l < LINES; l++)
+      if (line_queue[l].size() > 0 || line_current[l] != null || in_tvalid[l])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic int pending();
+    int n;
+    n = 0;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      n += expected[ch].size();
+    return n;
+  endfunction
+
+  task automatic wait_drained(input int limit = 20000);
+    for (int n = 0; !lines_idle() || pending() > 0 || out_record != null || out_tvalid; n++) begin
+      if (n == limit) begin
+        for (int ch = 0; ch < CHANNELS; ch++)
+          if (expected[ch].size() > 0)
+            $display("  ch %0d: %0d expected, next seq %0d", ch, expected[ch].size(), expected[ch][0].seq);
+        fail("the lines or egress did not drain");
+        for (int ch = 0; ch < CHANNELS; ch++)
+          expected[ch].delete();
+        return;
+      end
+      @(posedge clk_core);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic bring_up();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(2.0 * (4.0 * RING_PERIOD_NS + 8.0 * period_ns));
+    rst_ring_n = 1'b1;
+    #(7.3);
+    rst_core_n = 1'b1;
+    for (int n = 0; !(in_tready[0] && in_tready[1]); n++) begin
+      if (n == 20) begin
+        fail("the lines are not ready after the reset");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    wait_cycles(10);
+  endtask
+
+  function automatic void begin_event();
+    for (int l = 0; l < LINES; l++) begin
+      stall_cycles[l].delete();
+      drop_cycles[l].delete();
+      first_take[l] = -1;
+      last_take[l]  = -1;
+    end
+    late_starts = 0;
+    event_offers.delete();
+    watching    = 1;
+  endfunction
+
+  // Check the offers of an event against the envelope before it starts
+  function automatic int event_excess(string label, bit enforce);
+    int excess;
+    excess = largest_excess(event_offers);
+    if (enforce && excess > EXCESS_LIMIT)
+      fail($sformatf("bench: %s exceeds one first copy per cycle by %0d", label, excess));
+    return excess;
+  endfunction
+
+  function automatic string cycle_list(longint cycles[$], longint origin);
+    string text;
+    text = "";
+    foreach (cycles[i])
+      if (i < 12)
+        text = {text, $sformatf(" %0d (t%0s%0d)", cycles[i], cycles[i] < origin ? "-" : "+",
+                                cycles[i] < origin ? origin - cycles[i] : cycles[i] - origin)};
+    if (cycles.size() > 12)
+      text = {text, " ..."};
+    return text;
+  endfunction
+
+  // Drain, then report the cycles of the event in which a line's tready was
+  // low, with a beat offered (a stall) or without, relative to the event's
+  // reference cycle t. The judgement is one of the JUDGE values.
+  task automatic finish_event(input string label, input longint origin, input int judge);
+    int stalls;
+    int drops;
+    wait_drained();
+    watching = 0;
+    stalls   = 0;
+    drops    = 0;
+    for (int l = 0; l < LINES; l++) begin
+      string stall_text;
+      string drop_text;
+      stalls += stall_cycles[l].size();
+      drops  += drop_cycles[l].size();
+      stall_text = $sformatf("%s: line %s tready low with a beat offered in %0d cycles:%s", label, line_name(l),
+                             stall_cycles[l].size(), cycle_list(stall_cycles[l], origin));
+      drop_text  = $sformatf("%s: line %s tready low with no beat offered in %0d cycles:%s", label, line_name(l),
+                             drop_cycles[l].size(), cycle_list(drop_cycles[l], origin));
+      if (stall_cycles[l].size() > 0) begin
+        if (judge == JUDGE_STALL || judge == JUDGE_NONE)
+          $display("  %s", stall_text);
+        else
+          fail(stall_text);
+      end
+      if (drop_cycles[l].size() > 0) begin
+        if (judge == JUDGE_ANY_DROP)
+          fail(drop_text);
+        else
+          $display("  note: %s", drop_text);
+      end
+    end
+
+    if (judge == JUDGE_STALL && stalls == 0)
+      fail($sformatf("%s: no line stalled", label));
+    if (judge == JUDGE_NONE && stalls == 0 && drops == 0)
+      $display("  %s: tready high throughout", label);
+    if (judge == JUDGE_ANY_DROP || judge == JUDGE_WAITING) begin
+      stall_total += stalls;
+      drop_total  += drops;
+      if (stalls > 0 || (judge == JUDGE_ANY_DROP && drops > 0))
+        stalled_events++;
+      if (stalls == 0 && drops == 0)
+        $display("  %s: tready high throughout", label);
+      else if (stalls == 0 && judge == JUDGE_WAITING)
+        $display("  %s: no stall", label);
+    end
+    if (stalls == 0 && late_starts > 0)
+      fail($sformatf("bench: %s started %0d offers late with no stall", label, late_starts));
+    wait_cycles(10);
+  endtask
+
+  // One message on every channel, offered on both lines
+  task automatic synchronise();
+    longint at;
+    begin_event();
+    at = cycle + 4;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      message m;
+      m = new_message(ch, 20 + 50 * ch);
+      schedule(0, m, at);
+      schedule(1, m, at + ch);
+      at += m.payload.size() + 4;
+    end
+    finish_event("synchronisation", at, JUDGE_ANY_DROP);
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // Line A offers one-beat messages on channels 0 to 3 in turn and loses
+  // message M of channel 0 in cycle t, which line B offers in cycle t+D.
+  task automatic run_single_loss();
+    foreach (feed[ch])
+      feed[ch] = 32'hffffffc0 + 32'd5 * ch;
+    bring_up();
+    synchronise();
+    $display("case single_loss, D from 1 to 12");
+    for (int delay = 1; delay <= 12; delay++) begin
+      longint origin;
+      longint t;
+      string  label;
+      begin_event();
+      origin = cycle + 8;
+      t      = origin + CHANNELS * (8 + delay % 4);
+      for (longint at = origin; at < t + 40; at++) begin
+        message m;
+        m = one_beat(int'(at - origin) % CHANNELS);
+        if (at == t)
+          schedule(1, m, t + delay);
+        else
+          schedule(0, m, at);
+      end
+      label = $sformatf("single loss, D = %0d, t = %0d", delay, t);
+      void'(event_excess(label, 1));
+      finish_event(label, t, JUDGE_ANY_DROP);
+    end
+  endtask
+
+  // Line A offers one-beat messages without a loss, while line B adds k
+  // first copies in consecutive cycles from cycle t. The copies are either of
+  // messages that line A sends 8 cycles later, or of messages that line A
+  // skips. Line A stops 40 cycles after the copies, so that the excess
+  // drains before the next event.
+  task automatic run_extra_copies();
+    foreach (feed[ch])
+      feed[ch] = 32'd70000 * (ch + 1);
+    bring_up();
+    synchronise();
+    for (int skipped = 0; skipped < 2; skipped++) begin
+      $display("case extra_copies, copies of messages that line A %0s", skipped ? "skips" : "sends later");
+      for (int k = 1; k <= 4; k++) begin
+        message all[$];
+        longint origin;
+        longint t;
+        int     first;
+        string  label;
+        begin_event();
+        origin = cycle + 8;
+        t      = origin + 20 + k;
+        first  = int'(t - origin) + (skipped ? 0 : COPY_LEAD);
+        for (int i = 0; i < int'(t - origin) + 40 + k; i++)
+          all.push_back(one_beat(i % CHANNELS));
+        for (int j = 0; j < k; j++)
+          schedule(1, all[first + j], t + j);
+        for (int i = 0, at = 0; i < all.size(); i++)
+          if (!skipped || i < first || i >= first + k) begin
+            schedule(0, all[i], origin + at);
+            at++;
+          end
+        label = $sformatf("extra copies, k = %0d, t = %0d", k, t);
+        void'(event_excess(label, 1));
+        finish_event(label, t, JUDGE_ANY_DROP);
+      end
+    end
+  endtask
+
+  // Both lines offer distinct one-beat first copies in n consecutive cycles
+  // from cycle t. In mixes 0 to 3 both lines then go quiet, and the lines
+  // alternate in sequence order (0), line A carries channels 0 and 1 and
+  // line B channels 2 and 3 (1), line B carries the older half (2), or
+  // line A runs alone for 24 cycles before (3). In mix 4 line A goes on
+  // alone for 24 cycles after the burst. In mix 5 line A runs alone, loses
+  // n messages in a row from cycle t-6 and goes on, and line B offers the
+  // lost messages from cycle t.
+  localparam int MIXES = 6;
+
+  task automatic burst(input int n, input int mix, input int judge);
+    message all[$];
+    longint origin;
+    longint t;
+    int     excess;
+    string  label;
+    begin_event();
+    origin = cycle + 8;
+    t      = origin + (mix == 3 || mix == 5 ? 24 : 0);
+    if (mix == 5) begin
+      for (int i = 0; i < 48 + n; i++)
+        all.push_back(one_beat(i % CHANNELS));
+      for (int i = 0; i < 48 + n; i++)
+        if (i < 18 || i >= 18 + n)
+          schedule(0, all[i], origin + i);
+      for (int i = 0; i < n; i++)
+        schedule(1, all[18 + i], t + i);
+    end else begin
+      for (longint at = origin; at < t; at++)
+        schedule(0, one_beat(int'(at - origin) % CHANNELS), at);
+      for (int i = 0; i < 2 * n; i++)
+        all.push_back(one_beat(mix == 1 ? (i % 2 == 0 ? i / 2 % 2 : 2 + i / 2 % 2) : (i + mix) % CHANNELS));
+      for (int i = 0; i < n; i++)
+        if (mix == 2) begin
+          schedule(1, all[i], t + i);
+          schedule(0, all[n + i], t + i);
+        end else begin
+          schedule(0, all[2 * i], t + i);
+          schedule(1, all[2 * i + 1], t + i);
+        end
+      if (mix == 4)
+        for (int i = 0; i < 24; i++)
+          schedule(0, one_beat((2 * n + mix + i) % CHANNELS), t + n + i);
+    end
+    label  = $sformatf("burst of %0d, mix %0d, t = %0d", n, mix, t);
+    excess = event_excess(label, judge == JUDGE_ANY_DROP || judge == JUDGE_WAITING);
+    if (excess != n)
+      fail($sformatf("bench: %s counted an excess of %0d", label, excess));
+    finish_event(label, t, judge);
+  endtask
+
+  task automatic run_both_burst();
+    foreach (feed[ch])
+      feed[ch] = 32'h7fffffe0 + 32'd3 * ch;
+    bring_up();
+    synchronise();
+    $display("case both_burst, bursts of 3 and 4 cycles");
+    for (int n = 3; n <= 4; n++)
+      for (int mix = 0; mix < MIXES; mix++)
+        burst(n, mix, JUDGE_ANY_DROP);
+  endtask
+
+  // Outside the envelope, where a stall is due: a burst of 5 cycles while
+  // line A goes on, as in the case that the specification names, and a
+  // burst of 16 cycles, in which both lines stall and run at half rate or
+  // better. This shows that the counts of the other runs see a stall. A
+  // burst of 5 cycles followed by a quiet line is reported only.
+  task automatic run_five_burst();
+    longint origin;
+    string  label;
+    foreach (feed[ch])
+      feed[ch] = 32'd900 * ch;
+    bring_up();
+    synchronise();
+    $display("case five_burst, bursts of 5 cycles");
+    for (int mix = 0; mix < MIXES; mix++)
+      burst(5, mix, mix >= 4 ? JUDGE_STALL : JUDGE_NONE);
+
+    $display("case five_burst, burst of %0d cycles", LONG_BURST);
+    begin_event();
+    origin = cycle + 8;
+    for (int i = 0; i < LONG_BURST; i++)
+      for (int l = 0; l < LINES; l++)
+        schedule(l, one_beat((2 * i + l) % CHANNELS), origin + i);
+    label = $sformatf("burst of %0d, t = %0d", LONG_BURST, origin);
+    if (event_excess(label, 0) != LONG_BURST)
+      fail($sformatf("bench: %s counted another excess", label));
+    finish_event(label, origin, JUDGE_STALL);
+    for (int l = 0; l < LINES; l++) begin
+      $display("  line %s took its %0d beats in %0d cycles", line_name(l), LONG_BURST,
+               last_take[l] - first_take[l] + 1);
+      if (stall_cycles[l].size() == 0)
+        fail($sformatf("%s: line %s did not stall", label, line_name(l)));
+      if (first_take[l] < 0 || last_take[l] - first_take[l] + 1 > 2 * LONG_BURST)
+        fail($sformatf("%s: line %s ran below half rate", label, line_name(l)));
+    end
+  endtask
+
+  // Estimated cycle by which each message has left egress. A message lands
+  // 6 cycles after the last beat of its first copy, and not before the older
+  // messages of its channel, and egress sends one beat per cycle in landing
+  // order.
+  function automatic void estimate_egress(message all[$], longint first_at[$], output longint done[$]);
+    longint ready[$];
+    int     order[$];
+    longint channel_ready [CHANNELS];
+    longint free_at;
+    done.delete();
+    foreach (channel_ready[ch])
+      channel_ready[ch] = 0;
+    foreach (all[i]) begin
+      longint r;
+      int     k;
+      r = first_at[i] + all[i].payload.size() + 6;
+      if (r < channel_ready[all[i].channel])
+        r = channel_ready[all[i].channel];
+      channel_ready[all[i].channel] = r;
+      ready.push_back(r);
+      done.push_back(0);
+      for (k = order.size(); k > 0 && ready[order[k - 1]] > r; k--);
+      order.insert(k, i);
+    end
+    free_at = 0;
+    foreach (order[k]) begin
+      int i;
+      i       = order[k];
+      free_at = (ready[i] > free_at ? ready[i] : free_at) + all[i].payload.size();
+      done[i] = free_at;
+    end
+  endfunction
+
+  // Both bounds of the envelope for one segment of the lossy feed. Channels
+  // take turns, so the message WINDOW_REACH back on its channel lies
+  // WINDOW_REACH * CHANNELS back in the segment.
+  function automatic bit segment_inside(message all[$], longint at[$], bit lost[$], int skew);
+    offer   trial[$];
+    longint first_at[$];
+    longint done[$];
+    foreach (all[i]) begin
+      offer o;
+      o       = new();
+      o.owner = all[i];
+      o.at    = lost[i] ? at[i] + skew : at[i];
+      trial.push_back(o);
+      first_at.push_back(o.at);
+    end
+    if (largest_excess(trial) > EXCESS_LIMIT)
+      return 0;
+    estimate_egress(all, first_at, done);
+    for (int i = WINDOW_REACH * CHANNELS; i < all.size(); i++)
+      if (done[i - WINDOW_REACH * CHANNELS] + 2 > first_at[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // One segment of the A/B feed. The leading line sends the segment back to
+  // back and loses 5% of it, and the other line sends all of it 'skew'
+  // cycles later. In a placed segment most messages come in runs of
+  // one-beat messages, and three losses in four are placed so that the fill
+  // meets such a run on the leading line. A plain segment has lengths of 1
+  // to 512 bytes and losses anywhere.
+  task automatic lossy_segment(input int segment, input bit placed, input int skew, input int target,
+                               inout int lost_total, inout int message_total, inout int refused_total);
+    message all[$];
+    longint at[$];
+    bit     short[$];
+    bit     lost[$];
+    longint origin;
+    int     leader;
+    int     beats;
+    int     channel;
+    int     goal;
+    int     losses;
+    int     excess;
+    string  label;
+    begin_event();
+    origin  = cycle + 8;
+    leader  = segment % 2;
+    beats   = 0;
+    channel = 0;
+
+    // messages
+    while (beats < target) begin
+      bit run;
+      int group;
+      run   = placed && $urandom_range(1, 0);
+      group = run ? $urandom_range(40, FILL_RUN) : placed ? $urandom_range(3, 1) : 1;
+      repeat (group) begin
+        message m;
+        m = run ? one_beat(channel) : new_message(channel, $urandom_range(512, placed ? 17 : 1));
+        channel = (channel + 1) % CHANNELS;
+        all.push_back(m);
+        at.push_back(origin + beats);
+        short.push_back(run);
+        lost.push_back(0);
+        beats += m.payload.size();
+      end
+    end
+
+    // losses
+    goal   = (all.size() * LOSS_PERCENT + 50) / 100;
+    losses = 0;
+    for (int attempt = 0; losses < goal && attempt < 200 * goal; attempt++) begin
+      int index;
+      index = $urandom_range(all.size() - 1, 0);
+      if (lost[index])
+        continue;
+      if (placed && losses < (3 * goal + 3) / 4) begin
+        int fill;
+        bit meets;
+        fill  = -1;
+        meets = 0;
+        foreach (at[i])
+          if (at[i] == at[index] + skew)
+            fill = i;
+        if (fill >= 0 && fill + FILL_RUN <= all.size()) begin
+          meets = 1;
+          for (int i = fill; i < fill + FILL_RUN; i++)
+            meets &= short[i];
+        end
+        if (!meets)
+          continue;
+      end
+      lost[index] = 1;
+      if (!segment_inside(all, at, lost, skew)) begin
+        lost[index] = 0;
+        refused_total++;
+        continue;
+      end
+      losses++;
+    end
+    lost_total    += losses;
+    message_total += all.size();
+
+    foreach (all[i]) begin
+      if (!lost[i])
+        schedule(leader, all[i], at[i]);
+      schedule(1 - leader, all[i], at[i] + skew);
+    end
+    label  = $sformatf("segment %0d, %0s, line %s leads by %0d, %0d of %0d lost", segment,
+                       placed ? "placed" : "plain", line_name(leader), skew, losses, all.size());
+    if (!segment_inside(all, at, lost, skew))
+      fail($sformatf("bench: %s lies outside the envelope", label));
+    excess = event_excess(label, 1);
+    label  = $sformatf("%s, excess %0d, t = %0d", label, excess, origin);
+    finish_event(label, origin, JUDGE_WAITING);
+  endtask
+
+  task automatic run_lossy_feed();
+    int     skews [PLACED_SEGMENTS];
+    int     lost_total    = 0;
+    int     message_total = 0;
+    int     refused_total = 0;
+    longint start;
+    foreach (skews[s])
+      skews[s] = 2 * s;
+    skews.shuffle();
+    foreach (feed[ch])
+      feed[ch] = 32'd123456 * (ch + 1);
+    bring_up();
+    synchronise();
+    start = cycle;
+    $display("case lossy_feed, %0d placed segments of %0d beats and %0d plain ones of %0d", PLACED_SEGMENTS,
+             PLACED_BEATS, PLAIN_SEGMENTS, PLAIN_BEATS);
+    for (int segment = 0; segment < PLACED_SEGMENTS + PLAIN_SEGMENTS; segment++)
+      if (segment < PLACED_SEGMENTS)
+        lossy_segment(segment, 1, skews[segment], PLACED_BEATS, lost_total, message_total, refused_total);
+      else
+        lossy_segment(segment, 0, $urandom_range(30, 0), PLAIN_BEATS, lost_total, message_total, refused_total);
+    $display("  %0d of %0d messages lost on the leading line in %0d cycles, %0d losses refused outside the envelope",
+             lost_total, message_total, cycle - start, refused_total);
+  endtask
+
+  // ==========================================================================
+  // Top
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "single_loss";
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, clk_core %0.3f ns, clk_ring %0.3f ns", test_name, period_ns, RING_PERIOD_NS);
+
+    case (test_name)
+      "single_loss":  run_single_loss();
+      "extra_copies": run_extra_copies();
+      "both_burst":   run_both_burst();
+      "lossy_feed":   run_lossy_feed();
+      "five_burst":   run_five_burst();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_drained();
+    if (pending() > 0)
+      fail($sformatf("%0d messages never left egress", pending()));
+    $display("%0d cycles, %0d messages checked at egress", cycle, egress_messages);
+    $display("tready low with a beat offered in %0d cycles, and with none in %0d, in %0d failed events", stall_total,
+             drop_total, stalled_events);
+    if (errors > 0) begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end else if (egress_messages == 0)
+      $display("BENCH FAIL");
+    else
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    #(100_000.0);
+    fail("watchdog: the run did not finish within 100 us");
+    for (int l = 0; l < LINES; l++)
+      $display("  line %s: %0d offers queued, tvalid %0d tready %0d", line_name(l), line_queue[l].size(),
+               in_tvalid[l], in_tready[l]);
+    $display("  egress: tvalid %0d, %0d messages expected", out_tvalid, pending());
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
