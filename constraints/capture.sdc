@@ -18,9 +18,12 @@ set_clock_uncertainty -hold  8.0   [get_clocks clk_ring]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Capture mode: test_mode high, scan_en low
+# Capture mode: test_mode high
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
+
+# scan_en is left free, so that its fall from shift to capture and its rise after the capture edge are
+# timed within a test period to the SE pins of the scan flops and the SE and ENA pins of the clock gates.
+# It is an input of clk_core, so chain 15's clk_ring flops take it across the handshake's bound.
 
 source constraints/common.sdc
 

@@ -64,8 +64,8 @@ set_input_delay  {*}$core_clock -max 500.0  $test_inputs
 set_input_delay  {*}$core_clock -min 0.0    $test_inputs
 
 # With scan_en left free for the layout flow, its paths to the scan flops and clock gates would be timed
-# for setup against the function clock. scan_en changes only in the test modes, whose own SDCs time it at
-# 10 ns, so the flow keeps only its hold check, which the shift mode needs.
+# for setup against the function clock. scan_en changes only in the test modes, and the capture mode times
+# it against the 10 ns test clocks, so the flow keeps only its hold check, which matches capture's.
 if {[info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
   set_false_path -setup -from [get_ports scan_en]
 }

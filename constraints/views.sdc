@@ -12,3 +12,9 @@ source constraints/func.sdc
 
 rename set_driving_cell {}
 rename set_driving_cell_of_sta set_driving_cell
+
+# With scan_en held low, the kit's ICG passes no rising edge in OpenSTA where ENA is !scan_en, so the
+# registers below every rsm_clock_open would get no arcs (out_tvalid and out_tlast among them). The case is
+# released as in the clock tree check, and scan_en is cut from the model, which describes the function mode.
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

@@ -93,6 +93,10 @@ of odd length delivers the pattern inverted. Every clock gate passes the clock
 while ``scan_en`` is high. Spare flops are on the chains, so a respin that
 uses one changes the chain's contents but not its length.
 
+The capture mode times ``scan_en`` as a ``clk_core`` input with the scan
+budget of section 3, so its change between shift and capture must reach the
+block within 45% of the test period.
+
 8. Spare cells
 ==============
 
@@ -160,13 +164,22 @@ reads the function constraints through ``constraints/views.sdc``. That file
 reads ``func.sdc`` with ``set_driving_cell`` turned off, since the model
 generator would otherwise add the delay of the BUFx2 that drives every input,
 the clock ports included, to each arc. The chip's own drivers are timed
-against the pin capacitances of the model instead. The models include the
-block's 5% derate and the 10% derate of the typical-only macros. ASAP7 has one
-set of extraction rules, so the three SPEF files carry the same values.
+against the pin capacitances of the model instead. With ``scan_en`` held low
+as ``func.sdc`` holds it, OpenSTA passes no rising edge through the always-open
+cells, and the registers below them (``out_tvalid`` and ``out_tlast`` among
+them) would get no arcs. The file therefore releases the case on ``scan_en``
+and cuts the pin from the model by a false path. The models include the block's 5% derate and the 10%
+derate of the typical-only macros. ASAP7 has one set of extraction rules, so
+the three SPEF files carry the same values.
 
-``make views`` loads each model in OpenSTA and stops unless the nominal supply
-rises and the clock-to-output of every output falls from slow to typical to
-fast. ``lib/clock_to_output.txt`` lists these delays at the 4 fF port load.
+``make views`` loads each model in OpenSTA and compares its pins with the
+ports of the final netlist. It stops unless, at every corner, each output has
+a clock-to-output arc and each input has setup and hold arcs, with three
+exceptions. The resets need a setup arc only, ``test_mode`` and ``scan_en``
+must have no arc, and the clocks and the unread ``tkeep`` inputs need none. It
+also stops unless the nominal supply rises and the clock-to-output of every
+output falls from slow to typical to fast. ``lib/clock_to_output.txt`` lists
+these delays at the 4 fF port load.
 
 The mode constraints are read from the block's root, because they source
 ``common.sdc`` and the sign-off tool's clock arrival helper. The copies in
@@ -231,9 +244,9 @@ while one of them is in reset. In the shift and capture modes ``test_mode``
 bypasses the synchronisers, and the tester drives both resets as ordinary
 inputs of the 10 ns test clocks.
 
-The models describe the function mode only, with ``test_mode`` and ``scan_en``
-held low, so they carry no arcs from those two pins. The chip times the shift
-and capture modes flat, with the netlist, the SPEF and the block's
+The models describe the function mode only, in which ``test_mode`` and
+``scan_en`` are low, so they carry no arcs from those two pins. The chip times
+the shift and capture modes flat, with the netlist, the SPEF and the block's
 ``shift.sdc`` and ``capture.sdc``. The power report covers one copy, and the
 chip's package budget counts eight.
 

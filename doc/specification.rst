@@ -708,11 +708,15 @@ clk_ring    10 ns         300 ps        10 ns, 300 ps  asynchronous to clk_core
 ==========  ============  ============  =============  ========================
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``shift`` (1, 1)
-and ``capture`` (1, 0), each with its own constraints. The only paths between
-the clocks are those of the ring handshake and the core reset. The two toggles
-cross through ``rsm_sync``, the address, data and read data are held stable
-while the toggle that qualifies them crosses, and the core reset reaches the
-ring node through an ``rsm_sync``.
+and ``capture`` (1, 0), each with its own constraints. The capture mode does
+not hold ``scan_en`` but times it as a ``clk_core`` input with the scan
+budget, because its change between shift and capture must reach the scan
+flops and the clock gates within one test period. At the clk_ring flops it is
+bounded to one period, as the ring handshake is. Otherwise the only paths
+between the clocks are those of the ring handshake and the core reset. The two
+toggles cross through ``rsm_sync``, the address, data and read data are held
+stable while the toggle that qualifies them crosses, and the core reset reaches
+the ring node through an ``rsm_sync``.
 
 The clk_core tree is driven from the south-centre pin and its clock gates
 stand in two levels. The root reaches only the first level: the unit gates of

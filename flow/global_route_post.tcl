@@ -154,17 +154,21 @@ report_step "hold" func
 # the test-mode reset bypass, which they make a hold false path. Each test mode's file is read over the
 # function mode's, which keeps clocks and port delays by name, and the reset pins lose the function mode's
 # exceptions. The function mode is read again afterwards.
+#
+# With SE or ENA held at 1 the kit's ICG passes no rising edge in OpenSTA, so shift's scan_en at 1 would
+# leave every clk_core register unclocked. The case on scan_en is released as in the clock tree check,
+# and each pass repairs the shift and capture paths together.
 set ::clock_tree_built 1
 foreach sdc $::env(RSM_TEST_SDC_FILES) {
   set mode [file rootname [file tail $sdc]]
   source $sdc
+  unset_case_analysis [get_ports scan_en]
   remove_exceptions_from [get_ports {rst_core_n rst_ring_n}]
   set_propagated_clock [all_clocks]
   report_step "test" $mode min
   repair_timing -hold -hold_margin $hold_margin_ps -verbose
   report_step "hold" $mode min
 }
-unset_case_analysis [get_ports scan_en]
 source $::env(RSM_SDC_FILE)
 set_propagated_clock [all_clocks]
 

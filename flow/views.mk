@@ -77,7 +77,7 @@ $(VIEWS_OUT)/lib/rsm_%.lib $(VIEWS_OUT)/spef/rsm_%.spef: $(VIEWS_ODB) scripts/vi
 	  $(OPENROAD) -no_init -no_splash -threads 1 -exit scripts/views/corner.tcl > $(VIEWS_OUT)/logs/corner_$*.log 2>&1 \
 	  || { tail -20 $(VIEWS_OUT)/logs/corner_$*.log; exit 1; }
 
-$(VIEWS_OUT)/lib/clock_to_output.txt: $(VIEWS_LIBS) scripts/views/liberty_check.tcl
+$(VIEWS_OUT)/lib/clock_to_output.txt: $(VIEWS_LIBS) $(VIEWS_OUT)/netlist/rsm.v scripts/views/liberty_check.tcl
 	$(VIEWS_ENV) $(STA) -no_init -no_splash -exit scripts/views/liberty_check.tcl
 
 # ----------------------------------------------------------------------------

@@ -1,11 +1,29 @@
 # ============================================================================
-# liberty_check.tcl    Loading and corner order of the rsm models
+# liberty_check.tcl    Arcs and corner order of the rsm models
 # ============================================================================
 
 set out     $::env(VIEWS_OUT)
 set corners $::env(VIEWS_CORNERS)
+set netlist $out/netlist/rsm.v
 set report  $out/lib/clock_to_output.txt
 set load_ff 4.0
+
+# Arcs that each port must have in the function mode, by the first pattern that matches. Every other input
+# needs setup and hold against its clock, and every output a clock-to-output arc. The resets are bounded
+# by a maximum delay and have no hold check. The test pins must have no arc at all.
+set port_kinds {
+  clk_core     clock
+  clk_ring     clock
+  ina_tkeep*   unread
+  inb_tkeep*   unread
+  rst_core_n   reset
+  rst_ring_n   reset
+  test_mode    test
+  scan_en      test
+}
+
+# The model also lists the supply pins, which the netlist leaves out
+set supply_pins {VDD VSS}
 
 set failures 0
 
@@ -15,6 +33,34 @@ proc result {name passed figure} {
     incr failures
   }
   puts [format "%-6s %-22s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $figure]
+}
+
+# Ports of module rsm in the netlist, one name per bit: {name direction}
+proc netlist_ports {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -indices {(?:^|\n)module\s+rsm\s*\(} $text start]} {
+    error "$file has no module rsm"
+  }
+  set body [string range $text [lindex $start 1] end]
+  set body [string range $body 0 [string first "endmodule" $body]]
+  set ports {}
+  foreach statement [split $body ";"] {
+    if {![regexp {^\s*(input|output|inout)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.*)$} $statement -> direction range high low names]} {
+      continue
+    }
+    foreach name [split [string map {" " "" "\n" ""} $names] ,] {
+      if {$range eq ""} {
+        lappend ports [list $name $direction]
+        continue
+      }
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        lappend ports [list "$name\[$bit\]" $direction]
+      }
+    }
+  }
+  return $ports
 }
 
 # Delay of a table at one load, by the straight line through the two nearest indices
@@ -31,8 +77,10 @@ proc delay_at {index values load} {
   expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
 }
 
-# Clock-to-output of each output pin at one load, the later of rise and fall: {pin {clock delay}}
-proc clock_to_output {file load} {
+# Arc types of each pin, and the clock-to-output of each output at one load, the later of rise and fall:
+# {types {pin {type ...}} delays {pin {clock delay}}}
+proc model_arcs {file load} {
+  set types [dict create]
   set found [dict create]
   set pin ""
   set type ""
@@ -42,12 +90,16 @@ proc clock_to_output {file load} {
   set channel [open $file]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      dict lappend types $pin
       set type ""
     } elseif {[regexp {^\s*timing\(\)} $line]} {
       set type ""
       set related ""
     } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+      if {$pin ne ""} {
+        dict lappend types $pin $type
+      }
     } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
     } elseif {[regexp {index_1\("([^"]+)"\)} $line -> numbers]} {
       set index [split [string map {" " ""} $numbers] ,]
@@ -60,8 +112,45 @@ proc clock_to_output {file load} {
     }
   }
   close $channel
-  return $found
+  return [dict create types $types delays $found]
 }
+
+proc port_kind {name direction} {
+  foreach {pattern kind} $::port_kinds {
+    if {[string match $pattern $name]} {
+      return $kind
+    }
+  }
+  return [expr {$direction eq "output" ? "output" : "input"}]
+}
+
+# What a port lacks of its kind's arcs, or every arc that a test pin has
+proc missing_arcs {kind arcs} {
+  switch $kind {
+    output  { set needed {rising_edge} }
+    input   { set needed {setup_rising hold_rising} }
+    reset   { set needed {setup_rising} }
+    test    { return [expr {[llength $arcs] ? "arcs [lsort -unique $arcs]" : ""}] }
+    default { return "" }
+  }
+  set missing [lmap type $needed { if {$type in $arcs} { continue } else { set type } }]
+  return [expr {[llength $missing] ? "no $missing arc" : ""}]
+}
+
+# ----------------------------------------------------------------------------
+# Ports of the block
+# ----------------------------------------------------------------------------
+
+set message ""
+if {[catch {netlist_ports $netlist} ports]} {
+  set message $ports
+  set ports {}
+}
+set outputs [lsort -dictionary [lmap port $ports { if {[lindex $port 1] eq "output"} { lindex $port 0 } else { continue } }]]
+if {$message eq ""} {
+  set message "[llength $ports] ports in $netlist, [llength $outputs] of them outputs"
+}
+result ports [expr {[llength $ports] > 0}] $message
 
 # ----------------------------------------------------------------------------
 # Each model in OpenSTA
@@ -89,9 +178,34 @@ foreach corner $corners {
   regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature
   dict set conditions $corner "$voltage V, $temperature C"
 
-  dict set delays $corner [clock_to_output $file $load_ff]
-  result outputs/$corner [expr {[dict size [dict get $delays $corner]] > 0}] \
-    "[dict size [dict get $delays $corner]] outputs with a clock-to-output arc"
+  set model [model_arcs $file $load_ff]
+  dict set delays $corner [dict get $model delays]
+  set types [dict get $model types]
+
+  # Every port of the netlist with the arcs of its kind, and no pin that the netlist lacks
+  set misses {}
+  foreach port $ports {
+    lassign $port name direction
+    if {![dict exists $types $name]} {
+      lappend misses "$name is not in the model"
+      continue
+    }
+    set miss [missing_arcs [port_kind $name $direction] [dict get $types $name]]
+    if {$miss ne ""} {
+      lappend misses "$name: $miss"
+    }
+  }
+  set names [lmap port $ports { lindex $port 0 }]
+  foreach pin [dict keys $types] {
+    if {$pin ni $names && $pin ni $supply_pins} {
+      lappend misses "$pin is not in the netlist"
+    }
+  }
+  result arcs/$corner [expr {[llength $ports] > 0 && ![llength $misses]}] \
+    "[llength $ports] ports, arcs missing: [llength $misses]"
+  foreach miss [lrange $misses 0 9] {
+    puts "       $miss"
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -101,13 +215,13 @@ foreach corner $corners {
 set order [lmap corner {slow typical fast} { if {[dict exists $delays $corner]} { set corner } else { continue } }]
 if {[llength $order] < 2 || [lindex $order 0] ne "slow" || [lindex $order end] ne "fast"} {
   result order 0 "a slow and a fast model are needed, found [dict keys $delays]"
+} elseif {![llength $outputs]} {
+  result order 0 "no outputs in the netlist"
 } else {
   set voltages [lmap corner $order { lindex [dict get $conditions $corner] 0 }]
   result conditions [expr {$voltages eq [lsort -real -unique $voltages]}] \
     "nominal supply [join $voltages { V, }] V from [join $order { to }]"
 
-  set slow [dict get $delays slow]
-  set outputs [lsort -dictionary [dict keys $slow]]
   set misses {}
   foreach pin $outputs {
     set previous ""
@@ -123,11 +237,6 @@ if {[llength $order] < 2 || [lindex $order 0] ne "slow" || [lindex $order end] n
       set previous $delay
     }
   }
-  foreach corner $order {
-    if {[dict size [dict get $delays $corner]] != [llength $outputs]} {
-      lappend misses "[dict size [dict get $delays $corner]] outputs at $corner, [llength $outputs] at slow"
-    }
-  }
   result order [expr {![llength $misses]}] \
     "[llength $outputs] outputs faster at each corner from [join $order { to }]; [llength $misses] not"
   foreach miss [lrange $misses 0 9] {
@@ -138,6 +247,9 @@ if {[llength $order] < 2 || [lindex $order 0] ne "slow" || [lindex $order end] n
   puts $channel [format "%-20s %-10s %s" "Output" "Clock" [join [lmap corner $order { format %10s $corner }] " "]]
   foreach corner $order {
     set values [lmap entry [dict values [dict get $delays $corner]] { lindex $entry 1 }]
+    if {![llength $values]} {
+      set values 0
+    }
     lappend smallest [format %10.1f [tcl::mathfunc::min {*}$values]]
     lappend largest  [format %10.1f [tcl::mathfunc::max {*}$values]]
   }
@@ -151,7 +263,8 @@ if {[llength $order] < 2 || [lindex $order 0] ne "slow" || [lindex $order end] n
         format %10s -
       }
     }]
-    puts $channel [format "%-20s %-10s %s" $pin [lindex [dict get $slow $pin] 0] [join $columns " "]]
+    set clock [expr {[dict exists $delays slow $pin] ? [lindex [dict get $delays slow $pin] 0] : "-"}]
+    puts $channel [format "%-20s %-10s %s" $pin $clock [join $columns " "]]
   }
   close $channel
 
