@@ -418,10 +418,11 @@ after it arrives. Every node forwards every frame with hop decreased by one,
 modulo 16. The node that receives a frame with hop 0 is its target and acts on
 it. The controller sends hop n to reach the n-th node after it (counting from
 0), so a chain holds at most 16 nodes, and a frame returns to the controller
-with hop (n − number of nodes) mod 16. A word taken as word 0 leaves with its
-hop decreased, and at its target with its status set (section 5.3), even when
-no word 1 follows. Such a one-word frame, for example a frame cut after word 0
-by a reset, is never performed.
+with hop (n − number of nodes) mod 16. Words that do not form a frame are
+forwarded unchanged and not acted on. A word taken as word 0 is the exception.
+It leaves with its hop decreased, and at its target with its status set
+(section 5.3), even when no word 1 follows. Such a one-word frame, for example
+a frame cut after word 0 by a reset, is never performed.
 
 5.3 Target node
 ---------------
@@ -563,6 +564,18 @@ sent. Fragments that reach the merge after the disable are dropped as late,
 and a message that is still incomplete then leaves as a gap record of count 1
 after its timeout.
 
+A disabled channel becomes unsynchronised as soon as it holds no message,
+which is at the latest when the last beat of its last message or gap record
+has been transferred. It keeps its ``next_seq`` as a floor for
+(TIMEOUT − 1)·TICK + 1 to TIMEOUT·TICK cycles from then (specification,
+sections 4.2 and 7.1). While the floor is kept, a header with
+(seq − floor) mod 2\ :sup:`32` ≥ 2\ :sup:`31` is dropped as late, also after
+the channel is enabled again, so a copy from the slower line of a message
+already sent never leaves a second time. After the enable, the first other
+header starts a new session at its own number without a gap record. A new
+session numbered behind the floor can therefore start only once the floor has
+expired. A TIMEOUT of 0 keeps no floor.
+
 6.2 STATUS bits
 ---------------
 
@@ -682,7 +695,8 @@ of the specification exclude the case, and an assertion in the RTL checks it.
        issued in the cycle in which the synchronisation is decided. A header
        that neither synchronises the channel nor loses a tie is classified
        against the new ``next_seq`` once the channel's two-cycle hold after
-       the synchronisation ends.
+       the synchronisation ends. A header behind the floor kept after a
+       disable (section 6.1) is dropped as late and is not a first header.
    * - Merge
      - Stored synchronisation of one line and a new header of the same
        channel at the head of the other line

@@ -219,8 +219,11 @@ RTL must keep.
 7. The ager ages every occupied context. A context timeout needs an open,
    incomplete, unpicked context whose accepted fragments have all landed, and
    is refused when C2 writes that context in the same cycle. The head timeout
-   needs an empty head and an occupied context, and is refused when C2 or a
-   synchronization touches that context.
+   needs an empty head and an occupied context that egress has not picked,
+   because a retired head keeps its age until its clear. The model has no
+   ages and lets any occupied context start the head timeout, which covers
+   the RTL's rule. It is refused when C2 or a synchronization touches that
+   context.
 8. The landed count takes a landing from each line in one cycle.
 9. The free list takes one pop and two pushes (egress and ager) in one cycle.
 10. The timeout (``TIMEOUT`` times ``TICK`` cycles) must exceed the largest

@@ -126,10 +126,8 @@ alias, because the window holds exactly the 16 contexts of its channel.
 4.2 Synchronisation
 -------------------
 
-A channel is unsynchronised after a core reset. It becomes unsynchronised
-again when it is disabled, holds no occupied context and has no header in the
-merge register or the C1 register. The first header of an enabled,
-unsynchronised channel synchronises it, which sets ``next_seq`` to the
+A channel is unsynchronised after a core reset. The first header of an
+enabled, unsynchronised channel synchronises it, which sets ``next_seq`` to the
 header's sequence number. When both lines offer a first header of one channel,
 the one with the smaller sequence number is used, so that the other is not made
 late. With equal numbers the lines are arbitrated as in section 4.6. Headers of
@@ -155,6 +153,22 @@ value, headers of the new window could be judged late, for example across the
 2\ :sup:`32` wrap. The channel holds no occupied context at that point, so no
 clear is pending.
 
+A channel becomes unsynchronised again when it is disabled, holds no occupied
+context and has no header in the merge register or the C1 register. It then
+keeps its ``next_seq`` as a floor until a timer of the channel, started in that
+cycle, expires as the timers of section 7.1 do. While the floor is kept, a
+header that is late against it (section 4.1) is dropped as late, and any other
+header synchronises the channel as a first header does, without a gap record.
+A synchronisation ends the floor, and a ``TIMEOUT`` of 0 keeps none.
+
+The floor keeps a disable from sending a message twice. Every copy that the
+slower line still carries of a message sent before the disable reaches the
+merge within the A/B skew of the first copy, which is shorter than the
+shortest expiry, so it is dropped as late even when the channel has been
+enabled again. A new session can start as soon as the channel is enabled when
+its numbers lie ahead of the floor, and with any numbers once the floor has
+expired.
+
 4.3 Classification at the merge
 -------------------------------
 
@@ -163,7 +177,8 @@ rule below that applies:
 
 1. channel disabled: dropped as late;
 2. channel in the two cycles after a synchronisation: waits;
-3. channel unsynchronised: synchronisation (section 4.2);
+3. channel unsynchronised, and the header not late against a floor kept
+   after a disable: synchronisation (section 4.2);
 4. late: dropped as late;
 5. in the window, with the fragment's received bit set, or with the same
    {channel, seq, index} in the merge register, the C1 register or the
@@ -484,8 +499,11 @@ fire.
 A context times out when it is OPEN, incomplete and not picked, its age is at
 least ``TIMEOUT`` and it has landed. The ager takes one at a time, lowest index
 first. A channel's head times out when the context at ``next_seq`` is EMPTY and
-some occupied context of the channel has an age of at least ``TIMEOUT``, lowest
-channel first. Both requests are registered, and the completion unit checks
+some occupied context of the channel that egress has not picked has an age of
+at least ``TIMEOUT``, lowest channel first. Picked contexts are left out
+because a retired head stays occupied with its own age until its clear one
+cycle after the advance (section 5.4), and that age would time out the new
+head at once. Both requests are registered, and the completion unit checks
 them again in the cycle in which they are presented:
 
 * a context timeout is refused when C2 writes that context in that cycle or
@@ -819,8 +837,8 @@ first-level cells are listed below.
      - issue gate, always-open cell
    * - ``u_complete`` unit gate
      - C1, C2, issue, retire and clear valids, synchronisation and gap
-       state, occupied contexts, landings, egress pick and map read, ager
-       free and head gap
+       state, the tick while a floor is kept (section 4.2), occupied
+       contexts, landings, egress pick and map read, ager free and head gap
      - 64 mark, 64 slot and 64 state gates, sequence and gap gates, stage
        gates, the read and write gates of the three two-port macros,
        always-open cell

@@ -1,6 +1,6 @@
 --- a/rtl/rsm.sv
 +++ b/rtl/rsm.sv
-@@ -317,6 +317,7 @@
+@@ -318,6 +318,7 @@
  
    rsm_merge u_merge (
      .clk              (clk_core),
@@ -18,7 +18,7 @@
    input  logic                                reset,
    input  logic                                scan_en,
  
-@@ -324,14 +325,14 @@
+@@ -328,14 +329,14 @@
  
    logic                            last_winner;
  

@@ -130,6 +130,7 @@ module rsm
   logic      [CHANNELS-1:0][SEQ_W-1:0]       next_seq;
   logic      [CHANNELS-1:0][SEQ_W-1:0]       next_seq_delayed;
   logic      [CHANNELS-1:0]                  synced;
+  logic      [CHANNELS-1:0]                  floor_valid;
   logic      [CHANNELS-1:0]                  channel_open;
   logic      [CONTEXTS-1:0][FRAGS-1:0]       ctx_received;
   logic                                      c1_valid;
@@ -329,6 +330,7 @@ module rsm
     .tick             (tick),
     .next_seq_delayed (next_seq_delayed),
     .synced           (synced),
+    .floor_valid      (floor_valid),
     .channel_open     (channel_open),
     .ctx_received     (ctx_received),
     .c1_valid         (c1_valid),
@@ -364,9 +366,12 @@ module rsm
     .sync_gap          (sync_gap),
     .sync_armed        (sync_armed),
     .channel_enable    (config_regs.channel_enable),
+    .timeout           (config_regs.timeout),
+    .tick              (tick),
     .next_seq          (next_seq),
     .next_seq_delayed  (next_seq_delayed),
     .synced            (synced),
+    .floor_valid       (floor_valid),
     .channel_open      (channel_open),
     .ctx_received      (ctx_received),
     .c1_valid          (c1_valid),

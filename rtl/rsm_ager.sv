@@ -152,13 +152,15 @@ module rsm_ager
     end
   end
 
-  // Head timeout: the head has not arrived while a later message waits
+  // Head timeout: the head has not arrived while a later message waits. A
+  // retired head stays occupied with its old age until its clear, a cycle
+  // after the advance, so picked contexts are left out of the ages.
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_head
     logic [WIN_W-1:0] head_index;
 
     assign head_index       = next_seq[ch][WIN_W-1:0];
     assign head_request[ch] = !ctx_occupied[{CH_W'(ch), head_index}]
-                           && |expired[ch*WINDOW +: WINDOW];
+                           && |(expired[ch*WINDOW +: WINDOW] & ~ctx_picked[ch*WINDOW +: WINDOW]);
   end
 
   always_comb begin

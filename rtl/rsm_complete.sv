@@ -18,10 +18,13 @@ module rsm_complete
   input  logic                                sync_gap,
   input  logic    [LINES-1:0]                 sync_armed,
   input  logic    [CHANNELS-1:0]              channel_enable,
+  input  logic    [AGE_W-1:0]                 timeout,
+  input  logic                                tick,
 
   output logic    [CHANNELS-1:0][SEQ_W-1:0]   next_seq,
   output logic    [CHANNELS-1:0][SEQ_W-1:0]   next_seq_delayed,
   output logic    [CHANNELS-1:0]              synced,
+  output logic    [CHANNELS-1:0]              floor_valid,
   output logic    [CHANNELS-1:0]              channel_open,
   output logic    [CONTEXTS-1:0][FRAGS-1:0]   ctx_received,
   output logic                                c1_valid,
@@ -223,15 +226,35 @@ module rsm_complete
       moved <= retire_hit | sync_hit;
   end
 
-  // A disabled channel with nothing left in flight drops its sync
+  logic [CHANNELS-1:0]             drained;
+  logic [CHANNELS-1:0][AGE_W-1:0]  floor_count;
+
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      drained[ch] = synced[ch] && !channel_enable[ch] && !channel_open[ch] && !pipeline_channel[ch];
+    end
+  end
+
+  // A disabled channel with nothing left in flight drops its sync. Its
+  // next_seq stays a floor for the timeout, below which headers are late, so
+  // that copies still on the slower line cannot start a new window.
   always_ff @(posedge control_clk) begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      if (reset)
-        synced[ch] <= 1'b0;
-      else if (sync_hit[ch])
-        synced[ch] <= 1'b1;
-      else if (!channel_enable[ch] && !channel_open[ch] && !pipeline_channel[ch])
-        synced[ch] <= 1'b0;
+      if (reset) begin
+        synced[ch]      <= 1'b0;
+        floor_valid[ch] <= 1'b0;
+        floor_count[ch] <= '0;
+      end else if (sync_hit[ch]) begin
+        synced[ch]      <= 1'b1;
+        floor_valid[ch] <= 1'b0;
+      end else if (drained[ch]) begin
+        synced[ch]      <= 1'b0;
+        floor_valid[ch] <= timeout != '0;
+        floor_count[ch] <= '0;
+      end else if (tick && floor_valid[ch]) begin
+        floor_valid[ch] <= floor_count[ch] + 1'b1 < timeout;
+        floor_count[ch] <= floor_count[ch] + 1'b1;
+      end
     end
   end
 
@@ -716,14 +739,14 @@ module rsm_complete
 
   assign control_enable = issue_valid || c1_valid || c2_valid || retire_valid || clear_valid
                        || sync_pending || |moved || gap_calc || |resync_gap_taken
-                       || |(synced & ~channel_enable);
+                       || |(synced & ~channel_enable) || (tick && |floor_valid);
 
   // The unit gate takes registers only. An occupied context covers ager
   // timeouts, picks, landings and the map and info reads of a message, and
   // a pending gap record covers egress's info read and gap take.
   assign unit_enable = issue_valid || |sync_armed || sync_pending || c1_valid || c2_valid
                     || retire_valid || clear_valid || |moved || gap_calc
-                    || |resync_gap_valid || |(synced & ~channel_enable)
+                    || |resync_gap_valid || |(synced & ~channel_enable) || (tick && |floor_valid)
                     || |ctx_occupied || |land_valid || pick_valid
                     || head_gap_valid || freed_valid || egress_map_ren || ager_map_ren;
 
@@ -771,6 +794,8 @@ module rsm_complete
         assert (ctx_outstanding[i] + COUNT_W'(write_hit[i])
                 >= COUNT_W'(land_hit[0][i]) + COUNT_W'(land_hit[1][i]));
       end
+
+      assert ((synced & floor_valid) == '0);
 
       // The sync applies to the header that the merge loaded with it
       assert (!sync_pending || issue_valid);

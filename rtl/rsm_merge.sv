@@ -21,6 +21,7 @@ module rsm_merge
 
   input  logic    [CHANNELS-1:0][SEQ_W-1:0]   next_seq_delayed,
   input  logic    [CHANNELS-1:0]              synced,
+  input  logic    [CHANNELS-1:0]              floor_valid,
   input  logic    [CHANNELS-1:0]              channel_open,
   input  logic    [CONTEXTS-1:0][FRAGS-1:0]   ctx_received,
   input  logic                                c1_valid,
@@ -93,6 +94,7 @@ module rsm_merge
   logic [LINES-1:0]                window_busy;
   logic [LINES-1:0]                held;
   logic [LINES-1:0]                line_synced;
+  logic [LINES-1:0]                line_floor;
   logic [LINES-1:0][SEQ_W-1:0]     distance;
   logic [LINES-1:0]                high_equal;
   logic [LINES-1:0]                high_next;
@@ -165,6 +167,7 @@ module rsm_merge
     assign window_busy[line] = channel_busy[head_channel];
     assign held[line]        = sync_recent[head_channel] || sync_settling[head_channel];
     assign line_synced[line] = synced[head_channel];
+    assign line_floor[line]  = floor_valid[head_channel];
     assign distance[line]    = line_distance;
     assign late[line]        = line_distance[SEQ_W-1];
     assign high_equal[line]  = seq_high == base_high;
@@ -211,12 +214,13 @@ module rsm_merge
     for (int line = 0; line < LINES; line++) begin
       active[line]         = hdr_valid[line] && enabled[line] && !held[line];
       drop_disabled[line]  = hdr_valid[line] && !enabled[line];
-      drop_late[line]      = active[line] && line_synced[line] && late[line];
+      drop_late[line]      = active[line] && (line_synced[line] || line_floor[line]) && late[line];
       drop_duplicate[line] = active[line] && line_synced[line] && in_window[line] && duplicate[line];
       normal[line]         = active[line] && line_synced[line] && in_window[line] && !duplicate[line];
 
-      // The earlier of two first headers sets next_seq
-      first_wanted[line]   = active[line] && !line_synced[line]
+      // The earlier of two first headers sets next_seq. A header below the
+      // floor kept after a disable is late instead.
+      first_wanted[line]   = active[line] && !line_synced[line] && !drop_late[line]
                           && !(same_channel && other_earlier[line]);
 
       // A header ahead of an empty window waits for the other line or the timeout

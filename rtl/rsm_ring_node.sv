@@ -83,7 +83,9 @@ module rsm_ring_node
   logic       result_valid;
   logic       issue;
 
-  assign first_word_in  = ring_in_valid && !second_word;
+  // Word 0 follows a low cycle or the node's own reset, both of which leave
+  // ring_out_valid low. Longer runs are passed on untouched.
+  assign first_word_in  = ring_in_valid && !ring_out_valid;
   assign second_word_in = ring_in_valid && second_word;
   assign addressed      = first_word_in && (in_hop == 4'd0) && (in_op != 2'd0);
 

@@ -59,6 +59,15 @@ files    = ["tests/rsm_envelope_tb.sv"]
 plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+test=lossy_feed", "+test=five_burst"]
 
 # ----------------------------------------------------------------------------
+# Ring framing, channel enable and retiring head
+# ----------------------------------------------------------------------------
+
+[[extra_bench]]
+top      = "rsm_repair_tb"
+files    = ["tests/rsm_repair_tb.sv"]
+plusargs = ["+test=ring_runs", "+test=enable_late_copy", "+test=held_head", "+test=timed_out_head"]
+
+# ----------------------------------------------------------------------------
 # Scan, added in the layout
 # ----------------------------------------------------------------------------
 
