@@ -20,7 +20,13 @@ set_clock_uncertainty -hold  8.0   [get_clocks clk_ring]
 
 # Shift mode: test_mode and scan_en high
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
+
+# The layout flow leaves scan_en free. With SE held at 1 the kit's ICG passes no rising edge in
+# OpenSTA, so no clk_core register would have an arrival, the port delays below would count from the
+# ideal clock, 300 ps early, and the hold repair would see no clk_core register.
+if {![info exists ::env(FLOW_SCAN_ENABLE_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 source constraints/common.sdc
 

@@ -156,13 +156,13 @@ report_step "hold" func
 # exceptions. The function mode is read again afterwards.
 #
 # With SE or ENA held at 1 the kit's ICG passes no rising edge in OpenSTA, so shift's scan_en at 1 would
-# leave every clk_core register unclocked. The case on scan_en is released as in the clock tree check,
-# and each pass repairs the shift and capture paths together.
+# leave every clk_core register unclocked and the port delays counted from the ideal clock. Under
+# FLOW_SCAN_ENABLE_FREE both test files leave scan_en free, so each pass repairs the shift and capture
+# paths together.
 set ::clock_tree_built 1
 foreach sdc $::env(RSM_TEST_SDC_FILES) {
   set mode [file rootname [file tail $sdc]]
   source $sdc
-  unset_case_analysis [get_ports scan_en]
   remove_exceptions_from [get_ports {rst_core_n rst_ring_n}]
   set_propagated_clock [all_clocks]
   report_step "test" $mode min
