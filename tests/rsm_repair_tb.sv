@@ -27,17 +27,23 @@ module rsm_repair_tb;
   localparam logic [1:0] ST_OK     = 2'd1;
   localparam logic [1:0] ST_BUSY   = 2'd2;
 
-  localparam logic [7:0] REG_CONTROL = 8'h00;
-  localparam logic [7:0] REG_TIMEOUT = 8'h01;
-  localparam logic [7:0] REG_TICK    = 8'h02;
-  localparam logic [7:0] REG_STATUS  = 8'h03;
-  localparam logic [7:0] REG_GAPS    = 8'h1c;
+  localparam logic [7:0] REG_CONTROL  = 8'h00;
+  localparam logic [7:0] REG_TIMEOUT  = 8'h01;
+  localparam logic [7:0] REG_TICK     = 8'h02;
+  localparam logic [7:0] REG_STATUS   = 8'h03;
+  localparam logic [7:0] REG_ACCEPTED = 8'h10;
+  localparam logic [7:0] REG_LATE     = 8'h12;
+  localparam logic [7:0] REG_GAPS     = 8'h1c;
 
   // Enable case: expiry after 193 to 256 cycles, above the 150-cycle skew
   localparam int ENABLE_TIMEOUT = 4;
   localparam int ENABLE_TICK    = 64;
   localparam int SKEW           = 150;
   localparam int LONG_DISABLE   = 1000;
+
+  // Disable at the merge: header sent 4 to 12 cycles after the CONTROL data word
+  localparam int MERGE_FIRST    = 4;
+  localparam int MERGE_LAST     = 12;
 
   // Head timeout cases: expiry after 151 to 200 cycles
   localparam int HEAD_TIMEOUT   = 4;
@@ -915,25 +921,80 @@ module rsm_repair_tb;
     wait_drained();
   endtask
 
-  // A channel disabled for longer than the timeout starts a new session at
-  // the first header after the enable, with no gap record for the numbers
-  // it skips.
-  task automatic new_session(input int channel, input logic [31:0] distance);
-    logic [15:0] off;
+  // Channels of the mask, disabled together for longer than the timeout,
+  // start new sessions at the first header after the enable, with no gap
+  // record for the numbers they skip.
+  task automatic new_session(input logic [3:0] channels, input logic [31:0] distance[CHANNELS]);
     logic [15:0] value;
-    off = 16'h000f & ~(16'd1 << channel);
     reg_write(REG_STATUS, 16'hffff);
-    reg_write(REG_CONTROL, off);
+    reg_write(REG_CONTROL, 16'h000f & ~16'(channels));
     wait_cycles(LONG_DISABLE);
     reg_write(REG_CONTROL, 16'h000f);
     wait_cycles(20);
-    feed[channel] += distance;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (channels[ch])
+        feed[ch] += distance[ch];
     for (int i = 0; i < 4; i++)
-      void'(deliver(channel, 40 + 300 * i, i % 2 == 0 ? 2'b11 : 2'b01));
+      for (int ch = 0; ch < CHANNELS; ch++)
+        if (channels[ch])
+          void'(deliver(ch, 40 + 300 * i + 16 * ch, i % 2 == 0 ? 2'b11 : 2'b01));
     wait_drained();
     reg_read(REG_STATUS, value);
     if (value[7:0] != 8'h00)
-      fail($sformatf("STATUS reads %04h after a new session on channel %0d", value, channel));
+      fail($sformatf("STATUS reads %04h after new sessions on channels %04b", value, channels));
+  endtask
+
+  // A one-beat message meets the disable of its channel at the merge, sent
+  // on line A 'delay' core cycles after the CONTROL data word. Egress is held
+  // inside a long message of another channel until the channel is enabled
+  // again and its next message has arrived. A message that passed the merge
+  // before the disable keeps the session open, so it leaves first, while one
+  // dropped there leaves nothing and the next message starts a new session.
+  task automatic disable_at_merge(input int channel, input int delay, inout int passed, inout int dropped);
+    message      head;
+    logic [15:0] accepted [2];
+    logic [15:0] late     [2];
+    sink_ready = 0;
+    void'(deliver(channel == 0 ? 1 : 0, 1024, 2'b01));
+    for (int n = 0; !out_tvalid; n++) begin
+      if (n == 1000) begin
+        fail("the long message did not reach egress");
+        break;
+      end
+      @(posedge clk_core);
+    end
+    reg_read(REG_ACCEPTED, accepted[0]);
+    reg_read(REG_LATE, late[0]);
+
+    head = new_message(channel, 16 + delay);
+    ring_driven = 0;
+    fork
+      reg_write(REG_CONTROL, 16'h000f & ~(16'd1 << channel));
+      begin
+        wait (ring_driven == 2);
+        wait_cycles(delay);
+        send(head, 2'b01);
+      end
+    join
+    wait_lines_idle();
+    wait_cycles(10);
+    reg_read(REG_ACCEPTED, accepted[1]);
+    reg_read(REG_LATE, late[1]);
+    if (accepted[1] - accepted[0] == 16'd1 && late[1] == late[0]) begin
+      expect_message(head);
+      passed++;
+    end else if (late[1] - late[0] == 16'd1 && accepted[1] == accepted[0])
+      dropped++;
+    else
+      fail($sformatf("ch %0d seq %0d sent %0d cycles after the CONTROL word: line A accepted %0d and late %0d",
+                     channel, head.seq, delay, accepted[1] - accepted[0], late[1] - late[0]));
+
+    reg_write(REG_CONTROL, 16'h000f);
+    void'(deliver(channel, 48, 2'b01));
+    wait_lines_idle();
+    wait_cycles(20);
+    sink_ready = 1;
+    wait_drained();
   endtask
 
   task automatic run_enable_late_copy();
@@ -957,9 +1018,25 @@ module rsm_repair_tb;
     disable_under_copies(1, 40);
 
     $display("case enable_late_copy channel 2 starts a session far behind after a long disable");
-    new_session(2, 32'hffff0000);
+    new_session(4'b0100, '{0, 0, 32'hffff0000, 0});
     $display("case enable_late_copy channel 3 starts a session far ahead after a long disable");
-    new_session(3, 32'd100000);
+    new_session(4'b1000, '{0, 0, 0, 32'd100000});
+    $display("case enable_late_copy every channel starts a session behind its floor after a long disable");
+    new_session(4'b1111, '{32'hffffffff, 32'hfffffff0, 32'h80000000, 32'hffff0000});
+
+    $display("case enable_late_copy header sent %0d to %0d cycles after the CONTROL data word meets the disable",
+             MERGE_FIRST, MERGE_LAST);
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      int passed;
+      int dropped;
+      passed  = 0;
+      dropped = 0;
+      for (int delay = MERGE_FIRST; delay <= MERGE_LAST; delay++)
+        disable_at_merge(ch, delay, passed, dropped);
+      $display("  ch %0d: %0d headers passed the merge and %0d were dropped there", ch, passed, dropped);
+      if (passed == 0 || dropped == 0)
+        fail($sformatf("ch %0d: the sweep did not cross the cycle in which the disable takes effect", ch));
+    end
 
     for (int ch = 0; ch < CHANNELS; ch++)
       reg_check(REG_GAPS + 8'(ch), gaps[ch], "GAPS after the disables");
