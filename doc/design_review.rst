@@ -375,3 +375,64 @@ core idles, writes with no read, and the merge's renamed synchronisation flag.
        placement and at the tree step.
      - run 14 at placement (egress +225 ps, west group +628 ps, east group
        +512 ps with ideal clocks)
+
+6. Review of the repairs of the ring framing, line ready, floor and head timeout
+================================================================================
+
+The four RTL repairs of commits ``4c65933`` and ``babca3d`` were reviewed by
+one reader who had no part in them, against the requirements, the
+specification and the interface description. The reader reproduced each
+finding below in a simulation of the block. Cases worked without a fault
+were a second disable while the floor counts, TIMEOUT raised while a floor is
+held, floors across the 2\ :sup:`32` wrap, a core reset during the floor, a
+drain with a header in the merge register, C1 or C2, the head timeout with
+only the retiring context picked, frames one low cycle apart, runs of three
+and four words for another node, a frame cut by a ring reset, and the header
+queue's pointer wrap, full queue and ready rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - After a disable and enable that keep a floor, line B sends N copies
+       of sent messages back to back while line A starts new messages of the
+       channel at full rate. The late copies still hold back line A's first
+       header, so line A's ``tready`` falls for N - 1 cycles.
+     - minor
+     - The merge lets a header that is dropped as late neither defer nor
+       cancel the other line's synchronisation.
+     - ``rsm_repair_tb``, run ``kept_floor`` (2, 4 and 8 copies)
+   * - R33
+     - With a floor held, TIMEOUT is written to 0 and the channel enabled.
+       The floor stays until the next tick, up to TICK cycles, and a new
+       session behind it is dropped as late, while the specification
+       expires every timer at once when TIMEOUT is 0.
+     - minor
+     - The floor compares its count with TIMEOUT in every cycle, as the
+       other timers do.
+     - ``rsm_repair_tb``, run ``kept_floor``
+   * - R34
+     - A ring run of 0x0400, 0x0005, 0x1234 with no low cycle after word 1
+       writes CONTROL, while the interface description said that words which
+       do not form a frame are not acted on.
+     - minor
+     - None in the RTL, whose framing is intended. The interface
+       description, sections 5.1 and 5.2, now says that such a run is framed
+       by its first two words and that later words pass unchanged.
+     - ``rsm_repair_tb``, run ``ring_runs``
+   * - R35
+     - A session start on the leading line, followed by 2 to 4 losses that
+       the other line fills, stalls the leading line for 1 to 3 cycles,
+       because a synchronisation holds its line for 3 cycles, which the
+       envelope of section 8.3 did not count.
+     - minor
+     - None in the RTL. Section 8.3 counts a synchronisation as 3 headers
+       of excess on its line and gives the stalls that follow.
+     - no run; the envelope bench keeps its inputs within the counted
+       excess

@@ -360,7 +360,8 @@ ports are unspecified while ``out_tvalid`` is low.
 
 A frame is two words on consecutive clk_ring cycles with ``ring_in_valid``
 high, followed by at least one cycle with ``ring_in_valid`` low. A node takes
-the first valid word after a low cycle as word 0. Word formats are given below.
+the first valid word after a low cycle as word 0 and the valid word in the next
+cycle as word 1. Word formats are given below.
 
 .. list-table::
    :header-rows: 1
@@ -418,11 +419,16 @@ after it arrives. Every node forwards every frame with hop decreased by one,
 modulo 16. The node that receives a frame with hop 0 is its target and acts on
 it. The controller sends hop n to reach the n-th node after it (counting from
 0), so a chain holds at most 16 nodes, and a frame returns to the controller
-with hop (n − number of nodes) mod 16. Words that do not form a frame are
-forwarded unchanged and not acted on. A word taken as word 0 is the exception.
-It leaves with its hop decreased, and at its target with its status set
-(section 5.3), even when no word 1 follows. Such a one-word frame, for example
-a frame cut after word 0 by a reset, is never performed.
+with hop (n − number of nodes) mod 16.
+
+A run of valid words without the low cycle after word 1 is framed by its first
+two words alone. Every node forwards them as a frame, and the target answers
+and performs the access, while the third and later words of the run pass
+every node unchanged. For example, the run 0x0400, 0x0005, 0x1234 writes
+0x0005 to CONTROL at node 0 and leaves that node as 0xF500, 0x0005, 0x1234.
+A run of one word is a word 0 without word 1. It leaves with its hop
+decreased, and at its target with its status set (section 5.3), but no node
+performs it. A frame cut after word 0 by a reset is such a run.
 
 5.3 Target node
 ---------------
@@ -700,7 +706,8 @@ of the specification exclude the case, and an assertion in the RTL checks it.
    * - Merge
      - Stored synchronisation of one line and a new header of the same
        channel at the head of the other line
-     - The stored synchronisation is cancelled and decided again.
+     - The stored synchronisation is cancelled and decided again, unless
+       the new header is dropped as late.
    * - Merge
      - Ahead headers of one channel with an empty window on both lines
      - The header with the smaller sequence number resynchronises the

@@ -139,10 +139,13 @@ A synchronisation, and a resynchronisation (section 4.5), is decided in one
 cycle and stored for its line. In the next cycle the merge checks its
 conditions again and issues the header into the merge register with
 ``sync_valid``. The stored decision is cancelled when the other line's head
-holds a header of the same channel and that head was empty, or its header was
-taken (issued or dropped), in the cycle of the decision. The merge then
-classifies both heads again in that cycle and may store a new decision for the
-next cycle. At most one synchronisation is issued per cycle.
+holds a header of the same channel that is not dropped as late, and that head
+was empty, or its header was taken (issued or dropped), in the cycle of the
+decision. The merge then classifies both heads again in that cycle and may
+store a new decision for the next cycle. At most one synchronisation is issued
+per cycle. A header dropped as late is not compared with the other line's
+first header either, so a run of late copies on one line does not delay a
+synchronisation on the other.
 
 The completion unit loads ``next_seq`` one cycle after ``sync_valid``, while
 the header is in the merge register, and ``next_seq_delayed`` takes the new
@@ -623,7 +626,7 @@ is one per cycle at most for any fragment length. No line stalls while all of
 the following hold:
 
 * first copies from both lines together stay within one per cycle, allowing
-  bursts of up to 4 cycles in which both lines offer one;
+  up to 4 headers of excess at each line, counted as below;
 * every channel's headers stay within 16 messages of its ``next_seq``;
 * the messages open or waiting for egress fit in the 128 payload slots.
 
@@ -636,6 +639,15 @@ headers are gone. The leading line is then served once per cycle while it still
 receives one header per cycle, and the whole excess waits behind its offer
 register until its traffic pauses. A burst after which both lines go quiet
 splits the excess between them instead.
+
+The cycles of a synchronisation also count toward the excess of the line
+whose header it uses. The merge takes no header from that line in the cycle in
+which it decides the synchronisation, and no header of the channel in the two
+cycles of the hold after the issue (section 4.2), so a line at full rate gains
+3 headers of excess at a session start. A burst of 2 to 4 losses that the other
+line fills right after a session start therefore takes the leading line to 5
+to 7 headers of excess and stalls it for 1 to 3 cycles, while a single loss
+there leaves it at 4. A resynchronisation is counted in the same way.
 
 A line must therefore hold 4 headers of excess and still take one header per
 cycle. A header enters the offer register or the header queue in cycle 1. The
@@ -655,7 +667,7 @@ Header queue, header entering while one leaves     1
 The registered ``tready`` is judged on the queue as it stands after this
 cycle's push and pop, and it is high while the entry that the next header
 takes is free. With 4 headers of excess the queue holds 4 of its 5 entries at
-the end of each cycle, so ``tready`` stays high. A burst of 5 cycles can fill
+the end of each cycle, so ``tready`` stays high. An excess of 5 can fill
 the queue of the line that goes on and stall it for a cycle, and in longer
 bursts both lines stall in turn and run at half rate or better. Nothing is
 dropped, and a stall ends when the excess is back within 4.

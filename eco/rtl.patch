@@ -18,7 +18,7 @@
    input  logic                                reset,
    input  logic                                scan_en,
  
-@@ -328,14 +329,14 @@
+@@ -331,14 +332,14 @@
  
    logic                            last_winner;
  

@@ -227,11 +227,15 @@ module rsm_complete
   end
 
   logic [CHANNELS-1:0]             drained;
+  logic [CHANNELS-1:0]             floor_held;
   logic [CHANNELS-1:0][AGE_W-1:0]  floor_count;
 
+  // The floor compares its count with TIMEOUT in every cycle, as the other
+  // timers do, so a lowered TIMEOUT ends it at once rather than on the next tick
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
-      drained[ch] = synced[ch] && !channel_enable[ch] && !channel_open[ch] && !pipeline_channel[ch];
+      drained[ch]     = synced[ch] && !channel_enable[ch] && !channel_open[ch] && !pipeline_channel[ch];
+      floor_valid[ch] = floor_held[ch] && floor_count[ch] < timeout;
     end
   end
 
@@ -242,17 +246,17 @@ module rsm_complete
     for (int ch = 0; ch < CHANNELS; ch++) begin
       if (reset) begin
         synced[ch]      <= 1'b0;
-        floor_valid[ch] <= 1'b0;
+        floor_held[ch]  <= 1'b0;
         floor_count[ch] <= '0;
       end else if (sync_hit[ch]) begin
         synced[ch]      <= 1'b1;
-        floor_valid[ch] <= 1'b0;
+        floor_held[ch]  <= 1'b0;
       end else if (drained[ch]) begin
         synced[ch]      <= 1'b0;
-        floor_valid[ch] <= timeout != '0;
+        floor_held[ch]  <= timeout != '0;
         floor_count[ch] <= '0;
-      end else if (tick && floor_valid[ch]) begin
-        floor_valid[ch] <= floor_count[ch] + 1'b1 < timeout;
+      end else if (tick && floor_held[ch]) begin
+        floor_held[ch]  <= floor_count[ch] + 1'b1 < timeout;
         floor_count[ch] <= floor_count[ch] + 1'b1;
       end
     end
@@ -739,14 +743,14 @@ module rsm_complete
 
   assign control_enable = issue_valid || c1_valid || c2_valid || retire_valid || clear_valid
                        || sync_pending || |moved || gap_calc || |resync_gap_taken
-                       || |(synced & ~channel_enable) || (tick && |floor_valid);
+                       || |(synced & ~channel_enable) || (tick && |floor_held);
 
   // The unit gate takes registers only. An occupied context covers ager
   // timeouts, picks, landings and the map and info reads of a message, and
   // a pending gap record covers egress's info read and gap take.
   assign unit_enable = issue_valid || |sync_armed || sync_pending || c1_valid || c2_valid
                     || retire_valid || clear_valid || |moved || gap_calc
-                    || |resync_gap_valid || |(synced & ~channel_enable) || (tick && |floor_valid)
+                    || |resync_gap_valid || |(synced & ~channel_enable) || (tick && |floor_held)
                     || |ctx_occupied || |land_valid || pick_valid
                     || head_gap_valid || freed_valid || egress_map_ren || ager_map_ren;
 
@@ -795,7 +799,7 @@ module rsm_complete
                 >= COUNT_W'(land_hit[0][i]) + COUNT_W'(land_hit[1][i]));
       end
 
-      assert ((synced & floor_valid) == '0);
+      assert ((synced & floor_held) == '0);
 
       // The sync applies to the header that the merge loaded with it
       assert (!sync_pending || issue_valid);

@@ -219,9 +219,10 @@ module rsm_merge
       normal[line]         = active[line] && line_synced[line] && in_window[line] && !duplicate[line];
 
       // The earlier of two first headers sets next_seq. A header below the
-      // floor kept after a disable is late instead.
+      // floor kept after a disable is late instead, and never defers the
+      // other line's first header.
       first_wanted[line]   = active[line] && !line_synced[line] && !drop_late[line]
-                          && !(same_channel && other_earlier[line]);
+                          && !(same_channel && other_earlier[line] && !drop_late[line ^ 1]);
 
       // A header ahead of an empty window waits for the other line or the timeout
       resync_wanted[line]  = active[line] && line_synced[line] && ahead[line]
@@ -246,14 +247,16 @@ module rsm_merge
   // waiting header does not move, and the state that gates a sync is checked
   // again. When the other line's head was empty or taken in the deciding
   // cycle, a header of the same channel there now is new, so the stored sync
-  // is dropped and this cycle decides again with both heads.
+  // is dropped and this cycle decides again with both heads. A new header
+  // that is dropped as late there cannot be the earlier one, so it keeps the
+  // stored sync, or a run of late copies would defer it for the whole run.
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       armed[line]    = sync_armed[line] && active[line]
                     && (sync_armed_gap[line]
                         ? (line_synced[line] && !window_open[line] && !window_busy[line])
                         : !line_synced[line])
-                    && !(same_channel && !other_waiting[line]);
+                    && !(same_channel && !other_waiting[line] && !drop_late[line ^ 1]);
       issuable[line] = normal[line] || armed[line];
     end
   end

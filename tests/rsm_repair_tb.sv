@@ -1,5 +1,5 @@
 // ============================================================================
-// rsm_repair_tb.sv    Ring framing, channel enable and head timeout cases
+// rsm_repair_tb.sv    Ring framing, channel enable, floor and head timeout cases
 // ============================================================================
 
 module rsm_repair_tb;
@@ -33,6 +33,7 @@ module rsm_repair_tb;
   localparam logic [7:0] REG_STATUS   = 8'h03;
   localparam logic [7:0] REG_ACCEPTED = 8'h10;
   localparam logic [7:0] REG_LATE     = 8'h12;
+  localparam logic [7:0] REG_LATE_B   = 8'h16;
   localparam logic [7:0] REG_GAPS     = 8'h1c;
 
   // Enable case: expiry after 193 to 256 cycles, above the 150-cycle skew
@@ -44,6 +45,12 @@ module rsm_repair_tb;
   // Disable at the merge: header sent 4 to 12 cycles after the CONTROL data word
   localparam int MERGE_FIRST    = 4;
   localparam int MERGE_LAST     = 12;
+
+  // Floor cases: expiry after 63 ticks of 60000 cycles, far past the run
+  localparam int FLOOR_TIMEOUT  = 64;
+  localparam int FLOOR_TICK     = 60000;
+  localparam int NEW_MESSAGES   = 30;
+  localparam int LATE_COPIES[3] = '{2, 4, 8};
 
   // Head timeout cases: expiry after 151 to 200 cycles
   localparam int HEAD_TIMEOUT   = 4;
@@ -810,6 +817,14 @@ module rsm_repair_tb;
     reg_check(REG_CONTROL, 16'h000f, "CONTROL after the three-word run");
     reg_write(REG_CONTROL, 16'h000f);
 
+    // The first two words form a frame, which disables channels 1 and 3
+    $display("case ring_runs three words without a low cycle after a write to this node");
+    check_run("three-word run to this node", '{word(16'h0400), word(16'h0005), word(16'h1234)},
+              '{first(16'hf500), later(16'h0005), later(16'h1234)});
+    reg_check(REG_CONTROL, 16'h0005, "CONTROL after the three-word run to this node");
+    reg_write(REG_CONTROL, 16'h000f);
+    reg_check(REG_CONTROL, 16'h000f, "CONTROL restored after the three-word run to this node");
+
     $display("case ring_runs write to this node one low cycle after a frame for another node");
     check_run("two frames", '{word(16'h3400), word(16'h1234), 17'h0, word(16'h0401), word(16'h0020)},
               '{first(16'h2400), later(16'h1234), first(16'hf501), later(16'h0020)});
@@ -1043,6 +1058,118 @@ module rsm_repair_tb;
   endtask
 
   // ==========================================================================
+  // Floor kept after a disable
+  // ==========================================================================
+
+  // tready low on line A with a beat offered
+  bit stall_watch  = 0;
+  int stall_cycles = 0;
+
+  always @(posedge clk_core)
+    if (stall_watch && in_tvalid[0] && !in_tready[0])
+      stall_cycles++;
+
+  // Line A delivers 'copies' one-beat messages of channel 1, which leave, and
+  // the channel is disabled and enabled again, so it keeps a floor. Line B
+  // then sends its copies of them back to back while line A starts the next
+  // messages in the same cycle at full rate.
+  task automatic late_copies(input int copies);
+    message      sent[$];
+    int          from;
+    logic [15:0] late [2];
+    from = egress_log.size();
+    for (int i = 0; i < copies; i++)
+      sent.push_back(deliver(1, 16, 2'b01));
+    wait_sent(sent[copies - 1], from);
+    reg_write(REG_CONTROL, 16'h000d);
+    wait_cycles(40);
+    reg_write(REG_CONTROL, 16'h000f);
+    wait_cycles(10);
+    reg_read(REG_LATE_B, late[0]);
+
+    stall_cycles = 0;
+    stall_watch  = 1;
+    @(posedge clk_core);
+    foreach (sent[i])
+      send(sent[i], 2'b10);
+    for (int i = 0; i < NEW_MESSAGES; i++)
+      void'(deliver(1, 16, 2'b01));
+    wait_drained();
+    stall_watch = 0;
+
+    reg_read(REG_LATE_B, late[1]);
+    $display("  line A stalled %0d cycles, line B dropped %0d copies as late", stall_cycles, late[1] - late[0]);
+    if (stall_cycles > 0)
+      fail($sformatf("line A held %0d cycles by %0d late copies on line B", stall_cycles, copies));
+    if (late[1] - late[0] != 16'(copies))
+      fail($sformatf("line B dropped %0d of %0d copies as late", late[1] - late[0], copies));
+  endtask
+
+  // Channel 2 keeps a floor from a disable. A session numbered behind it is
+  // dropped after the enable, and starts once TIMEOUT is written to 0 in a
+  // second disable.
+  task automatic floor_timeout_zero();
+    message      behind;
+    logic [15:0] late [2];
+    feed[2] -= 32'd100;
+
+    reg_write(REG_CONTROL, 16'h000b);
+    wait_cycles(40);
+    reg_write(REG_CONTROL, 16'h000f);
+    wait_cycles(10);
+    reg_read(REG_LATE, late[0]);
+    behind = new_message(2, 48);
+    send(behind, 2'b01);
+    wait_lines_idle();
+    wait_cycles(50);
+    reg_read(REG_LATE, late[1]);
+    if (late[1] - late[0] != 16'd1)
+      fail($sformatf("ch 2 seq %0d behind the floor: line A dropped %0d headers as late, expected 1", behind.seq,
+                     late[1] - late[0]));
+
+    reg_write(REG_CONTROL, 16'h000b);
+    wait_cycles(40);
+    reg_write(REG_TIMEOUT, 16'h0000);
+    reg_check(REG_TIMEOUT, 16'h0000, "TIMEOUT written to 0");
+    reg_write(REG_CONTROL, 16'h000f);
+    wait_cycles(10);
+    reg_read(REG_LATE, late[0]);
+    behind = deliver(2, 48, 2'b11);
+    wait_lines_idle();
+    wait_cycles(50);
+    reg_read(REG_LATE, late[1]);
+    $display("  ch 2 seq %0d behind the floor with TIMEOUT 0: line A dropped %0d headers as late", behind.seq,
+             late[1] - late[0]);
+    if (pending() > 0) begin
+      fail($sformatf("ch 2 seq %0d did not start a session with TIMEOUT 0", behind.seq));
+      expected[2].delete();
+    end
+
+    // The floor must have expired by the write alone, with no tick since it
+    // started.
+    if (cycle - release_cycle > FLOOR_TICK - 1000)
+      fail("the floor case ran into the second tick period");
+  endtask
+
+  task automatic run_kept_floor();
+    bring_up();
+    configure(FLOOR_TIMEOUT, FLOOR_TICK);
+    foreach (feed[ch])
+      feed[ch] = 32'd3000 + 1000 * ch;
+    for (int ch = 0; ch < CHANNELS; ch++)
+      void'(deliver(ch, 16, 2'b11));
+    wait_drained();
+
+    foreach (LATE_COPIES[i]) begin
+      $display("case kept_floor line B sends %0d late copies after the enable while line A starts at full rate",
+               LATE_COPIES[i]);
+      late_copies(LATE_COPIES[i]);
+    end
+    $display("case kept_floor session behind the floor after TIMEOUT is written to 0");
+    floor_timeout_zero();
+  endtask
+
+  // ==========================================================================
   // Head timeout after a retiring head
   // ==========================================================================
 
@@ -1145,6 +1272,7 @@ module rsm_repair_tb;
       "enable_late_copy": run_enable_late_copy();
       "held_head":        run_held_head();
       "timed_out_head":   run_timed_out_head();
+      "kept_floor":       run_kept_floor();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
