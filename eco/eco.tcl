@@ -451,102 +451,104 @@ proc core_reset_near {anchor {polarity high}} {
 # ----------------------------------------------------------------------------
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner through an inverter from an OAI21, whose output is
-  # high while line A keeps the head. Its OR inputs are the inverted select and line A's inverted
-  # issuable, and its AND input is line B's issuable.
+  # The line bit of the merge register takes the winner through an inverter from an OAI22, whose output is
+  # high while line A keeps the head. One OR pair holds line B's issuable as two terms. The other holds line
+  # A's inverted issuable and the select's complement, an AND of the issue valid flop, the inverted line
+  # flop and the key mismatch of the two line heads.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
-  set valid_n    [pin_net $valid_flop QN]
   lassign [logic_root [pin_net $line_flop D]] not_winner root_iterm winner_parity
   set root_gate [$root_iterm getInst]
-  if {![string match OAI21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OAI21 with the inverted winner"
+  if {![string match OAI22* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OAI22 with the inverted winner"
   }
 
-  # The select comes through an inverter from an OR gate of the issue valid flop. It is high when A keeps
-  # a head that both lines offer: no issue last cycle, B issued last, or equal keys.
-  set select ""
-  foreach pin {A1 A2} {
-    lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
-    set gate [$iterm getInst]
-    if {$parity != 1 || ![string match OR* [[$gate getMaster] getName]]} {
-      continue
-    }
-    foreach input [inputs_of $gate] {
-      if {[same_signal $input $valid_n]} {
-        set select      $net
-        set select_pin  $pin
-        set alternation $gate
-      }
-    }
-  }
-  if {$select eq ""} {
-    utl::error FLW 1012 "the winner's select (alternation and key match) is not found"
-  }
-  set issuable_a_n [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
-  set issuable_b   [pin_net $root_gate B]
-
-  # The key match is the select's input that neither the valid nor the line flop drives
-  set key_match ""
-  foreach input [inputs_of $alternation] {
-    if {[same_signal $input $valid_n] || [[lindex [logic_root $input] 1] getInst] eq $line_flop} {
-      continue
-    }
-    if {$key_match ne ""} {
-      utl::error FLW 1013 "the select has two inputs besides the valid and line flops"
-    }
-    set key_match $input
-  }
-  if {$key_match eq ""} {
-    utl::error FLW 1013 "the key match of the two line heads is not found"
-  }
-
-  # The key mismatch, an OR of the same comparisons that the key match NORs. It and the key match reach
-  # line B's tie terms, before its duplicate flop.
-  set key_gate    [[driver $key_match] getInst]
-  set comparisons [lsort [lmap input [inputs_of $key_gate] {lindex [logic_root $input] 0}]]
-  set key_differ  ""
-  foreach input [inputs_of $key_gate] {
-    foreach iterm [$input getITerms] {
+  set select_n ""
+  foreach pair {{A1 A2} {B1 B2}} {
+    foreach pin $pair {
+      lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
       set gate [$iterm getInst]
-      if {![$iterm isInputSignal] || $gate eq $key_gate || ![string match OR* [[$gate getMaster] getName]]
-          || [lsort [lmap other [inputs_of $gate] {lindex [logic_root $other] 0}]] ne $comparisons} {
+      if {$parity != 0 || ![string match AND3* [[$gate getMaster] getName]]} {
         continue
       }
-      set key_differ [pin_net $gate Y]
+      set valid  0
+      set line   0
+      set others {}
+      foreach input [inputs_of $gate] {
+        lassign [logic_root $input] root root_iterm root_parity
+        set source [$root_iterm getInst]
+        if {$source eq $valid_flop && $root_parity == 1} {
+          incr valid
+        } elseif {$source eq $line_flop && $root_parity == 0} {
+          incr line
+        } else {
+          lappend others $input
+        }
+      }
+      if {$valid == 1 && $line == 1 && [llength $others] == 1} {
+        set select_n    $net
+        set select_gate $gate
+        set key_differ  [lindex $others 0]
+        set select_pair $pair
+        set select_pin  $pin
+      }
     }
   }
-  if {$key_differ eq ""} {
-    utl::error FLW 1013 "the key mismatch beside [$key_gate getName] is not found"
+  if {$select_n eq ""} {
+    utl::error FLW 1012 "the select's complement (issue valid, inverted line and key mismatch) is not found"
   }
+  set issuable_a_n [pin_net $root_gate [lindex [lsearch -all -inline -not -exact $select_pair $select_pin] 0]]
+  set other_pair   [expr {$select_pair eq {A1 A2} ? {B1 B2} : {A1 A2}}]
+  set issuable_b   [lmap pin $other_pair {pin_net $root_gate $pin}]
+
+  # The key mismatch is an OR whose registers are the two line heads alone
+  if {![string match OR* [cell_of [driver $key_differ]]]} {
+    utl::error FLW 1013 "[$key_differ getName], the key mismatch, does not come from an OR gate"
+  }
+  set heads [dict create]
+  foreach net [fanin $key_differ 8] {
+    set iterm [driver $net]
+    if {![regexp {^(SDF|DFF)} [cell_of $iterm]]} {
+      continue
+    }
+    set name [plain_name [$iterm getInst]]
+    if {![regexp {^u_ingress_([ab])\.hdr\[} $name -> line]} {
+      utl::error FLW 1013 "the key mismatch [$key_differ getName] reads $name, not only the line heads"
+    }
+    dict set heads $line 1
+  }
+  if {[dict size $heads] != 2} {
+    utl::error FLW 1013 "the key mismatch [$key_differ getName] does not read both line heads"
+  }
+
+  # Line B's tie terms read the key mismatch beside the select, and reach its duplicate count and drop. They
+  # also reach its take, which the new winner covers.
   set tie_terms {}
-  foreach net [list $key_match $key_differ] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getInst] eq $alternation} {
-        continue
-      }
-      set gate    [$iterm getInst]
-      set reached [lmap pin [endpoints [pin_net $gate Y]] {string map {\\ {}} $pin}]
-      if {[lsearch -glob $reached {u_merge.fragment_duplicate\[1\]*}] < 0
-          || [lsearch -glob $reached {u_merge.issue\[*}] >= 0} {
-        utl::error FLW 1017 "[$gate getName] reads the key match outside the select and line B's tie"
-      }
-      lappend tie_terms [list $iterm [expr {$net eq $key_differ}]]
+  foreach iterm [$key_differ getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] eq $select_gate} {
+      continue
     }
+    if {[is_repeater $iterm]} {
+      utl::error FLW 1017 "the key mismatch [$key_differ getName] is repeated by [[$iterm getInst] getName]"
+    }
+    set gate    [$iterm getInst]
+    set reached [lmap pin [endpoints [pin_net $gate Y]] {string map {\\ {}} $pin}]
+    if {[lsearch -glob $reached {u_merge.fragment_duplicate\[1\]*}] < 0
+        || [lsearch -glob $reached {u_merge.issue\[*}] >= 0} {
+      utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select and line B's tie"
+    }
+    lappend tie_terms $iterm
   }
   if {[llength $tie_terms] == 0} {
     utl::error FLW 1017 "no tie term of line B's duplicate is found"
   }
 
-  # Line A's issue terms OR its inverted issuable with the winner. Line A still takes its head on a tie
+  # Line A's issue terms read its inverted issuable and the winner. Line A still takes its head on a tie
   # that B now wins, as the losing side, so its take keeps the base winner, while its wait timer follows
   # the new one. A term that feeds both keeps the new winner, and its other loads get a copy of it.
   set take_terms {}
   foreach entry [repeater_tree $not_winner] {
     lassign $entry net parity
-    if {$parity != 1} {
-      continue
-    }
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] || [regexp {^(BUF|HB|INV|SDF|DFF|ICG)} [cell_of $iterm]]} {
         continue
@@ -558,20 +560,33 @@ if {[lsearch $parts merge] >= 0} {
           set a_pin [[$input getMTerm] getName]
         }
       }
-      if {$a_pin eq ""} {
+      if {$a_pin eq "" || $gate eq $root_gate} {
         continue
       }
       set winner_pin [[$iterm getMTerm] getName]
-      if {![regexp {^OA211?x} [[$gate getMaster] getName]] || [lsort [list $a_pin $winner_pin]] ne {A1 A2}} {
-        utl::error FLW 1015 "[$gate getName] reads line A's issuable and the winner other than as the OR of an OA21 or OA211"
+      set master     [[$gate getMaster] getName]
+      if {$parity != 1 || !([regexp {^NOR2x} $master] || ([regexp {^OA211?x} $master]
+                                                              && [lsort [list $a_pin $winner_pin]] eq {A1 A2}))} {
+        utl::error FLW 1015 "[$gate getName] reads line A's issuable and the winner other than as a NOR2, OA21 or OA211"
       }
 
+      # Loads behind the term's buffers count as its own
+      set term_loads {}
       set take_loads {}
       set timer_loads 0
-      foreach load [[pin_net $gate Y] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
+      foreach load_entry [repeater_tree [pin_net $gate Y]] {
+        lassign $load_entry load_net load_parity
+        foreach load [$load_net getITerms] {
+          if {![$load isInputSignal] || [is_repeater $load]} {
+            continue
+          }
+          if {$load_parity != 0} {
+            utl::error FLW 1016 "[$gate getName], an issue term of line A, reaches [[$load getInst] getName] inverted"
+          }
+          lappend term_loads $load
         }
+      }
+      foreach load $term_loads {
         set output  [driver_of_gate [$load getInst]]
         set reached [expr {$output eq "" ? {} : [endpoints [$output getNet]]}]
         if {[regexp {^(SDF|DFF|ICG)} [cell_of $load]]} {
@@ -587,9 +602,6 @@ if {[lsearch $parts merge] >= 0} {
           lappend take_loads $load
         }
       }
-      if {$timer_loads > 0 && ![string match OA21x* [[$gate getMaster] getName]]} {
-        utl::error FLW 1016 "[$gate getName] feeds line A's wait timer and is not an OA21"
-      }
       lappend take_terms [list $gate $winner_pin $a_pin $timer_loads $take_loads]
     }
   }
@@ -597,23 +609,9 @@ if {[lsearch $parts merge] >= 0} {
     utl::error FLW 1015 "no issue term of line A is found on the winner"
   }
 
-  # The select reaches the winner gate through one inverter
-  set select_n      [pin_net $root_gate $select_pin]
-  set select_invert [[driver $select_n] getInst]
-  if {![string match INVx* [[$select_invert getMaster] getName]] || [pin_net $select_invert A] ne $select} {
-    utl::error FLW 1012 "the select reaches [$root_gate getName] through more than one inverter"
-  }
-  set select_loads {}
-  foreach iterm [$select getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $select_invert} {
-      lappend select_loads $iterm
-    }
-  }
-
-  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key match [$key_match getName],\
-    key mismatch [$key_differ getName], issuable A inverted [$issuable_a_n getName], issuable B [$issuable_b getName]"
-  foreach entry $tie_terms {
-    set iterm [lindex $entry 0]
+  utl::info FLW 1014 "winner gate [$root_gate getName], select inverted [$select_n getName], key mismatch\
+    [$key_differ getName], issuable A inverted [$issuable_a_n getName], issuable B [join [lmap net $issuable_b {$net getName}] { or }]"
+  foreach iterm $tie_terms {
     utl::info FLW 1019 "tie term [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of line B"
   }
 
@@ -622,26 +620,18 @@ if {[lsearch $parts merge] >= 0} {
   set last_winner_n [pin_net $winner_flop QN]
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
-  # The key terms read the key mismatch, because the key match comes from a weak gate that the select
-  # waits for. The mismatch settles with the match and has no other load once line B's term moves.
-  set key_last_n [spare_gate mux0 $root_gate A1 $key_differ A2 $key_differ B1 $last_winner_n B2 $last_winner_n]
-
-  # Line A keeps a tie only when it did not win last. A NAND2 of the select and that term takes the place
-  # of the select's inverter, which then turns the new select back for the select's other loads. The
-  # select stays off the issuable terms, which are the late ones.
-  set select_new_n [spare_gate nand0 $root_gate A $select B $key_last_n]
-  foreach iterm [lsearch -all -inline -not -exact [$select_n getITerms] [driver $select_n]] {
+  # A tie goes to B when B won the last issue. That term joins the select's complement, and every load of
+  # the complement takes the new one, so that the sync request follows the new winner too.
+  set key_last     [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
+  set select_loads [lsearch -all -inline -not -exact [$select_n getITerms] [driver $select_n]]
+  set select_new_n [spare_gate mux0 $root_gate A1 $select_n A2 $select_n B1 $key_last B2 $key_last]
+  foreach iterm $select_loads {
     attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new_n
   }
-  foreach iterm $select_loads {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_n
-  }
-  attach $select_invert A $select_new_n
 
-  # The base winner equals the new one except on a tie that A won last. It is taken from the inverter
-  # of the winner gate, a strong driver whose load stays the same once the first issue term moves.
-  set winner      [lindex [lsearch -index 1 -inline [lrange [repeater_tree $not_winner] 1 end] 1] 0]
-  set base_winner [spare_gate mux0 $root_gate A1 $winner A2 $key_last_n]
+  # The base winner equals the new one except on a tie when B won last. It is taken from a buffered copy
+  # of the winner gate's output, so that the weak gate keeps its load.
+  set base_winner [spare_gate nor0 $root_gate A [buffered_copy $not_winner] B $key_last]
   foreach entry $take_terms {
     lassign $entry gate winner_pin a_pin timer_loads take_loads
     if {$timer_loads == 0} {
@@ -652,9 +642,13 @@ if {[lsearch $parts merge] >= 0} {
     if {[llength $take_loads] == 0} {
       continue
     }
-    set enable [pin_net $gate B]
-    set copy   [spare_gate mux0 [[driver $base_winner] getInst] A1 [pin_net $gate $a_pin] A2 $enable \
-                                                              B1 $base_winner B2 $enable]
+    if {[string match NOR2x* [[$gate getMaster] getName]]} {
+      set copy [spare_gate nor0 [[driver $base_winner] getInst] A [pin_net $gate $a_pin] B $base_winner]
+    } else {
+      set enable [pin_net $gate B]
+      set copy   [spare_gate mux0 [[driver $base_winner] getInst] A1 [pin_net $gate $a_pin] A2 $enable \
+                                                                B1 $base_winner B2 $enable]
+    }
     foreach load $take_loads {
       attach [$load getInst] [[$load getMTerm] getName] $copy
       utl::info FLW 1040 "[[$load getInst] getName]/[[$load getMTerm] getName] takes a copy of [$gate getName]\
@@ -662,31 +656,27 @@ if {[lsearch $parts merge] >= 0} {
     }
   }
 
-  # Line B loses a tie only when A won last, so its tie terms take the key match and mismatch gated by the
-  # last winner. Both settle well before the issuable terms, so the late terms keep their depth.
-  set key_match_lost   [spare_gate nor0 $root_gate A $key_differ B $last_winner]
-  set key_match_lost_n [spare_gate inv0 $root_gate A $key_match_lost]
-  foreach entry $tie_terms {
-    lassign $entry iterm inverted
-    attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$inverted ? $key_match_lost_n : $key_match_lost}]
+  # Line B loses a tie only when A won last, so its tie terms read the key mismatch or B's last win
+  set key_lost_n [spare_gate mux0 $root_gate A1 $key_differ A2 $key_differ B1 $last_winner B2 $last_winner]
+  foreach iterm $tie_terms {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $key_lost_n
   }
 
-  # Line A loses a tie when it won last, and then counts a duplicate and drops the fragment, outside reset
-  set merge_reset [core_reset_near $root_gate]
-  set tie_a_key   [spare_gate nor0 $root_gate A [buffered_copy $issuable_a_n] B $key_last_n]
-  set tie_a_n     [spare_gate nand0 $root_gate A [buffered_copy $issuable_b] B $tie_a_key]
-  set tie_a_run   [spare_gate nor0 $root_gate A $merge_reset B $tie_a_n]
+  # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset
+  set merge_running [core_reset_near $root_gate low]
+  set tie_b_n [spare_gate oai0 $root_gate A1 [buffered_copy [lindex $issuable_b 0]] \
+                                          A2 [buffered_copy [lindex $issuable_b 1]] B1 $key_last B2 $key_last]
+  set tie_a   [spare_gate nor0 $root_gate A [buffered_copy $issuable_a_n] B $tie_b_n]
   foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
     set flop [find_inst $pattern]
     set data [pin_net $flop D]
-    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $tie_a_run B2 $tie_a_run]
+    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $tie_a B2 $merge_running]
   }
 
   # Last winner follows the winner of every issue and holds otherwise, outside reset. The winner is low
   # without an issue, and the issue valid flop's next state is the issue outside reset. The winner comes
   # from the line flop's own copy, whose loads have time to spare.
   set winner_copy   [pin_net $line_flop D]
-  set merge_running [core_reset_near $root_gate low]
   set issue_next    [pin_net $valid_flop D]
   set held          [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
   set next          [spare_gate mux0 $winner_flop A1 $winner_copy A2 $merge_running B1 $held B2 $merge_running]
