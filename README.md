@@ -21,22 +21,56 @@ macros in the centre band, standard cells (blue) and the signal pins (red).
 ## Status
 
 Neither revision is **signed off**. Release 1.0 is commit `c23d447`, and the
-table below gives its figures beside those of run 16, the first routed base
-of main's RTL. Release 2.0 has not been made.
+table below gives its figures beside those of run 16, the last base that was
+routed and put through `signoff`. Run 16 has the RTL of `c7a20a7`, from
+before the four repairs below. Release 2.0 has not been made.
 
 Since release 1.0 the RTL nests every entry, context, slot and skid clock gate
 below its unit gate (commit `c7a20a7`), so that the clk_core root reaches
 only twelve first-level cells and every register sits exactly two gate cells
 deep, and the lines choose their bank writes from a west copy of egress's
-read request. The released testbench is locked and passes unchanged on this
-RTL (line and egress 115.21 Gb/s, latency 12 cycles), as do the eight runs of
-the extra bench `tests/rsm_gating_tb.sv`, coverage (100% lines, 98.7%
-branches) and mutants (27 of 30, 18 of 20 control), by `make test` at
-`c7a20a7`. The flow builds the two-level tree (`flow/cts_pre.tcl`) and
+read request. The flow builds the two-level tree (`flow/cts_pre.tcl`) and
 repairs timing after global route in every mode with margins of its own
 (`flow/global_route_post.tcl`), and routes the result once.
 
-Run 16 took that RTL to GDS from run 14's placement and the tree of
+Four faults of the RTL, present since release 1.0, were then repaired, each
+with its reason in its commit. The ring node took a third valid word in a run
+as a new frame (`babca3d`). A line dropped `tready` inside the traffic
+envelope of the specification, section 8.3, because its header queue was
+judged before the pop and held two headers; it now holds five and is judged
+after the pop (`4c65933`). After a disable and enable, a copy of a sent
+message on the slower line started a new session and was sent a second time;
+a disabled channel now keeps its `next_seq` as a floor for the timeout
+(`babca3d`). A head that retired with an old age timed out the next head at
+once; the head timeout now leaves picked contexts out (`babca3d`). A review
+of these repairs found that late copies against the floor still held back
+the other line and that a floor ignored a lowered TIMEOUT until the next
+tick, and both were mended (`114f75a`, `doc/design_review.rst`, section 6).
+The extra benches `tests/rsm_envelope_tb.sv` and `tests/rsm_repair_tb.sv`
+hold a run for each fault, and every one of those runs fails on the RTL
+before its mend. The released testbench is locked and passes unchanged on
+the repaired RTL (line and egress 115.21 Gb/s, latency 12 cycles), with
+coverage of 100% of lines and 98.7% of branches and mutants 27 of 30 and 19
+of 20 control (`signoff run --only lock,design,bench,coverage,mutants` at
+`114f75a`).
+
+The constraints now time `scan_en` in the capture mode against the test
+clock with the scan port budget (`a6e4626`), the flow's hold repair after
+global route reads both test modes with `scan_en` free, so that it sees every
+register below a clock gate (`a6e4626`, `4f51945`), and the timing models of
+`make views` keep the arcs of the registers below the always-open cells and
+are checked against the final netlist's ports (`a6e4626`).
+
+Run 19 lays out the RTL of `babca3d`, before the two mends of `114f75a`,
+with the flow of `4f51945`, from synthesis (`runs/19-repaired-base.rst`).
+Its repair after global route reached +37.9 ps of setup at SS and +12.3 ps
+of hold at FF in func, and met hold in shift and capture at both corners
+before the final legalisation, by the flow's own estimate on global-route
+parasitics, with no overflow (run 16 at the same point: +10.4 and -9.9 ps).
+Its detailed routing had not finished when this commit was made, so run 19
+has not been signed off and the table below has no column for it.
+
+Run 16 took the RTL of `c7a20a7` to GDS from run 14's placement and the tree of
 `58e0262`, with the repair and routing of `43080f3`, and `signoff` read
 -4.8 ps of setup at SS on 4 endpoints (run 07: -130.9 ps on 550), -10.9 ps of
 hold at FF on 10 endpoints in func and capture and -4.0 ps on 5 in shift, no
@@ -148,19 +182,28 @@ gates in two levels and adds the west copy of the read request, for the tree
 and idle targets and the worst path of release 1.0. It changes no function,
 port, memory, rate or latency, and it was reviewed as an architecture change
 (`doc/design_review.rst`, sections 4 and 5). The respin's RTL changes live
-only in `eco/rtl.patch`.
+only in `eco/rtl.patch`. Commits `4c65933` and `babca3d` repair four faults
+found after release 1.0 (ring framing, the line's header queue, the floor
+after a disable and the head timeout), each with its reason and its failing
+test in the commit; `eco/rtl.patch` applies to the repaired RTL unchanged
+but for two hunk line numbers.
 
 ## Open items
 
-The open items of main's base are those of run 16 (`runs/16-two-level-base.rst`);
+Run 19, the layout of the repaired RTL of `babca3d`, had not been signed
+off when this commit was made, so the open items of main's base carry run 16's figures
+(`runs/16-two-level-base.rst`), on the RTL before the repairs, and
 `tb/pending` lists each with its figure.
 
 - Setup misses by 4.8 ps on 4 endpoints, at entry gate enables whose clock
   arrives about 100 ps before their registers'. Hold misses by up to 10.9 ps
-  at FF on 10 endpoints in func and capture and by 4.0 ps on 5 in shift,
-  which legalisation after the repair at global route left. A repair on the
-  routed database would close these, but its router diverged on this design
-  in runs 09 and 12 and on run 15's result, so it is not in the flow.
+  at FF on 10 endpoints in func and capture, which legalisation after the
+  repair at global route left, and by 4.0 ps on 5 in shift. The shift
+  endpoints lie below clock gates, on paths that run 16's hold repair never
+  timed, because it read the test modes with `scan_en` held and the kit's ICG
+  then passes no edge in OpenSTA. A repair on the routed database would close
+  the rest, but its router diverged on this design in runs 09 and 12 and on
+  run 15's result, so it is not in the flow.
 - The tree misses 80 ps of skew (150.0 ps) and 350 ps of insertion (416.7 ps)
   in `scripts/clock_tree.tcl`, and its trunk and unit level miss their 150 and
   100 ps budgets. On this floorplan the trunk from the south-edge clock pin
@@ -175,20 +218,46 @@ The open items of main's base are those of run 16 (`runs/16-two-level-base.rst`)
   1.437 mW against their 0.75 mW budget, and the unit gates and the tree below
   them 2.730 mW while idle, so some unit gates stay open in the idle run. That
   cause has not been traced.
-- The respin has not been made on run 16. Its script applies and proves
-  equivalent there without routing, but line A's take then loses about 54 ps
-  and one merge endpoint goes to -2.4 ps with placement parasitics.
-  Run 13's figures stand for the respin meanwhile: setup 28.7 ps behind its
-  base, and two flag clear wires at 0.424 and 0.344 ns of slew, which the new
-  script repeats every 90 um.
+- Main's RTL (`114f75a`) has not been laid out. Run 19 has the RTL of
+  `babca3d`, without the two mends of the review, one of which lengthens the
+  merge's take path by two cells (about 110 ps in a synthesis of the merge
+  alone, without placement).
+- The respin has not been made on run 16 or on any layout of the repaired
+  RTL. Its script applies and proves equivalent on run 16 without routing,
+  but line A's take then loses about 54 ps and one merge endpoint goes to
+  -2.4 ps with placement parasitics. Its patch applies to the RTL of
+  `114f75a`, and the respin's bench passed on the patched copy of
+  `babca3d`'s RTL. The script finds the tie rule's gates by their structure,
+  which synthesis of the repaired RTL changed, so it was rewritten for
+  `babca3d`'s netlist (`77d9c2f`) and proved there on run 19's tree database
+  without routing (equivalence and frozen pass, 57 spares, 114 nets). It has
+  not been tried on main's RTL. Run 13's figures stand
+  for the respin meanwhile: setup 28.7 ps behind its base, and two flag clear
+  wires at 0.424 and 0.344 ns of slew, which the new script repeats every
+  90 um.
+- The capture mode times `scan_en` to the clk_core registers and clock gates
+  with its port budget, but to the 54 clk_ring flops of chain 15 only under
+  the ring handshake's 10 ns bound, with no hold check. The flow reads
+  `func.sdc` again after the test modes, and OpenSTA cannot replace an input
+  delay that has a reference pin, so a second delay against clk_ring was not
+  kept.
 - The locked testbench applies its shortest resets for 40.1 ns, while the
   specification's minimum reset length is 48.9 ns, so its reset runs test
   shorter pulses than the stated minimum but never the minimum itself. The
   extra bench applies each reset at the specification's length.
-- Five mutants of the two draws survive; none changes a port in a simulation
+- Four mutants of the two draws survive; none changes a port in a simulation
   without delays (the egress unit gate's enable held at 1 in two places, the
-  clock of one line buffer slot gate inverted, the ring node's sample of the
-  core reset inverted for its write data, and one pick decode held at 0).
+  clock of one line buffer slot gate inverted, and the ring node's sample of
+  the core reset inverted for its write data). The test that catches the
+  pipeline term of a disable hits its one-cycle window by sweeping the
+  CONTROL write a cycle at a time, so a change of one cycle in the ring's
+  latency to the core could let one channel's sweep miss it.
+- Under the floor rule the locked bench's errors run restarts channel 0 at
+  sequence 77777 about 110 cycles after the floor has expired, and the floor
+  expires only 9 cycles before the enable write. The run passes, but with
+  the floor still held the restart would be dropped as late about half the
+  time, since that run's sequence before the restart is random in gate
+  simulation.
 - `make views` and the release run from a clean checkout have not been run
   on main; the views of release 1.0 come from runs 07 and 13.
 
