@@ -118,9 +118,10 @@ hold repair in func only 2 endpoints of the shift reading were short.
 4. Not run
 ==========
 
-Detailed routing started from the repaired database at eight threads, and
-had not finished when this record was written, so the run has no routed
-figures, no ``signoff`` run and no project script on its final database. Its
+Detailed routing from the repaired database at eight threads ended with no
+violation after 65.8 minutes, at a peak of 31.4 GB with jemalloc preloaded.
+The final steps had not finished when this record was written, so the run
+has no ``signoff`` run and no project script on its final database. Its
 RTL is also not main's: commit ``114f75a`` mended two faults that a review of
 the repairs found (R32 and R33 of the design review), one of which puts two
 more cells on the merge's take path. The next layout of the base starts from
