@@ -18,8 +18,7 @@ figures of the flow's own final report. Run 16 continues from run 14's
 placement and the tree of ``58e0262``, and runs 17 and 18 are tree attempts
 judged at the tree step alone (``runs/16-two-level-base.rst``). Run 19 lays
 out the repaired RTL of ``babca3d`` from synthesis and was routed with no
-violation, and its slack figures are the flow's own estimates after the
-repair at global route
+violation, and its figures are those of the flow's own final report
 (``runs/19-repaired-base.rst``).
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
@@ -43,5 +42,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 16    43080f3     GDS, whole sign-off        -4.8       -0.01       -10.9     0          0          34,487
 17    51c3a93     tree step                  n/a        n/a         n/a       n/a        n/a        n/a
 18    n/a         tree step, not kept        n/a        n/a         n/a       n/a        n/a        n/a
-19    4f51945     routed, GRT estimates      +37.9      0           +12.3     0          n/a        n/a
+19    4f51945     routed, flow report        -7.8       -0.04       -7.1      0          n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

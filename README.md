@@ -67,9 +67,12 @@ Its repair after global route reached +37.9 ps of setup at SS and +12.3 ps
 of hold at FF in func, and met hold in shift and capture at both corners
 before the final legalisation, by the flow's own estimate on global-route
 parasitics, with no overflow (run 16 at the same point: +10.4 and -9.9 ps).
-Detailed routing then ended with no violation after 65.8 minutes, but its
-final steps had not finished when this commit was made, so run 19 has not
-been signed off and the table below has no column for it.
+Detailed routing then ended with no violation after 65.8 minutes, and the
+flow's final report, on its own extraction, read -7.8 ps of setup (worst at
+a header queue gate enable of line B) and -7.1 ps of hold (worst from
+`scan_in[7]` to a spare flop). Its GDS had not been written when this commit
+was made, so run 19 has not been put through `signoff` and the table below
+has no column for it.
 
 Run 16 took the RTL of `c7a20a7` to GDS from run 14's placement and the tree of
 `58e0262`, with the repair and routing of `43080f3`, and `signoff` read
