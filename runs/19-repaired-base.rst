@@ -123,9 +123,9 @@ violation after 65.8 minutes, at a peak of 31.4 GB with jemalloc preloaded.
 The flow's final report, on its own extraction and not sign-off, read
 -7.8 ps of setup (TNS -35 ps), worst from ``u_ingress_a.hdr[5]`` to the
 enable of a header queue gate clone of line B, and -7.1 ps of hold, worst
-from ``scan_in[7]`` to a spare flop. The GDS had not been written when this
-record was made, so the run has no ``signoff`` run and no project script on
-its final database. Its
+from ``scan_in[7]`` to a spare flop. The final steps and the GDS took 5
+minutes more. ``signoff`` and the project scripts have not been run on the
+final database. Its
 RTL is also not main's: commit ``114f75a`` mended two faults that a review of
 the repairs found (R32 and R33 of the design review), one of which puts two
 more cells on the merge's take path. The next layout of the base starts from

@@ -42,5 +42,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 16    43080f3     GDS, whole sign-off        -4.8       -0.01       -10.9     0          0          34,487
 17    51c3a93     tree step                  n/a        n/a         n/a       n/a        n/a        n/a
 18    n/a         tree step, not kept        n/a        n/a         n/a       n/a        n/a        n/a
-19    4f51945     routed, flow report        -7.8       -0.04       -7.1      0          n/a        n/a
+19    4f51945     GDS, flow report           -7.8       -0.04       -7.1      0          n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

@@ -70,9 +70,9 @@ parasitics, with no overflow (run 16 at the same point: +10.4 and -9.9 ps).
 Detailed routing then ended with no violation after 65.8 minutes, and the
 flow's final report, on its own extraction, read -7.8 ps of setup (worst at
 a header queue gate enable of line B) and -7.1 ps of hold (worst from
-`scan_in[7]` to a spare flop). Its GDS had not been written when this commit
-was made, so run 19 has not been put through `signoff` and the table below
-has no column for it.
+`scan_in[7]` to a spare flop). The run reached its GDS, but `signoff` and
+the project scripts have not been run on it, so the table below has no column
+for it.
 
 Run 16 took the RTL of `c7a20a7` to GDS from run 14's placement and the tree of
 `58e0262`, with the repair and routing of `43080f3`, and `signoff` read
