@@ -842,7 +842,7 @@ first-level cells are listed below.
      - ``ready_q`` (the registered ``tready``), input valid, parse mode,
        fragments live, queue not empty, landing pending, write valids, event
        registers
-     - 16 entry and 16 slot gates, 2 queue gates, input and offer gates, and
+     - 16 entry and 16 slot gates, 5 queue gates, input and offer gates, and
        ``u_own_gate`` for the line's own registers
    * - ``u_merge`` unit gate
      - head header valid, issue valid, synchronisation state, event registers

@@ -515,7 +515,11 @@ module rsm_ingress
     header_t          held_header;
     logic [TAG_W-1:0] held_tag;
 
-    assign write_here = queue_push && (queue_write == QUEUE_W'(q));
+    // An allocate needs queue_room, so the entry at queue_write is free and
+    // may take the header whether or not the offer register takes it. The
+    // gate enable thus does not wait for the merge's hdr_take; queue_valid
+    // alone says whether the entry was pushed.
+    assign write_here = allocate && (queue_write == QUEUE_W'(q));
 
     rsm_clock_gate u_queue_gate (
       .clk       (unit_clk),
@@ -971,13 +975,13 @@ module rsm_ingress
 
   // Unit gate open for every gate below it
   assert property (@(posedge clk) disable iff (reset)
-                   !(own_enable || s_accept || offer_load || queue_push || store || (|slot_demand))
+                   !(own_enable || s_accept || offer_load || allocate || store || (|slot_demand))
                    || unit_enable);
 
   assert property (@(posedge clk) disable iff (reset) !(store && !buffer_room));
   assert property (@(posedge clk) disable iff (reset) !(s_accept && in_valid && !in_consume));
   assert property (@(posedge clk) disable iff (reset) !(allocate && frag_live[alloc_ptr]));
-  assert property (@(posedge clk) disable iff (reset) !(queue_push && !queue_room));
+  assert property (@(posedge clk) disable iff (reset) !(allocate && !queue_room));
   assert property (@(posedge clk) disable iff (reset)
                    !(queue_pop && queue_valid[queue_write_next]) || (queue_read == queue_write_next));
   assert property (@(posedge clk) disable iff (reset) !verdict_valid || ((verdict_select & ~frag_live) == '0));
