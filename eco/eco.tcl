@@ -450,56 +450,87 @@ proc core_reset_near {anchor {polarity high}} {
 # Tie rule in the merge
 # ----------------------------------------------------------------------------
 
-if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner through an inverter from an OAI22, whose output is
-  # high while line A keeps the head. One OR pair holds line B's issuable as two terms. The other holds line
-  # A's inverted issuable and the select's complement, an AND of the issue valid flop, the inverted line
-  # flop and the key mismatch of the two line heads.
-  set line_flop  [find_inst {u_merge.issue\[4\]$*}]
-  set valid_flop [find_inst {u_merge.issue_valid$*}]
-  lassign [logic_root [pin_net $line_flop D]] not_winner root_iterm winner_parity
-  set root_gate [$root_iterm getInst]
-  if {![string match OAI22* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OAI22 with the inverted winner"
-  }
-
-  set select_n ""
-  foreach pair {{A1 A2} {B1 B2}} {
-    foreach pin $pair {
-      lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
-      set gate [$iterm getInst]
-      if {$parity != 0 || ![string match AND3* [[$gate getMaster] getName]]} {
+# Input pins on a net and on the buffers below it, inverters counted as loads
+proc buffer_loads {net} {
+  set loads {}
+  set nets  [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set valid  0
-      set line   0
-      set others {}
-      foreach input [inputs_of $gate] {
-        lassign [logic_root $input] root root_iterm root_parity
-        set source [$root_iterm getInst]
-        if {$source eq $valid_flop && $root_parity == 1} {
-          incr valid
-        } elseif {$source eq $line_flop && $root_parity == 0} {
-          incr line
-        } else {
-          lappend others $input
-        }
-      }
-      if {$valid == 1 && $line == 1 && [llength $others] == 1} {
-        set select_n    $net
-        set select_gate $gate
-        set key_differ  [lindex $others 0]
-        set select_pair $pair
-        set select_pin  $pin
+      if {[regexp {^(BUF|HB)} [cell_of $iterm]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
       }
     }
   }
-  if {$select_n eq ""} {
-    utl::error FLW 1012 "the select's complement (issue valid, inverted line and key mismatch) is not found"
+  return $loads
+}
+
+# Register and clock-gate pins reached from a load's cell, names as in the RTL
+proc reached_from {iterm} {
+  set inst [$iterm getInst]
+  if {[regexp {^(SDF|DFF|ICG|fake)} [cell_of $iterm]]} {
+    return [list [plain_name $inst]/[[$iterm getMTerm] getName]]
   }
-  set issuable_a_n [pin_net $root_gate [lindex [lsearch -all -inline -not -exact $select_pair $select_pin] 0]]
-  set other_pair   [expr {$select_pair eq {A1 A2} ? {B1 B2} : {A1 A2}}]
-  set issuable_b   [lmap pin $other_pair {pin_net $root_gate $pin}]
+  set output [driver_of_gate $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  return [lmap pin [endpoints [$output getNet]] {string map {\\ {}} $pin}]
+}
+
+proc all_match {names pattern} {
+  return [expr {[llength $names] > 0 && [llength [lsearch -all -inline -not -glob $names $pattern]] == 0}]
+}
+
+if {[lsearch $parts merge] >= 0} {
+  # The line bit of the merge register takes the winner from an AOI21. Its AND pair holds line A's
+  # issuable and the inverted select, and its single input holds line B's inverted issuable. The select
+  # is an AND of the issue valid flop, the inverted line flop and the key mismatch of the two line heads.
+  set line_flop  [find_inst {u_merge.issue\[4\]$*}]
+  set valid_flop [find_inst {u_merge.issue_valid$*}]
+  lassign [logic_root [pin_net $line_flop D]] winner root_iterm winner_parity
+  set root_gate [$root_iterm getInst]
+  if {![string match AOI21* [[$root_gate getMaster] getName]] || $winner_parity != 0} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AOI21 that drives the winner"
+  }
+
+  set select ""
+  foreach pin {A1 A2} {
+    lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
+    set gate [$iterm getInst]
+    if {$parity != 1 || ![string match AND3* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set valid  0
+    set line   0
+    set others {}
+    foreach input [inputs_of $gate] {
+      lassign [logic_root $input] root source_iterm source_parity
+      set source [$source_iterm getInst]
+      if {$source eq $valid_flop && $source_parity == 1} {
+        incr valid
+      } elseif {$source eq $line_flop && $source_parity == 0} {
+        incr line
+      } else {
+        lappend others $input
+      }
+    }
+    if {$valid == 1 && $line == 1 && [llength $others] == 1} {
+      set select      $net
+      set select_gate $gate
+      set key_differ  [lindex $others 0]
+      set select_pin  $pin
+    }
+  }
+  if {$select eq ""} {
+    utl::error FLW 1012 "the select (issue valid, inverted line and key mismatch) is not found"
+  }
+  set issuable_a   [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
+  set issuable_b_n [pin_net $root_gate B]
 
   # The key mismatch is an OR whose registers are the two line heads alone
   if {![string match OR* [cell_of [driver $key_differ]]]} {
@@ -521,152 +552,137 @@ if {[lsearch $parts merge] >= 0} {
     utl::error FLW 1013 "the key mismatch [$key_differ getName] does not read both line heads"
   }
 
-  # Line B's tie terms read the key mismatch beside the select, and reach its duplicate count and drop. They
-  # also reach its take, which the new winner covers.
-  set tie_terms {}
-  foreach iterm [$key_differ getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getInst] eq $select_gate} {
+  # Loads of the select. Line A takes its head on every tie, winning or losing, so a term that reaches
+  # line A's take keeps the base select, and a copy with the new select serves its loads that reach the
+  # wait timer alone. Every other load takes the new select, so that the merge register and the sync
+  # request follow the new winner.
+  set winner_loads {}
+  set take_terms   {}
+  foreach iterm [buffer_loads $select] {
+    if {[$iterm getInst] eq $select_gate} {
       continue
     }
-    if {[is_repeater $iterm]} {
-      utl::error FLW 1017 "the key mismatch [$key_differ getName] is repeated by [[$iterm getInst] getName]"
+    set reached [reached_from $iterm]
+    if {[llength [lsearch -all -glob $reached {u_ingress_a.*}]] == 0} {
+      lappend winner_loads $iterm
+      continue
     }
-    set gate    [$iterm getInst]
-    set reached [lmap pin [endpoints [pin_net $gate Y]] {string map {\\ {}} $pin}]
-    if {[lsearch -glob $reached {u_merge.fragment_duplicate\[1\]*}] < 0
-        || [lsearch -glob $reached {u_merge.issue\[*}] >= 0} {
+    set gate [$iterm getInst]
+    if {![string match AO22* [[$gate getMaster] getName]]} {
+      utl::error FLW 1015 "[$gate getName] reads the select for line A's take and is not an AO22"
+    }
+    set timer_loads {}
+    foreach load [buffer_loads [pin_net $gate Y]] {
+      set load_reached [reached_from $load]
+      if {[all_match $load_reached {u_merge.wait_count*}]} {
+        lappend timer_loads $load
+      } elseif {[llength [lsearch -all -glob $load_reached {u_merge.wait_count*}]] > 0} {
+        utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
+      }
+    }
+    lappend take_terms [list $gate [[$iterm getMTerm] getName] $timer_loads]
+  }
+  if {[llength $winner_loads] == 0} {
+    utl::error FLW 1015 "no load of the select outside line A's take is found"
+  }
+
+  # Loads of the key mismatch beside the select are line B's tie terms. One kind reaches its duplicate
+  # count alone. The other reaches its take and its drop, and the take must stay as in the base, because
+  # line B also takes its head on every tie, so only the cells towards the drop get a copy.
+  set duplicate_terms {}
+  set drop_terms      {}
+  foreach iterm [buffer_loads $key_differ] {
+    set gate [$iterm getInst]
+    if {$gate eq $select_gate} {
+      continue
+    }
+    set reached [reached_from $iterm]
+    if {[all_match $reached {u_merge.fragment_duplicate\[1\]*}]} {
+      lappend duplicate_terms $iterm
+      continue
+    }
+    if {[llength [lsearch -all -glob $reached {u_ingress_b.merge_drop*}]] == 0
+        || [llength [lsearch -all -glob $reached {u_merge.issue\[*}]] > 0
+        || [llength [lsearch -all -glob $reached {u_ingress_a.*}]] > 0} {
       utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select and line B's tie"
     }
-    lappend tie_terms $iterm
-  }
-  if {[llength $tie_terms] == 0} {
-    utl::error FLW 1017 "no tie term of line B's duplicate is found"
-  }
-
-  # Line A's issue terms read its inverted issuable and the winner. Line A still takes its head on a tie
-  # that B now wins, as the losing side, so its take keeps the base winner, while its wait timer follows
-  # the new one. A term that feeds both keeps the new winner, and its other loads get a copy of it.
-  set take_terms {}
-  foreach entry [repeater_tree $not_winner] {
-    lassign $entry net parity
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [regexp {^(BUF|HB|INV|SDF|DFF|ICG)} [cell_of $iterm]]} {
+    foreach load [buffer_loads [pin_net $gate Y]] {
+      set load_reached [reached_from $load]
+      if {[llength [lsearch -all -glob $load_reached {u_ingress_b.merge_drop*}]] == 0} {
         continue
       }
-      set gate  [$iterm getInst]
-      set a_pin ""
-      foreach input [$gate getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [same_signal [$input getNet] $issuable_a_n]} {
-          set a_pin [[$input getMTerm] getName]
+      set cell [$load getInst]
+      if {![string match OAI21* [[$cell getMaster] getName]] || [[$load getMTerm] getName] ne "B"} {
+        utl::error FLW 1017 "[$cell getName] takes line B's tie term towards its drop other than at an OAI21's B"
+      }
+      set drop_loads {}
+      foreach next [buffer_loads [pin_net $cell Y]] {
+        set next_reached [reached_from $next]
+        if {[all_match $next_reached {u_ingress_b.merge_drop*}]} {
+          lappend drop_loads $next
+        } elseif {[llength [lsearch -all -glob $next_reached {u_ingress_b.merge_drop*}]] > 0} {
+          utl::error FLW 1017 "[[$next getInst] getName] mixes line B's drop with other state"
         }
       }
-      if {$a_pin eq "" || $gate eq $root_gate} {
-        continue
-      }
-      set winner_pin [[$iterm getMTerm] getName]
-      set master     [[$gate getMaster] getName]
-      if {$parity != 1 || !([regexp {^NOR2x} $master] || ([regexp {^OA211?x} $master]
-                                                              && [lsort [list $a_pin $winner_pin]] eq {A1 A2}))} {
-        utl::error FLW 1015 "[$gate getName] reads line A's issuable and the winner other than as a NOR2, OA21 or OA211"
-      }
-
-      # Loads behind the term's buffers count as its own
-      set term_loads {}
-      set take_loads {}
-      set timer_loads 0
-      foreach load_entry [repeater_tree [pin_net $gate Y]] {
-        lassign $load_entry load_net load_parity
-        foreach load [$load_net getITerms] {
-          if {![$load isInputSignal] || [is_repeater $load]} {
-            continue
-          }
-          if {$load_parity != 0} {
-            utl::error FLW 1016 "[$gate getName], an issue term of line A, reaches [[$load getInst] getName] inverted"
-          }
-          lappend term_loads $load
-        }
-      }
-      foreach load $term_loads {
-        set output  [driver_of_gate [$load getInst]]
-        set reached [expr {$output eq "" ? {} : [endpoints [$output getNet]]}]
-        if {[regexp {^(SDF|DFF|ICG)} [cell_of $load]]} {
-          set reached [list [[$load getInst] getName]/[[$load getMTerm] getName]]
-        }
-        set timer [llength [lsearch -all -glob $reached {u_merge.wait_count*}]]
-        if {$timer > 0 && $timer != [llength $reached]} {
-          utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
-        }
-        if {$timer > 0} {
-          incr timer_loads
-        } else {
-          lappend take_loads $load
-        }
-      }
-      lappend take_terms [list $gate $winner_pin $a_pin $timer_loads $take_loads]
+      lappend drop_terms [list $cell $drop_loads]
     }
   }
-  if {[llength $take_terms] == 0} {
-    utl::error FLW 1015 "no issue term of line A is found on the winner"
+  if {[llength $duplicate_terms] == 0 || [llength $drop_terms] == 0} {
+    utl::error FLW 1017 "line B's tie terms towards its duplicate count and its drop are not both found"
   }
 
-  utl::info FLW 1014 "winner gate [$root_gate getName], select inverted [$select_n getName], key mismatch\
-    [$key_differ getName], issuable A inverted [$issuable_a_n getName], issuable B [join [lmap net $issuable_b {$net getName}] { or }]"
-  foreach iterm $tie_terms {
-    utl::info FLW 1019 "tie term [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of line B"
-  }
+  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key mismatch\
+    [$key_differ getName], issuable A [$issuable_a getName], issuable B inverted [$issuable_b_n getName]"
 
   # Last winner, a spare flop that keeps its scan connection
   set winner_flop   [take_spare flop0 $root_gate]
   set last_winner_n [pin_net $winner_flop QN]
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
-  # A tie goes to B when B won the last issue. That term joins the select's complement, and every load of
-  # the complement takes the new one, so that the sync request follows the new winner too.
-  set key_last     [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
-  set select_loads [lsearch -all -inline -not -exact [$select_n getITerms] [driver $select_n]]
-  set select_new_n [spare_gate mux0 $root_gate A1 $select_n A2 $select_n B1 $key_last B2 $key_last]
-  foreach iterm $select_loads {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new_n
+  # A tie goes to B when B won the last issue, which joins the select
+  set key_last   [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
+  set select_new [spare_gate mux0 $root_gate A1 $select A2 $select B1 $key_last B2 $key_last]
+  foreach iterm $winner_loads {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new
   }
-
-  # The base winner equals the new one except on a tie when B won last. It is taken from a buffered copy
-  # of the winner gate's output, so that the weak gate keeps its load.
-  set base_winner [spare_gate nor0 $root_gate A [buffered_copy $not_winner] B $key_last]
   foreach entry $take_terms {
-    lassign $entry gate winner_pin a_pin timer_loads take_loads
-    if {$timer_loads == 0} {
-      attach $gate $winner_pin $base_winner
-      utl::info FLW 1018 "issue term of line A [$gate getName]/$winner_pin takes the base winner"
+    lassign $entry gate pin timer_loads
+    if {[llength $timer_loads] == 0} {
       continue
     }
-    if {[llength $take_loads] == 0} {
-      continue
+    set inputs {}
+    foreach input {A1 A2 B1 B2} {
+      lappend inputs $input [expr {$input eq $pin ? $select_new : [pin_net $gate $input]}]
     }
-    if {[string match NOR2x* [[$gate getMaster] getName]]} {
-      set copy [spare_gate nor0 [[driver $base_winner] getInst] A [pin_net $gate $a_pin] B $base_winner]
-    } else {
-      set enable [pin_net $gate B]
-      set copy   [spare_gate mux0 [[driver $base_winner] getInst] A1 [pin_net $gate $a_pin] A2 $enable \
-                                                                B1 $base_winner B2 $enable]
-    }
-    foreach load $take_loads {
+    set copy [spare_gate mux0 $gate {*}$inputs]
+    foreach load $timer_loads {
       attach [$load getInst] [[$load getMTerm] getName] $copy
       utl::info FLW 1040 "[[$load getInst] getName]/[[$load getMTerm] getName] takes a copy of [$gate getName]\
-        with the base winner, which keeps the new one for the wait timer"
+        with the new select for the wait timer"
     }
   }
 
-  # Line B loses a tie only when A won last, so its tie terms read the key mismatch or B's last win
-  set key_lost_n [spare_gate mux0 $root_gate A1 $key_differ A2 $key_differ B1 $last_winner B2 $last_winner]
-  foreach iterm $tie_terms {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $key_lost_n
+  # Line B loses a tie only when A won last, so its tie terms see a mismatch when B won last
+  set key_lost [spare_gate mux0 $root_gate A1 $key_differ A2 $key_differ B1 $last_winner B2 $last_winner]
+  foreach iterm $duplicate_terms {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $key_lost
+    utl::info FLW 1019 "tie term [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of line B's duplicate"
+  }
+  foreach entry $drop_terms {
+    lassign $entry cell drop_loads
+    set tie_term [pin_net $cell B]
+    set copy [spare_gate oai0 $cell A1 [pin_net $cell A1] A2 [pin_net $cell A2] B1 $tie_term B2 $last_winner]
+    foreach load $drop_loads {
+      attach [$load getInst] [[$load getMTerm] getName] $copy
+      utl::info FLW 1019 "[[$load getInst] getName]/[[$load getMTerm] getName] takes line B's drop term\
+        from a copy of [$cell getName]"
+    }
   }
 
   # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset
   set merge_running [core_reset_near $root_gate low]
-  set tie_b_n [spare_gate oai0 $root_gate A1 [buffered_copy [lindex $issuable_b 0]] \
-                                          A2 [buffered_copy [lindex $issuable_b 1]] B1 $key_last B2 $key_last]
-  set tie_a   [spare_gate nor0 $root_gate A [buffered_copy $issuable_a_n] B $tie_b_n]
+  set tie_key_n [spare_gate nand0 $root_gate A [buffered_copy $issuable_a] B $key_last]
+  set tie_a     [spare_gate nor0 $root_gate A $tie_key_n B [buffered_copy $issuable_b_n]]
   foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
     set flop [find_inst $pattern]
     set data [pin_net $flop D]
@@ -676,10 +692,10 @@ if {[lsearch $parts merge] >= 0} {
   # Last winner follows the winner of every issue and holds otherwise, outside reset. The winner is low
   # without an issue, and the issue valid flop's next state is the issue outside reset. The winner comes
   # from the line flop's own copy, whose loads have time to spare.
-  set winner_copy   [pin_net $line_flop D]
-  set issue_next    [pin_net $valid_flop D]
-  set held          [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
-  set next          [spare_gate mux0 $winner_flop A1 $winner_copy A2 $merge_running B1 $held B2 $merge_running]
+  set winner_copy [pin_net $line_flop D]
+  set issue_next  [pin_net $valid_flop D]
+  set held        [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
+  set next        [spare_gate mux0 $winner_flop A1 $winner_copy A2 $merge_running B1 $held B2 $merge_running]
   attach $winner_flop D $next
 }
 
