@@ -19,7 +19,9 @@ placement and the tree of ``58e0262``, and runs 17 and 18 are tree attempts
 judged at the tree step alone (``runs/16-two-level-base.rst``). Run 19 lays
 out the repaired RTL of ``babca3d`` from synthesis and was routed with no
 violation, and its figures are those of the flow's own final report
-(``runs/19-repaired-base.rst``).
+(``runs/19-repaired-base.rst``). Run 20 lays out main's RTL of ``218bdb8``
+from synthesis and is the base that ``signoff`` judged
+(``runs/20-main-base.rst``).
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -43,4 +45,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 17    51c3a93     tree step                  n/a        n/a         n/a       n/a        n/a        n/a
 18    n/a         tree step, not kept        n/a        n/a         n/a       n/a        n/a        n/a
 19    4f51945     GDS, flow report           -7.8       -0.04       -7.1      0          n/a        n/a
+20    218bdb8     GDS, whole sign-off        -5.5       -0.01       -8.1      0          0          34,939
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
