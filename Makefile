@@ -8,7 +8,7 @@ CONFIG      := signoff/rsm.toml
 PLACED_ODB   = $(FLOW_RESULTS)/3_place.odb
 
 .PHONY: all test mutants model scheduler early check-layout ci signoff views check-final scan-flush reset-xcheck \
-        clock-tree vt-share spare-density idle-power power-sources clean
+        clock-tree vt-share spare-density idle-power power-sources picture clean
 
 all: test
 
@@ -100,6 +100,10 @@ spare-density: finish
 
 idle-power: finish
 	LAYOUT_SPEF=$(FINAL_SPEF) tclsh scripts/idle_power.tcl $(FINAL_NETLIST)
+
+# The README's picture is the flow's own drawing of the final placement, scaled down
+picture: finish
+	convert $(FLOW_WORK)/reports/asap7/rsm/base/final_placement.webp.png -resize 960x -colors 64 runs/pictures/routed.png
 
 power-sources: floorplan
 	LAYOUT_ODB=$(FLOW_RESULTS)/2_floorplan.odb $(OPENROAD) -no_init -no_splash -exit scripts/power_sources.tcl
