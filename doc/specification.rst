@@ -1221,15 +1221,21 @@ strobe, through one spare buffer, cross to the register block.
 
 The respin's RTL and testbench changes are patches in ``eco/``, applied by
 make to a copy of the design. The layout change is a script on the base's
-routed database that reconnects spare cells and reroutes the touched nets
-incrementally. The respin is proved equivalent to the synthesised patched RTL
-and is signed off to the same limits as the base.
+routed database before its fill cells. It reconnects spare cells, routes
+every net again from global routing as the base's route stage does, and
+places the fill cells as the base's fill step does, so no instance is
+added, removed, resized or moved. The respin is proved equivalent to the
+synthesised patched RTL and is signed off to the same limits as the base.
 
-Timing repair in the respin also uses spare cells and wiring only. Line A's
-take of a tie that B wins reads a spare copy of the winner gate, and line B's
-tie terms gate the key match, which settles about 240 ps before issuable A, so
-the late issue terms pass as many gates as in the base. The tie gates read the
-buffered copies of issuable A and B, so that the weak gates driving those
-nets carry only the winner copy as a new load. Two spare buffers in
+The script finds the tie rule's gates in the base's netlist by their
+structure. Every load of the merge's select takes the new select, in which a
+tie that B won last selects B, except line A's take, since a line takes its
+head on every tie whether it wins or loses, and the wait timer loads of that
+term read a spare copy with the new select. Line B's tie term towards its
+duplicate count reads the key mismatch or B's last win, and its drop reads a
+spare OAI22 copy of the cell that joins the tie term, with B's last win
+added, while its take keeps the base's term. The tie gates read the buffered
+copies of issuable A and B, so that the weak gates driving those nets carry
+no long new wire. Two spare buffers in
 front of the first stage of the core reset synchroniser repair the base's hold
 miss on ``rst_core_n`` in shift and capture (26 ps at SS in run 07).

@@ -6,7 +6,7 @@ ECO_WORK       ?= build/eco
 ECO_FLOW        = $(ECO_WORK)/flow
 ECO_VARIANT    ?= eco
 ECO_THREADS    ?= $(FLOW_THREADS)
-ECO_BASE_ODB   ?= $(FLOW_RESULTS)/6_final.odb
+ECO_BASE_ODB   ?= $(FLOW_RESULTS)/5_2_route.odb
 ECO_BASE_SDC   ?= $(FLOW_RESULTS)/6_1_fill.sdc
 ECO_BASE_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_SYNTH       = $(ECO_FLOW)/results/asap7/rsm/base/1_2_yosys.v
@@ -58,9 +58,13 @@ eco-synth: eco-rtl
 # Layout change on the base's routed database
 # ----------------------------------------------------------------------------
 
+# The base's routed database before its fill cells, which the script places again after routing
+eco_fill_cells = $(shell $(ECO_ORFS) print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')
+
 eco: eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs/asap7/rsm/$(ECO_VARIANT)
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SYNTH=$(ECO_BASE_SYNTH) ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_FILL_CELLS='$(eco_fill_cells)' \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) \
 	  -log $(ECO_FLOW)/logs/asap7/rsm/$(ECO_VARIANT)/6_0_eco.log -exit eco/eco.tcl
 	cp $(ECO_BASE_SDC) $(ECO_RESULTS)/6_1_fill.sdc

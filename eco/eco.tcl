@@ -981,17 +981,30 @@ if {$skip_route} {
   exit
 }
 
-# Touched nets lose their wires, so that the router takes them again from global routing
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
 global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUTPUT_ODB)]_congestion.rpt
 
+# Every net loses its wires, and the router takes every net again from global routing, as the base's route
+# stage does, before the fill cells go in. With the base's wires in place the router found no access point
+# on a register pin that the base had routed, and stopped (run 21, DRT-1231).
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 1037 "$rerouted nets lose their wires"
+
 # The router runs to completion. Run 05's respin stopped after three rounds with 39 violations left.
-detailed_route -verbose 1 \
+detailed_route -verbose 1 -droute_end_iter 64 \
                -output_drc [file rootname $::env(ECO_OUTPUT_ODB)]_drc.rpt
+
+# Fill cells as the base's fill step places them
+if {[llength $::env(ECO_FILL_CELLS)] == 0} {
+  utl::error FLW 1036 "no fill cells are given"
+}
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement
 
 write_db $::env(ECO_OUTPUT_ODB)

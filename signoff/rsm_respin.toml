@@ -18,7 +18,7 @@ gds   = "build/eco/flow/results/asap7/rsm/eco/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/rsm/base/6_final.odb"
 keep   = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the respin reconnects spare cells and reroutes the touched nets, with no instance added, removed, resized or moved"
+reason = "the respin reconnects spare cells and routes the nets again, with no instance added, removed, resized or moved"
 
 [[goal]]
 figure = "cells_added"
