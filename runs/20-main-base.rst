@@ -140,6 +140,15 @@ against 66.5 ps on 69 pins). In the clock script the pin to unit gate level
 reaches 253.4 ps against its 150 ps budget and the unit gate to entry gate
 level 121.7 ps against 100.
 
+A trace of the clock pins over 60 ps at TT, with OpenSTA on the flow's own
+extraction (101 pins, among them clock pins of unit gate clones, which
+sign-off's count of 12,669 register pins leaves out), put every register pin
+over the limit below an
+ICGx1 clone of an entry gate: u_complete's C1 stage and verdict gate clones
+drive 10 registers each within 10 um (60.3 to 63.8 ps), and context mark gate
+clones drive 2 to 5 registers spread over up to 20 um. The trunk taps reach
+the unit gate clones with up to 102 ps.
+
 A trace of every clock gate's enable over the bench's idle window, on this
 RTL and on run 19's netlist, found each unit gate shut in every idle cycle
 except the two lines', which ``ready_q`` holds open, as the specification,

@@ -21,7 +21,8 @@ out the repaired RTL of ``babca3d`` from synthesis and was routed with no
 violation, and its figures are those of the flow's own final report
 (``runs/19-repaired-base.rst``). Run 20 lays out main's RTL of ``218bdb8``
 from synthesis and is the base that ``signoff`` judged
-(``runs/20-main-base.rst``).
+(``runs/20-main-base.rst``), and run 21 is the respin on it
+(``runs/21-main-respin.rst``).
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -46,4 +47,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 18    n/a         tree step, not kept        n/a        n/a         n/a       n/a        n/a        n/a
 19    4f51945     GDS, flow report           -7.8       -0.04       -7.1      0          n/a        n/a
 20    218bdb8     GDS, whole sign-off        -5.5       -0.01       -8.1      0          0          34,939
+21    f31d7f4     respin GDS, sign-off       -17.4      -0.13       -11.4     0          0          34,939
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
