@@ -97,3 +97,8 @@ The project's scripts on the respin gave the layout checks, scan flush,
 reset check, SLVT share (2.87%) and spare density (2.66%, 68 squares) as
 passing, the clock script 123.6 ps of skew and 391.0 ps of insertion, and
 idle power 31.50% (5.679 of 18.026 mW).
+
+``make views`` on runs 20 and 21 then built both revisions' views, and its
+Liberty check passed for each (``Liberty check: all passed``, 693 ports, no
+arc missing at the slow, typical or fast corner, clock-to-output falling from
+slow to typical to fast on all 247 outputs).

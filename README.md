@@ -238,8 +238,10 @@ run 20 for the base and run 21 for the respin.
   simulation.
 - `record` fails in both sign-offs because `runs/signoff.csv` holds release
   1.0's figures, which only the release run (`make signoff
-  SIGNOFF_FLAGS=--record` from a clean checkout) replaces. Neither that run
-  nor `make views` has been made on main; the views of release 1.0 come from
+  SIGNOFF_FLAGS=--record` from a clean checkout) replaces. That run has not
+  been made on main. `make views` was run on runs 20 and 21, and its Liberty
+  check passed for both, with all 693 ports and no arc missing at any corner,
+  `out_tvalid` and `out_tlast` among them; the views of release 1.0 come from
   runs 07 and 13.
 - The sign-off of run 20 ran in a copy of the repository without the locked
   limits beside it, so its `lock` check read N/A. The same limits and
