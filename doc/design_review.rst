@@ -427,12 +427,17 @@ queue's pointer wrap, full queue and ready rule.
        by its first two words and that later words pass unchanged.
      - ``rsm_repair_tb``, run ``ring_runs``
    * - R35
-     - A session start on the leading line, followed by 2 to 4 losses that
-       the other line fills, stalls the leading line for 1 to 3 cycles,
-       because a synchronisation holds its line for 3 cycles, which the
-       envelope of section 8.3 did not count.
+     - A session start on the leading line, followed by up to 4 losses
+       that the other line fills, stalls the leading line for 1 to 2
+       cycles, because a synchronisation leaves up to 3 headers of excess
+       on its line, on top of the 4 of a burst inside the envelope of
+       section 8.3.
      - minor
-     - None in the RTL. Section 8.3 counts a synchronisation as 3 headers
-       of excess on its line and gives the stalls that follow.
-     - no run; the envelope bench keeps its inputs within the counted
-       excess
+     - The header queue holds 8 entries, for the 4 headers of a burst, the
+       3 of a synchronisation and the one entering while one leaves
+       (section 8.3). Several synchronisations between pauses still add
+       up, and that case is open, because the line buffer has no room
+       for a deeper queue.
+     - ``rsm_envelope_tb``, runs ``session_burst`` and ``session_skip``;
+       the open case by ``reset_sessions`` and ``restart_sessions``
+       (``make envelope-open``), which fail

@@ -220,7 +220,7 @@ A beat is transferred at a rising edge of clk_core with ``tvalid`` and
 * the next entry of the 16-entry fragment table, which is used in turn, is
   free (an entry is held by a fragment from its header until it has landed
   or been dropped);
-* the header queue of the line has room (the line holds at most six headers
+* the header queue of the line has room (the line holds at most nine headers
   waiting for the merge);
 * the line is not padding a fragment (section 3.3).
 

@@ -76,7 +76,7 @@ synchronisers are reached only through the wrappers ``rsm_bank``,
      - Input register, header checks, line buffer, bank write scheduling,
        landing, line stall timer
      - 16-beat line buffer, 16-entry fragment table, offer register and
-       5-entry header queue
+       8-entry header queue
    * - ``rsm_merge``
      - Classification, hold of headers ahead of the window,
        synchronisation, arbitration
@@ -596,15 +596,15 @@ built up as shown below.
 Cause                                              Beats
 =================================================  =====
 Verdict and write, cycles 2 to 6                   5
-Wait behind 4 headers of excess at the merge       4
+Wait behind 7 headers of excess at the merge       7
 One cycle lost to a busy bank, or to line A        1
 Entries kept free behind ``tready``                2
-**Total**                                          **12**
+**Total**                                          **15**
 =================================================  =====
 
-Sixteen beats leave 4 spare. The fragment table also has 16 entries, one for
-each fragment from its header to its landing, and a line holds at most six
-headers for the merge, in the offer register and the 5-entry header queue.
+Sixteen beats leave 1 spare. The fragment table also has 16 entries, one for
+each fragment from its header to its landing, and a line holds at most nine
+headers for the merge, in the offer register and the 8-entry header queue.
 ``tready`` is high only while the buffer, the fragment table and the header
 queue all have room. For one-beat fragments the header queue is the tighter
 limit (section 8.3).
@@ -626,7 +626,7 @@ is one per cycle at most for any fragment length. No line stalls while all of
 the following hold:
 
 * first copies from both lines together stay within one per cycle, allowing
-  up to 4 headers of excess at each line, counted as below;
+  bursts of up to 4 cycles in which both lines offer one;
 * every channel's headers stay within 16 messages of its ``next_seq``;
 * the messages open or waiting for egress fit in the 128 payload slots.
 
@@ -640,41 +640,48 @@ receives one header per cycle, and the whole excess waits behind its offer
 register until its traffic pauses. A burst after which both lines go quiet
 splits the excess between them instead.
 
-The cycles of a synchronisation also count toward the excess of the line
-whose header it uses. The merge takes no header from that line in the cycle in
-which it decides the synchronisation, and no header of the channel in the two
-cycles of the hold after the issue (section 4.2), so a line at full rate gains
-3 headers of excess at a session start. A burst of 2 to 4 losses that the other
-line fills right after a session start therefore takes the leading line to 5
-to 7 headers of excess and stalls it for 1 to 3 cycles, while a single loss
-there leaves it at 4. A resynchronisation is counted in the same way.
+A synchronisation or a resynchronisation leaves excess on the line whose
+header it uses, with no burst at all. The merge takes no header from that line
+in the cycle in which it decides the synchronisation, and no header of the
+channel in the two cycles of the hold after the issue (section 4.2). A line at
+full rate therefore gains 1 header of excess at a session start, or up to 3
+when its next headers belong to the same channel. This excess also stays until
+the line's traffic pauses.
 
-A line must therefore hold 4 headers of excess and still take one header per
-cycle. A header enters the offer register or the header queue in cycle 1. The
-queue's room for it is judged before the pop of that cycle, which keeps the
-merge's take out of the header checks. The headers of a line at full rate with
-the whole excess are counted below.
+A line must therefore hold 7 headers of excess, 4 from a burst and 3 from a
+synchronisation, and still take one header per cycle. A header enters the
+offer register or the header queue in cycle 1. The queue's room for it is
+judged before the pop of that cycle, which keeps the merge's take out of the
+header checks. The headers of a line at full rate with the whole excess are
+counted below.
 
 =================================================  =======
 Held in                                            Headers
 =================================================  =======
 Offer register, taken in this cycle                1
-Header queue, excess of the envelope               4
+Header queue, excess of a burst                    4
+Header queue, excess of a synchronisation          3
 Header queue, header entering while one leaves     1
-**Total**                                          **6**
+**Total**                                          **9**
 =================================================  =======
 
 The registered ``tready`` is judged on the queue as it stands after this
 cycle's push and pop, and it is high while the entry that the next header
-takes is free. With 4 headers of excess the queue holds 4 of its 5 entries at
-the end of each cycle, so ``tready`` stays high. An excess of 5 can fill
-the queue of the line that goes on and stall it for a cycle, and in longer
-bursts both lines stall in turn and run at half rate or better. Nothing is
-dropped, and a stall ends when the excess is back within 4.
+takes is free. With 7 headers of excess the queue holds 7 of its 8 entries at
+the end of each cycle, so ``tready`` stays high. A larger excess can fill the
+queue of the line that goes on and stall it for a cycle, and in longer bursts
+both lines stall in turn and run at half rate or better. Nothing is dropped,
+and a stall ends when the excess is back within 7.
+
+The count holds one synchronisation of a line between pauses in its traffic.
+Each further one adds 1 to 3 headers, so when several channels start their
+sessions together, as after a core reset, a filled burst of 4 can still stall
+the leading line for 1 or 2 cycles. The queue cannot grow to hold that, because
+the line buffer of section 8.2 then has no room, and this case stays open.
 
 The other limits of a line do not bind inside the envelope. A one-beat
 fragment holds its fragment table entry for 4 cycles on line A and 5 on
-line B, and each header of excess adds one, so a line uses at most 9 of the 16
+line B, and each header of excess adds one, so a line uses at most 12 of the 16
 entries. Each header of excess also keeps one beat in the line buffer, which
 section 8.2 counts. Fragments of two or more beats cannot exceed the bound,
 since two lines then offer one header per cycle at most.

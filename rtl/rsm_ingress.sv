@@ -66,9 +66,9 @@ module rsm_ingress
   localparam int BEAT_IDX = 5;
 
   // The queue holds the four headers of excess that the traffic envelope
-  // leaves behind the offer register, and one more, because a push needs its
-  // entry free before the pop of the same cycle.
-  localparam int QUEUE    = 5;
+  // leaves behind the offer register, three more that a synchronisation
+  // leaves on its line, and one for the header that enters while one leaves.
+  localparam int QUEUE    = 8;
   localparam int QUEUE_W  = $clog2(QUEUE);
 
   typedef enum logic [1:0] {

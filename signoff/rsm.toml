@@ -56,7 +56,8 @@ plusargs = ["+test=idle_first", "+test=stalled_landing", "+test=backlog_landing"
 [[extra_bench]]
 top      = "rsm_envelope_tb"
 files    = ["tests/rsm_envelope_tb.sv"]
-plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+test=lossy_feed", "+test=five_burst"]
+plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+test=lossy_feed", "+test=five_burst",
+            "+test=session_burst", "+test=session_skip"]
 
 # ----------------------------------------------------------------------------
 # Ring framing, channel enable and retiring head

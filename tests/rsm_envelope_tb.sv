@@ -38,7 +38,22 @@ module rsm_envelope_tb;
   localparam int JUDGE_STALL     = 2;
   localparam int JUDGE_NONE      = 3;
 
-  localparam int LONG_BURST      = 16;
+  // Bursts beyond the envelope. A line that goes on holds 7 headers of
+  // excess without a stall, so a burst of 8 cycles stalls it, and a long
+  // burst fills the queues of both lines.
+  localparam int STALL_BURST     = 8;
+  localparam int LONG_BURST      = 32;
+
+  // New sessions start this many numbers ahead of the floor, well past the
+  // window, so that a channel left synchronised would hold the header.
+  localparam int SESSION_CHANNEL = 2;
+  localparam int SESSION_LEAP    = 1000;
+  localparam int SESSION_TAIL    = 40;
+
+  localparam logic [1:0] OP_WRITE    = 2'd1;
+  localparam logic [1:0] ST_OK       = 2'd1;
+  localparam logic [1:0] ST_BUSY     = 2'd2;
+  localparam logic [7:0] REG_CONTROL = 8'h00;
 
   typedef logic [127:0] beat_t;
 
@@ -131,6 +146,8 @@ module rsm_envelope_tb;
   logic         out_tlast;
   logic [65:0]  out_tuser;
 
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_in_data  = '0;
   logic         ring_out_valid;
   logic [15:0]  ring_out_data;
   logic [15:0]  scan_out;
@@ -167,8 +184,8 @@ module rsm_envelope_tb;
     .out_tkeep      (out_tkeep),
     .out_tlast      (out_tlast),
     .out_tuser      (out_tuser),
-    .ring_in_valid  (1'b0),
-    .ring_in_data   (16'h0000),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
@@ -663,6 +680,66 @@ module rsm_envelope_tb;
   endtask
 
   // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  // Words seen at ring_out, bit 16 set on the first word after a low cycle
+  logic [16:0] ring_seen[$];
+  logic        ring_out_prev = 1'b0;
+
+  always @(posedge clk_ring) begin
+    if (ring_out_valid)
+      ring_seen.push_back({!ring_out_prev, ring_out_data});
+    ring_out_prev = ring_out_valid;
+  end
+
+  // One write frame to this node (hop 0), repeated while it is answered busy
+  task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
+    logic [15:0] words [2];
+    words = '{{4'd0, OP_WRITE, 2'b00, addr}, data};
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_seen.delete();
+      foreach (words[i]) begin
+        @(posedge clk_ring);
+        #0.1;
+        ring_in_valid = 1'b1;
+        ring_in_data  = words[i];
+      end
+      @(posedge clk_ring);
+      #0.1;
+      ring_in_valid = 1'b0;
+      ring_in_data  = 16'($urandom);
+      repeat (3) @(posedge clk_ring);
+      #0.5;
+      if (ring_seen.size() != 2 || !ring_seen[0][16] || ring_seen[1] != {1'b0, data} ||
+          ring_seen[0][15:0] != {4'hf, OP_WRITE, ring_seen[0][9:8], addr}) begin
+        fail($sformatf("ring write of %04h to %02h came back in %0d words", data, addr, ring_seen.size()));
+        return;
+      end
+      if (ring_seen[0][9:8] == ST_OK)
+        return;
+      if (ring_seen[0][9:8] != ST_BUSY) begin
+        fail($sformatf("ring write of %04h to %02h answered with status %0d", data, addr, ring_seen[0][9:8]));
+        return;
+      end
+    end
+    fail($sformatf("ring write of %04h to %02h still busy", data, addr));
+  endtask
+
+  // Disable and enable the channels together. They hold no message, so they
+  // leave the disable unsynchronised, with next_seq kept as a floor, and
+  // their next sessions start ahead of that floor.
+  task automatic restart_channels(input logic [CHANNELS-1:0] channels);
+    reg_write(REG_CONTROL, 16'h000f & ~16'(channels));
+    wait_cycles(20);
+    reg_write(REG_CONTROL, 16'h000f);
+    wait_cycles(20);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      if (channels[ch])
+        feed[ch] += SESSION_LEAP;
+  endtask
+
+  // ==========================================================================
   // Runs
   // ==========================================================================
 
@@ -739,8 +816,9 @@ module rsm_envelope_tb;
   // line B channels 2 and 3 (1), line B carries the older half (2), or
   // line A runs alone for 24 cycles before (3). In mix 4 line A goes on
   // alone for 24 cycles after the burst. In mix 5 line A runs alone, loses
-  // n messages in a row from cycle t-6 and goes on, and line B offers the
-  // lost messages from cycle t.
+  // n messages in a row from cycle t-6, or from cycle t-n for a burst of
+  // more than 6, and goes on, and line B offers the lost messages from
+  // cycle t.
   localparam int MIXES = 6;
 
   task automatic burst(input int n, input int mix, input int judge);
@@ -751,7 +829,7 @@ module rsm_envelope_tb;
     string  label;
     begin_event();
     origin = cycle + 8;
-    t      = origin + (mix == 3 || mix == 5 ? 24 : 0);
+    t      = origin + (mix == 3 ? 24 : mix == 5 ? 18 + (n > 6 ? n : 6) : 0);
     if (mix == 5) begin
       for (int i = 0; i < 48 + n; i++)
         all.push_back(one_beat(i % CHANNELS));
@@ -795,11 +873,11 @@ module rsm_envelope_tb;
         burst(n, mix, JUDGE_ANY_DROP);
   endtask
 
-  // Outside the envelope, where a stall is due: a burst of 5 cycles while
-  // line A goes on, as in the case that the specification names, and a
-  // burst of 16 cycles, in which both lines stall and run at half rate or
-  // better. This shows that the counts of the other runs see a stall. A
-  // burst of 5 cycles followed by a quiet line is reported only.
+  // Outside the envelope. Bursts of 5 cycles are reported only, since the
+  // queue takes them. A stall is due in a burst of STALL_BURST cycles while
+  // line A goes on, and in a burst of LONG_BURST cycles, in which both lines
+  // stall and run at half rate or better. This shows that the counts of the
+  // other runs see a stall.
   task automatic run_five_burst();
     longint origin;
     string  label;
@@ -809,7 +887,11 @@ module rsm_envelope_tb;
     synchronise();
     $display("case five_burst, bursts of 5 cycles");
     for (int mix = 0; mix < MIXES; mix++)
-      burst(5, mix, mix >= 4 ? JUDGE_STALL : JUDGE_NONE);
+      burst(5, mix, JUDGE_NONE);
+
+    $display("case five_burst, bursts of %0d cycles", STALL_BURST);
+    for (int mix = 0; mix < MIXES; mix++)
+      burst(STALL_BURST, mix, mix >= 4 ? JUDGE_STALL : JUDGE_NONE);
 
     $display("case five_burst, burst of %0d cycles", LONG_BURST);
     begin_event();
@@ -829,6 +911,116 @@ module rsm_envelope_tb;
       if (first_take[l] < 0 || last_take[l] - first_take[l] + 1 > 2 * LONG_BURST)
         fail($sformatf("%s: line %s ran below half rate", label, line_name(l)));
     end
+  endtask
+
+  // The restarted channels start new sessions on line A from cycle t, while
+  // the other channels stay synchronised. Line A sends one-beat messages on
+  // every channel in turn from the lowest restarted one, loses n of them in
+  // a row from message 'first' on and goes straight on. Line B offers the
+  // lost messages from cycle t+first+delay.
+  task automatic session_loss(input logic [CHANNELS-1:0] channels, input int first, input int n,
+                              input int delay);
+    message all[$];
+    longint origin;
+    int     start;
+    string  label;
+    restart_channels(channels);
+    begin_event();
+    origin = cycle + 8;
+    for (start = 0; start < CHANNELS - 1 && !channels[start]; start++);
+    for (int i = 0; i < first + SESSION_TAIL; i++)
+      all.push_back(one_beat((start + i) % CHANNELS));
+    for (int i = 0, at = 0; i < all.size(); i++)
+      if (i < first || i >= first + n) begin
+        schedule(0, all[i], origin + at);
+        at++;
+      end
+    for (int i = 0; i < n; i++)
+      schedule(1, all[first + i], origin + first + delay + i);
+    label = $sformatf("sessions %04b start, %0d lost from message %0d, filled from t+%0d, t = %0d", channels, n,
+                      first, first + delay, origin);
+    void'(event_excess(label, 1));
+    finish_event(label, origin, JUDGE_ANY_DROP);
+  endtask
+
+  // A burst of 4 losses that line B fills at once or up to 3 cycles later,
+  // 0 to 7 messages after the session start
+  task automatic run_session_burst();
+    foreach (feed[ch])
+      feed[ch] = 32'hfffff000 + 32'd40 * ch;
+    bring_up();
+    synchronise();
+    $display("case session_burst, 4 losses after a session start");
+    for (int first = 1; first <= 8; first++)
+      for (int delay = 0; delay <= 3; delay++)
+        session_loss(4'b1 << SESSION_CHANNEL, first, 4, delay);
+  endtask
+
+  // Line A loses the 3 messages after the session start and goes on with the
+  // channel's next message, and line B fills them 0 to 3 cycles later
+  task automatic run_session_skip();
+    foreach (feed[ch])
+      feed[ch] = 32'd5000 * (ch + 1);
+    bring_up();
+    synchronise();
+    $display("case session_skip, 3 losses right after a session start");
+    for (int delay = 0; delay <= 3; delay++)
+      session_loss(4'b1 << SESSION_CHANNEL, 1, 3, delay);
+  endtask
+
+  // Both runs below lie inside the envelope and stall line A of the current
+  // design, whose header queue cannot grow while the line buffer keeps its
+  // size. They are kept out of the sign-off.
+
+  // A core reset leaves every channel unsynchronised. Line A sends one-beat
+  // messages on channels 0 to 3 in turn from cycle t, loses n of them in a
+  // row from message 'first' on and goes straight on, and line B sends every
+  // message 'lag' cycles after its place in the turn.
+  task automatic reset_loss(input int lag, input int first, input int n);
+    message all[$];
+    longint origin;
+    string  label;
+    bring_up();
+    begin_event();
+    origin = cycle + 8;
+    for (int i = 0; i < first + SESSION_TAIL; i++)
+      all.push_back(one_beat(i % CHANNELS));
+    for (int i = 0, at = 0; i < all.size(); i++)
+      if (i < first || i >= first + n) begin
+        schedule(0, all[i], origin + at);
+        at++;
+      end
+    foreach (all[i])
+      schedule(1, all[i], origin + lag + i);
+    label = $sformatf("after reset, line B lags %0d, %0d lost from message %0d, t = %0d", lag, n, first, origin);
+    void'(event_excess(label, 1));
+    finish_event(label, origin, JUDGE_ANY_DROP);
+  endtask
+
+  // A burst of 4 losses 4 to 16 messages after the reset, with line B 1 to
+  // 8 cycles behind
+  task automatic run_reset_sessions();
+    int lags [4] = '{1, 2, 4, 8};
+    foreach (feed[ch])
+      feed[ch] = 32'd777 * (ch + 1);
+    $display("case reset_sessions, 4 losses after a core reset");
+    foreach (lags[j])
+      for (int first = 4; first <= 16; first += 4)
+        reset_loss(lags[j], first, 4);
+  endtask
+
+  // All four channels restart at once and their sessions start back to
+  // back. A burst of 4 losses follows 2 to 12 messages later, and line B
+  // fills it at once or up to 3 cycles later.
+  task automatic run_restart_sessions();
+    foreach (feed[ch])
+      feed[ch] = 32'd3333 * (ch + 1);
+    bring_up();
+    synchronise();
+    $display("case restart_sessions, 4 losses after four session starts");
+    for (int first = 2; first <= 12; first += 2)
+      for (int delay = 0; delay <= 3; delay++)
+        session_loss(4'b1111, first, 4, delay);
   endtask
 
   // Estimated cycle by which each message has left egress. A message lands
@@ -1018,12 +1210,16 @@ module rsm_envelope_tb;
     $display("run %s, clk_core %0.3f ns, clk_ring %0.3f ns", test_name, period_ns, RING_PERIOD_NS);
 
     case (test_name)
-      "single_loss":  run_single_loss();
-      "extra_copies": run_extra_copies();
-      "both_burst":   run_both_burst();
-      "lossy_feed":   run_lossy_feed();
-      "five_burst":   run_five_burst();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "single_loss":      run_single_loss();
+      "extra_copies":     run_extra_copies();
+      "both_burst":       run_both_burst();
+      "lossy_feed":       run_lossy_feed();
+      "five_burst":       run_five_burst();
+      "session_burst":    run_session_burst();
+      "session_skip":     run_session_skip();
+      "reset_sessions":   run_reset_sessions();
+      "restart_sessions": run_restart_sessions();
+      default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_drained();
