@@ -6,7 +6,7 @@ ECO_WORK       ?= build/eco
 ECO_FLOW        = $(ECO_WORK)/flow
 ECO_VARIANT    ?= eco
 ECO_THREADS    ?= $(FLOW_THREADS)
-ECO_BASE_ODB   ?= $(FLOW_RESULTS)/5_2_route.odb
+ECO_BASE_ODB   ?= $(FLOW_RESULTS)/5_2_route_eco.odb
 ECO_BASE_SDC   ?= $(FLOW_RESULTS)/6_1_fill.sdc
 ECO_BASE_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 ECO_SYNTH       = $(ECO_FLOW)/results/asap7/rsm/base/1_2_yosys.v

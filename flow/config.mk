@@ -141,9 +141,18 @@ export POST_GLOBAL_ROUTE_TCL            = flow/global_route_post.tcl
 # With jemalloc the router falls back to about 4 GB between rounds, and its peak fell from 34.1 to 30.2 GB.
 ROUTE_ALLOCATOR                         = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 do-5_2_route: export LD_PRELOAD         = $(wildcard $(ROUTE_ALLOCATOR))
+do-5_3_fillcell: export LD_PRELOAD      = $(wildcard $(ROUTE_ALLOCATOR))
 
-# A repair on the routed database is not part of the flow: its router diverged on this design in runs 09,
-# 12 and on run 15's result, up to 2.9 million violations on untouched nets, so paths close before routing.
+# The last paths are repaired on the routed database before the fill cells (flow/route_eco.tcl), on
+# extracted parasitics, and the block is routed again. Run 20 missed hold by up to 8.1 ps at FF and slew by
+# 17 ps on scan enable pins after the repair at global route, whose estimates differ from extraction by more
+# than its margins. A second routing moved the worst setup endpoint by 12 ps and the worst hold endpoint by
+# 3 ps in run 21, and the respin routes the block a third time, so hold keeps 15 ps for two such changes.
+export PRE_FILLCELL_TCL                 = flow/route_eco.tcl
+export RSM_ECO_SETUP_MARGIN             = 10
+export RSM_ECO_HOLD_MARGIN              = 15
+export RSM_ECO_SLEW_MARGIN              = 10
+export RSM_ECO_SPLIT_BUFFER             = BUFx4f_ASAP7_75t_L
 
 export MIN_ROUTING_LAYER                = M2
 export MAX_ROUTING_LAYER                = M7
