@@ -52,12 +52,17 @@ proc cell_of {iterm} {
   return [[[$iterm getInst] getMaster] getName]
 }
 
+# Timing repair can size an inverter up to a clock inverter (CKINVDC), which still counts as one
+proc is_inverter {iterm} {
+  return [regexp {^(INV|CKINV)} [cell_of $iterm]]
+}
+
 proc is_repeater {iterm} {
-  return [regexp {^(BUF|HB|INV)} [cell_of $iterm]]
+  return [expr {[regexp {^(BUF|HB)} [cell_of $iterm]] || [is_inverter $iterm]}]
 }
 
 proc is_inverting {inst} {
-  return [regexp {^(INV|NAND|NOR|AOI|OAI|XNOR)} [[$inst getMaster] getName]]
+  return [regexp {^(INV|CKINV|NAND|NOR|AOI|OAI|XNOR)} [[$inst getMaster] getName]]
 }
 
 proc driver_of_gate {inst} {
@@ -83,7 +88,7 @@ proc logic_root {net} {
   set parity 0
   set iterm [driver $net]
   while {[is_repeater $iterm]} {
-    if {[regexp {^INV} [cell_of $iterm]]} {
+    if {[is_inverter $iterm]} {
       set parity [expr {1 - $parity}]
     }
     set net   [lindex [inputs_of [$iterm getInst]] 0]
@@ -100,7 +105,7 @@ proc repeater_tree {net} {
     foreach iterm [$current getITerms] {
       if {[$iterm isInputSignal] && [is_repeater $iterm]} {
         set output [[$iterm getInst] findITerm Y]
-        set flip   [expr {[regexp {^INV} [cell_of $iterm]] ? 1 - $parity : $parity}]
+        set flip   [expr {[is_inverter $iterm] ? 1 - $parity : $parity}]
         lappend tree [list [$output getNet] $flip]
       }
     }
@@ -389,7 +394,7 @@ if {!$skip_route} {
 # Common nets
 # ----------------------------------------------------------------------------
 
-# Core reset, high while the core is in reset, from the synchroniser's last stage
+# Core reset tree behind the synchroniser's last stage, its nets split by polarity
 set stage2      [find_inst {u_core_reset.stage2*}]
 set reset_mux   ""
 foreach iterm [[pin_net $stage2 QN] getITerms] {
@@ -411,15 +416,11 @@ foreach entry [repeater_tree [pin_net $reset_mux Y]] {
     lappend core_running_nets $net
   }
 }
-if {[llength $core_reset_nets] == 0} {
-  utl::error FLW 1006 "no net of the core reset tree has the active-high polarity"
-}
-set core_reset [lindex $core_reset_nets 0]
 if {[llength $core_running_nets] == 0} {
   utl::error FLW 1006 "no net of the core reset tree has the active-low polarity"
 }
-utl::info FLW 1010 "core reset [$core_reset getName], [llength $core_reset_nets] nets of that polarity and\
-  [llength $core_running_nets] of the other"
+utl::info FLW 1010 "core reset behind [$reset_mux getName], [llength $core_reset_nets] nets active high and\
+  [llength $core_running_nets] active low"
 
 set free_clock [free_clock_cell [find_inst {u_core_reset.stage1*}]]
 if {$free_clock eq ""} {
@@ -487,152 +488,149 @@ proc all_match {names pattern} {
 }
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner from an AOI21. Its AND pair holds line A's
-  # issuable and the inverted select, and its single input holds line B's inverted issuable. The select
-  # is an AND of the issue valid flop, the inverted line flop and the key mismatch of the two line heads.
+  # The line bit of the merge register takes the winner from an AO21 through an inverter. Its AND pair
+  # holds line A's issuable and the inverted select, and its single input holds line B's inverted issuable.
+  # The inverted select is a NAND2 of the key mismatch and the turn term, an AND2 of the issue valid flop
+  # and the inverted line flop.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
   lassign [logic_root [pin_net $line_flop D]] winner root_iterm winner_parity
   set root_gate [$root_iterm getInst]
-  if {![string match AOI21* [[$root_gate getMaster] getName]] || $winner_parity != 0} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AOI21 that drives the winner"
+  if {![string match AO21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AO21 that drives the inverted winner"
   }
 
-  set select ""
+  set select_n ""
   foreach pin {A1 A2} {
     lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
     set gate [$iterm getInst]
-    if {$parity != 1 || ![string match AND3* [[$gate getMaster] getName]]} {
+    if {$parity != 0 || ![string match NAND2* [[$gate getMaster] getName]]} {
       continue
     }
-    set valid  0
-    set line   0
+    set turns  {}
     set others {}
     foreach input [inputs_of $gate] {
-      lassign [logic_root $input] root source_iterm source_parity
-      set source [$source_iterm getInst]
-      if {$source eq $valid_flop && $source_parity == 1} {
-        incr valid
-      } elseif {$source eq $line_flop && $source_parity == 0} {
-        incr line
+      lassign [logic_root $input] root and_iterm and_parity
+      set valid 0
+      set line  0
+      if {$and_parity == 0 && [string match AND2* [cell_of $and_iterm]]} {
+        foreach and_input [inputs_of [$and_iterm getInst]] {
+          lassign [logic_root $and_input] source_root source_iterm source_parity
+          set source [$source_iterm getInst]
+          if {$source eq $valid_flop && $source_parity == 1} {
+            incr valid
+          } elseif {$source eq $line_flop && $source_parity == 0} {
+            incr line
+          }
+        }
+      }
+      if {$valid == 1 && $line == 1} {
+        lappend turns $input
       } else {
         lappend others $input
       }
     }
-    if {$valid == 1 && $line == 1 && [llength $others] == 1} {
-      set select      $net
+    if {[llength $turns] == 1 && [llength $others] == 1} {
+      set select_n    $net
       set select_gate $gate
+      set turn        [lindex $turns 0]
       set key_differ  [lindex $others 0]
       set select_pin  $pin
     }
   }
-  if {$select eq ""} {
-    utl::error FLW 1012 "the select (issue valid, inverted line and key mismatch) is not found"
+  if {$select_n eq ""} {
+    utl::error FLW 1012 "the inverted select (key mismatch and issue valid with the inverted line) is not found"
   }
   set issuable_a   [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
   set issuable_b_n [pin_net $root_gate B]
 
   # The key mismatch is an OR whose registers are the two line heads alone
-  if {![string match OR* [cell_of [driver $key_differ]]]} {
+  lassign [logic_root $key_differ] key_root key_iterm key_parity
+  if {$key_parity != 0 || ![string match OR* [cell_of $key_iterm]]} {
     utl::error FLW 1013 "[$key_differ getName], the key mismatch, does not come from an OR gate"
   }
   set heads [dict create]
-  foreach net [fanin $key_differ 8] {
+  foreach net [fanin $key_root 8] {
     set iterm [driver $net]
     if {![regexp {^(SDF|DFF)} [cell_of $iterm]]} {
       continue
     }
     set name [plain_name [$iterm getInst]]
     if {![regexp {^u_ingress_([ab])\.hdr\[} $name -> line]} {
-      utl::error FLW 1013 "the key mismatch [$key_differ getName] reads $name, not only the line heads"
+      utl::error FLW 1013 "the key mismatch [$key_root getName] reads $name, not only the line heads"
     }
     dict set heads $line 1
   }
   if {[dict size $heads] != 2} {
-    utl::error FLW 1013 "the key mismatch [$key_differ getName] does not read both line heads"
+    utl::error FLW 1013 "the key mismatch [$key_root getName] does not read both line heads"
   }
 
-  # Loads of the select. Line A takes its head on every tie, winning or losing, so a term that reaches
-  # line A's take keeps the base select, and a copy with the new select serves its loads that reach the
-  # wait timer alone. Every other load takes the new select, so that the merge register and the sync
-  # request follow the new winner.
-  set winner_loads {}
-  set take_terms   {}
-  foreach iterm [buffer_loads $select] {
-    if {[$iterm getInst] eq $select_gate} {
-      continue
+  # Loads of the inverted select reach the winner alone and take the new select
+  set winner_loads [buffer_loads [pin_net $select_gate Y]]
+  foreach iterm $winner_loads {
+    if {[llength [lsearch -all -glob [reached_from $iterm] {u_ingress_a.*}]] > 0} {
+      utl::error FLW 1015 "[[$iterm getInst] getName] reads the inverted select for line A's take"
     }
-    set reached [reached_from $iterm]
-    if {[llength [lsearch -all -glob $reached {u_ingress_a.*}]] == 0} {
-      lappend winner_loads $iterm
-      continue
-    }
-    set gate [$iterm getInst]
-    if {![string match AO22* [[$gate getMaster] getName]]} {
-      utl::error FLW 1015 "[$gate getName] reads the select for line A's take and is not an AO22"
-    }
-    set timer_loads {}
-    foreach load [buffer_loads [pin_net $gate Y]] {
-      set load_reached [reached_from $load]
-      if {[all_match $load_reached {u_merge.wait_count*}]} {
-        lappend timer_loads $load
-      } elseif {[llength [lsearch -all -glob $load_reached {u_merge.wait_count*}]] > 0} {
-        utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
-      }
-    }
-    lappend take_terms [list $gate [[$iterm getMTerm] getName] $timer_loads]
-  }
-  if {[llength $winner_loads] == 0} {
-    utl::error FLW 1015 "no load of the select outside line A's take is found"
   }
 
-  # Loads of the key mismatch beside the select are line B's tie terms. One kind reaches its duplicate
-  # count alone. The other reaches its take and its drop, and the take must stay as in the base, because
-  # line B also takes its head on every tie, so only the cells towards the drop get a copy.
-  set duplicate_terms {}
-  set drop_terms      {}
-  foreach iterm [buffer_loads $key_differ] {
+  # Loads of the key mismatch beside the select. A gate that also reads the turn term is line A's issue
+  # term, whose loads towards the take keep the base select, because line A takes its head on every tie,
+  # winning or losing. A copy with the new select serves its loads that reach the wait timer alone.
+  # Line B's tie term reaches its duplicate count and its drop alone. Line B's take reads the key
+  # mismatch without the turn term and stays as in the base, because line B also takes on every tie.
+  set tie_loss_b {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])}
+  set rule_state {^u_(ingress_a\.|merge\.(issue|wait_count|fragment_duplicate))}
+  set take_terms {}
+  set tie_terms  {}
+  foreach iterm [buffer_loads $key_root] {
     set gate [$iterm getInst]
     if {$gate eq $select_gate} {
       continue
     }
+    set key_pin  [[$iterm getMTerm] getName]
+    set turn_pin ""
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [same_signal [$input getNet] $turn]} {
+        set turn_pin [[$input getMTerm] getName]
+      }
+    }
     set reached [reached_from $iterm]
-    if {[all_match $reached {u_merge.fragment_duplicate\[1\]*}]} {
-      lappend duplicate_terms $iterm
-      continue
-    }
-    if {[llength [lsearch -all -glob $reached {u_ingress_b.merge_drop*}]] == 0
-        || [llength [lsearch -all -glob $reached {u_merge.issue\[*}]] > 0
-        || [llength [lsearch -all -glob $reached {u_ingress_a.*}]] > 0} {
-      utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select and line B's tie"
-    }
-    foreach load [buffer_loads [pin_net $gate Y]] {
-      set load_reached [reached_from $load]
-      if {[llength [lsearch -all -glob $load_reached {u_ingress_b.merge_drop*}]] == 0} {
-        continue
+    if {$turn_pin ne ""} {
+      if {![string match AO32* [[$gate getMaster] getName]] || $key_pin ni {A1 A2 A3} || $turn_pin ni {A1 A2 A3}
+          || [llength [lsearch -all -glob $reached {u_ingress_a.*}]] == 0} {
+        utl::error FLW 1015 "[$gate getName] reads the select's inputs and is not line A's issue term, an AO32"
       }
-      set cell [$load getInst]
-      if {![string match OAI21* [[$cell getMaster] getName]] || [[$load getMTerm] getName] ne "B"} {
-        utl::error FLW 1017 "[$cell getName] takes line B's tie term towards its drop other than at an OAI21's B"
-      }
-      set drop_loads {}
-      foreach next [buffer_loads [pin_net $cell Y]] {
-        set next_reached [reached_from $next]
-        if {[all_match $next_reached {u_ingress_b.merge_drop*}]} {
-          lappend drop_loads $next
-        } elseif {[llength [lsearch -all -glob $next_reached {u_ingress_b.merge_drop*}]] > 0} {
-          utl::error FLW 1017 "[[$next getInst] getName] mixes line B's drop with other state"
+      set timer_loads {}
+      foreach load [buffer_loads [pin_net $gate Y]] {
+        set load_reached [reached_from $load]
+        if {[all_match $load_reached {u_merge.wait_count*}]} {
+          lappend timer_loads $load
+        } elseif {[llength [lsearch -all -glob $load_reached {u_merge.wait_count*}]] > 0} {
+          utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
         }
       }
-      lappend drop_terms [list $cell $drop_loads]
+      lappend take_terms [list $gate [list $key_pin $turn_pin] $timer_loads]
+    } elseif {[llength [lsearch -all -regexp $reached $tie_loss_b]] > 0} {
+      if {[llength [lsearch -all -not -regexp $reached $tie_loss_b]] > 0 || ![string match OR* [cell_of $iterm]]} {
+        utl::error FLW 1017 "[$gate getName] mixes line B's tie term with other state"
+      }
+      lappend tie_terms $iterm
+    } elseif {[llength [lsearch -all -regexp $reached $rule_state]] > 0} {
+      utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select, line B's tie and its take"
     }
   }
-  if {[llength $duplicate_terms] == 0 || [llength $drop_terms] == 0} {
-    utl::error FLW 1017 "line B's tie terms towards its duplicate count and its drop are not both found"
+  foreach iterm [buffer_loads [lindex [logic_root $turn] 0]] {
+    if {[$iterm getInst] ne $select_gate && [lsearch -index 0 $take_terms [$iterm getInst]] < 0} {
+      utl::error FLW 1015 "[[$iterm getInst] getName] reads the turn term outside the select and line A's issue"
+    }
+  }
+  if {[llength $take_terms] == 0 || [llength $tie_terms] == 0} {
+    utl::error FLW 1017 "line A's issue term and line B's tie term are not both found"
   }
 
-  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select getName], key mismatch\
-    [$key_differ getName], issuable A [$issuable_a getName], issuable B inverted [$issuable_b_n getName]"
+  utl::info FLW 1014 "winner gate [$root_gate getName], inverted select [$select_n getName], key mismatch\
+    [$key_differ getName], turn [$turn getName], issuable A [$issuable_a getName], issuable B inverted\
+    [$issuable_b_n getName]"
 
   # Last winner, a spare flop that keeps its scan connection
   set winner_flop   [take_spare flop0 $root_gate]
@@ -640,21 +638,26 @@ if {[lsearch $parts merge] >= 0} {
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
   # A tie goes to B when B won the last issue, which joins the select
-  set key_last   [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
-  set select_new [spare_gate mux0 $root_gate A1 $select A2 $select B1 $key_last B2 $key_last]
+  set key_last     [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
+  set select_new_n [spare_gate aoi0 $root_gate A1 $key_differ A2 $turn B1 $key_last B2 $key_last]
   foreach iterm $winner_loads {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new_n
   }
+
+  # The copy of line A's issue term holds line B's issuable and the new select in place of the select's
+  # inputs, and the term's own inverted issuable of line A
   foreach entry $take_terms {
-    lassign $entry gate pin timer_loads
+    lassign $entry gate select_pins timer_loads
     if {[llength $timer_loads] == 0} {
       continue
     }
-    set inputs {}
-    foreach input {A1 A2 B1 B2} {
-      lappend inputs $input [expr {$input eq $pin ? $select_new : [pin_net $gate $input]}]
+    foreach pin {A1 A2 A3} {
+      if {$pin ni $select_pins} {
+        set issuable_b [pin_net $gate $pin]
+      }
     }
-    set copy [spare_gate mux0 $gate {*}$inputs]
+    set select_new [spare_gate mux0 $gate A1 $key_differ A2 $turn B1 $key_last B2 $key_last]
+    set copy [spare_gate mux0 $gate A1 $issuable_b A2 $select_new B1 [pin_net $gate B1] B2 [pin_net $gate B2]]
     foreach load $timer_loads {
       attach [$load getInst] [[$load getMTerm] getName] $copy
       utl::info FLW 1040 "[[$load getInst] getName]/[[$load getMTerm] getName] takes a copy of [$gate getName]\
@@ -662,21 +665,12 @@ if {[lsearch $parts merge] >= 0} {
     }
   }
 
-  # Line B loses a tie only when A won last, so its tie terms see a mismatch when B won last
-  set key_lost [spare_gate mux0 $root_gate A1 $key_differ A2 $key_differ B1 $last_winner B2 $last_winner]
-  foreach iterm $duplicate_terms {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $key_lost
-    utl::info FLW 1019 "tie term [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of line B's duplicate"
-  }
-  foreach entry $drop_terms {
-    lassign $entry cell drop_loads
-    set tie_term [pin_net $cell B]
-    set copy [spare_gate oai0 $cell A1 [pin_net $cell A1] A2 [pin_net $cell A2] B1 $tie_term B2 $last_winner]
-    foreach load $drop_loads {
-      attach [$load getInst] [[$load getMTerm] getName] $copy
-      utl::info FLW 1019 "[[$load getInst] getName]/[[$load getMTerm] getName] takes line B's drop term\
-        from a copy of [$cell getName]"
-    }
+  # Line B loses a tie only when A won last, so its tie term sees a mismatch when B won last
+  foreach iterm $tie_terms {
+    set gate     [$iterm getInst]
+    set key_lost [spare_gate mux0 $gate A1 [$iterm getNet] A2 [$iterm getNet] B1 $last_winner B2 $last_winner]
+    attach $gate [[$iterm getMTerm] getName] $key_lost
+    utl::info FLW 1019 "tie term [$gate getName]/[[$iterm getMTerm] getName] of line B's duplicate and drop"
   }
 
   # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset
@@ -707,7 +701,7 @@ if {[lsearch $parts flags] >= 0} {
   # Status write strobe, the latest net that the next states of all twelve status bits share. Repair can
   # put buffers between the strobe and some of the bits, so the cones reach five nets back and are
   # compared through repeaters.
-  set reset_root [lindex [logic_root $core_reset] 0]
+  set reset_root [pin_net $reset_mux Y]
   set shared {}
   foreach net [fanin [pin_net [find_inst {u_regs.status\[0\]$*}] D] 5] {
     lassign [logic_root $net] root root_iterm
@@ -867,8 +861,13 @@ if {[lsearch $parts flags] >= 0} {
     set flag_flop    [take_spare flop0 $source]
     set flag_n       [pin_net $flag_flop QN]
     if {$channel == 0} {
-      # The four flags share one spare buffer of the reset, so that the reset net keeps its slew
-      set flag_reset [spare_gate buf0 $flag_flop A [core_reset_near $flag_flop]]
+      # The four flags share one spare buffer of the reset, so that the reset net keeps its slew. A netlist
+      # whose reset tree has no active-high net gets a spare inverter of the other polarity instead.
+      if {[llength $core_reset_nets] > 0} {
+        set flag_reset [spare_gate buf0 $flag_flop A [core_reset_near $flag_flop]]
+      } else {
+        set flag_reset [spare_gate inv0 $flag_flop A [core_reset_near $flag_flop low]]
+      }
     }
     set event_n      [spare_gate nor0 $source A [buffered_copy [lindex $event_inputs 0]] \
                                              B [buffered_copy [lindex $event_inputs 1]]]
