@@ -66,7 +66,8 @@ plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+tes
 [[extra_bench]]
 top      = "rsm_repair_tb"
 files    = ["tests/rsm_repair_tb.sv"]
-plusargs = ["+test=ring_runs", "+test=enable_late_copy", "+test=held_head", "+test=timed_out_head", "+test=kept_floor"]
+plusargs = ["+test=ring_runs", "+test=enable_late_copy", "+test=held_head", "+test=timed_out_head", "+test=kept_floor",
+            "+test=first_pair"]
 
 # ----------------------------------------------------------------------------
 # Scan, added in the layout

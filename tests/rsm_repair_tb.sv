@@ -1,5 +1,5 @@
 // ============================================================================
-// rsm_repair_tb.sv    Ring framing, channel enable, floor and head timeout cases
+// rsm_repair_tb.sv    Ring framing, enable, floor, timeout and first header cases
 // ============================================================================
 
 module rsm_repair_tb;
@@ -55,6 +55,15 @@ module rsm_repair_tb;
   // Head timeout cases: expiry after 151 to 200 cycles
   localparam int HEAD_TIMEOUT   = 4;
   localparam int HEAD_TICK      = 50;
+
+  // First pair cases: expiry after 49 to 64 cycles, inside the disable
+  localparam int PAIR_TIMEOUT   = 4;
+  localparam int PAIR_TICK      = 16;
+  localparam int PAIR_DISABLE   = 120;
+  localparam int PAIR_LEAD      = 6;
+  localparam int PAIR_TRAIL     = 3;
+  localparam int PAIR_STEPS[2]  = '{1, 3};
+  localparam logic [31:0] PAIR_BASES[4] = '{32'd40000, 32'hfffffffe, 32'h7fffffff, 32'd17};
 
   typedef logic [127:0] beat_t;
 
@@ -1259,6 +1268,118 @@ module rsm_repair_tb;
   endtask
 
   // ==========================================================================
+  // First headers of one channel on both lines
+  // ==========================================================================
+
+  function automatic int other_channel(int channel, int n);
+    return (channel + 1 + n % (CHANNELS - 1)) % CHANNELS;
+  endfunction
+
+  // The channel is disabled past the expiry of its floor, so it starts a new
+  // session at 'base'. Line 'low' then offers message 'base' and the other
+  // line message base + 'distance' in the same cycle, the first header of the
+  // channel on each line. In the cycle before, line 'previous' alone sends a
+  // message of another channel (neither for -1). With 'busy' the other
+  // channels carry copies on both lines before the pair and between the
+  // channel's later messages.
+  task automatic first_pair(input int channel, input int low, input int distance, input int previous,
+                            input bit busy, input logic [31:0] base);
+    message      pair[$];
+    message      lead[$];
+    message      prior;
+    int          high;
+    longint      pair_cycle;
+    logic [15:0] late [LINES][2];
+    logic [15:0] gaps [2];
+    high = low ^ 1;
+
+    reg_write(REG_CONTROL, 16'h000f & ~(16'd1 << channel));
+    wait_cycles(PAIR_DISABLE);
+    reg_write(REG_CONTROL, 16'h000f);
+    wait_cycles(10);
+    reg_read(REG_LATE, late[0][0]);
+    reg_read(REG_LATE_B, late[1][0]);
+    reg_read(REG_GAPS + 8'(channel), gaps[0]);
+
+    // New session
+    feed[channel] = base;
+    for (int i = 0; i < distance + PAIR_TRAIL; i++) begin
+      pair.push_back(new_message(channel, 1 + 5 * i));
+      expect_message(pair[i]);
+    end
+
+    // Lead and previous cycle
+    @(posedge clk_core);
+    if (busy)
+      for (int i = 0; i < PAIR_LEAD; i++) begin
+        lead.push_back(deliver(other_channel(channel, i), 16, 2'b11));
+        @(posedge clk_core);
+      end
+    prior = null;
+    if (previous >= 0)
+      prior = deliver(other_channel(channel, 1), 12, 2'(1 << previous));
+    @(posedge clk_core);
+
+    // Pair, then the rest of each line
+    send(pair[0], 2'b01 << low);
+    send(pair[distance], 2'b01 << high);
+    for (int i = 1; i < pair.size(); i++) begin
+      if (busy && i <= PAIR_TRAIL)
+        void'(deliver(other_channel(channel, i), 16, 2'b11));
+      send(pair[i], 2'b01 << low);
+      if (distance + i < pair.size())
+        send(pair[distance + i], 2'b01 << high);
+    end
+    wait_drained();
+
+    // Timing of the case at the line inputs
+    pair_cycle = pair[0].start[low];
+    if (pair[distance].start[high] != pair_cycle)
+      fail($sformatf("ch %0d seq %0d on line %0d started in cycle %0d, seq %0d on line %0d in cycle %0d", channel,
+                     pair[0].seq, low, pair_cycle, pair[distance].seq, high, pair[distance].start[high]));
+    if (prior != null && prior.start[previous] != pair_cycle - 1)
+      fail($sformatf("ch %0d: the previous header started %0d cycles before the pair", prior.channel,
+                     pair_cycle - prior.start[previous]));
+    if (busy && (lead[PAIR_LEAD - 1].start[0] != pair_cycle - 2 || lead[PAIR_LEAD - 1].start[1] != pair_cycle - 2))
+      fail($sformatf("ch %0d: the lead ended %0d and %0d cycles before the pair", lead[PAIR_LEAD - 1].channel,
+                     pair_cycle - lead[PAIR_LEAD - 1].start[0], pair_cycle - lead[PAIR_LEAD - 1].start[1]));
+
+    reg_read(REG_LATE, late[0][1]);
+    reg_read(REG_LATE_B, late[1][1]);
+    reg_read(REG_GAPS + 8'(channel), gaps[1]);
+    if (late[0][1] != late[0][0] || late[1][1] != late[1][0])
+      fail($sformatf("ch %0d first headers seq %0d on line %0d and %0d on line %0d: lines dropped %0d and %0d as late",
+                     channel, pair[0].seq, low, pair[distance].seq, high, late[0][1] - late[0][0],
+                     late[1][1] - late[1][0]));
+    if (gaps[1] != gaps[0])
+      fail($sformatf("ch %0d: GAPS rose by %0d in the new session", channel, gaps[1] - gaps[0]));
+  endtask
+
+  task automatic run_first_pair();
+    int number;
+    bring_up();
+    foreach (feed[ch])
+      feed[ch] = 32'd200 + 1000 * ch;
+    configure(PAIR_TIMEOUT, PAIR_TICK);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      void'(deliver(ch, 16, 2'b11));
+    wait_drained();
+
+    number = 0;
+    for (int busy = 0; busy < 2; busy++)
+      for (int previous = -1; previous < LINES; previous++) begin
+        $display("case first_pair first headers in one cycle, other channels %0s, previous cycle %0s",
+                 busy ? "busy" : "idle", previous < 0 ? "idle" : previous == 0 ? "line A" : "line B");
+        for (int low = 0; low < LINES; low++)
+          foreach (PAIR_STEPS[d]) begin
+            first_pair(number % CHANNELS, low, PAIR_STEPS[d], previous, 1'(busy),
+                       PAIR_BASES[(number / CHANNELS) % 4]);
+            number++;
+          end
+      end
+  endtask
+
+  // ==========================================================================
   // Top
   // ==========================================================================
 
@@ -1273,6 +1394,7 @@ module rsm_repair_tb;
       "held_head":        run_held_head();
       "timed_out_head":   run_timed_out_head();
       "kept_floor":       run_kept_floor();
+      "first_pair":       run_first_pair();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
