@@ -114,10 +114,6 @@ proc split_net {net} {
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal M2-M7 -clock M2-M7
-source flow/global_route_pre.tcl
-global_route -start_incremental
-
 define_process_corner -ext_model_index 0 X
 set_propagated_clock [all_clocks]
 set tree    [hold_tree]
@@ -193,10 +189,14 @@ release_tree $tree 1
 # Routing
 # ----------------------------------------------------------------------------
 
-# Every net loses its wire and the router takes every net again from global routing. With the wires in
-# place, the router read 1.47 million violations on run 20's database in its first round, even when it was
-# given the changed nets alone, so the changed nets cannot be routed by themselves.
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
+# The block is routed again from global routing, with the route step's layers and reserve, and every net
+# loses its wire. With the wires in place, the router read 1.47 million violations on run 20's database in
+# its first round, even when it was given the changed nets alone, so the changed nets cannot be routed by
+# themselves. Global routing runs whole after the repair, because the resizer stopped on an incremental
+# route that it could not join to a pin (GRT-0703, run 22).
+set_routing_layers -signal M2-M7 -clock M2-M7
+source flow/global_route_pre.tcl
+global_route -congestion_iterations 10 -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
 set rerouted 0
 foreach net [$block getNets] {
   set wire [$net getWire]
