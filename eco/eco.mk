@@ -58,11 +58,16 @@ eco-synth: eco-rtl
 # Layout change on the base's routed database
 # ----------------------------------------------------------------------------
 
+# The router of the respin takes the whole block again, so it keeps the route step's allocator, which
+# returns the memory of each batch
+ECO_ALLOCATOR   = /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
 # The base's routed database before its fill cells, which the script places again after routing
 eco_fill_cells = $(shell $(ECO_ORFS) print-FILL_CELLS 2>/dev/null | sed -n 's/^FILL_CELLS: //p')
 
 eco: eco-synth
 	mkdir -p $(ECO_RESULTS) $(ECO_FLOW)/logs/asap7/rsm/$(ECO_VARIANT)
+	LD_PRELOAD=$(wildcard $(ECO_ALLOCATOR)) \
 	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_BASE_SYNTH=$(ECO_BASE_SYNTH) ECO_OUTPUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
 	  ECO_FILL_CELLS='$(eco_fill_cells)' \
 	  $(OPENROAD) -no_init -no_splash -threads $(ECO_THREADS) \
