@@ -6,14 +6,40 @@ set placed_odb  [expr {[info exists ::env(LAYOUT_ODB)]  ? $::env(LAYOUT_ODB)  : 
 set synth_odb   [expr {[info exists ::env(SYNTH_ODB)]   ? $::env(SYNTH_ODB)   : "build/flow/results/asap7/rsm/base/1_synth.odb"}]
 set flow_config [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
 
-set failures 0
+set pending_file [expr {[info exists ::env(PENDING)] ? $::env(PENDING) : "tb/pending"}]
+
+set failures   0
+set open_items 0
+
+# Open items of this script stand in the pending list under the target's name in words joined by
+# underscores, with no colon. A listed target that fails is open and does not fail the script, and a
+# listed target that passes fails it, so that its row is taken out.
+set listed [dict create]
+if {[file readable $pending_file]} {
+  set pending [open $pending_file]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^([a-z0-9_]+)\s+\S} $line -> key]} {
+      dict set listed $key 1
+    }
+  }
+  close $pending
+}
 
 proc result {name passed figure} {
-  global failures
-  if {!$passed} {
+  global failures listed
+  set key [string map {" " _ . _ : _} [string tolower $name]]
+  if {$passed && [dict exists $listed $key]} {
     incr failures
+    puts [format "%-6s %-34s %s, but %s is still in the pending list" FAIL $name $figure $key]
+  } elseif {!$passed && [dict exists $listed $key]} {
+    incr ::open_items
+    puts [format "%-6s %-34s %s, listed as %s" OPEN $name $figure $key]
+  } else {
+    if {!$passed} {
+      incr failures
+    }
+    puts [format "%-6s %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $figure]
   }
-  puts [format "%-6s %-34s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $figure]
 }
 
 proc microns {value} {
@@ -530,4 +556,8 @@ if {$failures} {
   puts "LAYOUT CHECK FAILED: $failures of the targets above"
   exit 1
 }
-puts "LAYOUT CHECK PASSED"
+if {$open_items} {
+  puts "LAYOUT CHECK PASSED with $open_items open item of the pending list"
+} else {
+  puts "LAYOUT CHECK PASSED"
+}
