@@ -212,6 +212,7 @@ detailed_route -verbose 1 -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/5_
 # Result
 # ----------------------------------------------------------------------------
 
-extract_routed
-report_modes "final"
+# No extraction follows the routing here. The extractor rewrites the wires that it reads, and run 22's
+# database, written after an extraction of its second routing, lost wire ends in the GDS and broke the
+# kit's via enclosure and corner spacing rules where the router had met them.
 write_db $eco_odb
