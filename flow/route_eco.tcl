@@ -115,6 +115,8 @@ proc split_net {net} {
 # ----------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 X
+# The fill step loads the design without the flow's dont-use list, which the global route step sets itself
+set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 set tree    [hold_tree]
 set masters [masters_now]
