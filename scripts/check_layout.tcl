@@ -378,7 +378,7 @@ proc from_scan_en {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $seen] > 32} {
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] || [llength $seen] > 64} {
       foreach name $seen { dict set reached $name 0 }
       return 0
     }
