@@ -146,8 +146,8 @@ do-5_3_fillcell: export LD_PRELOAD      = $(wildcard $(ROUTE_ALLOCATOR))
 # The last paths are repaired on the routed database before the fill cells (flow/route_eco.tcl), on
 # extracted parasitics, and the block is routed again. Run 20 missed hold by up to 8.1 ps at FF and slew by
 # 17 ps on scan enable pins after the repair at global route, whose estimates differ from extraction by more
-# than its margins. A second routing moved the worst setup endpoint by 12 ps and the worst hold endpoint by
-# 3 ps in run 21, and the respin routes the block a third time, so hold keeps 15 ps for two such changes.
+# than its margins. Routing the block again moved the worst setup endpoint by 12 ps in run 21 and took 10.5 ps
+# of the hold margin at FF in run 22, and the respin routes the block a third time, so hold keeps 15 ps.
 export PRE_FILLCELL_TCL                 = flow/route_eco.tcl
 export RSM_ECO_SETUP_MARGIN             = 10
 export RSM_ECO_HOLD_MARGIN              = 15

@@ -22,7 +22,11 @@ violation, and its figures are those of the flow's own final report
 (``runs/19-repaired-base.rst``). Run 20 lays out main's RTL of ``218bdb8``
 from synthesis and is the base that ``signoff`` judged
 (``runs/20-main-base.rst``), and run 21 is the respin on it
-(``runs/21-main-respin.rst``).
+(``runs/21-main-respin.rst``). Run 22 lays out the RTL of ``46fb1e5`` from
+synthesis with the repair on the routed database, and its DRC figure counts
+the markers that the repair step's extraction caused
+(``runs/22-main-base.rst``). Run 23 is the respin on run 22
+(``runs/23-main-respin.rst``).
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -48,4 +52,6 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 19    4f51945     GDS, flow report           -7.8       -0.04       -7.1      0          n/a        n/a
 20    218bdb8     GDS, whole sign-off        -5.5       -0.01       -8.1      0          0          34,939
 21    f31d7f4     respin GDS, sign-off       -17.4      -0.13       -11.4     0          0          34,939
+22    50128c7     GDS, whole sign-off        -0.007     -0.00       +7.3      0          30,667     35,706
+23    d19bd3f     respin GDS, sign-off       -11.8      -0.02       +12.1     0          0          35,706
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

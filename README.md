@@ -14,7 +14,7 @@ base's routed database.
 
 ![Routed rsm: banks in facing pairs along the north and south edges, logic in the west, centre and east bands and along the spine](runs/pictures/routed.png)
 
-The picture shows the final placement of run 20 as the flow draws it
+The picture shows the final placement of run 22 as the flow draws it
 (`make picture`): payload banks in facing pairs flush with the north and
 south core edges, the three context macros in the centre band, standard
 cells (grey) in the west, centre and east bands and along the spine, and the
@@ -22,55 +22,74 @@ pins (triangles) on the core's edges.
 
 ## Status
 
-Neither revision is **signed off**. Main's base is run 20, the RTL of
-`218bdb8` laid out from synthesis with the flow of `4f51945`, and main's
-respin is run 21, `eco/` of `f31d7f4` applied to run 20's routed database.
+Neither revision is **signed off**. Main's base is run 22, the RTL of
+`46fb1e5` laid out from synthesis with the flow of `50128c7`, and main's
+respin is run 23, `eco/` of `d19bd3f` applied to run 22's routed database.
 Release 1.0 is commit `c23d447` (runs 07 and 13). The table below gives the
-figures of all four.
+figures of all four; runs 20 and 21, main's layouts before run 22, are in
+`runs/20-main-base.rst` and `runs/21-main-respin.rst`.
 
-`signoff` on run 20 ended `SIGNOFF FAIL rsm (not signed off): 24 passed;
-failed: record; open: slack, clocks, electrical`. Setup misses by 5.5 ps on
-one endpoint, hold by up to 8.1 ps at FF on 15, clock-pin slew reads 66.0 ps
-at TT on 69 pins against 60, and seven scan enable pins of context mark gate
-clones read up to 0.3365 ns of slew against 0.32. `record` fails because
-`runs/signoff.csv` still holds release 1.0's figures, which only a release
-run with `--record` replaces. Every other group passed, among them routing,
-DRC, LVS, IR drop, equivalence, clock-domain crossings, the bench on RTL and
-netlists, coverage and mutants. The project's scripts pass on run 20 for
-the layout checks, scan flush, the reset check, the SLVT share and the spare
-density, and fail for the clock tree (120.7 ps of skew and 388.2 ps of
-insertion against 80 and 350) and idle power (31.50% against 15%).
+`signoff` on run 22 ended `SIGNOFF FAIL rsm (not signed off): 22 passed;
+failed: routing, drc, lvs, electrical; open: slack, clocks, record`. Hold
+passes at every corner and mode (+7.3 ps at FF), no signal pin is over the
+slew limit, and setup misses by 0.007 ps on one endpoint, the enable of an
+always-open cell clone that `inb_tvalid` reaches through its input budget.
+Clock-pin slew reads 63.4 ps at TT on 28 pins against 60. `electrical`
+fails only because its pending row, which run 20's scan enable slew needed,
+must now be removed. The layout regressed against run 20 in DRC (30,667
+markers of rules that stock blocks do not break) and LVS (13 wire ends
+missing from the GDS), because the repair step extracted its second routing
+in the session that then placed the fill cells and the extractor rewrote
+the wires; the step also ran without the flow's dont-use list and put 1,226
+barred HB cells in, which the layout check of the final database reads as
+cut scan enables and broken chains. Both faults are fixed in the script
+(`9754782`, `f97a6ff`), and run 22 has not been made again with the fixes.
+The routing group ended in an error, its tile check killed by the kernel
+while the respin's router ran beside it. Lock, equivalence, IR drop, power,
+crossings, the bench on RTL and netlists, coverage and mutants passed. The
+project's scripts on run 22 pass for the placed layout check, scan flush,
+the reset check, the SLVT share (4.00%) and the spare density (2.55%), and
+fail for the layout check of the final database (the HB cells above), the
+clock tree (105.2 ps of skew and 382.5 ps of insertion against 80 and 350)
+and idle power (34.15% against 15%, worse than run 20's 31.50%).
 
-`signoff` on run 21 ended `SIGNOFF FAIL rsm_respin (not signed off): 26
-passed; failed: record; open: slack, clocks, electrical`. Its `frozen` check
-passed with no change to placement, base layers, ports, pins, pin order,
-outline or clock tree, the goals with 0 cells added, removed, resized or
-moved, and equivalence with the synthesised patched RTL with 12,592 of
-12,592 registers. The router stopped when it rerouted only the touched nets
-on the base's wires (`DRT-1231`, `runs/21-main-respin.rst`), so the respin
-now routes every net
-again from global routing, which changed 43,425 nets. Setup misses by
-17.4 ps on 23 mark gate enables, hold by up to 11.4 ps at FF on 66 endpoints,
-clock-pin slew reads 67.3 ps on 85 pins, and five scan enable pins read up to
-0.3271 ns. The respin's scripts read 123.6 ps of skew, 391.0 ps of insertion
-and 31.50% idle power, and its layout checks, scan flush, reset check, SLVT
-share and spare density pass. Both sign-offs' `record` misses now stand in
-`tb/pending` with the rest.
+`signoff` on run 23 ended `SIGNOFF FAIL rsm_respin (not signed off): 26
+passed; failed: electrical; open: slack, clocks, record`, where `electrical`
+fails only because its pending row of run 21 must now be removed. Its `frozen` check passed with
+no change to placement, base layers, ports, pins, pin order, outline or
+clock tree, and equivalence with the synthesised patched RTL passed
+(12,965 of 12,965 registers), with 0 cells added, removed, resized or
+moved. The respin's router took every net again in a session that
+extracts nothing, and routing, DRC and LVS pass, which supports the cause of
+run 22's DRC and LVS misses. Hold passes at every corner and mode and no
+signal pin is over the slew limit, where run 21 missed hold by up to 11.4 ps
+and slew on five pins. Setup misses by 11.8 ps on 7 endpoints (run 21:
+17.4 ps on 23), on the merge's winner path from line A's offer register to
+the merge register, whose select the tie rule's spare gates now load and
+whose wires the respin routed again. Clock-pin slew reads 64.5 ps at TT on
+28 pins. The respin's scripts read 104.5 ps of skew, 382.1 ps of insertion
+and 34.14% idle power, pass for the scan flush, the reset check, the SLVT
+share and the spare density, and fail the layout check of the final
+database as the base does.
 
 Since release 1.0 the RTL nests every entry, context, slot and skid clock
 gate below its unit gate (commit `c7a20a7`), so that the clk_core root
 reaches only twelve first-level cells and every register sits exactly two
 gate cells deep, and the lines choose their bank writes from a west copy of
-egress's read request. The flow builds the two-level tree (`flow/cts_pre.tcl`)
-and repairs timing after global route in every mode with margins of its own
-(`flow/global_route_post.tcl`), and routes the result once.
+egress's read request. The flow builds the two-level tree (`flow/cts_pre.tcl`),
+repairs timing after global route in every mode with margins of its own
+(`flow/global_route_post.tcl`) and routes the result. It then repairs the
+last paths on the routed database with extracted parasitics and routes the
+block again before the fill cells (`flow/route_eco.tcl`, `9f40055` and
+`50128c7`).
 
 Four faults of the RTL, present since release 1.0, were then repaired, each
 with its reason in its commit. The ring node took a third valid word in a
 run as a new frame (`babca3d`). A line dropped `tready` inside the traffic
 envelope of the specification, section 8.3, because its header queue was
-judged before the pop and held two headers; it now holds five and is judged
-after the pop (`4c65933`). After a disable and enable, a copy of a sent
+judged before the pop and too short for the excess of a burst (`4c65933`) or
+of a synchronisation (`46fb1e5`); it now holds eight headers and is judged
+after the pop. After a disable and enable, a copy of a sent
 message on the slower line started a new session and was sent a second
 time; a disabled channel now keeps its `next_seq` as a floor for the timeout
 (`babca3d`). A head that retired with an old age timed out the next head at
@@ -85,7 +104,8 @@ enables, which held run 19's worst setup path (`218bdb8`). The extra benches
 fault, and every one of those runs fails on the RTL before its mend. The
 locked testbench passes unchanged on the repaired RTL (line and egress
 115.21 Gb/s, latency 12 cycles), with coverage of 100% of lines and 98.7% of
-branches and mutants 27 of 30 and 19 of 20 control (run 20's sign-off).
+branches and mutants 26 of 30, one more proved equivalent, and 19 of 20
+control (run 22's sign-off).
 
 The constraints time `scan_en` in the capture mode against the test clock
 with the scan port budget (`a6e4626`), the flow's hold repair after global
@@ -95,13 +115,17 @@ register below a clock gate (`a6e4626`, `4f51945`), and the timing models of
 are checked against the final netlist's ports (`a6e4626`).
 
 The respin's script finds the tie rule's gates in the base's netlist by their
-structure, which each new synthesis of the merge changes. Its earlier
-versions, which run 20 no longer needs, stay in `eco/former/`, outside the
-build and CI, each named by the commit at which it runs: `eco_c23d447.tcl`
-made run 13 on run 07 (release 1.0), and `eco_bfce81d.tcl` and
-`eco_77d9c2f.tcl` were proved without routing on run 16 and on run 19's tree
-database. The last stops at its first check on run 20 (`FLW-1011`).
+structure, which each new synthesis of the merge changes (`15bd5de` for run
+22's netlist). Its earlier versions, which run 22 no longer needs, stay in
+`eco/former/`, outside the build and CI, each named by the commit at which
+it runs: `eco_c23d447.tcl` made run 13 on run 07 (release 1.0),
+`eco_bfce81d.tcl` and `eco_77d9c2f.tcl` were proved without routing on run
+16 and on run 19's tree database, and `eco_f31d7f4.tcl` made run 21 on run
+20. The last stops at its first check on run 22's netlist (`FLW-1006`).
 
+Run 20 laid out the RTL of `218bdb8` and was judged by `signoff`, and run 21
+is the respin on it; both missed hold at FF and signal slew on scan enable
+pins after routing, which the repair on the routed database now closes.
 Run 19 laid out the RTL of `babca3d` and reached its GDS, but was not signed
 off (`runs/19-repaired-base.rst`). Run 16, the last layout before the
 repairs, is recorded in `runs/16-two-level-base.rst`.
@@ -119,35 +143,34 @@ runs 07 and 13, and `make views` built release 1.0's hand-off views from
 them (`doc/integration.rst`).
 
 The table compares the targets of the specification with the measured
-results. Figures of run 20 come from `signoff` and the project scripts on its
-final database at `218bdb8` (`runs/20-main-base.rst`), and figures of run 21
-from the same on the respin (`runs/21-main-respin.rst`).
+results. Figures of run 22 come from `signoff` and the project scripts on its
+final database at `85fc481` (`runs/22-main-base.rst`), and figures of run 23
+from the same on the respin (`runs/23-main-respin.rst`).
 
-| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 13) | Main base (run 20) | Main respin (run 21) |
-|---|---|---|---|---|---|
-| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -159.6 ps, TNS -28.2 ns, 617 endpoints | setup WNS -5.5 ps, TNS -0.006 ns, 1 endpoint | setup WNS -17.4 ps, TNS -0.131 ns, 23 endpoints |
-| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | -8.8 ps at FF in func (39 endpoints); met at SS in shift and capture, -16.8 ps at FF there on 69 registers behind the test-mode reset bypass | -8.1 ps at FF in func and capture (15 endpoints), -7.7 ps at FF in shift (13); -1.4 ps at SS (1) | -11.4 ps at FF in func and capture (66 endpoints) and in shift (59); -3.6 ps at SS (1) |
-| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass | 115.21 Gb/s; bench on RTL and netlist passes | 115.21 Gb/s with the patched bench; bench on RTL and netlist passes |
+| Target | Limit | Revision 1.0 (run 07) | Revision 1.1 (run 13) | Main base (run 22) | Main respin (run 23) |
+| Clock, clk_core | 1.111 ns at SS | setup WNS -130.9 ps, TNS -24.8 ns, 550 endpoints | setup WNS -159.6 ps, TNS -28.2 ns, 617 endpoints | setup WNS -0.007 ps, 1 endpoint | setup WNS -11.8 ps, 7 endpoints (21.7 ps in all) |
+| Hold | 0 ps at SS and FF | -8.8 ps at FF in func (40 endpoints); -26.3 ps at SS in shift and capture on the reset pin's first stage | -8.8 ps at FF in func (39 endpoints); met at SS in shift and capture, -16.8 ps at FF there on 69 registers behind the test-mode reset bypass | met at every corner and mode: +7.3 ps at FF, +19.5 ps at TT, +29.5 ps at SS | met at every corner and mode: +12.1 ps at FF, +20.2 ps at TT, +27.5 ps at SS |
+| Line rate, each ingress | 115 Gb/s | 115.21 Gb/s, no tready drop (bench `workload`) | 115.21 Gb/s with the patched bench, all runs pass | 115.21 Gb/s; bench on RTL and netlists passes | 115.21 Gb/s with the patched bench; bench on RTL and netlists passes |
 | Egress rate | 115 Gb/s | 115.21 Gb/s (bench `backlog`) | 115.21 Gb/s | 115.21 Gb/s | 115.21 Gb/s |
 | Latency, single-fragment message | at most 12 cycles | 12 cycles (bench `latency`) | 12 cycles | 12 cycles | 12 cycles |
-| Cells | about 50,000 | 58,550 at synthesis, 73,306 placed with spares, tree and hold buffers | unchanged | 58,459 at synthesis, 73,986 in the final layout, 11,459 um2 of cells | unchanged |
-| Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged | unchanged outline | unchanged |
+| Cells | about 50,000 | 58,550 at synthesis, 73,306 placed with spares, tree and hold buffers | unchanged | 61,815 at synthesis, 80,073 in the final layout, 12,225 um2 of cells | unchanged |
+| Starting utilisation | 53% | 53.10% with macros, outline set by coordinates | unchanged | 53.89% of the frozen outline (53.46% before the deeper header queues), open | unchanged |
 | Outline | 1.6:1, at most 61,600 um2 | die 312.72 x 196.78 um (1.589, 61,537 um2) | unchanged | unchanged | unchanged |
 | Pin sides | ingress west, egress east, ring north | all 693 signal pins on their sides | unchanged | unchanged, layout checks pass | unchanged |
-| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) | in the SDC from the mean arrival; every port register within 55.6 ps of the mean | as the base (tree frozen) |
-| SLVT share | at most 28% | 2.26% of cells | 2.26% | 2.87% of cells | 2.87% of cells |
-| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 42 spare cells reconnected, 82 nets rerouted to no violation, DRC and LVS clean | M2 to M7, no global overflow (22.15% of tracks), no router violation, DRC (128 of 640 windows) and LVS pass | 53 spare cells reconnected, every net routed again to no violation (43,425 changed), DRC and LVS pass |
-| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.7 ps, 503.2 ps (tree unchanged) | 120.7 ps, 388.2 ps; every register two gates deep | 123.6 ps, 391.0 ps (tree cells unchanged, wires routed again) |
-| Clock-pin slew | 60 ps at TT | 184.4 ps (377 of 12,238 pins) | as the base (tree frozen) | 66.0 ps (69 of 12,669 pins) | 67.3 ps (85 of 12,669 pins) |
-| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 529 ps on the base's net (235 pins at SS), among them two flag clear data inputs at 424 and 344 ps and three scan enable pins at 320.3 ps | 336.5 ps at FF on 7 scan enable pins of context mark gate clones (330.4 ps at SS on 5) | 327.1 ps at FF on 5 scan enable pins of the base's mark gate clones (321.3 ps at SS on 2) |
-| Idle standard-cell power | at most 15% of full load | 31.62% (4.788 of 15.145 mW at TT) | 31.61% (4.788 of 15.147 mW) | 31.50% (5.675 of 18.019 mW) | 31.50% (5.679 of 18.026 mW) |
-| Static IR drop | 3% per rail | 2.22% (15.5 mV on VSS), bumps modelled as 16 um pads | 2.22% | 2.20% (15.4 mV on VSS), 1.71% on VDD | 2.20% (15.4 mV on VSS), 1.71% on VDD |
-| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 42 spares used (1 flop and 14 gates for the tie rule, 4 flops and 21 gates for the flags, 2 buffers for the reset pin's hold) | 2.66%, all 68 logic squares covered | 2.66%; 53 spares used for the tie rule, the flags, the reset pin's hold and repeaters on long new wires |
-| Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains | 16 chains flushed on the final netlist (12,669 flops) | 16 chains flushed, the used spare flops still on their chains |
+| Port budgets | 440 ps in, 550 ps out, ring 45% | in the SDC from the mean arrival; 1 of 690 port registers 62.5 ps from the mean against 55.6 ps | as the base (tree frozen) | in the SDC from the mean arrival; func port registers within 49.6 ps of the mean at SS (at most 55.6) | as the base (tree frozen) |
+| SLVT share | at most 28% | 2.26% of cells | 2.26% | 4.00% of cells | 4.00% of cells |
+| Signal routing | up to M7 | M2 to M7, no global overflow at a fifth reserve, no router violation, DRC and LVS clean | 42 spare cells reconnected, 82 nets rerouted to no violation, DRC and LVS clean | M2 to M7, no global overflow, no router violation; DRC fails with 30,667 markers and LVS with 13 wire ends missing from the GDS, both from the repair step's extraction | 52 spare cells reconnected, every net routed again to no violation; routing passes, LVS passes, DRC passes (128 of 640 windows) |
+| Skew, insertion delay | 80 ps, 350 ps at SS | 138.8 ps, 503.2 ps (`scripts/clock_tree.tcl`) | 138.7 ps, 503.2 ps (tree unchanged) | 105.2 ps, 382.5 ps; every register two gates deep | 104.5 ps, 382.1 ps (tree cells unchanged, wires routed again) |
+| Clock-pin slew | 60 ps at TT | 184.4 ps (377 of 12,238 pins) | as the base (tree frozen) | 63.4 ps (28 of 13,045 pins) | 64.5 ps (28 of 13,045 pins) |
+| Signal slew | 320 ps | 529 ps on one net of 106 loads (230 pins at SS) | 529 ps on the base's net (235 pins at SS), among them two flag clear data inputs at 424 and 344 ps and three scan enable pins at 320.3 ps | met, no pin over 320 ps at any corner | met, no pin over 320 ps at any corner |
+| Idle standard-cell power | at most 15% of full load | 31.62% (4.788 of 15.145 mW at TT) | 31.61% (4.788 of 15.147 mW) | 34.15% (6.563 of 19.217 mW at TT) | 34.14% (6.560 of 19.216 mW) |
+| Static IR drop | 3% per rail | 2.22% (15.5 mV on VSS), bumps modelled as 16 um pads | 2.22% | 2.18% (15.2 mV) | 2.18% (15.2 mV) |
+| Spare cells | 2% of cell area, a flop and four gates per 25 um square | 2.66%, all 75 logic squares covered | 2.66%; 42 spares used (1 flop and 14 gates for the tie rule, 4 flops and 21 gates for the flags, 2 buffers for the reset pin's hold) | 2.55%, all 74 logic squares covered | 2.55%; 52 spares used for the tie rule, the flags, the reset pin's hold and repeaters on long new wires |
+| Scan | 16 chains, no mixed domains | 16 chains flushed on the final netlist | 16 chains flushed, the used spare flops still on their chains | 16 chains flushed on the final netlist; the layout check of the final database counts every scan enable as cut and the chains as broken, because of 1,226 barred HB hold cells | 16 chains flushed, the used spare flops still on their chains; the layout check of the final database fails as the base's |
 | Reset to known outputs | no unknown control output | passes on the final netlist | passes | passes on the final netlist | passes |
 | Coverage | 90% lines and branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches | 100% lines, 98.7% branches |
-| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 19 of 20 control | 27 of 30, 17 of 20 control; the respin's configuration runs no extra bench, so two survivors that the base's repair bench catches remain |
-| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,142 of 12,142 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved | n/a (base proved against its own RTL) | 12,592 of 12,592 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree cells unchanged, 0 cells added, removed, resized or moved |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 control | 27 of 30, 18 of 20 control | 26 of 30 (one more proved equivalent), 19 of 20 control | 27 of 30 (one more proved equivalent), 17 of 20 control; the respin's configuration runs no extra bench |
+| Equivalence, metal-only change | proved against the patched RTL, placement unchanged | n/a | 12,142 of 12,142 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree unchanged, 0 cells added, removed, resized or moved | n/a (base proved against its own RTL) | 12,965 of 12,965 registers proved against the patched RTL; frozen placement, ports, pins, outline and tree cells unchanged, 0 cells added, removed, resized or moved |
 
 ## RTL freeze
 
@@ -166,53 +189,80 @@ after a disable and the head timeout), each with its reason and its failing
 test in the commit, and `114f75a` mends two faults that a review of those
 repairs found. Commit `218bdb8` enables each header queue entry's clock gate
 from the allocate, for run 19's worst setup path, with no change of function.
+Commit `46fb1e5` deepens each line's header queue from five to eight entries,
+because a synchronisation leaves up to three headers of excess on its line
+besides a burst's four, with its reason and its failing tests in the commit.
 `eco/rtl.patch` applies to the repaired RTL unchanged but for hunk line
 numbers.
 
 ## Open items
 
 `tb/pending` lists every open item of both revisions with its figure, from
-run 20 for the base and run 21 for the respin.
+run 22 for the base and run 23 for the respin.
 
-- Setup misses by 5.5 ps on one endpoint, the enable of a context mark gate
-  clone, whose enable is required a gate delay before its registers' clock.
-  Hold misses by up to 8.1 ps at FF on 15 endpoints, most of them scan
-  inputs, after the repair at global route had met hold with +9.8 ps by its
-  own estimate. A repair on the routed database would close the rest, but
-  its router diverged on this design in runs 09 and 12, so it is not in the
-  flow.
-- Seven scan enable pins of context mark gate clones read up to 0.3365 ns of
-  slew at FF against 0.32, on a branch that the repair at global route judged
-  within its 25% margin.
-- The tree misses 80 ps of skew (120.7 ps) and 350 ps of insertion
-  (388.2 ps) in `scripts/clock_tree.tcl`, and its trunk and unit level miss
+- Run 22's layout fails DRC (30,667 markers of rules that stock blocks do
+  not break, most of them V1 enclosure by M2) and LVS (13 wire ends on M2
+  missing from the GDS), where run 20 passed both. The repair on the routed
+  database extracted its second routing before the fill cells were placed
+  in the same session, and the extractor rewrote the wires. The same step
+  ran without the flow's dont-use list, so 1,226 of its hold cells are HB
+  cells that the flow bars, 670 of them on scan inputs, and the layout check
+  of the final database counts every scan enable as cut and every chain as
+  broken (the scan flush on the netlist passes). Commits `9754782` and
+  `f97a6ff` fix both in `flow/route_eco.tcl`; the base and its respin have
+  not been made again with them, which takes about four hours with both
+  sign-offs.
+- The routing group of run 22's sign-off ended in an error: its tile check
+  was killed by the kernel while the respin's router held 30 GB beside it.
+  It has not run again on run 22.
+- Setup misses by 0.007 ps on one endpoint, the enable of an always-open
+  cell clone of line B that `inb_tvalid` reaches through its 440 ps input
+  budget. Hold and signal slew are met at every corner and mode.
+- Clock-pin slew reads 63.4 ps at TT on 28 of 13,045 register clock pins
+  against 60, below ICGx1 clones of entry gates that drive up to 10
+  registers or registers spread over up to 20 um.
+- The tree misses 80 ps of skew (105.2 ps) and 350 ps of insertion
+  (382.5 ps) in `scripts/clock_tree.tcl`, and its trunk and unit level miss
   their 150 and 100 ps budgets. On this floorplan the trunk from the
   south-edge clock pin along the spine takes over 150 ps at any cell size,
   and three attempts missed it by 49 to 55 ps at the tree step
   (`runs/16-two-level-base.rst`, section 5).
-- Clock-pin slew reads 66.0 ps at TT on 69 of 12,669 register clock pins
-  against 60. Every pin over the limit lies below an ICGx1 clone of an
-  entry gate that drives 10 registers (u_complete's C1 stage and verdict
-  gates) or 2 to 5 registers spread over up to 20 um (context mark gates).
-- Idle power is 31.50% against 15%. In the idle run every unit gate is shut
-  but the two lines', which `ready_q` holds open, as the specification,
-  section 9.3, intends. Below each line gate, however, about 520
-  second-level gate cells, some 390 of them the tree step's clones of the
-  line's 16 entry gates, and 75 to 90 buffers take the clock in every cycle,
-  where the budget of section 9.3 counted 0.21 mW for all gate cells. The
-  trunk and the always-open group take 1.469 mW against their 0.75 mW
-  budget.
-- The respin misses as the base does, by a little more, because it routes
-  every net again: setup by 17.4 ps on 23 mark gate enables, hold by up to
-  11.4 ps at FF on 66 endpoints, clock-pin slew at 67.3 ps on 85 pins, and
-  five scan enable pins at up to 0.3271 ns. Routing only the touched nets on
-  the base's wires, as the respin of release 1.0 did, stopped in the router
-  with no access point on an untouched register pin (`DRT-1231`), and the
-  cause inside the router was not found.
+- Idle power is 34.15% against 15%, worse than run 20's 31.50%. In the
+  idle run every unit gate is shut but the two lines', which `ready_q` holds
+  open, as the specification, section 9.3, intends, and the clock tree
+  below the unit gates takes 3.314 mW (run 20: 2.585 mW). The tree step
+  built 2,124 entry gate clones, 129 unit gate clones and 540 branch buffers
+  for 12,997 clock pins, against 1,862, 102 and 448 for 12,621 in run 20,
+  after the deeper header queues added 6 entry gates and 376 registers to
+  the lines, whose gates stay open in idle. The trunk and the always-open
+  group take 1.552 mW against their 0.75 mW budget.
+- The starting utilisation reads 53.89% of the frozen outline against 53%
+  within 0.5, because the eight-entry header queues add 256 um2 of
+  synthesised cells and the specification's die area of at most 61,600 um2
+  leaves no room to grow the outline.
+- Several synchronisations between pauses of a line's traffic add their
+  excess beyond what the header queue holds, so after a core reset with four
+  channels, or with four channels enabled together, a filled burst of 4
+  stalls the leading line for 1 or 2 cycles inside the traffic envelope.
+  `make envelope-open` runs the two runs that show it (`reset_sessions`,
+  16 of 16 events fail, and `restart_sessions`, 21 of 24), which stay out of
+  the sign-off. A deeper queue has no room in the 16-beat line buffer, and
+  a synchronisation that costs its line no cycle needs a change of the
+  merge.
+- The router cannot take only the changed nets on a routed database: with
+  the wires in place it stopped with no access point on an untouched pin
+  (`DRT-1231`, run 21) or read 1.47 million violations in its first round
+  (run 20, with only the changed nets' guides). The repair step and the
+  respin therefore route every net again, and a second routing moved hold
+  at FF by up to 10.5 ps in run 22.
+- The respin misses setup by 11.8 ps on 7 endpoints of the merge's winner
+  path (from `u_ingress_a.hdr[0]` to `u_merge.issue[45]`), which the tie
+  rule's spare gates load and which its routing of every net changed; no
+  endpoint of the base reads below -0.007 ps. Its clock-pin slew reads 64.5 ps on 28 pins.
+  It carries the base's HB cells and idle power.
 - The respin's sign-off configuration runs the patched locked bench alone,
-  without the extra benches, so two control mutants of the completion unit
-  (90 and 109) that the base's repair bench catches survive there, and its
-  draw reads 17 of 20 control against the base's 19 of 20.
+  without the extra benches, so control mutants that the base's repair bench
+  catches can survive there.
 - The capture mode times `scan_en` to the clk_core registers and clock gates
   with its port budget, but to the 54 clk_ring flops of chain 15 only under
   the ring handshake's 10 ns bound, with no hold check. The flow reads
@@ -223,13 +273,18 @@ run 20 for the base and run 21 for the respin.
   specification's minimum reset length is 48.9 ns, so its reset runs test
   shorter pulses than the stated minimum but never the minimum itself. The
   extra bench applies each reset at the specification's length.
-- Four mutants of the two draws survive; none changes a port in a simulation
-  without delays (the egress unit gate's enable held at 1 in two places, the
-  clock of one line buffer slot gate inverted, and the ring node's sample of
-  the core reset inverted for its write data). The test that catches the
-  pipeline term of a disable hits its one-cycle window by sweeping the
-  CONTROL write a cycle at a time, so a change of one cycle in the ring's
-  latency to the core could let one channel's sweep miss it.
+- Five mutants of the two draws survive; none changes a port in a
+  simulation without delays. Four are the egress unit gate's enable held at
+  1 in two places, the clock of one line buffer slot gate inverted, and the
+  ring node's sample of the core reset inverted for its write data. The
+  fifth inverts the equality test of the merge's `other_earlier` for line
+  B; the run `first_pair` drives the case that it would break and passes on
+  it too, because two first-header decisions of one channel are stored
+  together only when nothing was issued in the deciding cycle, so line A,
+  with the smaller number, always wins the next cycle in revision 1.0. The
+  test that catches the pipeline term of a disable hits its one-cycle window
+  by sweeping the CONTROL write a cycle at a time, so a change of one cycle
+  in the ring's latency to the core could let one channel's sweep miss it.
 - Under the floor rule the locked bench's errors run restarts channel 0 at
   sequence 77777 about 110 cycles after the floor has expired, and the floor
   expires only 9 cycles before the enable write. The run passes, but with
@@ -239,14 +294,8 @@ run 20 for the base and run 21 for the respin.
 - `record` fails in both sign-offs because `runs/signoff.csv` holds release
   1.0's figures, which only the release run (`make signoff
   SIGNOFF_FLAGS=--record` from a clean checkout) replaces. That run has not
-  been made on main. `make views` was run on runs 20 and 21, and its Liberty
-  check passed for both, with all 693 ports and no arc missing at any corner,
-  `out_tvalid` and `out_tlast` among them; the views of release 1.0 come from
-  runs 07 and 13.
-- The sign-off of run 20 ran in a copy of the repository without the locked
-  limits beside it, so its `lock` check read N/A. The same limits and
-  testbench passed `lock` in the function run of `218bdb8` in the repository
-  itself, and in run 21's sign-off.
+  been made on main. `make views` has not been run on runs 22 and 23; the
+  views of release 1.0 come from runs 07 and 13.
 
 ## Using the repository
 
@@ -262,6 +311,7 @@ and a C compiler.
 | `make test` | the test command: lock, design, bench, coverage and mutants by `signoff` |
 | `make model` | the Murphi models of the message protocol and the completion pipeline |
 | `make scheduler` | the cycle model of the bank write scheduler on the review patterns |
+| `make envelope-open` | the two envelope runs that the design still fails, outside the sign-off; fails while they fail |
 | `make place` | synthesis, floorplan and placement with ORFS under `build/flow`, at eight threads |
 | `make early` | `signoff --early` on the placed database |
 | `make check-layout` | floorplan, pin, macro, supply, scan chain and layer targets on the placed database |
