@@ -429,15 +429,19 @@ queue's pointer wrap, full queue and ready rule.
    * - R35
      - A session start on the leading line, followed by up to 4 losses
        that the other line fills, stalls the leading line for 1 to 2
-       cycles, because a synchronisation leaves up to 3 headers of excess
-       on its line, on top of the 4 of a burst inside the envelope of
-       section 8.3.
+       cycles, and several session starts between pauses, as after a core
+       reset, for longer. The merge took no header from a line in the cycle
+       in which it decided a synchronisation, and no header of the channel
+       in the two cycles after it, so each synchronisation added up to 3
+       headers to the 4 of excess that a burst inside the envelope of
+       section 8.3 leaves.
      - minor
-     - The header queue holds 8 entries, for the 4 headers of a burst, the
-       3 of a synchronisation and the one entering while one leaves
-       (section 8.3). Several synchronisations between pauses still add
-       up, and that case is open, because the line buffer has no room
-       for a deeper queue.
-     - ``rsm_envelope_tb``, runs ``session_burst`` and ``session_skip``;
-       the open case by ``reset_sessions`` and ``restart_sessions``
-       (``make envelope-open``), which fail
+     - A synchronisation is issued in the cycle in which it is decided, from
+       late and order flags computed a cycle ahead, and the channel's next
+       headers are tested against the synchronising header's number until
+       ``next_seq_delayed`` follows (section 4.2). A header up to 15 below
+       it in the next cycle synchronises the channel again, which keeps the
+       cycle of grace that the stored decision gave the other line. The
+       header queue keeps 5 entries.
+     - ``rsm_envelope_tb``, runs ``session_burst``, ``session_skip``,
+       ``reset_sessions`` and ``restart_sessions``

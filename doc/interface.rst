@@ -220,7 +220,7 @@ A beat is transferred at a rising edge of clk_core with ``tvalid`` and
 * the next entry of the 16-entry fragment table, which is used in turn, is
   free (an entry is held by a fragment from its header until it has landed
   or been dropped);
-* the header queue of the line has room (the line holds at most nine headers
+* the header queue of the line has room (the line holds at most six headers
   waiting for the merge);
 * the line is not padding a fragment (section 3.3).
 
@@ -695,19 +695,19 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - Both lines are answered in the same cycle.
    * - Merge
      - First headers of one unsynchronised channel on both lines
-     - The header with the smaller sequence number synchronises the channel.
-       With equal numbers, headers of one fragment are a tie (rows above),
-       and of different fragments line A goes first, because nothing is
-       issued in the cycle in which the synchronisation is decided. A header
-       that neither synchronises the channel nor loses a tie is classified
-       against the new ``next_seq`` once the channel's two-cycle hold after
-       the synchronisation ends. A header behind the floor kept after a
-       disable (section 6.1) is dropped as late and is not a first header.
+     - The header with the smaller sequence number synchronises the channel
+       in that cycle. With equal numbers, headers of one fragment are a tie
+       (rows above), and headers of different fragments are arbitrated as
+       two issuable headers. A header that neither synchronises the channel
+       nor loses a tie is classified against the new ``next_seq`` from the
+       next cycle. A header behind the floor kept after a disable
+       (section 6.1) is dropped as late and is not a first header.
    * - Merge
-     - Stored synchronisation of one line and a new header of the same
-       channel at the head of the other line
-     - The stored synchronisation is cancelled and decided again, unless
-       the new header is dropped as late.
+     - Synchronisation by a first header on one line, and in the next cycle
+       a header of the same channel 1 to 15 below it, not behind a floor
+     - The lower header synchronises the channel again at its own number,
+       and the first header stays in the window. A lower number that comes
+       in a later cycle, or lies further below, is dropped as late.
    * - Merge
      - Ahead headers of one channel with an empty window on both lines
      - The header with the smaller sequence number resynchronises the

@@ -76,12 +76,12 @@ synchronisers are reached only through the wrappers ``rsm_bank``,
      - Input register, header checks, line buffer, bank write scheduling,
        landing, line stall timer
      - 16-beat line buffer, 16-entry fragment table, offer register and
-       8-entry header queue
+       5-entry header queue
    * - ``rsm_merge``
      - Classification, hold of headers ahead of the window,
        synchronisation, arbitration
-     - Merge register, stored synchronisation and wait timer of each line,
-       ``last_winner``
+     - Merge register and its synchronisation flags, late and order flags
+       of the next heads, wait timer of each line, ``last_winner``
    * - ``rsm_complete``
      - C1 window test, C2 loop, outstanding counts, ``next_seq`` of each
        channel, context macros
@@ -128,32 +128,40 @@ alias, because the window holds exactly the 16 contexts of its channel.
 
 A channel is unsynchronised after a core reset. The first header of an
 enabled, unsynchronised channel synchronises it, which sets ``next_seq`` to the
-header's sequence number. When both lines offer a first header of one channel,
-the one with the smaller sequence number is used, so that the other is not made
-late. With equal numbers the lines are arbitrated as in section 4.6. Headers of
-one fragment are a tie, won by line A in revision 1.0 and by the last winner in
-revision 1.1 (section 14.1). Otherwise line A goes first, because nothing is
-issued in the cycle in which the synchronisation is decided.
+header's sequence number. When both lines hold a first header of one channel at
+their heads, the one with the smaller sequence number is used, so that the
+other is not made late. With equal numbers the lines are arbitrated as in
+section 4.6. Headers of one fragment are a tie, won by line A in revision 1.0
+and by the last winner in revision 1.1 (section 14.1).
 
-A synchronisation, and a resynchronisation (section 4.5), is decided in one
-cycle and stored for its line. In the next cycle the merge checks its
-conditions again and issues the header into the merge register with
-``sync_valid``. The stored decision is cancelled when the other line's head
-holds a header of the same channel that is not dropped as late, and that head
-was empty, or its header was taken (issued or dropped), in the cycle of the
-decision. The merge then classifies both heads again in that cycle and may
-store a new decision for the next cycle. At most one synchronisation is issued
-per cycle. A header dropped as late is not compared with the other line's
-first header either, so a run of late copies on one line does not delay a
-synchronisation on the other.
+A synchronisation, and a resynchronisation (section 4.5), is decided and
+issued in the same cycle. Its header enters the merge register with
+``issue_sync`` and competes for it as any issuable header does
+(section 4.6), so at most one synchronisation is issued per cycle. The late
+test and the order of the two lines' numbers that a synchronisation needs are
+computed one cycle ahead, for the headers that will be at the heads, so that
+no carry chain lies on the issue path. A header dropped as late is not
+compared with the other line's first header, so a run of late copies on one
+line does not delay a synchronisation on the other.
 
-The completion unit loads ``next_seq`` one cycle after ``sync_valid``, while
-the header is in the merge register, and ``next_seq_delayed`` takes the new
-value one cycle later. The merge holds every header of the channel in the two
-cycles after it issues the synchronisation, so it never classifies a header
-against a ``next_seq_delayed`` older than the synchronisation. With the old
-value, headers of the new window could be judged late, for example across the
-2\ :sup:`32` wrap. The channel holds no occupied context at that point, so no
+In the cycle after a synchronisation by a first header, a header of the
+channel whose number lies 1 to 15 below the synchronising header, and that is
+not late against a floor, synchronises the channel again at its own number.
+The synchronising header then lies in the new window, and no other header of
+the channel has been issued. When the leading line loses the first message of
+a session, the other line's copy of it is therefore used if it reaches the
+merge no more than one cycle after the leading line's next message of the
+channel. A lower number that comes later, or lies further below, is late.
+
+The completion unit loads ``next_seq`` while the synchronising header is in
+the merge register, and ``next_seq_delayed`` takes the new value one cycle
+later. In these two cycles the merge tests the channel's headers against the
+synchronising header's number, which is in the merge register and then in
+the C1 register, instead of ``next_seq_delayed``. The channel's next headers
+are therefore classified from the cycle after the synchronisation and never
+against a value older than it. With the old value, headers of the new window
+could be judged late, for example across the 2\ :sup:`32` wrap. The channel
+holds no occupied context at that point, so no received bit is set and no
 clear is pending.
 
 A channel becomes unsynchronised again when it is disabled, holds no occupied
@@ -179,9 +187,11 @@ In every cycle the merge classifies the head header of each line by the first
 rule below that applies:
 
 1. channel disabled: dropped as late;
-2. channel in the two cycles after a synchronisation: waits;
-3. channel unsynchronised, and the header not late against a floor kept
+2. channel unsynchronised, and the header not late against a floor kept
    after a disable: synchronisation (section 4.2);
+3. channel synchronised by a first header in the previous cycle, and the
+   header 1 to 15 below that header and not late against a floor:
+   synchronisation (section 4.2);
 4. late: dropped as late;
 5. in the window, with the fragment's received bit set, or with the same
    {channel, seq, index} in the merge register, the C1 register or the
@@ -596,15 +606,15 @@ built up as shown below.
 Cause                                              Beats
 =================================================  =====
 Verdict and write, cycles 2 to 6                   5
-Wait behind 7 headers of excess at the merge       7
+Wait behind 4 headers of excess at the merge       4
 One cycle lost to a busy bank, or to line A        1
 Entries kept free behind ``tready``                2
-**Total**                                          **15**
+**Total**                                          **12**
 =================================================  =====
 
-Sixteen beats leave 1 spare. The fragment table also has 16 entries, one for
-each fragment from its header to its landing, and a line holds at most nine
-headers for the merge, in the offer register and the 8-entry header queue.
+Sixteen beats leave 4 spare. The fragment table also has 16 entries, one for
+each fragment from its header to its landing, and a line holds at most six
+headers for the merge, in the offer register and the 5-entry header queue.
 ``tready`` is high only while the buffer, the fragment table and the header
 queue all have room. For one-beat fragments the header queue is the tighter
 limit (section 8.3).
@@ -640,48 +650,37 @@ receives one header per cycle, and the whole excess waits behind its offer
 register until its traffic pauses. A burst after which both lines go quiet
 splits the excess between them instead.
 
-A synchronisation or a resynchronisation leaves excess on the line whose
-header it uses, with no burst at all. The merge takes no header from that line
-in the cycle in which it decides the synchronisation, and no header of the
-channel in the two cycles of the hold after the issue (section 4.2). A line at
-full rate therefore gains 1 header of excess at a session start, or up to 3
-when its next headers belong to the same channel. This excess also stays until
-the line's traffic pauses.
+A synchronisation or a resynchronisation is issued in the cycle in which it is
+decided, and the channel's next headers are classified from the next cycle
+(section 4.2), so it takes no cycle from its line and adds no excess, however
+many channels start their sessions together.
 
-A line must therefore hold 7 headers of excess, 4 from a burst and 3 from a
-synchronisation, and still take one header per cycle. A header enters the
-offer register or the header queue in cycle 1. The queue's room for it is
-judged before the pop of that cycle, which keeps the merge's take out of the
-header checks. The headers of a line at full rate with the whole excess are
-counted below.
+A line must therefore hold 4 headers of excess and still take one header per
+cycle. A header enters the offer register or the header queue in cycle 1. The
+queue's room for it is judged before the pop of that cycle, which keeps the
+merge's take out of the header checks. The headers of a line at full rate with
+the whole excess are counted below.
 
 =================================================  =======
 Held in                                            Headers
 =================================================  =======
 Offer register, taken in this cycle                1
 Header queue, excess of a burst                    4
-Header queue, excess of a synchronisation          3
 Header queue, header entering while one leaves     1
-**Total**                                          **9**
+**Total**                                          **6**
 =================================================  =======
 
 The registered ``tready`` is judged on the queue as it stands after this
 cycle's push and pop, and it is high while the entry that the next header
-takes is free. With 7 headers of excess the queue holds 7 of its 8 entries at
-the end of each cycle, so ``tready`` stays high. A larger excess can fill the
-queue of the line that goes on and stall it for a cycle, and in longer bursts
-both lines stall in turn and run at half rate or better. Nothing is dropped,
-and a stall ends when the excess is back within 7.
-
-The count holds one synchronisation of a line between pauses in its traffic.
-Each further one adds 1 to 3 headers, so when several channels start their
-sessions together, as after a core reset, a filled burst of 4 can still stall
-the leading line for 1 or 2 cycles. The queue cannot grow to hold that, because
-the line buffer of section 8.2 then has no room, and this case stays open.
+takes is free. With 4 headers of excess the queue holds 4 of its 5 entries at
+the end of each cycle, so ``tready`` stays high. A burst of 5 cycles can fill
+the queue of the line that goes on and stall it for a cycle, and in longer
+bursts both lines stall in turn and run at half rate or better. Nothing is
+dropped, and a stall ends when the excess is back within 4.
 
 The other limits of a line do not bind inside the envelope. A one-beat
 fragment holds its fragment table entry for 4 cycles on line A and 5 on
-line B, and each header of excess adds one, so a line uses at most 12 of the 16
+line B, and each header of excess adds one, so a line uses at most 9 of the 16
 entries. Each header of excess also keeps one beat in the line buffer, which
 section 8.2 counts. Fragments of two or more beats cannot exceed the bound,
 since two lines then offer one header per cycle at most.
@@ -852,15 +851,15 @@ first-level cells are listed below.
      - 16 entry and 16 slot gates, 5 queue gates, input and offer gates, and
        ``u_own_gate`` for the line's own registers
    * - ``u_merge`` unit gate
-     - head header valid, issue valid, synchronisation state, event registers
+     - head header valid, input valid of each line, issue valid,
+       synchronisation state, event registers
      - issue gate, always-open cell
    * - ``u_complete`` unit gate
      - C1, C2, issue, retire and clear valids, synchronisation and gap
        state, the tick while a floor is kept (section 4.2), occupied
        contexts, landings, egress pick and map read, ager free and head gap
      - 64 mark, 64 slot and 64 state gates, sequence and gap gates, stage
-       gates, the read and write gates of the three two-port macros,
-       always-open cell
+       gates, the read and write gates of the three two-port macros
    * - ``u_freelist`` unit gate
      - C1 valid, egress and ager free valids, head empty
      - map and head gates

@@ -1,6 +1,6 @@
 --- a/rtl/rsm.sv
 +++ b/rtl/rsm.sv
-@@ -318,6 +318,7 @@
+@@ -324,6 +324,7 @@
  
    rsm_merge u_merge (
      .clk              (clk_core),
@@ -18,7 +18,7 @@
    input  logic                                reset,
    input  logic                                scan_en,
  
-@@ -331,14 +332,14 @@
+@@ -395,14 +396,14 @@
  
    logic                            last_winner;
  

@@ -89,7 +89,7 @@ diff -ruN a/tb/rsm_model.sv b/tb/rsm_model.sv
 diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 --- a/tb/rsm_respin.svh
 +++ b/tb/rsm_respin.svh
-@@ -0,0 +1,810 @@
+@@ -0,0 +1,811 @@
 +// ============================================================================
 +// rsm_respin.svh    Tie rule and timeout flag cases of revision 1.1
 +// ============================================================================
@@ -219,11 +219,12 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +    end
 +
 +    // Line A loses a tie of first headers and its next header, a first header
-+    // of another channel, must still wait a cycle for a smaller one on line B
++    // of another channel, still gives way to a smaller one on line B that
++    // reaches the merge in the same cycle or one cycle later
 +    begin_case("tie rule: line A's next first header after losing a tie of first headers");
-+    for (int offset = -1; offset <= 1; offset++) begin
++    for (int offset = 0; offset <= 2; offset++) begin
 +      add(STEP_ALONE, 1, 0, 0, "line B issues");
-+      add(STEP_FIRST_TIE, offset, 0, 1, $sformatf("line B's smaller header at issue cycle %0d", offset));
++      add(STEP_FIRST_TIE, offset, 0, 1, $sformatf("line B's smaller header %0d cycles after line A's issue", offset));
 +    end
 +
 +    // The payload is full while tready is low, so every issued fragment is
@@ -751,9 +752,9 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +
 +        // Channels 2 and 3 start unsynchronised. Both lines offer a first
 +        // header of channel 2 in one cycle. Line A's next header is a first
-+        // header of channel 3, and line B's is smaller and reaches its head
-+        // 'argument' cycles after the issue cycle of line A's stored decision,
-+        // three cycles after the first headers reached theirs.
++        // header of channel 3, issued a cycle after the first headers reached
++        // their heads, and line B's is smaller and reaches its head
++        // 'argument' cycles after that issue.
 +        STEP_FIRST_TIE: begin
 +          set_channels(4'b0011);
 +          wait_cycles(20);
@@ -764,13 +765,13 @@ diff -ruN a/tb/rsm_respin.svh b/tb/rsm_respin.svh
 +          offer_at(0, 2, s, start);
 +          offer_at(1, 2, s, start);
 +          offer_at(0, 3, head + 1, 0);
-+          offer_at(1, 3, head, start + 3 + step.argument);
++          offer_at(1, 3, head, start + 1 + step.argument);
 +          model.expect_message(2, s, EXPECT_DELIVER);
 +          model.expect_message(3, head + 1, EXPECT_DELIVER);
 +          expected[winner][0]     = 1;
 +          expected[1 - winner][1] = 1;
 +          expected[0][0]         += 1;
-+          if (step.argument <= 0) begin
++          if (step.argument <= 1) begin
 +            model.expect_message(3, head, EXPECT_DELIVER);
 +            expected[1][0] += 1;
 +          end else

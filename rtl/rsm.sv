@@ -116,15 +116,15 @@ module rsm
   logic      [LINES-1:0][TAG_W-1:0]          hdr_tag;
   logic      [LINES-1:0]                     hdr_take;
   drop_t     [LINES-1:0]                     hdr_drop;
+  logic      [LINES-1:0]                     next_valid;
+  header_t   [LINES-1:0]                     next_hdr;
+  logic      [LINES-1:0]                     in_valid;
 
   // merge to completion pipeline
   logic                                      issue_valid;
   issue_t                                    issue;
-  logic                                      sync_valid;
-  logic      [CH_W-1:0]                      sync_channel;
-  logic      [SEQ_W-1:0]                     sync_seq;
-  logic                                      sync_gap;
-  logic      [LINES-1:0]                     sync_armed;
+  logic                                      issue_sync;
+  logic                                      issue_sync_gap;
 
   // completion state seen by the merge
   logic      [CHANNELS-1:0][SEQ_W-1:0]       next_seq;
@@ -249,6 +249,9 @@ module rsm
     .hdr_tag        (hdr_tag[0]),
     .hdr_take       (hdr_take[0]),
     .hdr_drop       (hdr_drop[0]),
+    .next_valid     (next_valid[0]),
+    .next_hdr       (next_hdr[0]),
+    .in_valid       (in_valid[0]),
     .verdict_valid_next (verdict_valid_next[0]),
     .verdict_tag_next   (verdict_tag_next),
     .verdict_slot_next  (verdict_slot_next),
@@ -289,6 +292,9 @@ module rsm
     .hdr_tag        (hdr_tag[1]),
     .hdr_take       (hdr_take[1]),
     .hdr_drop       (hdr_drop[1]),
+    .next_valid     (next_valid[1]),
+    .next_hdr       (next_hdr[1]),
+    .in_valid       (in_valid[1]),
     .verdict_valid_next (verdict_valid_next[1]),
     .verdict_tag_next   (verdict_tag_next),
     .verdict_slot_next  (verdict_slot_next),
@@ -325,6 +331,9 @@ module rsm
     .hdr_tag          (hdr_tag),
     .hdr_take         (hdr_take),
     .hdr_drop         (hdr_drop),
+    .next_valid       (next_valid),
+    .next_hdr         (next_hdr),
+    .in_valid         (in_valid),
     .channel_enable   (config_regs.channel_enable),
     .timeout          (config_regs.timeout),
     .tick             (tick),
@@ -339,11 +348,8 @@ module rsm
     .c2_issue         (c2_issue),
     .issue_valid      (issue_valid),
     .issue            (issue),
-    .sync_valid       (sync_valid),
-    .sync_channel     (sync_channel),
-    .sync_seq         (sync_seq),
-    .sync_gap         (sync_gap),
-    .sync_armed       (sync_armed),
+    .issue_sync       (issue_sync),
+    .issue_sync_gap   (issue_sync_gap),
     .fragment_late      (events.fragment_late),
     .fragment_duplicate (events.fragment_duplicate),
     .resync           (events.resync)
@@ -360,11 +366,8 @@ module rsm
     .scan_en           (scan_en),
     .issue_valid       (issue_valid),
     .issue             (issue),
-    .sync_valid        (sync_valid),
-    .sync_channel      (sync_channel),
-    .sync_seq          (sync_seq),
-    .sync_gap          (sync_gap),
-    .sync_armed        (sync_armed),
+    .issue_sync        (issue_sync),
+    .issue_sync_gap    (issue_sync_gap),
     .channel_enable    (config_regs.channel_enable),
     .timeout           (config_regs.timeout),
     .tick              (tick),

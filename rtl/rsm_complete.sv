@@ -12,11 +12,8 @@ module rsm_complete
 
   input  logic                                issue_valid,
   input  issue_t                              issue,
-  input  logic                                sync_valid,
-  input  logic    [CH_W-1:0]                  sync_channel,
-  input  logic    [SEQ_W-1:0]                 sync_seq,
-  input  logic                                sync_gap,
-  input  logic    [LINES-1:0]                 sync_armed,
+  input  logic                                issue_sync,
+  input  logic                                issue_sync_gap,
   input  logic    [CHANNELS-1:0]              channel_enable,
   input  logic    [AGE_W-1:0]                 timeout,
   input  logic                                tick,
@@ -108,7 +105,6 @@ module rsm_complete
 
   logic                      unit_enable;
   logic                      unit_clk;
-  logic                      own_clk;
   logic                      control_enable;
   logic                      control_clk;
 
@@ -118,12 +114,6 @@ module rsm_complete
     .enable    (unit_enable),
     .scan_en   (scan_en),
     .gated_clk (unit_clk)
-  );
-
-  rsm_clock_open u_open_gate (
-    .clk       (unit_clk),
-    .scan_en   (scan_en),
-    .gated_clk (own_clk)
   );
 
   rsm_clock_gate u_gate_control (
@@ -147,17 +137,9 @@ module rsm_complete
   logic                      delayed_clk;
 
   // A sync takes effect in the cycle after the merge decides it, for the
-  // header then in the merge register, so that the late merge decision only
-  // reaches these two flops
-  always_ff @(posedge own_clk) begin
-    if (reset) begin
-      sync_pending     <= 1'b0;
-      sync_pending_gap <= 1'b0;
-    end else begin
-      sync_pending     <= sync_valid;
-      sync_pending_gap <= sync_valid && sync_gap;
-    end
-  end
+  // header then in the merge register
+  assign sync_pending     = issue_sync;
+  assign sync_pending_gap = issue_sync_gap;
 
   always_comb begin
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -218,7 +200,6 @@ module rsm_complete
     else
       next_seq_delayed <= next_seq;
   end
-
   always_ff @(posedge control_clk) begin
     if (reset)
       moved <= '0;
@@ -748,7 +729,7 @@ module rsm_complete
   // The unit gate takes registers only. An occupied context covers ager
   // timeouts, picks, landings and the map and info reads of a message, and
   // a pending gap record covers egress's info read and gap take.
-  assign unit_enable = issue_valid || |sync_armed || sync_pending || c1_valid || c2_valid
+  assign unit_enable = issue_valid || sync_pending || c1_valid || c2_valid
                     || retire_valid || clear_valid || |moved || gap_calc
                     || |resync_gap_valid || |(synced & ~channel_enable) || (tick && |floor_held)
                     || |ctx_occupied || |land_valid || pick_valid
@@ -766,8 +747,7 @@ module rsm_complete
   // Unit gate open for every gate, macro port and register load below it
   assign unit_demand = control_enable || |ctx_demand || |(retire_hit | sync_hit)
                     || |moved || sync_pending_gap || gap_calc || issue_valid || c1_valid
-                    || map_ren || map_wen_low || map_wen_high || info_ren || info_wen
-                    || (sync_pending != sync_valid);
+                    || map_ren || map_wen_low || map_wen_high || info_ren || info_wen;
 
   assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
 

@@ -30,6 +30,9 @@ module rsm_ingress
   output logic [TAG_W-1:0]              hdr_tag,
   input  logic                          hdr_take,
   input  drop_t                         hdr_drop,
+  output logic                          next_valid,
+  output header_t                       next_hdr,
+  output logic                          in_valid,
 
   input  logic                          verdict_valid_next,
   input  logic [TAG_W-1:0]              verdict_tag_next,
@@ -66,9 +69,9 @@ module rsm_ingress
   localparam int BEAT_IDX = 5;
 
   // The queue holds the four headers of excess that the traffic envelope
-  // leaves behind the offer register, three more that a synchronisation
-  // leaves on its line, and one for the header that enters while one leaves.
-  localparam int QUEUE    = 8;
+  // leaves behind the offer register, and one more, because a push needs its
+  // entry free before the pop of the same cycle.
+  localparam int QUEUE    = 5;
   localparam int QUEUE_W  = $clog2(QUEUE);
 
   typedef enum logic [1:0] {
@@ -135,7 +138,6 @@ module rsm_ingress
   // Input register
   // --------------------------------------------------------------------------
 
-  logic                         in_valid;
   logic [BEAT_W-1:0]            in_data;
   logic                         in_last;
   header_t                      in_header;
@@ -474,6 +476,10 @@ module rsm_ingress
 
   assign offer_header = offer_from_queue ? queue_header[queue_read] : in_header;
   assign offer_tag    = offer_from_queue ? queue_tag[queue_read] : alloc_ptr;
+
+  // The merge computes its flags for the head of the next cycle from these
+  assign next_valid = offer_from_queue || allocate;
+  assign next_hdr   = offer_header;
 
   rsm_clock_gate u_offer_gate (
     .clk       (unit_clk),

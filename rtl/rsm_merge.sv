@@ -14,6 +14,9 @@ module rsm_merge
   input  logic    [LINES-1:0][TAG_W-1:0]      hdr_tag,
   output logic    [LINES-1:0]                 hdr_take,
   output drop_t   [LINES-1:0]                 hdr_drop,
+  input  logic    [LINES-1:0]                 next_valid,
+  input  header_t [LINES-1:0]                 next_hdr,
+  input  logic    [LINES-1:0]                 in_valid,
 
   input  logic    [CHANNELS-1:0]              channel_enable,
   input  logic    [AGE_W-1:0]                 timeout,
@@ -31,11 +34,8 @@ module rsm_merge
 
   output logic                                issue_valid,
   output issue_t                              issue,
-  output logic                                sync_valid,
-  output logic    [CH_W-1:0]                  sync_channel,
-  output logic    [SEQ_W-1:0]                 sync_seq,
-  output logic                                sync_gap,
-  output logic    [LINES-1:0]                 sync_armed,
+  output logic                                issue_sync,
+  output logic                                issue_sync_gap,
 
   output logic    [LINES-1:0]                 fragment_late,
   output logic    [LINES-1:0]                 fragment_duplicate,
@@ -44,6 +44,24 @@ module rsm_merge
 
   localparam int KEY_W  = CH_W + SEQ_W + INDEX_W;
   localparam int HIGH_W = SEQ_W - WIN_W;
+
+  // The window test avoids the carry chain. The upper bits of the sequence
+  // number equal those of the base, or the base plus one when the low bits
+  // wrap. The second case holds when seq + ~base is zero, which each bit
+  // decides from its own and the next lower bit.
+  function automatic logic within_window(input logic [SEQ_W-1:0] seq, input logic [SEQ_W-1:0] base);
+    logic [HIGH_W-1:0] seq_high;
+    logic [HIGH_W-1:0] base_high;
+    logic [HIGH_W-1:0] next_bit;
+    seq_high    = seq[SEQ_W-1:WIN_W];
+    base_high   = base[SEQ_W-1:WIN_W];
+    next_bit[0] = seq_high[0] != base_high[0];
+    for (int bit_index = 1; bit_index < HIGH_W; bit_index++) begin
+      next_bit[bit_index] = (seq_high[bit_index] == base_high[bit_index])
+                         == (seq_high[bit_index - 1] || !base_high[bit_index - 1]);
+    end
+    return (seq[WIN_W-1:0] >= base[WIN_W-1:0]) ? seq_high == base_high : &next_bit;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -84,6 +102,7 @@ module rsm_merge
   logic [CHANNELS-1:0]             channel_busy;
   logic [CHANNELS-1:0]             sync_recent;
   logic [CHANNELS-1:0]             sync_settling;
+  logic [CHANNELS-1:0][SEQ_W-1:0]  channel_base;
 
   logic [KEY_W-1:0]                issue_key;
   logic [KEY_W-1:0]                c1_key;
@@ -92,12 +111,11 @@ module rsm_merge
   logic [LINES-1:0]                enabled;
   logic [LINES-1:0]                window_open;
   logic [LINES-1:0]                window_busy;
-  logic [LINES-1:0]                held;
+  logic [LINES-1:0]                bypassed;
   logic [LINES-1:0]                line_synced;
   logic [LINES-1:0]                line_floor;
   logic [LINES-1:0][SEQ_W-1:0]     distance;
-  logic [LINES-1:0]                high_equal;
-  logic [LINES-1:0]                high_next;
+  logic [LINES-1:0]                below_sync;
   logic [LINES-1:0]                late;
   logic [LINES-1:0]                in_window;
   logic [LINES-1:0]                ahead;
@@ -113,6 +131,21 @@ module rsm_merge
     end
   end
 
+  // For two cycles after a sync, next_seq_delayed still holds the value from
+  // before it, so the channel's window starts at the sync header, which is
+  // then in the merge register and next in the C1 register. The channel holds
+  // no occupied context, so no received bit is set.
+  always_comb begin
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (sync_recent[ch])
+        channel_base[ch] = issue.header.seq;
+      else if (sync_settling[ch])
+        channel_base[ch] = c1_issue.header.seq;
+      else
+        channel_base[ch] = next_seq_delayed[ch];
+    end
+  end
+
   // Fragment keys
   assign issue_key = {issue.header.channel, issue.header.seq, issue.header.index};
   assign c1_key    = {c1_issue.header.channel, c1_issue.header.seq, c1_issue.header.index};
@@ -122,36 +155,19 @@ module rsm_merge
     logic [CH_W-1:0]      head_channel;
     logic [SEQ_W-1:0]     head_seq;
     logic [INDEX_W-1:0]   head_index;
-    logic [HIGH_W-1:0]    seq_high;
-    logic [HIGH_W-1:0]    base_high;
     logic [SEQ_W-1:0]     line_base;
     logic [SEQ_W-1:0]     line_distance;
-    logic [HIGH_W-1:0]    next_bit;
     logic [FRAGS-1:0]     row;
     logic [CTX_W-1:0]     row_index;
 
     assign head_channel  = hdr[line].channel;
     assign head_seq      = hdr[line].seq;
     assign head_index    = hdr[line].index;
-    assign line_base     = next_seq_delayed[head_channel];
-    assign seq_high      = head_seq[SEQ_W-1:WIN_W];
-    assign base_high     = line_base[SEQ_W-1:WIN_W];
+    assign line_base     = channel_base[head_channel];
     assign row_index     = {head_channel, head_seq[WIN_W-1:0]};
 
     // Late against ahead needs the full difference
     assign line_distance = head_seq - line_base;
-
-    // The window test avoids the carry chain. The upper bits of the sequence
-    // number equal those of the base, or the base plus one when the low bits
-    // wrap. The second case holds when seq + ~base is zero, which each bit
-    // decides from its own and the next lower bit.
-    always_comb begin
-      next_bit[0] = seq_high[0] != base_high[0];
-      for (int bit_index = 1; bit_index < HIGH_W; bit_index++) begin
-        next_bit[bit_index] = (seq_high[bit_index] == base_high[bit_index])
-                           == (seq_high[bit_index - 1] || !base_high[bit_index - 1]);
-      end
-    end
 
     // Received bit, row first
     always_comb begin
@@ -165,15 +181,13 @@ module rsm_merge
     assign enabled[line]     = channel_enable[head_channel];
     assign window_open[line] = channel_open[head_channel];
     assign window_busy[line] = channel_busy[head_channel];
-    assign held[line]        = sync_recent[head_channel] || sync_settling[head_channel];
-    assign line_synced[line] = synced[head_channel];
+    assign bypassed[line]    = sync_recent[head_channel] || sync_settling[head_channel];
+    assign line_synced[line] = synced[head_channel] || sync_recent[head_channel];
     assign line_floor[line]  = floor_valid[head_channel];
     assign distance[line]    = line_distance;
     assign late[line]        = line_distance[SEQ_W-1];
-    assign high_equal[line]  = seq_high == base_high;
-    assign high_next[line]   = &next_bit;
-    assign in_window[line]   = (head_seq[WIN_W-1:0] >= line_base[WIN_W-1:0]) ? high_equal[line]
-                                                                            : high_next[line];
+    assign in_window[line]   = within_window(head_seq, line_base);
+    assign below_sync[line]  = within_window(issue.header.seq, head_seq) && issue.header.seq != head_seq;
     assign ahead[line]       = !late[line] && !in_window[line];
     assign received[line]    = |(row & (FRAGS'(1) << head_index));
     assign in_flight[line]   = (issue_valid && line_key[line] == issue_key)
@@ -183,46 +197,105 @@ module rsm_merge
   end
 
   // --------------------------------------------------------------------------
-  // Line against line
+  // Flags of the next heads
   // --------------------------------------------------------------------------
 
-  logic [SEQ_W-1:0]                seq_difference;
-  logic                            same_channel;
-  logic [LINES-1:0]                other_earlier;
+  logic [LINES-1:0]                offer_free;
+  logic [LINES-1:0]                late_loaded;
+  logic [LINES-1:0]                head_late;
+  logic [LINES-1:0]                head_earlier;
 
-  assign seq_difference   = hdr[1].seq - hdr[0].seq;
-  assign same_channel     = &hdr_valid && hdr[0].channel == hdr[1].channel;
-  assign other_earlier[0] = seq_difference[SEQ_W-1];
-  assign other_earlier[1] = !seq_difference[SEQ_W-1] && hdr[0].seq != hdr[1].seq;
+  // Earlier of two sequence numbers, by line: bit 0 when line B's is earlier,
+  // bit 1 when line A's is
+  function automatic logic [LINES-1:0] earlier(input logic [SEQ_W-1:0] seq_a, input logic [SEQ_W-1:0] seq_b);
+    logic [SEQ_W-1:0] difference;
+    difference = seq_b - seq_a;
+    return {!difference[SEQ_W-1] && seq_a != seq_b, difference[SEQ_W-1]};
+  endfunction
+
+  // A first sync is issued in the cycle in which it is decided, so the two
+  // carry chains that it needs come from flags that the previous cycle
+  // computed for the headers now at the heads: the late test against the
+  // floor and the order of the two lines' numbers. A head stays when it is
+  // not taken and is replaced by the line's next header when it is. The
+  // next_seq of an unsynchronised channel does not move, so the flag holds
+  // for the cycle in which it is used.
+  always_comb begin
+    for (int line = 0; line < LINES; line++) begin
+      logic [SEQ_W-1:0] loaded_distance;
+      offer_free[line]  = !hdr_valid[line] || hdr_take[line];
+      loaded_distance   = next_hdr[line].seq - next_seq_delayed[next_hdr[line].channel];
+      late_loaded[line] = loaded_distance[SEQ_W-1];
+    end
+  end
+
+  always_ff @(posedge own_clk) begin
+    if (reset) begin
+      head_late    <= '0;
+      head_earlier <= '0;
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        head_late[line] <= offer_free[line] ? late_loaded[line] : late[line];
+      end
+      case (offer_free)
+        2'b00:   head_earlier <= earlier(hdr[0].seq, hdr[1].seq);
+        2'b01:   head_earlier <= earlier(next_hdr[0].seq, hdr[1].seq);
+        2'b10:   head_earlier <= earlier(hdr[0].seq, next_hdr[1].seq);
+        default: head_earlier <= earlier(next_hdr[0].seq, next_hdr[1].seq);
+      endcase
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Drops and candidates
   // --------------------------------------------------------------------------
 
+  logic                            same_channel;
   logic [LINES-1:0]                active;
   logic [LINES-1:0]                drop_disabled;
   logic [LINES-1:0]                drop_late;
   logic [LINES-1:0]                drop_duplicate;
   logic [LINES-1:0]                normal;
-  logic [LINES-1:0]                first_wanted;
+  logic [LINES-1:0]                first_sync;
+  logic [LINES-1:0]                lower_sync;
+  logic [LINES-1:0]                other_earlier;
   logic [LINES-1:0]                resync_wanted;
+  logic [LINES-1:0]                sync_armed;
+  logic [LINES-1:0]                other_waiting;
+  logic [LINES-1:0]                armed;
   logic [LINES-1:0]                waiting;
   logic [LINES-1:0]                wait_expired;
   logic [LINES-1:0][AGE_W-1:0]     wait_count;
+  logic [LINES-1:0]                issuable;
+
+  assign same_channel  = &hdr_valid && hdr[0].channel == hdr[1].channel;
+  assign other_earlier = earlier(hdr[0].seq, hdr[1].seq);
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      active[line]         = hdr_valid[line] && enabled[line] && !held[line];
+      active[line]         = hdr_valid[line] && enabled[line];
       drop_disabled[line]  = hdr_valid[line] && !enabled[line];
-      drop_late[line]      = active[line] && (line_synced[line] || line_floor[line]) && late[line];
+
+      // A header 1 to 15 below a first sync issued in the previous cycle syncs
+      // the channel again, so that the other line's copy of a session's lost
+      // first message, a cycle behind the leading line, is not made late. The
+      // sync header then lies in the new window, and nothing else of the
+      // channel has been issued.
+      lower_sync[line]     = active[line] && sync_recent[hdr[line].channel] && !sync_settling[hdr[line].channel]
+                          && issue_sync && !issue_sync_gap && below_sync[line]
+                          && !(line_floor[line] && head_late[line]);
+
+      drop_late[line]      = active[line] && (line_synced[line] || line_floor[line]) && late[line]
+                          && !lower_sync[line];
       drop_duplicate[line] = active[line] && line_synced[line] && in_window[line] && duplicate[line];
       normal[line]         = active[line] && line_synced[line] && in_window[line] && !duplicate[line];
 
       // The earlier of two first headers sets next_seq. A header below the
       // floor kept after a disable is late instead, and never defers the
       // other line's first header.
-      first_wanted[line]   = active[line] && !line_synced[line] && !drop_late[line]
-                          && !(same_channel && other_earlier[line] && !drop_late[line ^ 1]);
+      first_sync[line]     = active[line] && !line_synced[line] && !(line_floor[line] && head_late[line])
+                          && !(same_channel && head_earlier[line]
+                               && !(line_floor[line ^ 1] && head_late[line ^ 1]));
 
       // A header ahead of an empty window waits for the other line or the timeout
       resync_wanted[line]  = active[line] && line_synced[line] && ahead[line]
@@ -230,47 +303,38 @@ module rsm_merge
                           && (wait_expired[line] || (same_channel && ahead[line ^ 1]))
                           && !(same_channel && in_window[line ^ 1] && !duplicate[line ^ 1])
                           && !(same_channel && ahead[line ^ 1] && other_earlier[line]);
+
+      issuable[line]       = normal[line] || first_sync[line] || lower_sync[line] || armed[line];
     end
   end
 
   // --------------------------------------------------------------------------
-  // Sync arming
+  // Resynchronisation arming
   // --------------------------------------------------------------------------
 
-  logic [LINES-1:0]                sync_armed_gap;
-  logic [LINES-1:0]                other_waiting;
-  logic [LINES-1:0]                armed;
-  logic [LINES-1:0]                issuable;
-
-  // A sync is decided in one cycle and issued in the next, from registers, so
-  // the difference and the resync conditions stay off the issue path. A
-  // waiting header does not move, and the state that gates a sync is checked
+  // A resync is decided in one cycle and issued in the next, from registers,
+  // so the difference and the resync conditions stay off the issue path. A
+  // held header does not move, and the state that gates a resync is checked
   // again. When the other line's head was empty or taken in the deciding
-  // cycle, a header of the same channel there now is new, so the stored sync
-  // is dropped and this cycle decides again with both heads. A new header
-  // that is dropped as late there cannot be the earlier one, so it keeps the
-  // stored sync, or a run of late copies would defer it for the whole run.
+  // cycle, a header of the same channel there now is new, so the stored
+  // resync is dropped and this cycle decides again with both heads. A new
+  // header that is dropped as late there keeps the stored resync.
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      armed[line]    = sync_armed[line] && active[line]
-                    && (sync_armed_gap[line]
-                        ? (line_synced[line] && !window_open[line] && !window_busy[line])
-                        : !line_synced[line])
-                    && !(same_channel && !other_waiting[line] && !drop_late[line ^ 1]);
-      issuable[line] = normal[line] || armed[line];
+      armed[line] = sync_armed[line] && active[line] && line_synced[line] && !window_open[line]
+                 && !window_busy[line]
+                 && !(same_channel && !other_waiting[line] && !drop_late[line ^ 1]);
     end
   end
 
   always_ff @(posedge own_clk) begin
     for (int line = 0; line < LINES; line++) begin
       if (reset) begin
-        sync_armed[line]     <= 1'b0;
-        sync_armed_gap[line] <= 1'b0;
-        other_waiting[line]  <= 1'b0;
+        sync_armed[line]    <= 1'b0;
+        other_waiting[line] <= 1'b0;
       end else begin
-        sync_armed[line]     <= (first_wanted[line] || resync_wanted[line]) && !hdr_take[line];
-        sync_armed_gap[line] <= resync_wanted[line];
-        other_waiting[line]  <= hdr_valid[line ^ 1] && !hdr_take[line ^ 1];
+        sync_armed[line]    <= resync_wanted[line] && !hdr_take[line];
+        other_waiting[line] <= hdr_valid[line ^ 1] && !hdr_take[line ^ 1];
       end
     end
   end
@@ -286,6 +350,8 @@ module rsm_merge
   header_t                         winner_header;
   logic [LINES-1:0]                issued;
   logic [LINES-1:0]                tie_loss;
+  logic                            sync_valid;
+  logic                            sync_gap;
 
   assign both      = &issuable;
   assign any_issue = |issuable;
@@ -319,11 +385,9 @@ module rsm_merge
   end
 
   // Sync rides with the header loaded into the merge register
-  assign sync_valid    = any_issue && armed[winner];
-  assign sync_gap      = sync_armed_gap[winner];
+  assign sync_valid    = any_issue && (first_sync[winner] || lower_sync[winner] || armed[winner]);
+  assign sync_gap      = armed[winner];
   assign winner_header = winner ? hdr[1] : hdr[0];
-  assign sync_channel  = winner_header.channel;
-  assign sync_seq      = winner_header.seq;
 
   // --------------------------------------------------------------------------
   // Tie rule
@@ -355,24 +419,23 @@ module rsm_merge
     issue.tag    <= winner ? hdr_tag[1] : hdr_tag[0];
   end
 
+  // The completion unit applies a sync while its header is in the merge
+  // register, and next_seq_delayed follows two cycles after the issue
   always_ff @(posedge own_clk) begin
-    if (reset)
-      issue_valid <= 1'b0;
-    else
-      issue_valid <= any_issue;
-  end
-
-  // The completion unit applies a sync a cycle later, and next_seq_delayed
-  // follows one more cycle after that, so the channel waits for two cycles
-  always_ff @(posedge own_clk) begin
-    for (int ch = 0; ch < CHANNELS; ch++) begin
-      if (reset) begin
-        sync_recent[ch]   <= 1'b0;
-        sync_settling[ch] <= 1'b0;
-      end else begin
-        sync_recent[ch]   <= sync_valid && sync_channel == CH_W'(ch);
-        sync_settling[ch] <= sync_recent[ch];
+    if (reset) begin
+      issue_valid    <= 1'b0;
+      issue_sync     <= 1'b0;
+      issue_sync_gap <= 1'b0;
+      sync_recent    <= '0;
+      sync_settling  <= '0;
+    end else begin
+      issue_valid    <= any_issue;
+      issue_sync     <= sync_valid;
+      issue_sync_gap <= sync_valid && sync_gap;
+      for (int ch = 0; ch < CHANNELS; ch++) begin
+        sync_recent[ch] <= sync_valid && winner_header.channel == CH_W'(ch);
       end
+      sync_settling  <= sync_recent;
     end
   end
 
@@ -410,13 +473,15 @@ module rsm_merge
       fragment_late      <= drop_disabled | drop_late;
       fragment_duplicate <= drop_duplicate | tie_loss;
       for (int ch = 0; ch < CHANNELS; ch++) begin
-        resync[ch] <= sync_valid && sync_gap && sync_channel == CH_W'(ch);
+        resync[ch] <= sync_valid && sync_gap && winner_header.channel == CH_W'(ch);
       end
     end
   end
 
-  assign unit_enable = |hdr_valid || issue_valid || |sync_recent || |sync_settling || |sync_armed
-                    || |fragment_late || |fragment_duplicate || |resync;
+  // A header that enters an empty offer register comes from the line's input
+  // register, whose valid opens the gate for the flags of the next heads
+  assign unit_enable = |hdr_valid || |in_valid || issue_valid || |sync_recent || |sync_settling
+                    || |sync_armed || |fragment_late || |fragment_duplicate || |resync;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -425,8 +490,8 @@ module rsm_merge
   // Unit gate open for the merge register and every own register load
   logic                            unit_demand;
 
-  assign unit_demand = any_issue || |hdr_take || |waiting || |sync_armed
-                    || |sync_recent || |sync_settling || |wait_count
+  assign unit_demand = any_issue || |hdr_take || |waiting || |next_valid || |hdr_valid
+                    || issue_sync || |sync_recent || |sync_settling || |wait_count || |sync_armed
                     || (other_waiting != ({hdr_valid[0], hdr_valid[1]} & ~{hdr_take[0], hdr_take[1]}));
 
   assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
@@ -436,9 +501,14 @@ module rsm_merge
       for (int line = 0; line < LINES; line++) begin
         assert (hdr_valid[line] || !hdr_take[line]);
         assert (!hdr_valid[line] || in_window[line] == (distance[line] < SEQ_W'(WINDOW)));
+        // The flags computed a cycle ahead equal the tests on the heads
+        assert (!hdr_valid[line] || line_synced[line] || head_late[line] == late[line]);
       end
-      assert (!any_issue || !held[winner]);
+      assert (!(&hdr_valid) || head_earlier == earlier(hdr[0].seq, hdr[1].seq));
       assert (!any_issue || enabled[winner]);
+      assert (!sync_valid || !bypassed[winner] || lower_sync[winner]);
+      // Alternation gives a lower sync the merge register
+      assert (!(|lower_sync) || |(lower_sync & issued));
     end
   end
 
