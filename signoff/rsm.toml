@@ -67,7 +67,7 @@ plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+tes
 top      = "rsm_repair_tb"
 files    = ["tests/rsm_repair_tb.sv"]
 plusargs = ["+test=ring_runs", "+test=enable_late_copy", "+test=held_head", "+test=timed_out_head", "+test=kept_floor",
-            "+test=first_pair"]
+            "+test=first_pair", "+test=lost_head"]
 
 # ----------------------------------------------------------------------------
 # Scan, added in the layout

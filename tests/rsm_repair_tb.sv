@@ -34,6 +34,7 @@ module rsm_repair_tb;
   localparam logic [7:0] REG_ACCEPTED = 8'h10;
   localparam logic [7:0] REG_LATE     = 8'h12;
   localparam logic [7:0] REG_LATE_B   = 8'h16;
+  localparam logic [7:0] REG_SENT     = 8'h18;
   localparam logic [7:0] REG_GAPS     = 8'h1c;
 
   // Enable case: expiry after 193 to 256 cycles, above the 150-cycle skew
@@ -1267,6 +1268,63 @@ module rsm_repair_tb;
       timed_out_head(i % CHANNELS, 110 + 3 * i);
   endtask
 
+  // N never arrives, so N+1 waits past the timeout and leaves after N's gap
+  // record. N+3 comes 'later_by' cycles after that record, and N+2 on line B
+  // 20 cycles after N+1 leaves. The retired N+1 keeps its expired age until
+  // its clear a cycle later, and N+3 is still young, so N+2 must not time out.
+  task automatic lost_head(input int channel, input int later_by);
+    message      head;
+    message      waiting;
+    message      second;
+    message      behind;
+    int          from;
+    logic [15:0] gaps [2];
+    logic [15:0] sent [2];
+    logic [15:0] late [2];
+    reg_read(REG_GAPS + 8'(channel), gaps[0]);
+    reg_read(REG_SENT + 8'(channel), sent[0]);
+    reg_read(REG_LATE_B, late[0]);
+
+    from    = egress_log.size();
+    head    = new_message(channel, 40);
+    waiting = new_message(channel, 600 + 16 * channel);
+    second  = new_message(channel, 48);
+    behind  = new_message(channel, 17 + channel);
+    expect_gap(channel, head.seq, 1);
+    expect_message(waiting);
+    expect_message(second);
+    expect_message(behind);
+    send(waiting, 2'b01);
+    wait_sent(head, from);
+    wait_cycles(later_by);
+    send(behind, 2'b01);
+    wait_sent(waiting, from);
+    wait_cycles(20);
+    send(second, 2'b10);
+    wait_drained();
+
+    reg_read(REG_GAPS + 8'(channel), gaps[1]);
+    reg_read(REG_SENT + 8'(channel), sent[1]);
+    reg_read(REG_LATE_B, late[1]);
+    if (gaps[1] - gaps[0] != 16'd1 || sent[1] - sent[0] != 16'd3 || late[1] != late[0])
+      fail($sformatf("ch %0d seq %0d lost: GAPS rose by %0d, SENT by %0d and line B late by %0d, expected 1, 3 and 0",
+                     channel, head.seq, gaps[1] - gaps[0], sent[1] - sent[0], late[1] - late[0]));
+  endtask
+
+  task automatic run_lost_head();
+    bring_up();
+    foreach (feed[ch])
+      feed[ch] = 32'd1100 + 100 * ch;
+    configure(HEAD_TIMEOUT, HEAD_TICK);
+    for (int ch = 0; ch < CHANNELS; ch++)
+      void'(deliver(ch, 16, 2'b11));
+    wait_drained();
+
+    $display("case lost_head head never arrives, the next message leaves after its gap record, N+2 20 cycles later");
+    for (int i = 0; i < 8; i++)
+      lost_head(i % CHANNELS, 2 * i);
+  endtask
+
   // ==========================================================================
   // First headers of one channel on both lines
   // ==========================================================================
@@ -1393,6 +1451,7 @@ module rsm_repair_tb;
       "enable_late_copy": run_enable_late_copy();
       "held_head":        run_held_head();
       "timed_out_head":   run_timed_out_head();
+      "lost_head":        run_lost_head();
       "kept_floor":       run_kept_floor();
       "first_pair":       run_first_pair();
       default:            fail($sformatf("unknown test %s", test_name));
