@@ -445,3 +445,54 @@ queue's pointer wrap, full queue and ready rule.
        header queue keeps 5 entries.
      - ``rsm_envelope_tb``, runs ``session_burst``, ``session_skip``,
        ``reset_sessions`` and ``restart_sessions``
+
+7. Review of the synchronisation in one cycle
+=============================================
+
+The merge change that mends R35 was reviewed by one reader who had no part in
+it, against the requirements, the specification and the interface
+description, in a simulation of the block with its assertions on. Cases
+worked without a fault were a lower synchronisation across the
+2\ :sup:`32` wrap, four channels starting back to back with every first
+message lost on line A and brought by line B a cycle later, a lower header
+below a floor, a restart with a floor, the bypass of ``next_seq_delayed`` in
+the two cycles after a synchronisation, ``next_seq`` set in two consecutive
+cycles, the flags of the next heads, the merge's gate enable and a
+resynchronisation right after a first synchronisation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - After a core reset, line A offers seq 101 and then 100 of channel 0
+       while line B offers a first header of channel 1. In the cycle after
+       101 synchronises the channel, 100 is a lower synchronisation on the
+       same line and loses the merge register to line B by alternation, so
+       the merge's assertion that a lower synchronisation is issued fires,
+       and 100 is late in the next cycle while section 4.2 said it
+       synchronises the channel.
+     - minor
+     - The specification, section 4.2, rule 3 of section 4.3 and the
+       interface description now say that the lower header is issuable,
+       always issued on the other line and late if it loses on the first
+       header's own line, as the stored decision of release 1.0 also left
+       it. The assertion covers the other line alone.
+     - ``rsm_envelope_tb``, run ``lower_sync``
+   * - R37
+     - Line A loses the first message of a session and sends the next one,
+       then a header of another channel. Line B sends that header and then
+       its copy of the lost message, which reaches the merge two cycles
+       after line A's next message and is late, so the message is lost
+       with no gap record, although line B delivered it.
+     - minor
+     - None. The cycle of grace counts at the merge, as it did for the
+       stored decision of release 1.0, and a wider window needs the
+       channel's other issued headers to stay in the lower window, which
+       nothing tracks. The specification, section 4.2, states the bound.
+     - none, listed as an open item

@@ -706,8 +706,11 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - Synchronisation by a first header on one line, and in the next cycle
        a header of the same channel 1 to 15 below it, not behind a floor
      - The lower header synchronises the channel again at its own number,
-       and the first header stays in the window. A lower number that comes
-       in a later cycle, or lies further below, is dropped as late.
+       and the first header stays in the window. On the other line it is
+       always issued. On the first header's line it waits if the other line
+       is issued, and is then dropped as late in the next cycle. A lower
+       number that comes in a later cycle, or lies further below, is dropped
+       as late.
    * - Merge
      - Ahead headers of one channel with an empty window on both lines
      - The header with the smaller sequence number resynchronises the

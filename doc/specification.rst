@@ -146,9 +146,13 @@ line does not delay a synchronisation on the other.
 
 In the cycle after a synchronisation by a first header, a header of the
 channel whose number lies 1 to 15 below the synchronising header, and that is
-not late against a floor, synchronises the channel again at its own number.
-The synchronising header then lies in the new window, and no other header of
-the channel has been issued. When the leading line loses the first message of
+not late against a floor, is issuable and synchronises the channel again at
+its own number when it is issued. The synchronising header then lies in the
+new window, and no other header of the channel has been issued. On the other
+line such a header is always issued, because the merge alternates
+(section 4.6). On the synchronising header's own line it competes with the
+other line as any header does, and if it loses it is late in the next
+cycle. When the leading line loses the first message of
 a session, the other line's copy of it is therefore used if it reaches the
 merge no more than one cycle after the leading line's next message of the
 channel. A lower number that comes later, or lies further below, is late.
@@ -191,7 +195,7 @@ rule below that applies:
    after a disable: synchronisation (section 4.2);
 3. channel synchronised by a first header in the previous cycle, and the
    header 1 to 15 below that header and not late against a floor:
-   synchronisation (section 4.2);
+   issuable as a synchronisation (section 4.2);
 4. late: dropped as late;
 5. in the window, with the fragment's received bit set, or with the same
    {channel, seq, index} in the merge register, the C1 register or the

@@ -507,8 +507,8 @@ module rsm_merge
       assert (!(&hdr_valid) || head_earlier == earlier(hdr[0].seq, hdr[1].seq));
       assert (!any_issue || enabled[winner]);
       assert (!sync_valid || !bypassed[winner] || lower_sync[winner]);
-      // Alternation gives a lower sync the merge register
-      assert (!(|lower_sync) || |(lower_sync & issued));
+      // Alternation gives a lower sync on the other line the merge register
+      assert (!lower_sync[!issue.line] || issued[!issue.line] || tie_loss[!issue.line]);
     end
   end
 

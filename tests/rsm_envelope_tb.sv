@@ -51,9 +51,12 @@ module rsm_envelope_tb;
   localparam int SESSION_TAIL    = 40;
 
   localparam logic [1:0] OP_WRITE    = 2'd1;
+  localparam logic [1:0] OP_READ     = 2'd2;
+  localparam logic [1:0] OP_RESULT   = 2'd3;
   localparam logic [1:0] ST_OK       = 2'd1;
   localparam logic [1:0] ST_BUSY     = 2'd2;
   localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_LATE    = 8'h12;
 
   typedef logic [127:0] beat_t;
 
@@ -693,37 +696,77 @@ module rsm_envelope_tb;
     ring_out_prev = ring_out_valid;
   end
 
-  // One write frame to this node (hop 0), repeated while it is answered busy
-  task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
+  // One frame to this node (hop 0), checked on its way back
+  task automatic ring_frame(input logic [1:0] op, input logic [7:0] addr, input logic [15:0] data,
+                            output logic [1:0] status, output logic [15:0] word);
     logic [15:0] words [2];
-    words = '{{4'd0, OP_WRITE, 2'b00, addr}, data};
-    for (int attempt = 0; attempt < 40; attempt++) begin
-      ring_seen.delete();
-      foreach (words[i]) begin
-        @(posedge clk_ring);
-        #0.1;
-        ring_in_valid = 1'b1;
-        ring_in_data  = words[i];
-      end
+    words = '{{4'd0, op, 2'b00, addr}, data};
+    ring_seen.delete();
+    foreach (words[i]) begin
       @(posedge clk_ring);
       #0.1;
-      ring_in_valid = 1'b0;
-      ring_in_data  = 16'($urandom);
-      repeat (3) @(posedge clk_ring);
-      #0.5;
-      if (ring_seen.size() != 2 || !ring_seen[0][16] || ring_seen[1] != {1'b0, data} ||
-          ring_seen[0][15:0] != {4'hf, OP_WRITE, ring_seen[0][9:8], addr}) begin
-        fail($sformatf("ring write of %04h to %02h came back in %0d words", data, addr, ring_seen.size()));
+      ring_in_valid = 1'b1;
+      ring_in_data  = words[i];
+    end
+    @(posedge clk_ring);
+    #0.1;
+    ring_in_valid = 1'b0;
+    ring_in_data  = 16'($urandom);
+    repeat (3) @(posedge clk_ring);
+    #0.5;
+    status = 2'd0;
+    word   = '0;
+    if (ring_seen.size() != 2 || !ring_seen[0][16] || ring_seen[1][16] ||
+        ring_seen[0][15:0] != {4'hf, op, ring_seen[0][9:8], addr}) begin
+      fail($sformatf("ring op %0d to %02h came back in %0d words", op, addr, ring_seen.size()));
+      return;
+    end
+    status = ring_seen[0][9:8];
+    word   = ring_seen[1][15:0];
+  endtask
+
+  // One write, repeated while it is answered busy
+  task automatic reg_write(input logic [7:0] addr, input logic [15:0] data);
+    logic [1:0]  status;
+    logic [15:0] word;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      ring_frame(OP_WRITE, addr, data, status, word);
+      if (status == 2'd0)
+        return;
+      if (word != data) begin
+        fail($sformatf("ring write of %04h to %02h came back as %04h", data, addr, word));
         return;
       end
-      if (ring_seen[0][9:8] == ST_OK)
+      if (status == ST_OK)
         return;
-      if (ring_seen[0][9:8] != ST_BUSY) begin
-        fail($sformatf("ring write of %04h to %02h answered with status %0d", data, addr, ring_seen[0][9:8]));
+      if (status != ST_BUSY) begin
+        fail($sformatf("ring write of %04h to %02h answered with status %0d", data, addr, status));
         return;
       end
     end
     fail($sformatf("ring write of %04h to %02h still busy", data, addr));
+  endtask
+
+  // A read request, then read result frames until the result is held
+  task automatic reg_read(input logic [7:0] addr, output logic [15:0] data);
+    logic [1:0]  status;
+    logic [1:0]  op;
+    data = '0;
+    op   = OP_READ;
+    for (int attempt = 0; attempt < 80; attempt++) begin
+      ring_frame(op, addr, 16'h0000, status, data);
+      if (status == 2'd0)
+        return;
+      if (status == ST_OK && op == OP_RESULT)
+        return;
+      if (status == ST_OK)
+        op = OP_RESULT;
+      else if (status != ST_BUSY) begin
+        fail($sformatf("ring read of %02h answered with status %0d", addr, status));
+        return;
+      end
+    end
+    fail($sformatf("ring read of %02h still busy", addr));
   endtask
 
   // Disable and enable the channels together. They hold no message, so they
@@ -1016,6 +1059,159 @@ module rsm_envelope_tb;
         session_loss(4'b1111, first, 4, delay);
   endtask
 
+  // Late counters of both lines
+  task automatic read_late(output logic [15:0] count [LINES]);
+    for (int l = 0; l < LINES; l++)
+      reg_read(REG_LATE + 8'(4 * l), count[l]);
+  endtask
+
+  task automatic check_late(input string label, input logic [15:0] first [LINES], input int due [LINES]);
+    logic [15:0] last [LINES];
+    read_late(last);
+    for (int l = 0; l < LINES; l++)
+      if (16'(last[l] - first[l]) != 16'(due[l]))
+        fail($sformatf("%s: late counter of line %s rose by %0d, expected %0d", label, line_name(l),
+                       16'(last[l] - first[l]), due[l]));
+  endtask
+
+  // Taken off the scoreboard, so that its arrival fails the run
+  function automatic void expect_lost(message m);
+    foreach (expected[m.channel][i])
+      if (expected[m.channel][i] == m) begin
+        expected[m.channel].delete(i);
+        return;
+      end
+    fail($sformatf("bench: ch %0d seq %0d is not expected", m.channel, m.seq));
+  endfunction
+
+  // A new session of LOWER_TAIL messages on the channel. The leading line
+  // loses its first 'below' messages and sends the rest up to the top of
+  // the window from cycle t, and the other line sends the whole session
+  // from cycle t+1, so its first message meets the leading line's second
+  // header at the merge. A stale copy, when given, goes ahead of it on the
+  // other line and shifts it by a cycle.
+  localparam int WINDOW     = 16;
+  localparam int LOWER_TAIL = 24;
+
+  task automatic lower_copy(input int leader, input int channel, input int below, input message stale = null);
+    message         all[$];
+    logic [15:0]    late_before [LINES];
+    int             late_due [LINES];
+    longint         origin;
+    longint         at;
+    string          label;
+    read_late(late_before);
+    begin_event();
+    origin = cycle + 8;
+    for (int i = 0; i < LOWER_TAIL; i++)
+      all.push_back(one_beat(channel));
+    for (int i = below; i < WINDOW; i++)
+      schedule(leader, all[i], origin + i - below);
+    at = origin + 1;
+    if (stale != null) begin
+      schedule(1 - leader, stale, at);
+      at++;
+    end
+    foreach (all[i])
+      schedule(1 - leader, all[i], at + i);
+    label = $sformatf("ch %0d seq %0d, line %s sends seq %0d first%0s, t = %0d", channel, all[0].seq,
+                      line_name(leader), all[below].seq,
+                      stale == null ? "" : $sformatf(", stale seq %0d at t+1", stale.seq), origin);
+    void'(event_excess(label, 1));
+    finish_event(label, origin, JUDGE_ANY_DROP);
+    late_due[leader]     = 0;
+    late_due[1 - leader] = stale == null ? 0 : 1;
+    check_late(label, late_before, late_due);
+  endtask
+
+  // A new session on the channel, on one line only. The line sends N+1 in
+  // cycle t, N in cycle t+1 and the rest of the session after it. The other
+  // line sends a message of the other channel in cycle t+1, or stays idle
+  // for a negative channel. Against that message N loses the merge and is
+  // late a cycle later, so it is never sent. Alone it is issued and sent.
+  task automatic same_line_lower(input int line, input int channel, input int other);
+    message         all[$];
+    logic [15:0]    late_before [LINES];
+    int             late_due [LINES];
+    longint         origin;
+    string          label;
+    read_late(late_before);
+    begin_event();
+    origin = cycle + 8;
+    for (int i = 0; i < 12; i++)
+      all.push_back(one_beat(channel));
+    schedule(line, all[1], origin);
+    schedule(line, all[0], origin + 1);
+    for (int i = 2; i < all.size(); i++)
+      schedule(line, all[i], origin + i);
+    if (other >= 0) begin
+      schedule(1 - line, one_beat(other), origin + 1);
+      expect_lost(all[0]);
+    end
+    label = $sformatf("ch %0d seq %0d after %0d on line %s, %0s, t = %0d", channel, all[0].seq, all[1].seq,
+                      line_name(line), other >= 0 ? $sformatf("ch %0d on line %s", other, line_name(1 - line)) :
+                      $sformatf("line %s idle", line_name(1 - line)), origin);
+    void'(event_excess(label, 1));
+    finish_event(label, origin, JUDGE_ANY_DROP);
+    late_due[line]     = other >= 0 ? 1 : 0;
+    late_due[1 - line] = 0;
+    check_late(label, late_before, late_due);
+  endtask
+
+  // Headers 1 to 15 below a session's first header, a cycle after it
+  task automatic run_lower_sync();
+    message last;
+    foreach (feed[ch])
+      feed[ch] = 32'd6000 * (ch + 1);
+    bring_up();
+    $display("case lower_sync, first message of a session lost after a core reset");
+    lower_copy(0, 0, 1);
+    lower_copy(0, 1, 15);
+    lower_copy(1, 2, 1);
+
+    $display("case lower_sync, first message of a session lost after a restart");
+    restart_channels(4'b0001);
+    lower_copy(0, 0, 1);
+    restart_channels(4'b0110);
+    lower_copy(1, 1, 4);
+    lower_copy(0, 2, 15);
+
+    $display("case lower_sync, first message of a session lost across the wrap");
+    feed[0] = 32'hffffffff;
+    feed[1] = 32'h00000000;
+    feed[2] = 32'hfffffff3;
+    bring_up();
+    lower_copy(0, 0, 1);
+    lower_copy(1, 1, 1);
+    lower_copy(0, 2, 15);
+
+    // The session starts at the floor F, the channel's next_seq at the
+    // restart, and the stale copy F-1 was sent before the restart.
+    $display("case lower_sync, new session at the floor after a restart");
+    synchronise();
+    begin_event();
+    last = one_beat(3);
+    schedule(0, last, cycle + 4);
+    schedule(1, last, cycle + 6);
+    finish_event("last message before the restart", cycle + 4, JUDGE_ANY_DROP);
+    restart_channels(4'b1000);
+    feed[3] -= SESSION_LEAP;
+    lower_copy(0, 3, 0, last);
+
+    $display("case lower_sync, lower header on the synchronising line after a core reset");
+    bring_up();
+    same_line_lower(0, 0, 1);
+    same_line_lower(1, 2, -1);
+    same_line_lower(1, 3, 0);
+
+    $display("case lower_sync, lower header on the synchronising line after a restart");
+    restart_channels(4'b0101);
+    same_line_lower(0, 0, -1);
+    same_line_lower(1, 2, 1);
+    restart_channels(4'b1010);
+    same_line_lower(0, 1, 3);
+  endtask
+
   // Estimated cycle by which each message has left egress. A message lands
   // 6 cycles after the last beat of its first copy, and not before the older
   // messages of its channel, and egress sends one beat per cycle in landing
@@ -1212,6 +1408,7 @@ module rsm_envelope_tb;
       "session_skip":     run_session_skip();
       "reset_sessions":   run_reset_sessions();
       "restart_sessions": run_restart_sessions();
+      "lower_sync":       run_lower_sync();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
