@@ -439,9 +439,8 @@ queue's pointer wrap, full queue and ready rule.
      - A synchronisation is issued in the cycle in which it is decided, from
        late and order flags computed a cycle ahead, and the channel's next
        headers are tested against the synchronising header's number until
-       ``next_seq_delayed`` follows (section 4.2). A header up to 15 below
-       it in the next cycle synchronises the channel again, which keeps the
-       cycle of grace that the stored decision gave the other line. The
+       ``next_seq_delayed`` follows (section 4.2). A lower header that
+       follows it as section 4.2 states synchronises the channel again. The
        header queue keeps 5 entries.
      - ``rsm_envelope_tb``, runs ``session_burst``, ``session_skip``,
        ``reset_sessions`` and ``restart_sessions``
@@ -485,14 +484,85 @@ resynchronisation right after a first synchronisation.
        it. The assertion covers the other line alone.
      - ``rsm_envelope_tb``, run ``lower_sync``
    * - R37
-     - Line A loses the first message of a session and sends the next one,
-       then a header of another channel. Line B sends that header and then
-       its copy of the lost message, which reaches the merge two cycles
-       after line A's next message and is late, so the message is lost
-       with no gap record, although line B delivered it.
+     - Line A loses the first message S of a session and offers S+1 while
+       line B offers a message of another channel, and then its copy of S.
+       S+1 takes the merge register, line B's header waits a cycle, and S
+       reaches the merge two cycles after the synchronisation and is late,
+       so the message is lost with no gap record, although line B
+       delivered it.
+     - serious
+     - A lower header on the other line two or three cycles after the
+       synchronisation, with no other header of the channel issued since,
+       synchronises the channel again and goes first at the merge. Egress
+       picks no message of a channel while its issue pointer differs from
+       ``next_seq`` (sections 4.2 and 6.3).
+     - ``rsm_envelope_tb``, runs ``first_behind`` and ``restart_sessions``
+
+8. Review of the later lower synchronisation and the resynchronisation in one cycle
+===================================================================================
+
+The merge change that mends R37 and R38 was reviewed in a draft by one reader
+who had no part in it, against the requirements, the specification and the
+interface description, in directed simulations of the block with its
+assertions on and in the locked testbench with four seeds. The draft allowed
+a lower header two cycles after a synchronisation only directly behind the
+header that lost the merge register to it. Cases worked without a fault were
+lower headers across the 2\ :sup:`32` wrap, a lower header 15 below, the wait
+timer with ``TIMEOUT`` 0 and with ``TICK`` above 1, a held header timed out
+behind an open message, and a resynchronisation near a first
+synchronisation of another channel. The three findings of the draft below
+were mended before the change was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 37 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R38
+     - All channels synchronised, both lines hold the same ahead header of
+       channel 1, and line A then loses four messages that line B fills.
+       The merge took no header from line A in the cycle in which it decided
+       the resynchronisation, which left a header of excess beside the
+       burst's 4, and ``ina_tready`` fell for a cycle inside the envelope of
+       section 8.3.
      - minor
-     - None. The cycle of grace counts at the merge, as it did for the
-       stored decision of release 1.0, and a wider window needs the
-       channel's other issued headers to stay in the lower window, which
-       nothing tracks. The specification, section 4.2, states the bound.
-     - none, listed as an open item
+     - A resynchronisation is decided and issued in one cycle, from a late
+       flag computed a cycle ahead against ``next_seq``. A wait timer counts
+       as expired from the cycle after it reaches ``TIMEOUT``, so a header
+       that enters the other line's head in that cycle is weighed as before
+       (section 4.5).
+     - ``rsm_envelope_tb``, run ``resync_burst``; the locked testbench's
+       stored synchronisation cases
+   * - R39
+     - After a disable that keeps floor 13, line A starts a session at 14
+       while line B's head, of another channel, loses the merge register,
+       and behind it line B holds a stale copy of 12. The floor ended as the
+       synchronisation was applied, so 12 synchronised the channel again two
+       cycles later and was sent a second time.
+     - serious
+     - The floor is kept for the lower header: as the late flag two cycles
+       after the synchronisation, and as its depth below the synchronising
+       header three cycles after it.
+     - ``rsm_envelope_tb``, run ``lower_floor``
+   * - R40
+     - The header that lost to a first synchronisation at 100 is dropped by
+       a disable in the next cycle, while line A issues 101. Line B's 85
+       then synchronises the channel again, 101 lies 16 above it and shares
+       its context, and egress sends 101's payload as 85.
+     - serious
+     - A later lower header needs the merge register to have taken no other
+       header of the channel since the synchronisation.
+     - ``rsm_envelope_tb``, run ``lower_between``
+   * - R41
+     - The header that lost to a first synchronisation is not always taken
+       in the next cycle, for example when the other line's next header is
+       an earlier first header of its channel, so the draft's assertion
+       that it is taken fired on legal input.
+     - minor
+     - The assertion and the draft's rule that depended on it are gone.
+     - none, the assertion is gone
+

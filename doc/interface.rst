@@ -689,7 +689,9 @@ of the specification exclude the case, and an assertion in the RTL checks it.
    * - Merge
      - Two issuable headers of different fragments
      - The line that was not issued in the previous cycle goes first, line A
-       when nothing was issued. The other waits. Nothing is dropped.
+       when nothing was issued, except that a lower header two or three
+       cycles after a synchronisation goes first (rows below). The other waits. Nothing
+       is dropped.
    * - Merge
      - One header dropped and one issued
      - Both lines are answered in the same cycle.
@@ -703,8 +705,10 @@ of the specification exclude the case, and an assertion in the RTL checks it.
        next cycle. A header behind the floor kept after a disable
        (section 6.1) is dropped as late and is not a first header.
    * - Merge
-     - Synchronisation by a first header on one line, and in the next cycle
-       a header of the same channel 1 to 15 below it, not behind a floor
+     - Synchronisation by a first header on one line, and a header of the
+       same channel 1 to 15 below it, not behind a floor, at either line's
+       head in the next cycle, or at the other line's head two or three
+       cycles later with no other header of the channel issued since
      - The lower header synchronises the channel again at its own number,
        and the first header stays in the window. On the other line it is
        always issued. On the first header's line it waits if the other line
@@ -720,6 +724,12 @@ of the specification exclude the case, and an assertion in the RTL checks it.
      - Ahead header on one line and an in-window first copy of the same
        channel on the other
      - No resynchronisation. The in-window header is issued.
+   * - Merge
+     - Ahead header held until its wait timer expires, and a header of the
+       same channel at the other line's head in the next cycle
+     - Both are weighed in that cycle, as if both had been held. An
+       in-window header is issued and the channel does not resynchronise.
+       A smaller ahead header resynchronises it.
    * - Merge filter
      - Header classified while the other copy of its fragment is in the
        merge register, the C1 register or the verdict register

@@ -140,22 +140,37 @@ issued in the same cycle. Its header enters the merge register with
 (section 4.6), so at most one synchronisation is issued per cycle. The late
 test and the order of the two lines' numbers that a synchronisation needs are
 computed one cycle ahead, for the headers that will be at the heads, so that
-no carry chain lies on the issue path. A header dropped as late is not
+no carry chain lies on the issue path. The late test uses ``next_seq``, which
+``next_seq_delayed`` equals one cycle later. A header dropped as late is not
 compared with the other line's first header, so a run of late copies on one
 line does not delay a synchronisation on the other.
 
-In the cycle after a synchronisation by a first header, a header of the
-channel whose number lies 1 to 15 below the synchronising header, and that is
-not late against a floor, is issuable and synchronises the channel again at
-its own number when it is issued. The synchronising header then lies in the
-new window, and no other header of the channel has been issued. On the other
-line such a header is always issued, because the merge alternates
-(section 4.6). On the synchronising header's own line it competes with the
-other line as any header does, and if it loses it is late in the next
-cycle. When the leading line loses the first message of
-a session, the other line's copy of it is therefore used if it reaches the
-merge no more than one cycle after the leading line's next message of the
-channel. A lower number that comes later, or lies further below, is late.
+A header of the channel whose number lies 1 to 15 below a synchronising
+first header, and that is not late against a floor, is a lower header. It is
+issuable and synchronises the channel again at its own number when it is
+issued, if it reaches its line's head
+
+* in the cycle after the synchronisation, on either line, or
+* two or three cycles after it, on the other line, when the merge register
+  has taken no other header of the channel since the synchronisation.
+
+The synchronising header then lies in the new window, and no other header of
+the channel has been issued. On the other line a lower header is always
+issued. In the cycle after the synchronisation the merge alternates
+(section 4.6), and later a lower header goes first. On the synchronising
+header's own line a lower header competes with the other line as any header
+does, and if it loses it is late in the next cycle. When the leading line
+loses the first message of a session, the other line's copy of it is
+therefore used if it reaches the merge up to three cycles after the leading
+line's next message of the channel, unless another header of the channel is
+issued in between. A lower number that comes later, or lies further below, is late.
+
+A lower header three cycles after the synchronisation moves ``next_seq`` back
+after the context of the synchronising header has opened. That context can be
+ready two cycles later at the earliest, when egress's issue pointer still
+names it, so egress picks no message of a channel while its pointer differs
+from ``next_seq`` (section 6.3). The floor that a synchronisation ends is kept
+for the lower header as its depth below the synchronising header.
 
 The completion unit loads ``next_seq`` while the synchronising header is in
 the merge register, and ``next_seq_delayed`` takes the new value one cycle
@@ -164,9 +179,9 @@ synchronising header's number, which is in the merge register and then in
 the C1 register, instead of ``next_seq_delayed``. The channel's next headers
 are therefore classified from the cycle after the synchronisation and never
 against a value older than it. With the old value, headers of the new window
-could be judged late, for example across the 2\ :sup:`32` wrap. The channel
-holds no occupied context at that point, so no received bit is set and no
-clear is pending.
+could be judged late, for example across the 2\ :sup:`32` wrap. At a
+synchronisation by a first header the channel holds no occupied context, so
+no received bit is set and no clear is pending.
 
 A channel becomes unsynchronised again when it is disabled, holds no occupied
 context and has no header in the merge register or the C1 register. It then
@@ -193,9 +208,10 @@ rule below that applies:
 1. channel disabled: dropped as late;
 2. channel unsynchronised, and the header not late against a floor kept
    after a disable: synchronisation (section 4.2);
-3. channel synchronised by a first header in the previous cycle, and the
-   header 1 to 15 below that header and not late against a floor:
-   issuable as a synchronisation (section 4.2);
+3. channel synchronised by a first header one cycle before, or two or three
+   cycles before on the other line with no other header of the channel
+   issued since, and the header 1 to 15 below that header and not late
+   against a floor: issuable as a synchronisation (section 4.2);
 4. late: dropped as late;
 5. in the window, with the fragment's received bit set, or with the same
    {channel, seq, index} in the merge register, the C1 register or the
@@ -234,7 +250,12 @@ all of the following hold:
 * the other line holds no header of the channel in the window that is not a
   duplicate;
 * both lines hold an ahead header of the channel at their heads, or the held
-  header's wait timer has expired (section 7.5).
+  header's wait timer expired in an earlier cycle (section 7.5).
+
+A resynchronisation is decided and issued in one cycle, as a synchronisation
+is (section 4.2). A timer that expires allows it from the next cycle, so a
+header that reaches the other line's head in that cycle is weighed with the
+held header.
 
 ``channel_open`` counts every context of the channel that is not EMPTY: OPEN,
 GAP_FREEING, GAP_READY, and a retired context until its clear one cycle after
@@ -259,7 +280,8 @@ One header per cycle enters the merge register. Two headers of the same
 fragment in one cycle are a tie: line A is issued and line B is dropped as a
 duplicate. Between two issuable headers of different fragments, the line that
 was not issued in the previous cycle goes first, and line A goes first when
-nothing was issued in the previous cycle.
+nothing was issued in the previous cycle. A lower header two or three cycles
+after a synchronisation (section 4.2) goes first whatever line was issued.
 
 The merge keeps ``last_winner``, the line of the most recently issued header
 (line A after reset). It has no load in the base design. The respin's tie rule
@@ -449,8 +471,10 @@ at the line.
 Egress keeps for each channel an issue pointer equal to ``next_seq`` plus the
 picks in flight, of which there are at most two. With nothing in flight the
 pointer follows ``next_seq`` one cycle late, which matters only after a
-resynchronisation. A channel is eligible when a resynchronisation gap record is
-pending for it, or when the context at its issue pointer is ready. Eligible
+resynchronisation or a synchronisation by a lower header (section 4.2). A
+channel is eligible when a resynchronisation gap record is pending for it, or
+when the context at its issue pointer is ready and the pointer equals
+``next_seq`` or a pick is in flight. Eligible
 channels are picked round robin by message. A pending resynchronisation gap
 record leaves before any message of its channel, and egress picks no message of
 that channel while the record is pending. The record is posted at least two
@@ -555,7 +579,7 @@ lands, so its context can complete or time out.
 Each line has a wait timer for its head header. It counts ticks only while the
 header waits ahead of an empty window of an enabled, synchronised channel, and
 it is cleared in every other cycle, so it restarts for each header. Its expiry
-allows the resynchronisation of section 4.5.
+allows the resynchronisation of section 4.5 from the next cycle.
 
 8. Rates and sizes
 ==================

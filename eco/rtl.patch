@@ -18,7 +18,7 @@
    input  logic                                reset,
    input  logic                                scan_en,
  
-@@ -395,14 +396,14 @@
+@@ -435,14 +436,14 @@
  
    logic                            last_winner;
  

@@ -337,6 +337,7 @@ module rsm
     .channel_enable   (config_regs.channel_enable),
     .timeout          (config_regs.timeout),
     .tick             (tick),
+    .next_seq         (next_seq),
     .next_seq_delayed (next_seq_delayed),
     .synced           (synced),
     .floor_valid      (floor_valid),

@@ -257,7 +257,9 @@ module rsm_egress
       end
     end
 
-    assign candidate[ch] = resync_gap_valid[ch] | head_ready[ch];
+    // A sync by a lower header moves next_seq back after the first header's
+    // context opened, so a head is not picked until the pointer follows
+    assign candidate[ch] = resync_gap_valid[ch] | (head_ready[ch] & ~issue_stale[ch]);
   end
 
   // --------------------------------------------------------------------------

@@ -22,6 +22,7 @@ module rsm_merge
   input  logic    [AGE_W-1:0]                 timeout,
   input  logic                                tick,
 
+  input  logic    [CHANNELS-1:0][SEQ_W-1:0]   next_seq,
   input  logic    [CHANNELS-1:0][SEQ_W-1:0]   next_seq_delayed,
   input  logic    [CHANNELS-1:0]              synced,
   input  logic    [CHANNELS-1:0]              floor_valid,
@@ -116,6 +117,9 @@ module rsm_merge
   logic [LINES-1:0]                line_floor;
   logic [LINES-1:0][SEQ_W-1:0]     distance;
   logic [LINES-1:0]                below_sync;
+  logic [LINES-1:0]                below_settling;
+  logic [LINES-1:0]                below_verdict;
+  logic [LINES-1:0][WIN_W-1:0]     verdict_depth;
   logic [LINES-1:0]                late;
   logic [LINES-1:0]                in_window;
   logic [LINES-1:0]                ahead;
@@ -188,6 +192,9 @@ module rsm_merge
     assign late[line]        = line_distance[SEQ_W-1];
     assign in_window[line]   = within_window(head_seq, line_base);
     assign below_sync[line]  = within_window(issue.header.seq, head_seq) && issue.header.seq != head_seq;
+    assign below_settling[line] = within_window(c1_issue.header.seq, head_seq) && c1_issue.header.seq != head_seq;
+    assign below_verdict[line]  = within_window(c2_issue.header.seq, head_seq) && c2_issue.header.seq != head_seq;
+    assign verdict_depth[line]  = c2_issue.header.seq[WIN_W-1:0] - head_seq[WIN_W-1:0];
     assign ahead[line]       = !late[line] && !in_window[line];
     assign received[line]    = |(row & (FRAGS'(1) << head_index));
     assign in_flight[line]   = (issue_valid && line_key[line] == issue_key)
@@ -202,8 +209,10 @@ module rsm_merge
 
   logic [LINES-1:0]                offer_free;
   logic [LINES-1:0]                late_loaded;
+  logic [LINES-1:0]                late_kept;
   logic [LINES-1:0]                head_late;
   logic [LINES-1:0]                head_earlier;
+  logic [LINES-1:0]                head_ahead;
 
   // Earlier of two sequence numbers, by line: bit 0 when line B's is earlier,
   // bit 1 when line A's is
@@ -213,19 +222,24 @@ module rsm_merge
     return {!difference[SEQ_W-1] && seq_a != seq_b, difference[SEQ_W-1]};
   endfunction
 
-  // A first sync is issued in the cycle in which it is decided, so the two
-  // carry chains that it needs come from flags that the previous cycle
-  // computed for the headers now at the heads: the late test against the
-  // floor and the order of the two lines' numbers. A head stays when it is
-  // not taken and is replaced by the line's next header when it is. The
-  // next_seq of an unsynchronised channel does not move, so the flag holds
-  // for the cycle in which it is used.
+  // A sync or resync is issued in the cycle in which it is decided, so the
+  // two carry chains that it needs come from flags that the previous cycle
+  // computed for the headers now at the heads: the late test and the order
+  // of the two lines' numbers. A head stays when it is not taken and is
+  // replaced by the line's next header when it is. The late test uses
+  // next_seq, which next_seq_delayed equals one cycle later, so the flag
+  // matches the window base except in the two cycles after a sync of the
+  // channel, when a sync or resync is not decided.
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       logic [SEQ_W-1:0] loaded_distance;
+      logic [SEQ_W-1:0] kept_distance;
       offer_free[line]  = !hdr_valid[line] || hdr_take[line];
-      loaded_distance   = next_hdr[line].seq - next_seq_delayed[next_hdr[line].channel];
+      loaded_distance   = next_hdr[line].seq - next_seq[next_hdr[line].channel];
+      kept_distance     = hdr[line].seq - next_seq[hdr[line].channel];
       late_loaded[line] = loaded_distance[SEQ_W-1];
+      late_kept[line]   = kept_distance[SEQ_W-1];
+      head_ahead[line]  = !head_late[line] && !in_window[line];
     end
   end
 
@@ -235,7 +249,7 @@ module rsm_merge
       head_earlier <= '0;
     end else begin
       for (int line = 0; line < LINES; line++) begin
-        head_late[line] <= offer_free[line] ? late_loaded[line] : late[line];
+        head_late[line] <= offer_free[line] ? late_loaded[line] : late_kept[line];
       end
       case (offer_free)
         2'b00:   head_earlier <= earlier(hdr[0].seq, hdr[1].seq);
@@ -257,33 +271,52 @@ module rsm_merge
   logic [LINES-1:0]                drop_duplicate;
   logic [LINES-1:0]                normal;
   logic [LINES-1:0]                first_sync;
+  logic [LINES-1:0]                lower_next;
+  logic [LINES-1:0]                lower_second;
+  logic [LINES-1:0]                lower_third;
   logic [LINES-1:0]                lower_sync;
-  logic [LINES-1:0]                other_earlier;
   logic [LINES-1:0]                resync_wanted;
-  logic [LINES-1:0]                sync_armed;
-  logic [LINES-1:0]                other_waiting;
-  logic [LINES-1:0]                armed;
+  logic                            settling_first;
+  logic                            verdict_first;
+  logic                            sync_floor;
+  logic                            floor_near;
+  logic [WIN_W-1:0]                floor_depth;
+  logic                            sync_floor_near;
+  logic [WIN_W-1:0]                sync_floor_depth;
+  logic                            verdict_floor_near;
+  logic [WIN_W-1:0]                verdict_floor_depth;
   logic [LINES-1:0]                waiting;
   logic [LINES-1:0]                wait_expired;
   logic [LINES-1:0][AGE_W-1:0]     wait_count;
   logic [LINES-1:0]                issuable;
 
-  assign same_channel  = &hdr_valid && hdr[0].channel == hdr[1].channel;
-  assign other_earlier = earlier(hdr[0].seq, hdr[1].seq);
+  assign same_channel = &hdr_valid && hdr[0].channel == hdr[1].channel;
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
       active[line]         = hdr_valid[line] && enabled[line];
       drop_disabled[line]  = hdr_valid[line] && !enabled[line];
 
-      // A header 1 to 15 below a first sync issued in the previous cycle syncs
-      // the channel again, so that the other line's copy of a session's lost
-      // first message, a cycle behind the leading line, is not made late. The
-      // sync header then lies in the new window, and nothing else of the
-      // channel has been issued.
-      lower_sync[line]     = active[line] && sync_recent[hdr[line].channel] && !sync_settling[hdr[line].channel]
-                          && issue_sync && !issue_sync_gap && below_sync[line]
-                          && !(line_floor[line] && head_late[line]);
+      // A header 1 to 15 below a first sync syncs the channel again, so that
+      // the other line's copy of a session's lost first message is not made
+      // late. It may come in the cycle after the sync, or two or three cycles
+      // after it on the other line when the merge register took no header of
+      // the channel in between. The sync header then lies in the new window,
+      // and nothing else of the channel has been issued.
+      lower_next[line]     = active[line] && sync_recent[hdr[line].channel] && !sync_settling[hdr[line].channel]
+                          && issue_sync && !issue_sync_gap && below_sync[line];
+      lower_second[line]   = active[line] && settling_first && sync_settling[hdr[line].channel]
+                          && c1_issue.line != 1'(line)
+                          && !(issue_valid && issue.header.channel == hdr[line].channel)
+                          && below_settling[line];
+      lower_third[line]    = active[line] && verdict_first && c2_valid
+                          && c2_issue.header.channel == hdr[line].channel && c2_issue.line != 1'(line)
+                          && !(issue_valid && issue.header.channel == hdr[line].channel)
+                          && !(c1_valid && c1_issue.header.channel == hdr[line].channel)
+                          && below_verdict[line];
+      lower_sync[line]     = (lower_next[line] && !(line_floor[line] && head_late[line]))
+                          || (lower_second[line] && !(sync_floor && head_late[line]))
+                          || (lower_third[line] && !(verdict_floor_near && verdict_depth[line] > verdict_floor_depth));
 
       drop_late[line]      = active[line] && (line_synced[line] || line_floor[line]) && late[line]
                           && !lower_sync[line];
@@ -297,45 +330,17 @@ module rsm_merge
                           && !(same_channel && head_earlier[line]
                                && !(line_floor[line ^ 1] && head_late[line ^ 1]));
 
-      // A header ahead of an empty window waits for the other line or the timeout
-      resync_wanted[line]  = active[line] && line_synced[line] && ahead[line]
+      // A header ahead of an empty window waits for the other line or for the
+      // timeout. The timer counts as expired from the cycle after it reaches
+      // TIMEOUT, so that a header entering the other line's head then is
+      // weighed with it.
+      resync_wanted[line]  = active[line] && line_synced[line] && head_ahead[line]
                           && !window_open[line] && !window_busy[line]
-                          && (wait_expired[line] || (same_channel && ahead[line ^ 1]))
+                          && (wait_expired[line] || (same_channel && head_ahead[line ^ 1]))
                           && !(same_channel && in_window[line ^ 1] && !duplicate[line ^ 1])
-                          && !(same_channel && ahead[line ^ 1] && other_earlier[line]);
+                          && !(same_channel && head_ahead[line ^ 1] && head_earlier[line]);
 
-      issuable[line]       = normal[line] || first_sync[line] || lower_sync[line] || armed[line];
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Resynchronisation arming
-  // --------------------------------------------------------------------------
-
-  // A resync is decided in one cycle and issued in the next, from registers,
-  // so the difference and the resync conditions stay off the issue path. A
-  // held header does not move, and the state that gates a resync is checked
-  // again. When the other line's head was empty or taken in the deciding
-  // cycle, a header of the same channel there now is new, so the stored
-  // resync is dropped and this cycle decides again with both heads. A new
-  // header that is dropped as late there keeps the stored resync.
-  always_comb begin
-    for (int line = 0; line < LINES; line++) begin
-      armed[line] = sync_armed[line] && active[line] && line_synced[line] && !window_open[line]
-                 && !window_busy[line]
-                 && !(same_channel && !other_waiting[line] && !drop_late[line ^ 1]);
-    end
-  end
-
-  always_ff @(posedge own_clk) begin
-    for (int line = 0; line < LINES; line++) begin
-      if (reset) begin
-        sync_armed[line]    <= 1'b0;
-        other_waiting[line] <= 1'b0;
-      end else begin
-        sync_armed[line]    <= resync_wanted[line] && !hdr_take[line];
-        other_waiting[line] <= hdr_valid[line ^ 1] && !hdr_take[line ^ 1];
-      end
+      issuable[line]       = normal[line] || first_sync[line] || lower_sync[line] || resync_wanted[line];
     end
   end
 
@@ -356,10 +361,14 @@ module rsm_merge
   assign both      = &issuable;
   assign any_issue = |issuable;
 
-  // Alternate after line A took the last cycle
+  // Alternate after line A took the last cycle. A lower sync two cycles
+  // after a first sync goes first, since its line may have taken the last
+  // cycle.
   always_comb begin
     if (tie)
       winner = tie_line;
+    else if (both && |(lower_second | lower_third))
+      winner = lower_second[1] || lower_third[1];
     else if (both)
       winner = issue_valid && !issue.line;
     else
@@ -385,9 +394,40 @@ module rsm_merge
   end
 
   // Sync rides with the header loaded into the merge register
-  assign sync_valid    = any_issue && (first_sync[winner] || lower_sync[winner] || armed[winner]);
-  assign sync_gap      = armed[winner];
+  assign sync_valid    = any_issue && (first_sync[winner] || lower_sync[winner] || resync_wanted[winner]);
+  assign sync_gap      = resync_wanted[winner];
   assign winner_header = winner ? hdr[1] : hdr[0];
+
+  // The floor ends as a sync is applied, while next_seq still holds it,
+  // which is what head_late is tested against two cycles after the sync.
+  // Three cycles after it, next_seq holds the sync header, so the floor is
+  // kept as its depth below the sync header when that is under 16.
+  always_comb begin
+    logic [SEQ_W-1:0] floor_distance;
+    floor_distance = issue.header.seq - next_seq[issue.header.channel];
+    floor_near     = floor_valid[issue.header.channel] && floor_distance < SEQ_W'(WINDOW);
+    floor_depth    = floor_distance[WIN_W-1:0];
+  end
+
+  always_ff @(posedge own_clk) begin
+    if (reset) begin
+      settling_first      <= 1'b0;
+      verdict_first       <= 1'b0;
+      sync_floor          <= 1'b0;
+      sync_floor_near     <= 1'b0;
+      sync_floor_depth    <= '0;
+      verdict_floor_near  <= 1'b0;
+      verdict_floor_depth <= '0;
+    end else begin
+      settling_first      <= issue_sync && !issue_sync_gap;
+      verdict_first       <= settling_first;
+      sync_floor          <= floor_valid[issue.header.channel];
+      sync_floor_near     <= floor_near;
+      sync_floor_depth    <= floor_depth;
+      verdict_floor_near  <= sync_floor_near;
+      verdict_floor_depth <= sync_floor_depth;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Tie rule
@@ -445,18 +485,21 @@ module rsm_merge
 
   always_comb begin
     for (int line = 0; line < LINES; line++) begin
-      waiting[line]      = active[line] && line_synced[line] && ahead[line]
-                        && !window_open[line] && !issued[line];
-      wait_expired[line] = wait_count[line] >= timeout;
+      waiting[line] = active[line] && line_synced[line] && ahead[line]
+                   && !window_open[line] && !hdr_take[line];
     end
   end
 
   always_ff @(posedge own_clk) begin
     for (int line = 0; line < LINES; line++) begin
-      if (reset || !waiting[line])
-        wait_count[line] <= '0;
-      else if (tick && wait_count[line] != '1)
-        wait_count[line] <= wait_count[line] + 1'b1;
+      if (reset || !waiting[line]) begin
+        wait_count[line]   <= '0;
+        wait_expired[line] <= 1'b0;
+      end else begin
+        wait_expired[line] <= wait_count[line] >= timeout;
+        if (tick && wait_count[line] != '1)
+          wait_count[line] <= wait_count[line] + 1'b1;
+      end
     end
   end
 
@@ -481,7 +524,7 @@ module rsm_merge
   // A header that enters an empty offer register comes from the line's input
   // register, whose valid opens the gate for the flags of the next heads
   assign unit_enable = |hdr_valid || |in_valid || issue_valid || |sync_recent || |sync_settling
-                    || |sync_armed || |fragment_late || |fragment_duplicate || |resync;
+                    || verdict_first || |fragment_late || |fragment_duplicate || |resync;
 
   // --------------------------------------------------------------------------
   // Assertions
@@ -491,8 +534,8 @@ module rsm_merge
   logic                            unit_demand;
 
   assign unit_demand = any_issue || |hdr_take || |waiting || |next_valid || |hdr_valid
-                    || issue_sync || |sync_recent || |sync_settling || |wait_count || |sync_armed
-                    || (other_waiting != ({hdr_valid[0], hdr_valid[1]} & ~{hdr_take[0], hdr_take[1]}));
+                    || issue_sync || |sync_recent || |sync_settling || |wait_count || |wait_expired
+                    || settling_first || verdict_first;
 
   assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
 
@@ -502,13 +545,15 @@ module rsm_merge
         assert (hdr_valid[line] || !hdr_take[line]);
         assert (!hdr_valid[line] || in_window[line] == (distance[line] < SEQ_W'(WINDOW)));
         // The flags computed a cycle ahead equal the tests on the heads
-        assert (!hdr_valid[line] || line_synced[line] || head_late[line] == late[line]);
+        assert (!hdr_valid[line] || bypassed[line] || head_late[line] == late[line]);
+        // A lower sync two cycles after a first sync wins the merge register
+        assert (!(lower_sync[line] && (lower_second[line] || lower_third[line])) || issued[line] || tie_loss[line]);
       end
       assert (!(&hdr_valid) || head_earlier == earlier(hdr[0].seq, hdr[1].seq));
       assert (!any_issue || enabled[winner]);
       assert (!sync_valid || !bypassed[winner] || lower_sync[winner]);
       // Alternation gives a lower sync on the other line the merge register
-      assert (!lower_sync[!issue.line] || issued[!issue.line] || tie_loss[!issue.line]);
+      assert (!(lower_sync[!issue.line] && lower_next[!issue.line]) || issued[!issue.line] || tie_loss[!issue.line]);
     end
   end
 

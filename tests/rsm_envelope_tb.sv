@@ -64,12 +64,14 @@ module rsm_envelope_tb;
   // Messages and offers
   // ==========================================================================
 
-  // Every message of this bench is a single fragment
+  // Every message of this bench is a single fragment. An expected gap
+  // record is a message with a count and no payload.
   class message;
     int          id;
     int          channel;
     logic [31:0] seq;
     int          length;
+    int          gap_count = 0;
     beat_t       payload[$];
     longint      first_header = -1;
 
@@ -234,6 +236,7 @@ module rsm_envelope_tb;
   egress_record out_record;
   longint       out_first_valid = -1;
   longint       egress_messages = 0;
+  longint       egress_gaps     = 0;
 
   int           core_high_edges = 0;
   longint       release_cycle   = 0;
@@ -293,6 +296,18 @@ module rsm_envelope_tb;
 
   function automatic message one_beat(int channel);
     return new_message(channel, $urandom_range(16, 1));
+  endfunction
+
+  // Gap record of the channel's next 'count' numbers, expected once
+  function automatic void expect_gap(int channel, int count);
+    message m;
+    m           = new();
+    m.id        = message_count++;
+    m.channel   = channel;
+    m.seq       = feed[channel];
+    m.gap_count = count;
+    feed[channel] += 32'(count);
+    expected[channel].push_back(m);
   endfunction
 
   // Offer a copy of the message on a line from the given cycle
@@ -410,9 +425,19 @@ module rsm_envelope_tb;
   // Egress scoreboard
   // ==========================================================================
 
+  function automatic string expected_name(message m);
+    string name;
+    name = $sformatf("%0d", m.seq);
+    if (m.gap_count > 0)
+      name = {name, " gap"};
+    return name;
+  endfunction
+
   function automatic void check_record(egress_record r);
     message e;
     string  tag;
+    string  missing;
+    int     found;
     tag = $sformatf("egress ch %0d seq %0d", r.channel, r.seq);
     if (r.gap)
       tag = {tag, " gap"};
@@ -420,11 +445,39 @@ module rsm_envelope_tb;
       fail($sformatf("%s: nothing expected on the channel", tag));
       return;
     end
-    e = expected[r.channel].pop_front();
-    if (r.seq != e.seq || r.gap) begin
-      fail($sformatf("%s: expected the message of seq %0d", tag, e.seq));
+
+    // A record found further on fails once for the records it passed, which
+    // are then written off, so that one loss does not fail every later
+    // record of the channel
+    found = -1;
+    foreach (expected[r.channel][i])
+      if (found < 0 && expected[r.channel][i].seq == r.seq && (expected[r.channel][i].gap_count > 0) == r.gap)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("%s: not expected, the channel waits for seq %0s", tag, expected_name(expected[r.channel][0])));
       return;
     end
+    if (found > 0) begin
+      missing = "";
+      for (int i = 0; i < found; i++)
+        missing = {missing, " ", expected_name(expected[r.channel][i])};
+      fail($sformatf("%s: sent before seq%s, which never left", tag, missing));
+      repeat (found)
+        void'(expected[r.channel].pop_front());
+    end
+    e = expected[r.channel].pop_front();
+
+    // gap record
+    if (e.gap_count > 0) begin
+      egress_gaps++;
+      if (r.beats.size() != 1 || r.beats[0] != beat_t'(e.gap_count) || r.keep_last != 16'h000f || r.length != 0 ||
+          r.timestamp != 0 || r.error)
+        fail($sformatf("%s: count %0d in %0d beats, tkeep %04h, length %0d, stamp %0d, error %0d, expected count %0d",
+                       tag, r.beats[0][31:0], r.beats.size(), r.keep_last, r.length, r.timestamp, r.error,
+                       e.gap_count));
+      return;
+    end
+
     if (r.error)
       fail($sformatf("%s: error flag set", tag));
 
@@ -667,13 +720,15 @@ module rsm_envelope_tb;
     wait_cycles(10);
   endtask
 
-  // One message on every channel, offered on both lines
-  task automatic synchronise();
+  // One message on every channel given, offered on both lines
+  task automatic synchronise(input logic [CHANNELS-1:0] channels = '1);
     longint at;
     begin_event();
     at = cycle + 4;
     for (int ch = 0; ch < CHANNELS; ch++) begin
       message m;
+      if (!channels[ch])
+        continue;
       m = new_message(ch, 20 + 50 * ch);
       schedule(0, m, at);
       schedule(1, m, at + ch);
@@ -1045,9 +1100,9 @@ module rsm_envelope_tb;
 
   // All four channels restart at once and their sessions start back to
   // back. A burst of 4 losses follows 2 to 12 messages later, and line B
-  // fills it at once or up to 3 cycles later. A burst from message 2 holds
-  // the first messages of two sessions, which line B must bring within a
-  // cycle of line A's next message of the channel, or they are late.
+  // fills it at once or up to 3 cycles later. In a burst from message 2,
+  // line B brings the first messages of two sessions 0 to 3 cycles after
+  // line A's next message of their channels.
   task automatic run_restart_sessions();
     foreach (feed[ch])
       feed[ch] = 32'd3333 * (ch + 1);
@@ -1055,7 +1110,7 @@ module rsm_envelope_tb;
     synchronise();
     $display("case restart_sessions, 4 losses after four session starts");
     for (int first = 2; first <= 12; first += 2)
-      for (int delay = 0; delay <= (first < CHANNELS ? 1 : 3); delay++)
+      for (int delay = 0; delay <= 3; delay++)
         session_loss(4'b1111, first, 4, delay);
   endtask
 
@@ -1210,6 +1265,184 @@ module rsm_envelope_tb;
     same_line_lower(1, 2, 1);
     restart_channels(4'b1010);
     same_line_lower(0, 1, 3);
+  endtask
+
+  // A new session of channel 1 starts with S+1 on the leading line in cycle
+  // t, while the other line offers N, channel 2's next message, in cycle t
+  // and S in cycle t+1 or t+2. Both lost S and N on the leading line. N
+  // loses the merge register to S+1 whenever the leading line goes first,
+  // and S waits behind it. Options:
+  //   prefix   the other line sends channel 3's next message in t-1, lost
+  //            on the leading line, so the leading line goes first in t
+  //   copy_at  the leading line also sends N, in t+1 or t+2 (0 for none)
+  //   first_at cycle of S after t
+  //   follow   the leading line goes on with S+2 to S+5
+  // Half of the sessions, by the parity of the options, start after a core
+  // reset and the others after a restart of channel 1.
+  localparam int BEHIND_CHANNEL = 1;
+  localparam int RIVAL_CHANNEL  = 2;
+  localparam int PREFIX_CHANNEL = 3;
+  localparam int FOLLOW_COUNT   = 4;
+
+  task automatic first_behind(input int number, input int leader, input bit prefix, input int copy_at,
+                              input int first_at, input bit follow, output bit failed);
+    message      first;
+    message      next;
+    message      rival;
+    message      further[$];
+    logic [15:0] late_before [LINES];
+    int          late_due [LINES];
+    int          errors_before;
+    int          other;
+    bit          via_reset;
+    longint      t;
+    string       label;
+
+    // unsynchronised channel 1
+    via_reset = leader[0] ^ prefix ^ (copy_at == 1) ^ (first_at == 2) ^ follow;
+    if (via_reset) begin
+      bring_up();
+      synchronise(~(CHANNELS'(1) << BEHIND_CHANNEL));
+    end else
+      restart_channels(CHANNELS'(1) << BEHIND_CHANNEL);
+    read_late(late_before);
+    errors_before = errors;
+
+    // offers
+    begin_event();
+    other = 1 - leader;
+    t     = cycle + 10;
+    if (prefix)
+      schedule(other, one_beat(PREFIX_CHANNEL), t - 1);
+    first = one_beat(BEHIND_CHANNEL);
+    next  = one_beat(BEHIND_CHANNEL);
+    rival = one_beat(RIVAL_CHANNEL);
+    if (follow)
+      repeat (FOLLOW_COUNT)
+        further.push_back(one_beat(BEHIND_CHANNEL));
+    schedule(leader, next, t);
+    schedule(other, rival, t);
+    schedule(other, first, t + first_at);
+    for (longint at = t + 1; further.size() > 0 || at <= t + copy_at; at++)
+      if (at == t + copy_at)
+        schedule(leader, rival, at);
+      else if (further.size() > 0)
+        schedule(leader, further.pop_front(), at);
+
+    label = $sformatf("case %0d, line %s leads%0s, N%0s, S at t+%0d%0s, after a %0s, t = %0d", number,
+                      line_name(leader), prefix ? $sformatf(", ch %0d at t-1", PREFIX_CHANNEL) : "",
+                      copy_at == 0 ? " lost" : $sformatf(" again at t+%0d", copy_at), first_at,
+                      follow ? $sformatf(", S+2 to S+%0d follow", FOLLOW_COUNT + 1) : "",
+                      via_reset ? "core reset" : "restart", t);
+    void'(event_excess(label, 1));
+    finish_event(label, t, JUDGE_ANY_DROP);
+    late_due = '{0, 0};
+    check_late(label, late_before, late_due);
+    failed = errors > errors_before;
+    if (failed)
+      $display("  case %0d fails", number);
+  endtask
+
+  task automatic run_first_behind();
+    int    number;
+    int    failures;
+    string failed_list;
+    foreach (feed[ch])
+      feed[ch] = 32'd8000 * (ch + 1);
+    bring_up();
+    synchronise();
+    $display("case first_behind, a session's first message behind the other line's head");
+    number      = 0;
+    failures    = 0;
+    failed_list = "";
+    for (int leader = 0; leader < LINES; leader++)
+      for (int prefix = 0; prefix < 2; prefix++)
+        for (int copy_at = 0; copy_at <= 2; copy_at++)
+          for (int first_at = 1; first_at <= 2; first_at++)
+            for (int follow = 0; follow < 2; follow++) begin
+              bit failed;
+              first_behind(number, leader, prefix, copy_at, first_at, follow, failed);
+              if (failed) begin
+                failures++;
+                failed_list = {failed_list, $sformatf(" %0d", number)};
+              end
+              number++;
+            end
+    $display("  %0d of %0d cases fail:%0s", failures, number, failed_list);
+  endtask
+
+  // Channel 1 resynchronises to N+39, held by both lines in one cycle, and
+  // line A loses four messages soon after, which line B fills. In cycle 0
+  // to 23 line A sends channels 2, 3 and 0 in turn, and line B is idle. In
+  // cycle 24 both lines offer N+39. From cycle 25 line A sends channels 2,
+  // 3, 0 and 1 in turn, loses 4 messages in a row after 'place' of them and
+  // goes straight on. Line B sends the 4 lost messages from their cycle on
+  // line A plus 'delay'. The sweep takes place and delay from 0 to 6 each.
+  localparam int RESYNC_LEAD   = 24;
+  localparam int RESYNC_JUMP   = 39;
+  localparam int RESYNC_TAIL   = 40;
+  localparam int RESYNC_LOSSES = 4;
+  localparam int RESYNC_SWEEP  = 7;
+
+  task automatic resync_burst(input int place, input int delay, output bit failed);
+    int     lead_channels [3] = '{2, 3, 0};
+    message ahead;
+    message after[$];
+    longint origin;
+    longint at;
+    int     errors_before;
+    string  label;
+    errors_before = errors;
+    begin_event();
+    origin = cycle + 8;
+    for (int i = 0; i < RESYNC_LEAD; i++)
+      schedule(0, one_beat(lead_channels[i % 3]), origin + i);
+
+    // the ahead header on both lines
+    expect_gap(1, RESYNC_JUMP);
+    ahead = one_beat(1);
+    for (int l = 0; l < LINES; l++)
+      schedule(l, ahead, origin + RESYNC_LEAD);
+
+    // losses after the resynchronisation
+    for (int i = 0; i < RESYNC_TAIL; i++)
+      after.push_back(one_beat((2 + i) % CHANNELS));
+    at = origin + RESYNC_LEAD + 1;
+    foreach (after[i])
+      if (i < place || i >= place + RESYNC_LOSSES) begin
+        schedule(0, after[i], at);
+        at++;
+      end
+    for (int i = 0; i < RESYNC_LOSSES; i++)
+      schedule(1, after[place + i], origin + RESYNC_LEAD + 1 + place + delay + i);
+
+    label = $sformatf("ch 1 resynchronises to seq %0d, %0d lost after %0d more, filled %0d cycles later, t = %0d",
+                      ahead.seq, RESYNC_LOSSES, place, delay, origin);
+    void'(event_excess(label, 1));
+    finish_event(label, origin, JUDGE_ANY_DROP);
+    failed = errors > errors_before;
+  endtask
+
+  task automatic run_resync_burst();
+    int    failures;
+    string failed_list;
+    foreach (feed[ch])
+      feed[ch] = 32'd9000 * (ch + 1);
+    bring_up();
+    synchronise();
+    $display("case resync_burst, 4 losses after a resynchronisation held by both lines");
+    failures    = 0;
+    failed_list = "";
+    for (int place = 0; place < RESYNC_SWEEP; place++)
+      for (int delay = 0; delay < RESYNC_SWEEP; delay++) begin
+        bit failed;
+        resync_burst(place, delay, failed);
+        if (failed) begin
+          failures++;
+          failed_list = {failed_list, $sformatf(" %0d/%0d", place, delay)};
+        end
+      end
+    $display("  %0d of %0d inputs fail (place/delay):%0s", failures, RESYNC_SWEEP * RESYNC_SWEEP, failed_list);
   endtask
 
   // Estimated cycle by which each message has left egress. A message lands
@@ -1409,13 +1642,15 @@ module rsm_envelope_tb;
       "reset_sessions":   run_reset_sessions();
       "restart_sessions": run_restart_sessions();
       "lower_sync":       run_lower_sync();
+      "first_behind":     run_first_behind();
+      "resync_burst":     run_resync_burst();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_drained();
     if (pending() > 0)
       fail($sformatf("%0d messages never left egress", pending()));
-    $display("%0d cycles, %0d messages checked at egress", cycle, egress_messages);
+    $display("%0d cycles, %0d messages and %0d gap records checked at egress", cycle, egress_messages, egress_gaps);
     $display("tready low with a beat offered in %0d cycles, and with none in %0d, in %0d failed events", stall_total,
              drop_total, stalled_events);
     if (errors > 0) begin
