@@ -115,8 +115,10 @@ export POST_CTS_TCL                     = flow/cts_post.tcl
 # ----------------------------------------------------------------------------
 
 # Global routing runs with a fifth of every layer in reserve (flow/global_route_pre.tcl) and must end with
-# no overflow, so a run that overflows stops here. Pass 2 routed with none at that reserve.
-export GLOBAL_ROUTE_ARGS                = -congestion_iterations 10 -congestion_report_iter_step 5 -verbose
+# no overflow, so a run that overflows stops here. Pass 2 routed with none at that reserve. Run 25 stopped
+# with 5 single-track overflows in the east band while its rounds were still clearing them (41 after round
+# 5, 9 after round 10), so the router gets 30 rounds.
+export GLOBAL_ROUTE_ARGS                = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 
 # Setup lost 76 ps between the tree's repair and global route in run 07, so timing is repaired again on
 # global-route parasitics in flow/global_route_post.tcl. The stock repair there would time the function
