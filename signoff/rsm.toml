@@ -58,7 +58,8 @@ top      = "rsm_envelope_tb"
 files    = ["tests/rsm_envelope_tb.sv"]
 plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+test=lossy_feed", "+test=five_burst",
             "+test=session_burst", "+test=session_skip", "+test=reset_sessions", "+test=restart_sessions",
-            "+test=lower_sync", "+test=first_behind", "+test=resync_burst"]
+            "+test=lower_sync", "+test=first_behind", "+test=resync_burst",
+            "+test=lower_floor", "+test=lower_between"]
 
 # ----------------------------------------------------------------------------
 # Ring framing, channel enable and retiring head

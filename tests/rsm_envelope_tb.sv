@@ -65,13 +65,15 @@ module rsm_envelope_tb;
   // ==========================================================================
 
   // Every message of this bench is a single fragment. An expected gap
-  // record is a message with a count and no payload.
+  // record is a message with a count and no payload. An optional message
+  // may be lost without a failure, and is then put on the passed list.
   class message;
     int          id;
     int          channel;
     logic [31:0] seq;
     int          length;
     int          gap_count = 0;
+    bit          optional  = 0;
     beat_t       payload[$];
     longint      first_header = -1;
 
@@ -237,6 +239,7 @@ module rsm_envelope_tb;
   longint       out_first_valid = -1;
   longint       egress_messages = 0;
   longint       egress_gaps     = 0;
+  message       passed[$];
 
   int           core_high_edges = 0;
   longint       release_cycle   = 0;
@@ -460,8 +463,12 @@ module rsm_envelope_tb;
     if (found > 0) begin
       missing = "";
       for (int i = 0; i < found; i++)
-        missing = {missing, " ", expected_name(expected[r.channel][i])};
-      fail($sformatf("%s: sent before seq%s, which never left", tag, missing));
+        if (expected[r.channel][i].optional)
+          passed.push_back(expected[r.channel][i]);
+        else
+          missing = {missing, " ", expected_name(expected[r.channel][i])};
+      if (missing != "")
+        fail($sformatf("%s: sent before seq%s, which never left", tag, missing));
       repeat (found)
         void'(expected[r.channel].pop_front());
     end
@@ -598,8 +605,20 @@ module rsm_envelope_tb;
     int n;
     n = 0;
     for (int ch = 0; ch < CHANNELS; ch++)
-      n += expected[ch].size();
+      foreach (expected[ch][i])
+        if (!expected[ch][i].optional)
+          n++;
     return n;
+  endfunction
+
+  // Optional messages still expected are taken as lost
+  function automatic void pass_optional();
+    for (int ch = 0; ch < CHANNELS; ch++)
+      for (int i = expected[ch].size() - 1; i >= 0; i--)
+        if (expected[ch][i].optional) begin
+          passed.push_front(expected[ch][i]);
+          expected[ch].delete(i);
+        end
   endfunction
 
   task automatic wait_drained(input int limit = 20000);
@@ -1445,6 +1464,191 @@ module rsm_envelope_tb;
     $display("  %0d of %0d inputs fail (place/delay):%0s", failures, RESYNC_SWEEP * RESYNC_SWEEP, failed_list);
   endtask
 
+  // Channel 0 sends F-3 to F-1 on both lines and restarts, which keeps the
+  // floor F, and line A starts a new session at F+1 in cycle t. Line B
+  // offers a stale copy of F-1 in cycle t+stale, behind a message of
+  // channel 1 offered in t+rival when rival is 0 or more. Line A's next
+  // message of the session follows in t+next. The stale copy reaches the
+  // merge 1 to 3 cycles after the synchronisation, where a lower header
+  // would synchronise the channel again, and must be dropped as late
+  // against the floor. Line B then sends the whole session.
+  localparam int FLOOR_CHANNEL = 0;
+  localparam int FLOOR_RIVAL   = 1;
+  localparam int FLOOR_BEFORE  = 3;
+  localparam int FLOOR_SESSION = 4;
+
+  task automatic stale_below_floor(input int stale_at, input int rival_at, input int next_at, output bit failed);
+    message      earlier[$];
+    message      session[$];
+    message      stale;
+    logic [15:0] late_before [LINES];
+    int          late_due [LINES];
+    int          errors_before;
+    longint      t;
+    string       label;
+    errors_before = errors;
+
+    // last messages before the restart
+    begin_event();
+    t = cycle + 4;
+    repeat (FLOOR_BEFORE)
+      earlier.push_back(one_beat(FLOOR_CHANNEL));
+    foreach (earlier[i]) begin
+      schedule(0, earlier[i], t + i);
+      schedule(1, earlier[i], t + i + 2);
+    end
+    finish_event("last messages before the restart", t, JUDGE_ANY_DROP);
+    stale = earlier[FLOOR_BEFORE - 1];
+
+    // The restart keeps floor F, and the session skips it.
+    restart_channels(CHANNELS'(1) << FLOOR_CHANNEL);
+    feed[FLOOR_CHANNEL] -= SESSION_LEAP - 1;
+    read_late(late_before);
+
+    // offers
+    begin_event();
+    t = cycle + 10;
+    repeat (FLOOR_SESSION)
+      session.push_back(one_beat(FLOOR_CHANNEL));
+    schedule(0, session[0], t);
+    for (int i = 1; i < FLOOR_SESSION; i++)
+      schedule(0, session[i], t + next_at + i - 1);
+    if (rival_at >= 0)
+      schedule(1, one_beat(FLOOR_RIVAL), t + rival_at);
+    schedule(1, stale, t + stale_at);
+    foreach (session[i])
+      schedule(1, session[i], t + 4 + i);
+
+    label = $sformatf("floor %0d, seq %0d on line A at t, next at t+%0d, stale seq %0d on line B at t+%0d%0s, t = %0d",
+                      session[0].seq - 1, session[0].seq, next_at, stale.seq, stale_at,
+                      rival_at < 0 ? "" : $sformatf(" behind ch %0d at t+%0d", FLOOR_RIVAL, rival_at), t);
+    void'(event_excess(label, 1));
+    finish_event(label, t, JUDGE_ANY_DROP);
+    late_due = '{0, 1};
+    check_late(label, late_before, late_due);
+    failed = errors > errors_before;
+    if (failed)
+      $display("  %s fails", label);
+  endtask
+
+  task automatic run_lower_floor();
+    int next_cycles [2] = '{1, 4};
+    int cases;
+    int failures;
+    foreach (feed[ch])
+      feed[ch] = 32'd9 + 32'd2000 * ch;
+    bring_up();
+    synchronise();
+    $display("case lower_floor, stale copy below the floor after a restart, 1 to 3 cycles after the session start");
+    cases    = 0;
+    failures = 0;
+    for (int stale_at = 1; stale_at <= 3; stale_at++)
+      for (int rival_at = -1; rival_at < stale_at; rival_at++)
+        foreach (next_cycles[n]) begin
+          bit failed;
+          stale_below_floor(stale_at, rival_at, next_cycles[n], failed);
+          cases++;
+          if (failed)
+            failures++;
+        end
+    $display("  %0d of %0d cases fail", failures, cases);
+  endtask
+
+  // Channel 1 is synchronised and channel 0 is not. Line A offers S, S+1
+  // and S+2 of channel 0 from cycle t, and line B offers channel 1's next
+  // message in t, then S-15 to S+2 of channel 0. S synchronises channel 0,
+  // channel 1's message goes next, and S-15 follows as a lower header two
+  // cycles after the synchronisation. A disable of channel 1, written over
+  // the ring from a ring edge 'offset' cycles before t, drops channel 1's
+  // message instead. The sweep puts the disable before, in and after the
+  // cycle after the synchronisation. Where it drops channel 1's message in
+  // that cycle, line A's S+1 is issued first and S-15 to S-1 are late, so
+  // they are optional, and they must then all be lost.
+  localparam int BETWEEN_BELOW = 15;
+  localparam int BETWEEN_AFTER = 3;
+  localparam int BETWEEN_FIRST = 22;
+  localparam int BETWEEN_LAST  = 30;
+
+  task automatic lower_between(input int offset, output string outcome, output bit short);
+    message all[$];
+    message rival;
+    longint t;
+    int     errors_before;
+    int     lost;
+    string  label;
+    errors_before = errors;
+
+    // synchronised channel 1 only
+    bring_up();
+    synchronise(~CHANNELS'(1));
+    begin_event();
+    @(posedge clk_ring);
+    t = offset < 0 ? cycle + 10 : cycle + offset;
+
+    // offers
+    repeat (BETWEEN_BELOW + BETWEEN_AFTER)
+      all.push_back(one_beat(0));
+    rival = one_beat(1);
+    for (int i = 0; i < BETWEEN_AFTER; i++)
+      schedule(0, all[BETWEEN_BELOW + i], t + i);
+    schedule(1, rival, t);
+    foreach (all[i]) begin
+      schedule(1, all[i], t + 1 + i);
+      if (offset >= 0 && i < BETWEEN_BELOW)
+        all[i].optional = 1;
+    end
+    rival.optional = offset >= 0;
+    passed.delete();
+
+    label = $sformatf("ch 0 seq %0d on line A, ch 1 then seq %0d on line B, %0s, t = %0d",
+                      all[BETWEEN_BELOW].seq, all[0].seq,
+                      offset < 0 ? "no disable" : $sformatf("ch 1 disabled from t-%0d", offset), t);
+    void'(event_excess(label, 1));
+    if (offset >= 0)
+      reg_write(REG_CONTROL, 16'h000f & ~16'h0002);
+    finish_event(label, t, JUDGE_ANY_DROP);
+    pass_optional();
+
+    // Either all of S-15 to S-1 leave, or none and channel 1's message with them.
+    lost = 0;
+    foreach (passed[i])
+      if (passed[i].channel == 0)
+        lost++;
+    short = lost > 0;
+    outcome = $sformatf("ch 1 %0s, ch 0 from seq %0d", passed.size() > lost ? "lost" : "sent",
+                        short ? all[BETWEEN_BELOW].seq : all[0].seq);
+    if (lost != 0 && lost != BETWEEN_BELOW)
+      fail($sformatf("%s: %0d of seq %0d to %0d lost", label, lost, all[0].seq, all[BETWEEN_BELOW - 1].seq));
+    if (short && passed.size() == lost)
+      fail($sformatf("%s: seq %0d to %0d lost, though ch 1 was sent", label, all[0].seq,
+                     all[BETWEEN_BELOW - 1].seq));
+    if (errors > errors_before)
+      $display("  %s fails", label);
+    else
+      $display("  %s: %s", label, outcome);
+  endtask
+
+  task automatic run_lower_between();
+    string outcome;
+    bit    short;
+    int    shorts;
+    foreach (feed[ch])
+      feed[ch] = 32'd85 + 32'd4000 * ch;
+    $display("case lower_between, lower header two cycles after a synchronisation, disable of the channel between");
+    lower_between(-1, outcome, short);
+    if (short)
+      fail("lower header lost without a disable");
+    shorts = 0;
+    for (int offset = BETWEEN_FIRST; offset <= BETWEEN_LAST; offset++) begin
+      lower_between(offset, outcome, short);
+      shorts += short;
+    end
+    $display("  %0d of %0d disables fall in the cycle after the synchronisation", shorts,
+             BETWEEN_LAST - BETWEEN_FIRST + 1);
+    if (shorts == 0)
+      fail("no disable of the sweep fell in the cycle after the synchronisation");
+  endtask
+
   // Estimated cycle by which each message has left egress. A message lands
   // 6 cycles after the last beat of its first copy, and not before the older
   // messages of its channel, and egress sends one beat per cycle in landing
@@ -1644,6 +1848,8 @@ module rsm_envelope_tb;
       "lower_sync":       run_lower_sync();
       "first_behind":     run_first_behind();
       "resync_burst":     run_resync_burst();
+      "lower_floor":      run_lower_floor();
+      "lower_between":    run_lower_between();
       default:            fail($sformatf("unknown test %s", test_name));
     endcase
 
