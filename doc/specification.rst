@@ -1241,7 +1241,8 @@ cycles. The other rules follow STATUS[11:0].
   the flag set, so no timeout is lost.
 * A core reset clears the four flags. A ring reset alone leaves them.
 
-The flags take four clk_core spare flops and 21 gates. The reserved bits
+The flags take four clk_core spare flops and 22 gates, two of them buffers
+that the four flags share, and spare buffers on long new wires. The reserved bits
 already reach the read multiplexer as wires tied low, and the timeout events
 and the status write strobe already exist, so only spare connections change.
 Each flag's flop and set gates use the spares beside the ager's event gates,

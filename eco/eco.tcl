@@ -48,6 +48,25 @@ proc driver {net} {
   utl::error FLW 1003 "net [$net getName] has no driving cell"
 }
 
+# A net driven by a port has no driving cell
+proc from_port {net} {
+  while {1} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return 1
+    }
+    if {![is_repeater $source]} {
+      return 0
+    }
+    set net [lindex [inputs_of [$source getInst]] 0]
+  }
+}
+
 proc cell_of {iterm} {
   return [[[$iterm getInst] getMaster] getName]
 }
@@ -162,7 +181,7 @@ proc endpoints {net} {
   return $reached
 }
 
-# Nets within a few cells before a net, buffers counted
+# Nets within a few cells before a net, buffers counted and ports left out
 proc fanin {net depth} {
   set nets [list $net]
   set front [list $net]
@@ -175,7 +194,7 @@ proc fanin {net depth} {
         continue
       }
       foreach input [inputs_of $inst] {
-        if {[lsearch -exact $nets $input] < 0} {
+        if {[lsearch -exact $nets $input] < 0 && ![from_port $input]} {
           lappend nets $input
           lappend next $input
         }
@@ -483,213 +502,236 @@ proc reached_from {iterm} {
   return [lmap pin [endpoints [$output getNet]] {string map {\\ {}} $pin}]
 }
 
-proc all_match {names pattern} {
-  return [expr {[llength $names] > 0 && [llength [lsearch -all -inline -not -glob $names $pattern]] == 0}]
+# Registers within a few cells before a net, names as in the RTL
+proc registers_before {net depth} {
+  set found {}
+  foreach input [fanin $net $depth] {
+    set iterm [driver $input]
+    if {[regexp {^(SDF|DFF)} [cell_of $iterm]]} {
+      lappend found [plain_name [$iterm getInst]]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# A key mismatch reads the heads of both lines and no other register
+proc reads_heads_alone {net} {
+  set lines [dict create]
+  foreach name [registers_before $net 8] {
+    if {![regexp {^u_ingress_([ab])\.hdr\[} $name -> line]} {
+      return 0
+    }
+    dict set lines $line 1
+  }
+  return [expr {[dict size $lines] == 2}]
 }
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner from an AO21 through an inverter. Its AND pair
-  # holds line A's issuable and the inverted select, and its single input holds line B's inverted issuable.
-  # The inverted select is a NAND2 of the key mismatch and the turn term, an AND2 of the issue valid flop
-  # and the inverted line flop.
+  # The line bit of the merge register takes the inverted winner from an AO21 through an inverter and
+  # buffers. Its AND pair holds line A's issue term and the select, a NAND2 of the turn terms and the key
+  # mismatch of the two heads. Its single input is line B's issue term, inverted.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
-  lassign [logic_root [pin_net $line_flop D]] winner root_iterm winner_parity
+  lassign [logic_root [pin_net $line_flop D]] winner_n root_iterm winner_parity
   set root_gate [$root_iterm getInst]
   if {![string match AO21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
     utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AO21 that drives the inverted winner"
   }
 
-  set select_n ""
-  foreach pin {A1 A2} {
+  set select_gate ""
+  foreach pin {A1 A2} other {A2 A1} {
     lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
-    set gate [$iterm getInst]
-    if {$parity != 0 || ![string match NAND2* [[$gate getMaster] getName]]} {
+    if {$parity != 0 || ![string match NAND2* [cell_of $iterm]]} {
       continue
     }
-    set turns  {}
-    set others {}
-    foreach input [inputs_of $gate] {
-      lassign [logic_root $input] root and_iterm and_parity
-      set valid 0
-      set line  0
-      if {$and_parity == 0 && [string match AND2* [cell_of $and_iterm]]} {
-        foreach and_input [inputs_of [$and_iterm getInst]] {
-          lassign [logic_root $and_input] source_root source_iterm source_parity
-          set source [$source_iterm getInst]
-          if {$source eq $valid_flop && $source_parity == 1} {
-            incr valid
-          } elseif {$source eq $line_flop && $source_parity == 0} {
-            incr line
-          }
-        }
+    foreach key_pin {A B} turn_pin {B A} {
+      set key_net [pin_net [$iterm getInst] $key_pin]
+      lassign [logic_root $key_net] key_root key_iterm key_parity
+      if {$key_parity != 0 || ![reads_heads_alone $key_root]} {
+        continue
       }
-      if {$valid == 1 && $line == 1} {
-        lappend turns $input
-      } else {
-        lappend others $input
-      }
-    }
-    if {[llength $turns] == 1 && [llength $others] == 1} {
-      set select_n    $net
-      set select_gate $gate
-      set turn        [lindex $turns 0]
-      set key_differ  [lindex $others 0]
-      set select_pin  $pin
+      set select_gate [$iterm getInst]
+      set mismatch    $key_net
+      set turn        [pin_net $select_gate $turn_pin]
+      set issue_a     [pin_net $root_gate $other]
     }
   }
-  if {$select_n eq ""} {
-    utl::error FLW 1012 "the inverted select (key mismatch and issue valid with the inverted line) is not found"
-  }
-  set issuable_a   [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
-  set issuable_b_n [pin_net $root_gate B]
-
-  # The key mismatch is an OR whose registers are the two line heads alone
-  lassign [logic_root $key_differ] key_root key_iterm key_parity
-  if {$key_parity != 0 || ![string match OR* [cell_of $key_iterm]]} {
-    utl::error FLW 1013 "[$key_differ getName], the key mismatch, does not come from an OR gate"
-  }
-  set heads [dict create]
-  foreach net [fanin $key_root 8] {
-    set iterm [driver $net]
-    if {![regexp {^(SDF|DFF)} [cell_of $iterm]]} {
-      continue
-    }
-    set name [plain_name [$iterm getInst]]
-    if {![regexp {^u_ingress_([ab])\.hdr\[} $name -> line]} {
-      utl::error FLW 1013 "the key mismatch [$key_root getName] reads $name, not only the line heads"
-    }
-    dict set heads $line 1
-  }
-  if {[dict size $heads] != 2} {
-    utl::error FLW 1013 "the key mismatch [$key_root getName] does not read both line heads"
+  if {$select_gate eq ""} {
+    utl::error FLW 1012 "no AND input of [$root_gate getName] is a NAND2 of the turn terms and a key mismatch of the two heads"
   }
 
-  # Loads of the inverted select reach the winner alone and take the new select
-  set winner_loads [buffer_loads [pin_net $select_gate Y]]
-  foreach iterm $winner_loads {
-    if {[llength [lsearch -all -glob [reached_from $iterm] {u_ingress_a.*}]] > 0} {
-      utl::error FLW 1015 "[[$iterm getInst] getName] reads the inverted select for line A's take"
+  # Both issue terms also make the issue valid flop's next state
+  lassign [logic_root [pin_net $valid_flop D]] valid_root valid_iterm
+  set valid_inputs [inputs_of [$valid_iterm getInst]]
+  if {[llength [lsearch -all -exact [lmap net $valid_inputs {same_signal $net $issue_a}] 1]] != 1} {
+    utl::error FLW 1012 "[$issue_a getName], line A's issue term at [$root_gate getName], does not reach the issue valid flop"
+  }
+
+  # The key mismatch is an OR or NAND gate
+  if {![regexp {^(OR|NAND)} [cell_of $key_iterm]]} {
+    utl::error FLW 1013 "[$key_root getName], the key mismatch, does not come from an OR or NAND gate"
+  }
+
+  # The winner feeds the merge register and the sync state alone. Both lines take their heads on every
+  # tie, winning or losing, so nothing behind the winner may reach a take or a drop.
+  set winner_state {^u_merge\.(issue|issue_sync|issue_sync_gap|sync_recent|resync)(\[\d+\])?\$}
+  foreach pin [endpoints [pin_net $root_gate Y]] {
+    set pin [string map {\\ {}} $pin]
+    if {![regexp $winner_state $pin]} {
+      utl::error FLW 1015 "the winner reaches $pin, outside the merge register and the sync state"
     }
   }
 
-  # Loads of the key mismatch beside the select. A gate that also reads the turn term is line A's issue
-  # term, whose loads towards the take keep the base select, because line A takes its head on every tie,
-  # winning or losing. A copy with the new select serves its loads that reach the wait timer alone.
-  # Line B's tie term reaches its duplicate count and its drop alone. Line B's take reads the key
-  # mismatch without the turn term and stays as in the base, because line B also takes on every tie.
-  set tie_loss_b {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])}
-  set rule_state {^u_(ingress_a\.|merge\.(issue|wait_count|fragment_duplicate))}
-  set take_terms {}
-  set tie_terms  {}
+  # The select also feeds line A's take and the head state loaded on it, which stay as in the base,
+  # because A takes its head on every tie
+  set line_a_state {^u_(ingress_a\.|merge\.(wait_count\[[0-7]\]|wait_expired\[0\]|head_late\[0\]|head_earlier\[[01]\]))}
+  foreach pin [endpoints [pin_net $select_gate Y]] {
+    set pin [string map {\\ {}} $pin]
+    if {![regexp $winner_state $pin] && ![regexp $line_a_state $pin]} {
+      utl::error FLW 1015 "the select reaches $pin, outside the winner's state and line A's take"
+    }
+  }
+
+  # The key equality is the mismatch through an inverter. The tie is an AND3 of it and both issue terms,
+  # and reaches line B's duplicate count and drop alone. The other loads are line B's take, which stays as
+  # in the base, because B takes its head on every tie.
+  set tie_loss_b {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])\$}
+  set tie_state  {^u_(ingress_a\.|ingress_b\.merge_drop|merge\.(issue|fragment_duplicate|resync))}
+  set key_equal  ""
+  set tie_gates  {}
   foreach iterm [buffer_loads $key_root] {
     set gate [$iterm getInst]
     if {$gate eq $select_gate} {
       continue
     }
-    set key_pin  [[$iterm getMTerm] getName]
-    set turn_pin ""
-    foreach input [$gate getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [same_signal [$input getNet] $turn]} {
-        set turn_pin [[$input getMTerm] getName]
+    if {![is_inverter $iterm]} {
+      if {[llength [lsearch -all -regexp [reached_from $iterm] $tie_state]] > 0} {
+        utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select, the tie and line B's take"
       }
+      continue
     }
-    set reached [reached_from $iterm]
-    if {$turn_pin ne ""} {
-      if {![string match AO32* [[$gate getMaster] getName]] || $key_pin ni {A1 A2 A3} || $turn_pin ni {A1 A2 A3}
-          || [llength [lsearch -all -glob $reached {u_ingress_a.*}]] == 0} {
-        utl::error FLW 1015 "[$gate getName] reads the select's inputs and is not line A's issue term, an AO32"
-      }
-      set timer_loads {}
-      foreach load [buffer_loads [pin_net $gate Y]] {
-        set load_reached [reached_from $load]
-        if {[all_match $load_reached {u_merge.wait_count*}]} {
-          lappend timer_loads $load
-        } elseif {[llength [lsearch -all -glob $load_reached {u_merge.wait_count*}]] > 0} {
-          utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
+    set key_equal [pin_net $gate Y]
+    foreach load [buffer_loads $key_equal] {
+      set reached [reached_from $load]
+      set inputs  [inputs_of [$load getInst]]
+      if {[string match AND3* [cell_of $load]]} {
+        set issue_inputs {}
+        foreach input $inputs {
+          foreach valid_input $valid_inputs {
+            if {[same_signal $input $valid_input]} {
+              lappend issue_inputs $input
+              break
+            }
+          }
+        }
+        if {[llength $issue_inputs] == 2} {
+          if {[llength [lsearch -all -not -regexp $reached $tie_loss_b]] > 0} {
+            utl::error FLW 1017 "the tie [[$load getInst] getName] reaches more than line B's duplicate count and drop"
+          }
+          lappend tie_gates [list $load $issue_inputs]
+          continue
         }
       }
-      lappend take_terms [list $gate [list $key_pin $turn_pin] $timer_loads]
-    } elseif {[llength [lsearch -all -regexp $reached $tie_loss_b]] > 0} {
-      if {[llength [lsearch -all -not -regexp $reached $tie_loss_b]] > 0 || ![string match OR* [cell_of $iterm]]} {
-        utl::error FLW 1017 "[$gate getName] mixes line B's tie term with other state"
+      if {[llength [lsearch -all -regexp $reached $tie_state]] > 0} {
+        utl::error FLW 1017 "[[$load getInst] getName] reads the key equality outside the tie and line B's take"
       }
-      lappend tie_terms $iterm
-    } elseif {[llength [lsearch -all -regexp $reached $rule_state]] > 0} {
-      utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select, line B's tie and its take"
     }
   }
-  foreach iterm [buffer_loads [lindex [logic_root $turn] 0]] {
-    if {[$iterm getInst] ne $select_gate && [lsearch -index 0 $take_terms [$iterm getInst]] < 0} {
-      utl::error FLW 1015 "[[$iterm getInst] getName] reads the turn term outside the select and line A's issue"
-    }
+  if {[llength $tie_gates] != 1} {
+    utl::error FLW 1017 "[llength $tie_gates] tie gates found on the key equality, one expected"
   }
-  if {[llength $take_terms] == 0 || [llength $tie_terms] == 0} {
-    utl::error FLW 1017 "line A's issue term and line B's tie term are not both found"
+  lassign [lindex $tie_gates 0] tie_key tie_issues
+  set tie_gate [$tie_key getInst]
+  set tie_key_net [$tie_key getNet]
+
+  # Line A's issue term at the tie is the one that the winner's gate reads, and B's is the other
+  if {[same_signal [lindex $tie_issues 0] $issue_a]} {
+    lassign $tie_issues tie_issue_a tie_issue_b
+  } else {
+    lassign $tie_issues tie_issue_b tie_issue_a
+  }
+  if {![same_signal $tie_issue_a $issue_a] || [same_signal $tie_issue_b $issue_a]} {
+    utl::error FLW 1017 "the tie [$tie_gate getName] does not read line A's issue term [$issue_a getName] once"
   }
 
-  utl::info FLW 1014 "winner gate [$root_gate getName], inverted select [$select_n getName], key mismatch\
-    [$key_differ getName], turn [$turn getName], issuable A [$issuable_a getName], issuable B inverted\
-    [$issuable_b_n getName]"
+  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select_gate getName], key mismatch\
+    [$key_root getName], issue A [$issue_a getName], tie [$tie_gate getName]"
 
   # Last winner, a spare flop that keeps its scan connection
   set winner_flop   [take_spare flop0 $root_gate]
   set last_winner_n [pin_net $winner_flop QN]
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
-  # A tie goes to B when B won the last issue, which joins the select
-  set key_last     [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
-  set select_new_n [spare_gate aoi0 $root_gate A1 $key_differ A2 $turn B1 $key_last B2 $key_last]
-  foreach iterm $winner_loads {
-    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new_n
-  }
-
-  # The copy of line A's issue term holds line B's issuable and the new select in place of the select's
-  # inputs, and the term's own inverted issuable of line A
-  foreach entry $take_terms {
-    lassign $entry gate select_pins timer_loads
-    if {[llength $timer_loads] == 0} {
-      continue
-    }
-    foreach pin {A1 A2 A3} {
-      if {$pin ni $select_pins} {
-        set issuable_b [pin_net $gate $pin]
+  # A tie goes to B when B won last, so the turn terms count only on a key mismatch and the last winner
+  # on a key match. The loads of the select that reach the winner's state alone take the new select.
+  # Line A's take keeps the base select, because A takes its head on every tie, winning or losing.
+  set select       [pin_net $select_gate Y]
+  set select_loads {}
+  foreach entry [repeater_tree $select] {
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_repeater $iterm]} {
+        continue
       }
-    }
-    set select_new [spare_gate mux0 $gate A1 $key_differ A2 $turn B1 $key_last B2 $key_last]
-    set copy [spare_gate mux0 $gate A1 $issuable_b A2 $select_new B1 [pin_net $gate B1] B2 [pin_net $gate B2]]
-    foreach load $timer_loads {
-      attach [$load getInst] [[$load getMTerm] getName] $copy
-      utl::info FLW 1040 "[[$load getInst] getName]/[[$load getMTerm] getName] takes a copy of [$gate getName]\
-        with the new select for the wait timer"
+      set reached [reached_from $iterm]
+      if {[llength [lsearch -all -regexp $reached $winner_state]] == 0} {
+        continue
+      } elseif {[llength [lsearch -all -not -regexp $reached $winner_state]] > 0} {
+        utl::error FLW 1016 "[[$iterm getInst] getName] reads the select for the winner and for other state"
+      }
+      lappend select_loads [list $iterm $parity]
     }
   }
-
-  # Line B loses a tie only when A won last, so its tie term sees a mismatch when B won last
-  foreach iterm $tie_terms {
-    set gate     [$iterm getInst]
-    set key_lost [spare_gate mux0 $gate A1 [$iterm getNet] A2 [$iterm getNet] B1 $last_winner B2 $last_winner]
-    attach $gate [[$iterm getMTerm] getName] $key_lost
-    utl::info FLW 1019 "tie term [$gate getName]/[[$iterm getMTerm] getName] of line B's duplicate and drop"
+  if {[lsearch -exact [lmap entry $select_loads {[lindex $entry 0] getInst}] $root_gate] < 0} {
+    utl::error FLW 1016 "the winner's gate [$root_gate getName] is not among the select's loads"
+  }
+  set select_new_n [spare_gate aoi0 $select_gate A1 $turn A2 $mismatch B1 $key_equal B2 $last_winner]
+  if {[llength [lsearch -all -index 1 $select_loads 1]] > 0} {
+    set select_new [spare_gate inv0 $select_gate A $select_new_n]
+  }
+  foreach entry $select_loads {
+    lassign $entry iterm parity
+    attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$parity ? $select_new : $select_new_n}]
+    utl::info FLW 1019 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the select with the tie\
+      rule[expr {$parity ? ", inverted" : ""}]"
   }
 
-  # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset
+  # Line B loses a tie only when A won last. The new select is the inverted last winner on a key match,
+  # so the tie gate reads the key equality gated with it, and the late issue terms keep their base path.
+  set key_lost [spare_gate mux0 $tie_gate A1 $tie_key_net A2 $select_new_n]
+  attach $tie_gate [[$tie_key getMTerm] getName] $key_lost
+
+  # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset.
+  # Its tie is built from the same terms as B's, the early ones gated first, so that line B's late issue
+  # term passes one spare buffer and one gate to each flop.
   set merge_running [core_reset_near $root_gate low]
-  set tie_key_n [spare_gate nand0 $root_gate A [buffered_copy $issuable_a] B $key_last]
-  set tie_a     [spare_gate nor0 $root_gate A $tie_key_n B [buffered_copy $issuable_b_n]]
+  set last_running  [spare_gate mux0 $root_gate A1 $last_winner A2 $merge_running]
+  set key_last      [spare_gate mux0 $tie_gate A1 $tie_key_net A2 $last_running]
+  set issue_a_last  [spare_gate mux0 $tie_gate A1 $tie_issue_a A2 $key_last]
+  set issue_far     [spare_gate buf0 $tie_gate A $tie_issue_b]
   foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
     set flop [find_inst $pattern]
     set data [pin_net $flop D]
-    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $tie_a B2 $merge_running]
+    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $issue_far B2 $issue_a_last]
   }
 
   # Last winner follows the winner of every issue and holds otherwise, outside reset. The winner is low
-  # without an issue, and the issue valid flop's next state is the issue outside reset. The winner comes
-  # from the line flop's own copy, whose loads have time to spare.
-  set winner_copy [pin_net $line_flop D]
-  set issue_next  [pin_net $valid_flop D]
-  set held        [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
-  set next        [spare_gate mux0 $winner_flop A1 $winner_copy A2 $merge_running B1 $held B2 $merge_running]
+  # without an issue, and the issue valid flop's next state is the issue outside reset. The inverted
+  # winner comes from its first buffered copy, since the winner's own net to the line bit has no time to
+  # spare and the copy that drives the merge register comes a buffer later.
+  set winner_tap [buffered_copy [pin_net $root_gate Y]]
+  if {$winner_tap eq [pin_net $root_gate Y]} {
+    utl::error FLW 1018 "the inverted winner [$winner_tap getName] has no buffered copy"
+  }
+  if {[llength $core_reset_nets] > 0} {
+    set merge_reset [core_reset_near $root_gate]
+  } else {
+    set merge_reset [spare_gate inv0 $root_gate A $merge_running]
+  }
+  set issue_next [pin_net $valid_flop D]
+  set held       [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
+  set held_n     [spare_gate inv0 $winner_flop A $held]
+  set next       [spare_gate aoi0 $winner_flop A1 $winner_tap A2 $held_n B1 $merge_reset B2 $merge_reset]
   attach $winner_flop D $next
 }
 
@@ -793,13 +835,19 @@ if {[lsearch $parts flags] >= 0} {
       utl::error FLW 1022 "$event_name has no driver in the base's synthesized netlist"
     }
     lassign [dict get $synthesis_drivers $event_name] event_cell event_master event_pins
-    if {![string match OR2* $event_master]} {
-      utl::error FLW 1024 "$event_name comes from $event_master $event_cell, an OR2 expected"
+
+    # The event is an OR of the ager's timeout terms, either polarity, which the spare gate below rebuilds
+    # inverted
+    switch -glob $event_master {
+      OR2*    -
+      NAND2*  { set term_pins {A B} }
+      AO21*   { set term_pins {A1 A2 B} }
+      default { utl::error FLW 1024 "$event_name comes from $event_master $event_cell, an OR2, NAND2 or AO21 expected" }
     }
 
-    # Each OR input back through the synthesis buffers, which the floorplan removed, to its logic cell
+    # Each input back through the synthesis buffers, which the floorplan removed, to its logic cell
     set event_inputs {}
-    foreach pin {A B} {
+    foreach pin $term_pins {
       set net  [dict get $event_pins $pin]
       set tree [list $net]
       while {[dict exists $synthesis_drivers $net]
@@ -869,8 +917,13 @@ if {[lsearch $parts flags] >= 0} {
         set flag_reset [spare_gate inv0 $flag_flop A [core_reset_near $flag_flop low]]
       }
     }
-    set event_n      [spare_gate nor0 $source A [buffered_copy [lindex $event_inputs 0]] \
-                                             B [buffered_copy [lindex $event_inputs 1]]]
+    set event_copies [lmap net $event_inputs {buffered_copy $net}]
+    lassign $event_copies first second third
+    switch -glob $event_master {
+      OR2*   { set event_n [spare_gate nor0 $source A $first B $second] }
+      NAND2* { set event_n [spare_gate mux0 $source A1 $first A2 $second] }
+      AO21*  { set event_n [spare_gate aoi0 $source A1 $first A2 $second B1 $third B2 $third] }
+    }
     set write_data   [spare_gate inv0 $data_flop A $write_data_n]
     set kept_n       [spare_gate mux0 $flag_flop A1 $flag_n A2 $flag_n B1 $status_far B2 $write_data]
     set next         [spare_gate aoi0 $flag_flop A1 $kept_n A2 $event_n B1 $flag_reset B2 $flag_reset]

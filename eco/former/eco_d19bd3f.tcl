@@ -1,0 +1,1009 @@
+# ============================================================================
+# eco.tcl    Spare-cell patch of the respin on the routed base
+# ============================================================================
+
+read_db $::env(ECO_BASE_ODB)
+
+set block [ord::get_db_block]
+
+# ECO_PARTS can name one part alone (merge, flags or hold) while a part is brought up on a new base
+set parts [expr {[info exists ::env(ECO_PARTS)] ? $::env(ECO_PARTS) : "merge flags hold"}]
+
+# ----------------------------------------------------------------------------
+# Netlist queries
+# ----------------------------------------------------------------------------
+
+# Names are matched as in the RTL, without the escapes that the database keeps before brackets
+proc plain_name {object} {
+  return [string map {\\ {}} [$object getName]]
+}
+
+proc find_inst {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 1001 "[llength $found] instances match $pattern, one expected"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 1002 "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  utl::error FLW 1003 "net [$net getName] has no driving cell"
+}
+
+proc cell_of {iterm} {
+  return [[[$iterm getInst] getMaster] getName]
+}
+
+# Timing repair can size an inverter up to a clock inverter (CKINVDC), which still counts as one
+proc is_inverter {iterm} {
+  return [regexp {^(INV|CKINV)} [cell_of $iterm]]
+}
+
+proc is_repeater {iterm} {
+  return [expr {[regexp {^(BUF|HB)} [cell_of $iterm]] || [is_inverter $iterm]}]
+}
+
+proc is_inverting {inst} {
+  return [regexp {^(INV|CKINV|NAND|NOR|AOI|OAI|XNOR)} [[$inst getMaster] getName]]
+}
+
+proc driver_of_gate {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+}
+
+proc inputs_of {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+# Back through buffers and inverters to the first logic gate, with the inversions on the way
+proc logic_root {net} {
+  set parity 0
+  set iterm [driver $net]
+  while {[is_repeater $iterm]} {
+    if {[is_inverter $iterm]} {
+      set parity [expr {1 - $parity}]
+    }
+    set net   [lindex [inputs_of [$iterm getInst]] 0]
+    set iterm [driver $net]
+  }
+  return [list $net $iterm $parity]
+}
+
+# The net with every buffer and inverter below it, each with its inversion
+proc repeater_tree {net} {
+  set tree [list [list $net 0]]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    lassign [lindex $tree $index] current parity
+    foreach iterm [$current getITerms] {
+      if {[$iterm isInputSignal] && [is_repeater $iterm]} {
+        set output [[$iterm getInst] findITerm Y]
+        set flip   [expr {[is_inverter $iterm] ? 1 - $parity : $parity}]
+        lappend tree [list [$output getNet] $flip]
+      }
+    }
+  }
+  return $tree
+}
+
+# The first buffered copy of a net, or the net itself where none exists. Loads that can wait a buffer
+# delay go there, so that a weak logic driver of a late net keeps its base load.
+proc buffered_copy {net} {
+  foreach entry [lrange [repeater_tree $net] 1 end] {
+    lassign $entry copy parity
+    if {$parity == 0 && [regexp {^BUF} [cell_of [driver $copy]]]} {
+      return $copy
+    }
+  }
+  return $net
+}
+
+proc same_signal {net other} {
+  lassign [logic_root $net] root parity
+  lassign [logic_root $other] other_root other_parity
+  return [expr {$root eq $other_root && $parity == $other_parity}]
+}
+
+# Register and clock-gate pins reached from a net through logic
+proc endpoints {net} {
+  set reached {}
+  set seen    [dict create]
+  set queue   [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|fake)} $master]} {
+        lappend reached [$inst getName]/[[$iterm getMTerm] getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set next [$output getNet]
+          if {![dict exists $seen [$next getName]]} {
+            dict set seen [$next getName] 1
+            lappend queue $next
+          }
+        }
+      }
+    }
+  }
+  return $reached
+}
+
+# Nets within a few cells before a net, buffers counted
+proc fanin {net depth} {
+  set nets [list $net]
+  set front [list $net]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach current $front {
+      set iterm [driver $current]
+      set inst  [$iterm getInst]
+      if {[regexp {^(SDF|DFF|TIE|fake)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach input [inputs_of $inst] {
+        if {[lsearch -exact $nets $input] < 0} {
+          lappend nets $input
+          lappend next $input
+        }
+      }
+    }
+    set front $next
+  }
+  return $nets
+}
+
+# The first clock gate above a register, through clock buffers
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq ""} {
+      return ""
+    }
+    if {[string match ICG* [cell_of $source]]} {
+      return [$source getInst]
+    }
+    if {![regexp {^(BUF|HB)} [cell_of $source]]} {
+      return ""
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {inst other} {
+  set box       [$inst getBBox]
+  set other_box [$other getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax] - [$other_box xMin] - [$other_box xMax]) / 2)
+              + abs(([$box yMin] + [$box yMax] - [$other_box yMin] - [$other_box yMax]) / 2)}]
+}
+
+# ----------------------------------------------------------------------------
+# Base synthesis netlist
+# ----------------------------------------------------------------------------
+
+# Cells of the base's synthesized netlist by output net, and the loads of every net, names without escapes
+proc read_synthesis {path} {
+  set drivers [dict create]
+  set loads   [dict create]
+  set channel [open $path]
+  set name    ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^  (\S+) (\S+)\s+\($} $line -> master instance]} {
+      set name [string map {\\ {}} $instance]
+      set pins [dict create]
+    } elseif {$name ne "" && [regexp {^    \.(\w+)\(([^{}]*)\),?$} $line -> pin net]} {
+      dict set pins $pin [string trim [string map {\\ {}} $net]]
+    } elseif {$name ne "" && $line eq "  );"} {
+      dict for {pin net} $pins {
+        if {$pin in {Y QN}} {
+          dict set drivers $net [list $name $master $pins]
+        } else {
+          dict lappend loads $net [list $name $pin]
+        }
+      }
+      set name ""
+    }
+  }
+  close $channel
+  return [list $drivers $loads]
+}
+
+# Database instance of a synthesized cell, whose brackets the database escapes
+proc synthesis_inst {name} {
+  set inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+  if {$inst eq "NULL"} {
+    set inst [[ord::get_db_block] findInst $name]
+  }
+  return $inst
+}
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# A spare gate is free while its output drives nothing, and a spare flop while its data input is tied
+proc spare_is_free {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return [string match spare_*_low [[pin_net $inst D] getName]]
+  }
+  set output [[$inst findITerm Y] getNet]
+  return [expr {$output eq "NULL" || [llength [$output getITerms]] == 1}]
+}
+
+# Spare flops of the respin run on the clock of the core reset synchroniser, which is never gated. The
+# tree step clones that clock's always-open cell and names each clone after it.
+proc free_clock_cell {inst} {
+  set gate [clock_gate_of $inst]
+  if {$gate eq ""} {
+    return ""
+  }
+  return [regsub {_clone_\d+$} [plain_name $gate] {}]
+}
+
+# The anchor is a cell or a point
+proc take_spare {role anchor} {
+  if {[llength $anchor] == 2} {
+    lassign $anchor x y
+  } else {
+    set box [$anchor getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set best   ""
+  set reach  0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp "^spare_\\d+_\\d+_${role}_\\d+\$" [$inst getName]]} {
+      continue
+    }
+    if {[dict exists $::taken [$inst getName]] || ![spare_is_free $inst]} {
+      continue
+    }
+    if {[string match flop* $role] && [free_clock_cell $inst] ne $::free_clock} {
+      continue
+    }
+    set spare_box [$inst getBBox]
+    set distance  [expr {abs([$spare_box xMin] - $x) + abs([$spare_box yMin] - $y)}]
+    if {$best eq "" || $distance < $reach} {
+      set best  $inst
+      set reach $distance
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1004 "no free spare $role is left"
+  }
+  dict set ::taken [$best getName] 1
+  $best setDoNotTouch 0
+  return $best
+}
+
+set taken     [dict create]
+set touched   [dict create]
+set new_loads {}
+set serial    0
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc attach {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set old   [$iterm getNet]
+  if {$old ne "NULL"} {
+    touch $old
+    set held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $held
+  }
+  $iterm connect $net
+  touch $net
+  if {[$iterm isInputSignal]} {
+    lappend ::new_loads $iterm
+  }
+}
+
+proc fresh_net {} {
+  incr ::serial
+  return [odb::dbNet_create [ord::get_db_block] eco_net_$::serial]
+}
+
+# A spare gate on its own output net, inputs given as pin net pairs. Inputs left out stay tied low.
+proc spare_gate {role anchor args} {
+  set inst [take_spare $role $anchor]
+  foreach {pin net} $args {
+    attach $inst $pin $net
+  }
+  set output [fresh_net]
+  attach $inst Y $output
+  return $output
+}
+
+# The driver of net moves to a new net, and net keeps every load
+proc split_driver {net} {
+  set iterm [driver $net]
+  set inst  [$iterm getInst]
+  set pin   [[$iterm getMTerm] getName]
+  set moved [fresh_net]
+  attach $inst $pin $moved
+  return $moved
+}
+
+# ----------------------------------------------------------------------------
+# Router set-up
+# ----------------------------------------------------------------------------
+
+# ECO_SKIP_ROUTE = 1 leaves the edits unrouted, to prove them without the router
+set skip_route [expr {[info exists ::env(ECO_SKIP_ROUTE)] && $::env(ECO_SKIP_ROUTE)}]
+
+# Same layers and margins as the base's global route
+if {!$skip_route} {
+  set_routing_layers -signal M2-M7 -clock M2-M7
+  source flow/global_route_pre.tcl
+  global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------------
+# Common nets
+# ----------------------------------------------------------------------------
+
+# Core reset tree behind the synchroniser's last stage, its nets split by polarity
+set stage2      [find_inst {u_core_reset.stage2*}]
+set reset_mux   ""
+foreach iterm [[pin_net $stage2 QN] getITerms] {
+  if {[$iterm isInputSignal] && ![is_repeater $iterm]} {
+    set reset_mux [$iterm getInst]
+  }
+}
+if {$reset_mux eq ""} {
+  utl::error FLW 1005 "the core reset multiplexer is not found behind u_core_reset.stage2"
+}
+set reset_parity [expr {[is_inverting $reset_mux] ? 0 : 1}]
+set core_reset_nets   {}
+set core_running_nets {}
+foreach entry [repeater_tree [pin_net $reset_mux Y]] {
+  lassign $entry net parity
+  if {[expr {($parity + $reset_parity) % 2}] == 0} {
+    lappend core_reset_nets $net
+  } else {
+    lappend core_running_nets $net
+  }
+}
+if {[llength $core_running_nets] == 0} {
+  utl::error FLW 1006 "no net of the core reset tree has the active-low polarity"
+}
+utl::info FLW 1010 "core reset behind [$reset_mux getName], [llength $core_reset_nets] nets active high and\
+  [llength $core_running_nets] active low"
+
+set free_clock [free_clock_cell [find_inst {u_core_reset.stage1*}]]
+if {$free_clock eq ""} {
+  utl::error FLW 1007 "u_core_reset.stage1 has no clock gate above it"
+}
+utl::info FLW 1008 "spare flops clocked below $free_clock or its clones"
+
+# The reset net with a pin nearest to a cell, so that a spare gate far from the register block adds no
+# long branch to the reset tree
+proc core_reset_near {anchor {polarity high}} {
+  set box   [$anchor getBBox]
+  set best  ""
+  set reach 0
+  foreach net [expr {$polarity eq "high" ? $::core_reset_nets : $::core_running_nets}] {
+    foreach iterm [$net getITerms] {
+      set pin_box  [[$iterm getInst] getBBox]
+      set distance [expr {abs([$pin_box xMin] - [$box xMin]) + abs([$pin_box yMin] - [$box yMin])}]
+      if {$best eq "" || $distance < $reach} {
+        set best  $net
+        set reach $distance
+      }
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Tie rule in the merge
+# ----------------------------------------------------------------------------
+
+# Input pins on a net and on the buffers below it, inverters counted as loads
+proc buffer_loads {net} {
+  set loads {}
+  set nets  [list $net]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [cell_of $iterm]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
+# Register and clock-gate pins reached from a load's cell, names as in the RTL
+proc reached_from {iterm} {
+  set inst [$iterm getInst]
+  if {[regexp {^(SDF|DFF|ICG|fake)} [cell_of $iterm]]} {
+    return [list [plain_name $inst]/[[$iterm getMTerm] getName]]
+  }
+  set output [driver_of_gate $inst]
+  if {$output eq "" || [$output getNet] eq "NULL"} {
+    return {}
+  }
+  return [lmap pin [endpoints [$output getNet]] {string map {\\ {}} $pin}]
+}
+
+proc all_match {names pattern} {
+  return [expr {[llength $names] > 0 && [llength [lsearch -all -inline -not -glob $names $pattern]] == 0}]
+}
+
+if {[lsearch $parts merge] >= 0} {
+  # The line bit of the merge register takes the winner from an AO21 through an inverter. Its AND pair
+  # holds line A's issuable and the inverted select, and its single input holds line B's inverted issuable.
+  # The inverted select is a NAND2 of the key mismatch and the turn term, an AND2 of the issue valid flop
+  # and the inverted line flop.
+  set line_flop  [find_inst {u_merge.issue\[4\]$*}]
+  set valid_flop [find_inst {u_merge.issue_valid$*}]
+  lassign [logic_root [pin_net $line_flop D]] winner root_iterm winner_parity
+  set root_gate [$root_iterm getInst]
+  if {![string match AO21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AO21 that drives the inverted winner"
+  }
+
+  set select_n ""
+  foreach pin {A1 A2} {
+    lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
+    set gate [$iterm getInst]
+    if {$parity != 0 || ![string match NAND2* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set turns  {}
+    set others {}
+    foreach input [inputs_of $gate] {
+      lassign [logic_root $input] root and_iterm and_parity
+      set valid 0
+      set line  0
+      if {$and_parity == 0 && [string match AND2* [cell_of $and_iterm]]} {
+        foreach and_input [inputs_of [$and_iterm getInst]] {
+          lassign [logic_root $and_input] source_root source_iterm source_parity
+          set source [$source_iterm getInst]
+          if {$source eq $valid_flop && $source_parity == 1} {
+            incr valid
+          } elseif {$source eq $line_flop && $source_parity == 0} {
+            incr line
+          }
+        }
+      }
+      if {$valid == 1 && $line == 1} {
+        lappend turns $input
+      } else {
+        lappend others $input
+      }
+    }
+    if {[llength $turns] == 1 && [llength $others] == 1} {
+      set select_n    $net
+      set select_gate $gate
+      set turn        [lindex $turns 0]
+      set key_differ  [lindex $others 0]
+      set select_pin  $pin
+    }
+  }
+  if {$select_n eq ""} {
+    utl::error FLW 1012 "the inverted select (key mismatch and issue valid with the inverted line) is not found"
+  }
+  set issuable_a   [pin_net $root_gate [expr {$select_pin eq "A1" ? "A2" : "A1"}]]
+  set issuable_b_n [pin_net $root_gate B]
+
+  # The key mismatch is an OR whose registers are the two line heads alone
+  lassign [logic_root $key_differ] key_root key_iterm key_parity
+  if {$key_parity != 0 || ![string match OR* [cell_of $key_iterm]]} {
+    utl::error FLW 1013 "[$key_differ getName], the key mismatch, does not come from an OR gate"
+  }
+  set heads [dict create]
+  foreach net [fanin $key_root 8] {
+    set iterm [driver $net]
+    if {![regexp {^(SDF|DFF)} [cell_of $iterm]]} {
+      continue
+    }
+    set name [plain_name [$iterm getInst]]
+    if {![regexp {^u_ingress_([ab])\.hdr\[} $name -> line]} {
+      utl::error FLW 1013 "the key mismatch [$key_root getName] reads $name, not only the line heads"
+    }
+    dict set heads $line 1
+  }
+  if {[dict size $heads] != 2} {
+    utl::error FLW 1013 "the key mismatch [$key_root getName] does not read both line heads"
+  }
+
+  # Loads of the inverted select reach the winner alone and take the new select
+  set winner_loads [buffer_loads [pin_net $select_gate Y]]
+  foreach iterm $winner_loads {
+    if {[llength [lsearch -all -glob [reached_from $iterm] {u_ingress_a.*}]] > 0} {
+      utl::error FLW 1015 "[[$iterm getInst] getName] reads the inverted select for line A's take"
+    }
+  }
+
+  # Loads of the key mismatch beside the select. A gate that also reads the turn term is line A's issue
+  # term, whose loads towards the take keep the base select, because line A takes its head on every tie,
+  # winning or losing. A copy with the new select serves its loads that reach the wait timer alone.
+  # Line B's tie term reaches its duplicate count and its drop alone. Line B's take reads the key
+  # mismatch without the turn term and stays as in the base, because line B also takes on every tie.
+  set tie_loss_b {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])}
+  set rule_state {^u_(ingress_a\.|merge\.(issue|wait_count|fragment_duplicate))}
+  set take_terms {}
+  set tie_terms  {}
+  foreach iterm [buffer_loads $key_root] {
+    set gate [$iterm getInst]
+    if {$gate eq $select_gate} {
+      continue
+    }
+    set key_pin  [[$iterm getMTerm] getName]
+    set turn_pin ""
+    foreach input [$gate getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL" && [same_signal [$input getNet] $turn]} {
+        set turn_pin [[$input getMTerm] getName]
+      }
+    }
+    set reached [reached_from $iterm]
+    if {$turn_pin ne ""} {
+      if {![string match AO32* [[$gate getMaster] getName]] || $key_pin ni {A1 A2 A3} || $turn_pin ni {A1 A2 A3}
+          || [llength [lsearch -all -glob $reached {u_ingress_a.*}]] == 0} {
+        utl::error FLW 1015 "[$gate getName] reads the select's inputs and is not line A's issue term, an AO32"
+      }
+      set timer_loads {}
+      foreach load [buffer_loads [pin_net $gate Y]] {
+        set load_reached [reached_from $load]
+        if {[all_match $load_reached {u_merge.wait_count*}]} {
+          lappend timer_loads $load
+        } elseif {[llength [lsearch -all -glob $load_reached {u_merge.wait_count*}]] > 0} {
+          utl::error FLW 1016 "[[$load getInst] getName] mixes the take of line A with the wait timer"
+        }
+      }
+      lappend take_terms [list $gate [list $key_pin $turn_pin] $timer_loads]
+    } elseif {[llength [lsearch -all -regexp $reached $tie_loss_b]] > 0} {
+      if {[llength [lsearch -all -not -regexp $reached $tie_loss_b]] > 0 || ![string match OR* [cell_of $iterm]]} {
+        utl::error FLW 1017 "[$gate getName] mixes line B's tie term with other state"
+      }
+      lappend tie_terms $iterm
+    } elseif {[llength [lsearch -all -regexp $reached $rule_state]] > 0} {
+      utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select, line B's tie and its take"
+    }
+  }
+  foreach iterm [buffer_loads [lindex [logic_root $turn] 0]] {
+    if {[$iterm getInst] ne $select_gate && [lsearch -index 0 $take_terms [$iterm getInst]] < 0} {
+      utl::error FLW 1015 "[[$iterm getInst] getName] reads the turn term outside the select and line A's issue"
+    }
+  }
+  if {[llength $take_terms] == 0 || [llength $tie_terms] == 0} {
+    utl::error FLW 1017 "line A's issue term and line B's tie term are not both found"
+  }
+
+  utl::info FLW 1014 "winner gate [$root_gate getName], inverted select [$select_n getName], key mismatch\
+    [$key_differ getName], turn [$turn getName], issuable A [$issuable_a getName], issuable B inverted\
+    [$issuable_b_n getName]"
+
+  # Last winner, a spare flop that keeps its scan connection
+  set winner_flop   [take_spare flop0 $root_gate]
+  set last_winner_n [pin_net $winner_flop QN]
+  set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
+
+  # A tie goes to B when B won the last issue, which joins the select
+  set key_last     [spare_gate nor0 $root_gate A $key_differ B $last_winner_n]
+  set select_new_n [spare_gate aoi0 $root_gate A1 $key_differ A2 $turn B1 $key_last B2 $key_last]
+  foreach iterm $winner_loads {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $select_new_n
+  }
+
+  # The copy of line A's issue term holds line B's issuable and the new select in place of the select's
+  # inputs, and the term's own inverted issuable of line A
+  foreach entry $take_terms {
+    lassign $entry gate select_pins timer_loads
+    if {[llength $timer_loads] == 0} {
+      continue
+    }
+    foreach pin {A1 A2 A3} {
+      if {$pin ni $select_pins} {
+        set issuable_b [pin_net $gate $pin]
+      }
+    }
+    set select_new [spare_gate mux0 $gate A1 $key_differ A2 $turn B1 $key_last B2 $key_last]
+    set copy [spare_gate mux0 $gate A1 $issuable_b A2 $select_new B1 [pin_net $gate B1] B2 [pin_net $gate B2]]
+    foreach load $timer_loads {
+      attach [$load getInst] [[$load getMTerm] getName] $copy
+      utl::info FLW 1040 "[[$load getInst] getName]/[[$load getMTerm] getName] takes a copy of [$gate getName]\
+        with the new select for the wait timer"
+    }
+  }
+
+  # Line B loses a tie only when A won last, so its tie term sees a mismatch when B won last
+  foreach iterm $tie_terms {
+    set gate     [$iterm getInst]
+    set key_lost [spare_gate mux0 $gate A1 [$iterm getNet] A2 [$iterm getNet] B1 $last_winner B2 $last_winner]
+    attach $gate [[$iterm getMTerm] getName] $key_lost
+    utl::info FLW 1019 "tie term [$gate getName]/[[$iterm getMTerm] getName] of line B's duplicate and drop"
+  }
+
+  # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset
+  set merge_running [core_reset_near $root_gate low]
+  set tie_key_n [spare_gate nand0 $root_gate A [buffered_copy $issuable_a] B $key_last]
+  set tie_a     [spare_gate nor0 $root_gate A $tie_key_n B [buffered_copy $issuable_b_n]]
+  foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
+    set flop [find_inst $pattern]
+    set data [pin_net $flop D]
+    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $tie_a B2 $merge_running]
+  }
+
+  # Last winner follows the winner of every issue and holds otherwise, outside reset. The winner is low
+  # without an issue, and the issue valid flop's next state is the issue outside reset. The winner comes
+  # from the line flop's own copy, whose loads have time to spare.
+  set winner_copy [pin_net $line_flop D]
+  set issue_next  [pin_net $valid_flop D]
+  set held        [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
+  set next        [spare_gate mux0 $winner_flop A1 $winner_copy A2 $merge_running B1 $held B2 $merge_running]
+  attach $winner_flop D $next
+}
+
+# ----------------------------------------------------------------------------
+# Timeout flags in the register block
+# ----------------------------------------------------------------------------
+
+if {[lsearch $parts flags] >= 0} {
+  # Status write strobe, the latest net that the next states of all twelve status bits share. Repair can
+  # put buffers between the strobe and some of the bits, so the cones reach five nets back and are
+  # compared through repeaters.
+  set reset_root [pin_net $reset_mux Y]
+  set shared {}
+  foreach net [fanin [pin_net [find_inst {u_regs.status\[0\]$*}] D] 5] {
+    lassign [logic_root $net] root root_iterm
+    if {[regexp {^(SDF|DFF|TIE|fake)} [cell_of $root_iterm]] || $root eq $reset_root
+        || [lsearch -exact $shared $root] >= 0} {
+      continue
+    }
+    lappend shared $root
+  }
+  for {set flop_index 1} {$flop_index < 12} {incr flop_index} {
+    set cone [fanin [pin_net [find_inst "u_regs.status\\\[$flop_index\\\]\$*"] D] 5]
+    set kept {}
+    foreach net $shared {
+      foreach other $cone {
+        if {[same_signal $net $other]} {
+          lappend kept $net
+          break
+        }
+      }
+    }
+    set shared $kept
+  }
+  set strobes {}
+  foreach net $shared {
+    set later 0
+    foreach other $shared {
+      if {$other ne $net && [lsearch -exact [lmap input [fanin $other 4] {lindex [logic_root $input] 0}] $net] >= 0} {
+        set later 1
+      }
+    }
+    if {!$later} {
+      lappend strobes $net
+    }
+  }
+  if {[llength $strobes] != 1} {
+    utl::error FLW 1020 "[llength $strobes] nets found for the status write strobe, one expected"
+  }
+  set status_write [lindex $strobes 0]
+  set from_write 0
+  foreach net [fanin $status_write 3] {
+    if {[string match {u_ring_node.req_write$*} [plain_name [[driver $net] getInst]]]} {
+      set from_write 1
+    }
+  }
+  if {!$from_write} {
+    utl::error FLW 1020 "[$status_write getName], the status write strobe, does not come from u_ring_node.req_write"
+  }
+  utl::info FLW 1021 "status write [$status_write getName]"
+
+  # The strobe reaches the far flags through a spare buffer, so that its own loads keep their timing
+  set status_far [spare_gate buf0 [[driver $status_write] getInst] A $status_write]
+
+  # Read multiplexer inputs of the reserved bits 15:12, each fed by a tie cell of its own since tie repair
+  foreach inst [$block getInsts] {
+    if {![string match TIELO* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    set tie_net [[$inst findITerm L] getNet]
+    if {$tie_net eq "NULL"} {
+      continue
+    }
+    set reached [endpoints $tie_net]
+    if {[llength $reached] != 1
+        || ![regexp {^u_regs\.ack_rdata\[(1[2-5])\]\$.*/D$} [string map {\\ {}} [lindex $reached 0]] -> bit]} {
+      continue
+    }
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend tie_loads($bit) $iterm
+      }
+    }
+  }
+
+  # The kept event nets lost their OR gates to dead-logic removal, so the gates are rebuilt from the
+  # OR inputs that the base's synthesized netlist names
+  lassign [read_synthesis $::env(ECO_BASE_SYNTH)] synthesis_drivers synthesis_loads
+
+  for {set channel 0} {$channel < 4} {incr channel} {
+    set bit [expr {12 + $channel}]
+
+    set tie_count [expr {[info exists tie_loads($bit)] ? [llength $tie_loads($bit)] : 0}]
+    if {$tie_count != 1} {
+      utl::error FLW 1023 "$tie_count tie-cell inputs found at the read multiplexer of STATUS\[$bit\], one expected"
+    }
+    set tie_load [lindex $tie_loads($bit) 0]
+
+    set event_name "u_regs.timeout_event\[$channel\]"
+    if {![dict exists $synthesis_drivers $event_name]} {
+      utl::error FLW 1022 "$event_name has no driver in the base's synthesized netlist"
+    }
+    lassign [dict get $synthesis_drivers $event_name] event_cell event_master event_pins
+    if {![string match OR2* $event_master]} {
+      utl::error FLW 1024 "$event_name comes from $event_master $event_cell, an OR2 expected"
+    }
+
+    # Each OR input back through the synthesis buffers, which the floorplan removed, to its logic cell
+    set event_inputs {}
+    foreach pin {A B} {
+      set net  [dict get $event_pins $pin]
+      set tree [list $net]
+      while {[dict exists $synthesis_drivers $net]
+             && [string match BUF* [lindex [dict get $synthesis_drivers $net] 1]]} {
+        set net [dict get [lindex [dict get $synthesis_drivers $net] 2] A]
+        lappend tree $net
+      }
+      if {![dict exists $synthesis_drivers $net]} {
+        utl::error FLW 1025 "$event_name input $pin has no logic cell behind $net"
+      }
+      lassign [dict get $synthesis_drivers $net] source_name source_master source_pins
+      set source [synthesis_inst $source_name]
+      if {$source eq "NULL"} {
+        utl::error FLW 1025 "$source_name, the source of $event_name input $pin, is not in the base layout"
+      }
+      set output_pin [expr {[dict exists $source_pins Y] ? "Y" : "QN"}]
+      set input_net  [pin_net $source $output_pin]
+
+      # The other synthesis loads of the same signal must see it in the layout, so that a rename is caught.
+      # Any input of a load counts, because timing repair can swap commutative pins.
+      set confirmed 0
+      foreach tree_net $tree {
+        if {![dict exists $synthesis_loads $tree_net]} {
+          continue
+        }
+        foreach load [dict get $synthesis_loads $tree_net] {
+          lassign $load load_name load_pin
+          set load_inst [synthesis_inst $load_name]
+          if {$load_name eq $event_cell || $load_inst eq "NULL"
+              || [string match BUF* [[$load_inst getMaster] getName]]} {
+            continue
+          }
+          set found 0
+          foreach load_net [inputs_of $load_inst] {
+            if {[same_signal $load_net $input_net]} {
+              set found 1
+            }
+          }
+          if {!$found} {
+            utl::error FLW 1026 "$load_name does not read [$input_net getName] as the synthesis has it"
+          }
+          incr confirmed
+        }
+      }
+      if {$confirmed == 0} {
+        utl::error FLW 1026 "no other load confirms [$input_net getName] as $event_name input $pin"
+      }
+      utl::info FLW 1027 "$event_name input $pin is [$input_net getName] from $source_name, $confirmed loads agree"
+      lappend event_inputs $input_net
+    }
+
+    # Flag set by the event, cleared by a one written to its bit and by the reset, read in place of the tie.
+    # The event is late and also enables the context state gates, so the flag sits beside the event's
+    # source and its gate reads the buffered copies of the event inputs. Only the clear and read wires,
+    # which have time to spare, cross the 190 um to the register block.
+    set source       [[driver [lindex $event_inputs 0]] getInst]
+    set data_flop    [find_inst "u_ring_node.req_wdata\\\[$bit\\\]\$*"]
+    set write_data_n [pin_net $data_flop QN]
+    set flag_flop    [take_spare flop0 $source]
+    set flag_n       [pin_net $flag_flop QN]
+    if {$channel == 0} {
+      # The four flags share one spare buffer of the reset, so that the reset net keeps its slew. A netlist
+      # whose reset tree has no active-high net gets a spare inverter of the other polarity instead.
+      if {[llength $core_reset_nets] > 0} {
+        set flag_reset [spare_gate buf0 $flag_flop A [core_reset_near $flag_flop]]
+      } else {
+        set flag_reset [spare_gate inv0 $flag_flop A [core_reset_near $flag_flop low]]
+      }
+    }
+    set event_n      [spare_gate nor0 $source A [buffered_copy [lindex $event_inputs 0]] \
+                                             B [buffered_copy [lindex $event_inputs 1]]]
+    set write_data   [spare_gate inv0 $data_flop A $write_data_n]
+    set kept_n       [spare_gate mux0 $flag_flop A1 $flag_n A2 $flag_n B1 $status_far B2 $write_data]
+    set next         [spare_gate aoi0 $flag_flop A1 $kept_n A2 $event_n B1 $flag_reset B2 $flag_reset]
+    attach $flag_flop D $next
+    set flag [spare_gate inv0 $flag_flop A $flag_n]
+    attach [$tie_load getInst] [[$tie_load getMTerm] getName] $flag
+    utl::info FLW 1028 [format "timeout flag %d in %s, %.0f um from the read multiplexer" $channel [$flag_flop getName] \
+      [expr {[distance $flag_flop [$tie_load getInst]] / double([$block getDbUnitsPerMicron])}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold of the core reset pin in the test modes
+# ----------------------------------------------------------------------------
+
+if {[lsearch $parts hold] >= 0} {
+  # In shift and capture the pin reaches the first synchroniser stage 26 ps inside its hold window at SS
+  # (run 07), because that flop sits late on its leaf. Two spare buffers in front of its data pin add the
+  # delay and leave the pin's other loads as they are.
+  set stage1 [find_inst {u_core_reset.stage1*}]
+  set data   [pin_net $stage1 D]
+  if {[llength [$data getITerms]] != 2} {
+    utl::error FLW 1050 "[$data getName] drives more than u_core_reset.stage1"
+  }
+  set moved  [split_driver $data]
+  set first  [spare_gate buf0 $stage1 A $moved]
+  set second [take_spare buf0 $stage1]
+  attach $second A $first
+  attach $second Y $data
+  utl::info FLW 1051 "reset pin's first stage behind [[[driver $first] getInst] getName] and [$second getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Repeaters on long new wires
+# ----------------------------------------------------------------------------
+
+# A new load over 100 um from its driver is moved behind spare buffers: one beside a base driver, so that
+# its own loads keep their timing, and then one about every 90 um on the way, so that no segment of the
+# new wire is much over 100 um and its slew stays within the library's limit.
+set dbu          [$block getDbUnitsPerMicron]
+set repeat_reach [expr {100 * $dbu}]
+set repeat_step  [expr {90 * $dbu}]
+set far_loads    [dict create]
+set seen_loads   [dict create]
+foreach iterm $new_loads {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [dict exists $seen_loads $iterm]} {
+    continue
+  }
+  dict set seen_loads $iterm 1
+  if {[distance [[driver $net] getInst] [$iterm getInst]] > $repeat_reach} {
+    dict lappend far_loads [$net getName] $iterm
+  }
+}
+
+dict for {name iterms} $far_loads {
+  set net    [$block findNet $name]
+  set source [[driver $net] getInst]
+  set target [[lindex $iterms 0] getInst]
+  set chain  {}
+  if {![string match spare_* [$source getName]]} {
+    set net [spare_gate buf0 $source A $net]
+    lappend chain [[driver $net] getInst]
+  }
+  while {[distance [[driver $net] getInst] $target] > $repeat_reach} {
+    set left [distance [[driver $net] getInst] $target]
+    lassign [centre [[driver $net] getInst]] from_x from_y
+    lassign [centre $target] to_x to_y
+    set share [expr {double($repeat_step) / $left}]
+    set net   [spare_gate buf0 [list [expr {int($from_x + $share * ($to_x - $from_x))}] \
+                                     [expr {int($from_y + $share * ($to_y - $from_y))}]] A $net]
+    lappend chain [[driver $net] getInst]
+    if {[distance [lindex $chain end] $target] >= $left} {
+      utl::error FLW 1035 "no spare buffer brings $name nearer to [$target getName]"
+    }
+  }
+  foreach iterm $iterms {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $net
+  }
+  utl::info FLW 1034 "$name reaches [llength $iterms] far load pins through [join [lmap inst $chain {$inst getName}] {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Spare map
+# ----------------------------------------------------------------------------
+
+foreach name [lsort [dict keys $taken]] {
+  set inst [$block findInst $name]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+      lappend pins [[$iterm getMTerm] getName]=[expr {$net eq "NULL" ? "-" : [$net getName]}]
+    }
+  }
+  utl::info FLW 1030 "$name $pins"
+}
+utl::info FLW 1031 "[dict size $taken] spare cells used, [dict size $touched] nets touched"
+
+# ----------------------------------------------------------------------------
+# Incremental routing
+# ----------------------------------------------------------------------------
+
+if {$skip_route} {
+  utl::warn FLW 1032 "routing skipped, the database is not routed"
+  write_db $::env(ECO_OUTPUT_ODB)
+  exit
+}
+
+global_route -end_incremental -congestion_report_file [file rootname $::env(ECO_OUTPUT_ODB)]_congestion.rpt
+
+# Every net loses its wires, and the router takes every net again from global routing, as the base's route
+# stage does, before the fill cells go in. With the base's wires in place the router found no access point
+# on a register pin that the base had routed, and stopped (run 21, DRT-1231).
+set rerouted 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+utl::info FLW 1037 "$rerouted nets lose their wires"
+
+# The router runs to completion. Run 05's respin stopped after three rounds with 39 violations left.
+detailed_route -verbose 1 -droute_end_iter 64 \
+               -output_drc [file rootname $::env(ECO_OUTPUT_ODB)]_drc.rpt
+
+# Fill cells as the base's fill step places them
+if {[llength $::env(ECO_FILL_CELLS)] == 0} {
+  utl::error FLW 1036 "no fill cells are given"
+}
+filler_placement $::env(ECO_FILL_CELLS)
+check_placement
+
+write_db $::env(ECO_OUTPUT_ODB)
