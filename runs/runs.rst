@@ -26,7 +26,12 @@ from synthesis and is the base that ``signoff`` judged
 synthesis with the repair on the routed database, and its DRC figure counts
 the markers that the repair step's extraction caused
 (``runs/22-main-base.rst``). Run 23 is the respin on run 22
-(``runs/23-main-respin.rst``).
+(``runs/23-main-respin.rst``). Run 24 lays out the RTL of ``7472208`` and
+stopped in the routed repair when its machine was replaced, so its figures
+are the repair's own (``runs/24-main-base.rst``). Run 25 lays out a draft of
+``a3a1ce5``'s merge and stopped at global route (``runs/25-main-base.rst``).
+Run 26 lays out the RTL of ``a3a1ce5`` with the flow of ``f82a091``
+(``runs/26-main-base.rst``).
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -54,4 +59,7 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 21    f31d7f4     respin GDS, sign-off       -17.4      -0.13       -11.4     0          0          34,939
 22    50128c7     GDS, whole sign-off        -0.007     -0.00       +7.3      0          30,667     35,706
 23    d19bd3f     respin GDS, sign-off       -11.8      -0.02       +12.1     0          0          35,706
+24    7472208     routed repair, stopped     +8.1       0           +15.0     0          n/a        n/a
+25    n/a         global route, stopped      n/a        n/a         n/a       5          n/a        n/a
+26    f82a091     route repair, stopped      -79.7      -46.2       n/a       0          n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
