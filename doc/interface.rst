@@ -714,7 +714,7 @@ of the specification exclude the case, and an assertion in the RTL checks it.
        always issued. On the first header's line it waits if the other line
        is issued, and is then dropped as late in the next cycle. A lower
        number that comes in a later cycle, or lies further below, is dropped
-       as late.
+       as late, and so is a header below the lower header.
    * - Merge
      - Ahead headers of one channel with an empty window on both lines
      - The header with the smaller sequence number resynchronises the

@@ -164,6 +164,8 @@ loses the first message of a session, the other line's copy of it is
 therefore used if it reaches the merge up to three cycles after the leading
 line's next message of the channel, unless another header of the channel is
 issued in between. A lower number that comes later, or lies further below, is late.
+A lower header is not a first header, so no header below it is a lower header,
+and at most one lower header is issued after a first header.
 
 A lower header three cycles after the synchronisation moves ``next_seq`` back
 after the context of the synchronising header has opened. That context can be

@@ -18,7 +18,7 @@
    input  logic                                reset,
    input  logic                                scan_en,
  
-@@ -435,14 +436,14 @@
+@@ -439,14 +440,14 @@
  
    logic                            last_winner;
  

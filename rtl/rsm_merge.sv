@@ -276,6 +276,7 @@ module rsm_merge
   logic [LINES-1:0]                lower_third;
   logic [LINES-1:0]                lower_sync;
   logic [LINES-1:0]                resync_wanted;
+  logic                            issue_first;
   logic                            settling_first;
   logic                            verdict_first;
   logic                            sync_floor;
@@ -297,14 +298,15 @@ module rsm_merge
       active[line]         = hdr_valid[line] && enabled[line];
       drop_disabled[line]  = hdr_valid[line] && !enabled[line];
 
-      // A header 1 to 15 below a first sync syncs the channel again, so that
-      // the other line's copy of a session's lost first message is not made
-      // late. It may come in the cycle after the sync, or two or three cycles
-      // after it on the other line when the merge register took no header of
-      // the channel in between. The sync header then lies in the new window,
-      // and nothing else of the channel has been issued.
+      // A header 1 to 15 below a first sync, never below a lower sync, syncs
+      // the channel again, so that the other line's copy of a session's lost
+      // first message is not made late. It may come in the cycle after the
+      // sync, or two or three cycles after it on the other line when the
+      // merge register took no header of the channel in between. The sync
+      // header then lies in the new window, and nothing else of the channel
+      // has been issued.
       lower_next[line]     = active[line] && sync_recent[hdr[line].channel] && !sync_settling[hdr[line].channel]
-                          && issue_sync && !issue_sync_gap && below_sync[line];
+                          && issue_first && below_sync[line];
       lower_second[line]   = active[line] && settling_first && sync_settling[hdr[line].channel]
                           && c1_issue.line != 1'(line)
                           && !(issue_valid && issue.header.channel == hdr[line].channel)
@@ -411,6 +413,7 @@ module rsm_merge
 
   always_ff @(posedge own_clk) begin
     if (reset) begin
+      issue_first         <= 1'b0;
       settling_first      <= 1'b0;
       verdict_first       <= 1'b0;
       sync_floor          <= 1'b0;
@@ -419,7 +422,8 @@ module rsm_merge
       verdict_floor_near  <= 1'b0;
       verdict_floor_depth <= '0;
     end else begin
-      settling_first      <= issue_sync && !issue_sync_gap;
+      issue_first         <= any_issue && first_sync[winner];
+      settling_first      <= issue_first;
       verdict_first       <= settling_first;
       sync_floor          <= floor_valid[issue.header.channel];
       sync_floor_near     <= floor_near;
@@ -535,7 +539,7 @@ module rsm_merge
 
   assign unit_demand = any_issue || |hdr_take || |waiting || |next_valid || |hdr_valid
                     || issue_sync || |sync_recent || |sync_settling || |wait_count || |wait_expired
-                    || settling_first || verdict_first;
+                    || issue_first || settling_first || verdict_first;
 
   assert property (@(posedge clk) disable iff (reset) !unit_demand || unit_enable);
 

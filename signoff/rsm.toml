@@ -59,7 +59,7 @@ files    = ["tests/rsm_envelope_tb.sv"]
 plusargs = ["+test=single_loss", "+test=extra_copies", "+test=both_burst", "+test=lossy_feed", "+test=five_burst",
             "+test=session_burst", "+test=session_skip", "+test=reset_sessions", "+test=restart_sessions",
             "+test=lower_sync", "+test=first_behind", "+test=resync_burst",
-            "+test=lower_floor", "+test=lower_between"]
+            "+test=lower_floor", "+test=lower_between", "+test=lower_below_lower"]
 
 # ----------------------------------------------------------------------------
 # Ring framing, channel enable and retiring head

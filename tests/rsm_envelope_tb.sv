@@ -56,6 +56,7 @@ module rsm_envelope_tb;
   localparam logic [1:0] ST_OK       = 2'd1;
   localparam logic [1:0] ST_BUSY     = 2'd2;
   localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_TIMEOUT = 8'h01;
   localparam logic [7:0] REG_LATE    = 8'h12;
 
   typedef logic [127:0] beat_t;
@@ -1649,6 +1650,115 @@ module rsm_envelope_tb;
       fail("no disable of the sweep fell in the cycle after the synchronisation");
   endtask
 
+  // A new session of the channel after a core reset. Line 'leader' offers N
+  // in cycle t, and the other line offers L, lower_depth below N, in cycle
+  // t+lower_at. M, under_depth below N and 1 to 15 below L, follows on line
+  // 'under_line' under_at cycles after L. L is a lower header and syncs the
+  // channel again, but it is no first sync, so M is late and is never taken
+  // as a lower header of L. The other line sends L+1 to N-1 from t+6.
+  localparam int UNDER_FEED    = 6;
+  localparam int UNDER_TIMEOUT = 2;
+
+  task automatic below_lower(input int channel, input int leader, input int lower_at, input int under_line,
+                             input int under_at, input int lower_depth, input int under_depth, output bit failed);
+    message      all[$];
+    logic [15:0] late_before [LINES];
+    int          late_due [LINES];
+    int          lower;
+    int          other;
+    int          errors_before;
+    longint      t;
+    string       label;
+    errors_before = errors;
+
+    // A timeout of 2 ticks, 257 to 512 cycles, drains a session that a
+    // fault starts at M long before the watchdog, and still lies far above
+    // the skew of these offers.
+    bring_up();
+    reg_write(REG_TIMEOUT, 16'(UNDER_TIMEOUT));
+    read_late(late_before);
+
+    // M to N, of which M and L to N are offered
+    for (int i = 0; i <= under_depth; i++)
+      all.push_back(one_beat(channel));
+    lower = under_depth - lower_depth;
+    for (int i = 0; i < lower; i++)
+      expect_lost(all[i]);
+
+    // offers
+    begin_event();
+    other = 1 - leader;
+    t     = cycle + 10;
+    schedule(leader, all[under_depth], t);
+    schedule(other, all[lower], t + lower_at);
+    schedule(under_line, all[0], t + lower_at + under_at);
+    for (int i = lower + 1; i < under_depth; i++)
+      schedule(other, all[i], t + UNDER_FEED + i - lower - 1);
+
+    label = $sformatf("ch %0d, N = %0d on line %s at t, L = N-%0d on %s at t+%0d, M = N-%0d on %s at t+%0d, t = %0d",
+                      channel, all[under_depth].seq, line_name(leader), lower_depth, line_name(other), lower_at,
+                      under_depth, line_name(under_line), lower_at + under_at, t);
+    void'(event_excess(label, 1));
+    finish_event(label, t, JUDGE_ANY_DROP);
+    late_due             = '{0, 0};
+    late_due[under_line] = 1;
+    check_late(label, late_before, late_due);
+    failed = errors > errors_before;
+    if (failed)
+      $display("  %s fails", label);
+  endtask
+
+  task automatic run_lower_below_lower();
+    int cases;
+    int failures;
+    int number;
+    bit failed;
+    foreach (feed[ch])
+      feed[ch] = 32'd700 + 32'd5000 * ch;
+    $display("case lower_below_lower, a late header 1 to 15 below a lower header");
+    cases    = 0;
+    failures = 0;
+
+    // M on the leading line a cycle after L, which comes two cycles after N
+    for (int leader = 0; leader < LINES; leader++) begin
+      below_lower(1, leader, 2, leader, 1, 9, 21, failed);
+      cases++;
+      failures += failed;
+    end
+
+    // 792 first, 780 a cycle later on the other line, and 772 on the
+    // leading line two cycles after 780
+    for (int leader = LINES - 1; leader >= 0; leader--) begin
+      feed[2] = 32'd772;
+      below_lower(2, leader, 1, leader, 2, 12, 20, failed);
+      cases++;
+      failures += failed;
+    end
+
+    // Every form, with M from N-16 to N-30 and L spread over the depths
+    // that keep M within 15 below it. M comes 1 to 3 cycles after L on the
+    // leading line, or a cycle after L on L's line.
+    $display("case lower_below_lower, every form");
+    number = 0;
+    for (int leader = 0; leader < LINES; leader++)
+      for (int lower_at = 1; lower_at <= 2; lower_at++)
+        for (int form = 0; form < 4; form++) begin
+          int under_line;
+          int under_at;
+          int under_depth;
+          int lower_depth;
+          under_line  = form < 3 ? leader : 1 - leader;
+          under_at    = form < 3 ? form + 1 : 1;
+          under_depth = 16 + number % 15;
+          lower_depth = under_depth - 15 + (number * 7) % (31 - under_depth);
+          below_lower(number % CHANNELS, leader, lower_at, under_line, under_at, lower_depth, under_depth, failed);
+          number++;
+          cases++;
+          failures += failed;
+        end
+    $display("  %0d of %0d cases fail", failures, cases);
+  endtask
+
   // Estimated cycle by which each message has left egress. A message lands
   // 6 cycles after the last beat of its first copy, and not before the older
   // messages of its channel, and egress sends one beat per cycle in landing
@@ -1836,21 +1946,22 @@ module rsm_envelope_tb;
     $display("run %s, clk_core %0.3f ns, clk_ring %0.3f ns", test_name, period_ns, RING_PERIOD_NS);
 
     case (test_name)
-      "single_loss":      run_single_loss();
-      "extra_copies":     run_extra_copies();
-      "both_burst":       run_both_burst();
-      "lossy_feed":       run_lossy_feed();
-      "five_burst":       run_five_burst();
-      "session_burst":    run_session_burst();
-      "session_skip":     run_session_skip();
-      "reset_sessions":   run_reset_sessions();
-      "restart_sessions": run_restart_sessions();
-      "lower_sync":       run_lower_sync();
-      "first_behind":     run_first_behind();
-      "resync_burst":     run_resync_burst();
-      "lower_floor":      run_lower_floor();
-      "lower_between":    run_lower_between();
-      default:            fail($sformatf("unknown test %s", test_name));
+      "single_loss":       run_single_loss();
+      "extra_copies":      run_extra_copies();
+      "both_burst":        run_both_burst();
+      "lossy_feed":        run_lossy_feed();
+      "five_burst":        run_five_burst();
+      "session_burst":     run_session_burst();
+      "session_skip":      run_session_skip();
+      "reset_sessions":    run_reset_sessions();
+      "restart_sessions":  run_restart_sessions();
+      "lower_sync":        run_lower_sync();
+      "first_behind":      run_first_behind();
+      "resync_burst":      run_resync_burst();
+      "lower_floor":       run_lower_floor();
+      "lower_between":     run_lower_between();
+      "lower_below_lower": run_lower_below_lower();
+      default:             fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_drained();
