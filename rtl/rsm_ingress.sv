@@ -461,7 +461,6 @@ module rsm_ingress
 
   logic                         offer_free;
   logic                         offer_from_queue;
-  logic                         offer_load;
   logic                         offer_clk;
   logic                         queue_push;
   logic                         queue_pop;
@@ -470,7 +469,6 @@ module rsm_ingress
 
   assign offer_free       = !hdr_valid || hdr_take;
   assign offer_from_queue = queue_valid[queue_read];
-  assign offer_load       = offer_free && (offer_from_queue || allocate);
   assign queue_push       = allocate && !(offer_free && !offer_from_queue);
   assign queue_pop        = offer_free && offer_from_queue;
 
@@ -481,17 +479,23 @@ module rsm_ingress
   assign next_valid = offer_from_queue || allocate;
   assign next_hdr   = offer_header;
 
+  // The gate opens on a header to offer, and offer_free selects at the
+  // register inputs. offer_free waits for the merge's hdr_take, which would
+  // otherwise have to reach the gate's enable a gate delay before the
+  // registers' clock.
   rsm_clock_gate u_offer_gate (
     .clk       (unit_clk),
     .reset     (reset),
-    .enable    (offer_load),
+    .enable    (next_valid),
     .scan_en   (scan_en),
     .gated_clk (offer_clk)
   );
 
   always_ff @(posedge offer_clk) begin
-    hdr     <= offer_header;
-    hdr_tag <= offer_tag;
+    if (offer_free) begin
+      hdr     <= offer_header;
+      hdr_tag <= offer_tag;
+    end
   end
 
   always_ff @(posedge own_clk) begin
@@ -981,7 +985,7 @@ module rsm_ingress
 
   // Unit gate open for every gate below it
   assert property (@(posedge clk) disable iff (reset)
-                   !(own_enable || s_accept || offer_load || allocate || store || (|slot_demand))
+                   !(own_enable || s_accept || next_valid || allocate || store || (|slot_demand))
                    || unit_enable);
 
   assert property (@(posedge clk) disable iff (reset) !(store && !buffer_room));
