@@ -1265,15 +1265,14 @@ added, removed, resized or moved. The respin is proved equivalent to the
 synthesised patched RTL and is signed off to the same limits as the base.
 
 The script finds the tie rule's gates in the base's netlist by their
-structure, from the key mismatch of the two line heads and the turn term of
-the alternation, and classifies every load of those two nets by the
-registers that it reaches. The winner's select takes the new rule, in which
-a tie that B won last selects B. Line A's take keeps the base's term, since
-a line takes its head on every tie whether it wins or loses, and the wait
-timer loads of that term read a spare copy with the new select. Line B's tie
-term, which serves both its duplicate count and its drop, reads the key
-mismatch or B's last win from one spare gate, while its take keeps the
-base's term. The tie gates read the buffered copies of issuable A and B, so
-that the weak gates driving those nets carry no long new wire. Two spare buffers in
+structure, from the winner's gate and the key equality of the two line heads,
+and classifies every load below the winner by the registers that it reaches.
+The merge register and the synchronisation state take a new winner from a
+spare AOI22 and inverter, in which a tie that B won last selects B. Both
+lines' takes keep the base's winner, since a line takes its head on every tie
+whether it wins or loses. Line B's tie term, which serves its duplicate count
+and its drop, comes from one spare AO22 of the base's term, the tie and A's
+last win, while its wait timer keeps the base's term. Line A's duplicate
+count and drop add the tie when B won last. Two spare buffers in
 front of the first stage of the core reset synchroniser repair the base's hold
 miss on ``rst_core_n`` in shift and capture (26 ps at SS in run 07).

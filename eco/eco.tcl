@@ -514,7 +514,7 @@ proc registers_before {net depth} {
   return [lsort -unique $found]
 }
 
-# A key mismatch reads the heads of both lines and no other register
+# A key comparison reads the heads of both lines and no other register
 proc reads_heads_alone {net} {
   set lines [dict create]
   foreach name [registers_before $net 8] {
@@ -526,203 +526,205 @@ proc reads_heads_alone {net} {
   return [expr {[dict size $lines] == 2}]
 }
 
+# An issue term is an input of the OR that makes the issue valid flop's next state
+proc is_issue_term {net} {
+  foreach term $::issue_terms {
+    if {[same_signal $net $term]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the inverted winner from an AO21 through an inverter and
-  # buffers. Its AND pair holds line A's issue term and the select, a NAND2 of the turn terms and the key
-  # mismatch of the two heads. Its single input is line B's issue term, inverted.
+  # The line bit of the merge register takes the winner from an OA22 through buffers. One OR pair is line
+  # B's issue term. The other holds B's select, an AOI21 whose single input is the key equality of the two
+  # heads, so that B never wins a tie.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
-  lassign [logic_root [pin_net $line_flop D]] winner_n root_iterm winner_parity
+  lassign [logic_root [pin_net $line_flop D]] winner_net root_iterm winner_parity
   set root_gate [$root_iterm getInst]
-  if {![string match AO21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an AO21 that drives the inverted winner"
+  if {![string match OA22* [[$root_gate getMaster] getName]] || $winner_parity != 0} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OA22 that drives the winner"
   }
 
   set select_gate ""
-  foreach pin {A1 A2} other {A2 A1} {
+  foreach pin {A1 A2 B1 B2} pair {B B A A} {
     lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
-    if {$parity != 0 || ![string match NAND2* [cell_of $iterm]]} {
+    if {$parity != 0 || ![string match AOI21* [cell_of $iterm]]} {
       continue
     }
-    foreach key_pin {A B} turn_pin {B A} {
-      set key_net [pin_net [$iterm getInst] $key_pin]
-      lassign [logic_root $key_net] key_root key_iterm key_parity
-      if {$key_parity != 0 || ![reads_heads_alone $key_root]} {
-        continue
-      }
+    lassign [logic_root [pin_net [$iterm getInst] B]] key_net key_driver key_parity
+    if {$key_parity == 0 && [reads_heads_alone $key_net]} {
       set select_gate [$iterm getInst]
-      set mismatch    $key_net
-      set turn        [pin_net $select_gate $turn_pin]
-      set issue_a     [pin_net $root_gate $other]
+      set key_root    $key_net
+      set key_iterm   $key_driver
+      set issue_pair  [list [pin_net $root_gate ${pair}1] [pin_net $root_gate ${pair}2]]
     }
   }
   if {$select_gate eq ""} {
-    utl::error FLW 1012 "no AND input of [$root_gate getName] is a NAND2 of the turn terms and a key mismatch of the two heads"
+    utl::error FLW 1012 "no OR input of [$root_gate getName] is an AOI21 of B's turn and a key equality of the two heads"
   }
 
-  # Both issue terms also make the issue valid flop's next state
+  # The issue valid flop's next state is the OR of the issue terms outside reset, and line B's pair is two of
+  # them
   lassign [logic_root [pin_net $valid_flop D]] valid_root valid_iterm
-  set valid_inputs [inputs_of [$valid_iterm getInst]]
-  if {[llength [lsearch -all -exact [lmap net $valid_inputs {same_signal $net $issue_a}] 1]] != 1} {
-    utl::error FLW 1012 "[$issue_a getName], line A's issue term at [$root_gate getName], does not reach the issue valid flop"
+  set issue_terms {}
+  foreach net [inputs_of [$valid_iterm getInst]] {
+    lassign [logic_root $net] root iterm parity
+    if {$parity == 0 && [string match OR* [cell_of $iterm]]} {
+      set issue_terms [inputs_of [$iterm getInst]]
+    }
   }
-
-  # The key mismatch is an OR or NAND gate
-  if {![regexp {^(OR|NAND)} [cell_of $key_iterm]]} {
-    utl::error FLW 1013 "[$key_root getName], the key mismatch, does not come from an OR or NAND gate"
+  if {[llength $issue_terms] < 3} {
+    utl::error FLW 1012 "the issue valid flop's next state [$valid_root getName] is not an OR of the issue terms"
   }
-
-  # The winner feeds the merge register and the sync state alone. Both lines take their heads on every
-  # tie, winning or losing, so nothing behind the winner may reach a take or a drop.
-  set winner_state {^u_merge\.(issue|issue_sync|issue_sync_gap|sync_recent|resync)(\[\d+\])?\$}
-  foreach pin [endpoints [pin_net $root_gate Y]] {
-    set pin [string map {\\ {}} $pin]
-    if {![regexp $winner_state $pin]} {
-      utl::error FLW 1015 "the winner reaches $pin, outside the merge register and the sync state"
+  foreach net $issue_pair {
+    if {![is_issue_term $net]} {
+      utl::error FLW 1012 "[$net getName], line B's issue term at [$root_gate getName], does not reach the issue valid flop"
     }
   }
 
-  # The select also feeds line A's take and the head state loaded on it, which stay as in the base,
-  # because A takes its head on every tie
-  set line_a_state {^u_(ingress_a\.|merge\.(wait_count\[[0-7]\]|wait_expired\[0\]|head_late\[0\]|head_earlier\[[01]\]))}
-  foreach pin [endpoints [pin_net $select_gate Y]] {
-    set pin [string map {\\ {}} $pin]
-    if {![regexp $winner_state $pin] && ![regexp $line_a_state $pin]} {
-      utl::error FLW 1015 "the select reaches $pin, outside the winner's state and line A's take"
+  # The key equality is an AND or NOR gate
+  if {![regexp {^(AND|NOR)} [cell_of $key_iterm]]} {
+    utl::error FLW 1013 "[$key_root getName], the key equality, does not come from an AND or NOR gate"
+  }
+
+  # The select reaches the winner's state through the winner's gate alone
+  set winner_state {^u_merge\.(issue|issue_first|issue_sync|issue_sync_gap|sync_recent|resync)(\[\d+\])?\$}
+  foreach iterm [buffer_loads [pin_net $select_gate Y]] {
+    if {[$iterm getInst] ne $root_gate && [llength [lsearch -all -regexp [reached_from $iterm] $winner_state]] > 0} {
+      utl::error FLW 1015 "the select reaches the winner's state through [[$iterm getInst] getName]"
     }
   }
 
-  # The key equality is the mismatch through an inverter. The tie is an AND3 of it and both issue terms,
-  # and reaches line B's duplicate count and drop alone. The other loads are line B's take, which stays as
-  # in the base, because B takes its head on every tie.
-  set tie_loss_b {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])\$}
-  set tie_state  {^u_(ingress_a\.|ingress_b\.merge_drop|merge\.(issue|fragment_duplicate|resync))}
-  set key_equal  ""
-  set tie_gates  {}
+  # The tie reads the key equality and every issue term. No other load of the key equality may reach the
+  # winner's state, a duplicate count or a drop.
+  set tie_state {^u_(ingress_[ab]\.merge_drop|merge\.(issue|issue_first|issue_sync|issue_sync_gap|sync_recent|resync|fragment_duplicate))(\[\d+\])?\$}
+  set tie_gates {}
   foreach iterm [buffer_loads $key_root] {
     set gate [$iterm getInst]
     if {$gate eq $select_gate} {
       continue
     }
-    if {![is_inverter $iterm]} {
-      if {[llength [lsearch -all -regexp [reached_from $iterm] $tie_state]] > 0} {
-        utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select, the tie and line B's take"
-      }
-      continue
-    }
-    set key_equal [pin_net $gate Y]
-    foreach load [buffer_loads $key_equal] {
-      set reached [reached_from $load]
-      set inputs  [inputs_of [$load getInst]]
-      if {[string match AND3* [cell_of $load]]} {
-        set issue_inputs {}
-        foreach input $inputs {
-          foreach valid_input $valid_inputs {
-            if {[same_signal $input $valid_input]} {
-              lappend issue_inputs $input
-              break
-            }
-          }
-        }
-        if {[llength $issue_inputs] == 2} {
-          if {[llength [lsearch -all -not -regexp $reached $tie_loss_b]] > 0} {
-            utl::error FLW 1017 "the tie [[$load getInst] getName] reaches more than line B's duplicate count and drop"
-          }
-          lappend tie_gates [list $load $issue_inputs]
-          continue
-        }
-      }
-      if {[llength [lsearch -all -regexp $reached $tie_state]] > 0} {
-        utl::error FLW 1017 "[[$load getInst] getName] reads the key equality outside the tie and line B's take"
-      }
+    set others [lsearch -all -inline -not -exact [inputs_of $gate] [$iterm getNet]]
+    set issues [lmap net $others {is_issue_term $net}]
+    if {![is_inverter $iterm] && [llength $others] == [llength $issue_terms] && [lsearch -exact $issues 0] < 0} {
+      lappend tie_gates $gate
+    } elseif {[llength [lsearch -all -regexp [reached_from $iterm] $tie_state]] > 0} {
+      utl::error FLW 1017 "[$gate getName] reads the key equality outside the select and the tie"
     }
   }
   if {[llength $tie_gates] != 1} {
     utl::error FLW 1017 "[llength $tie_gates] tie gates found on the key equality, one expected"
   }
-  lassign [lindex $tie_gates 0] tie_key tie_issues
-  set tie_gate [$tie_key getInst]
-  set tie_key_net [$tie_key getNet]
+  set tie_gate [lindex $tie_gates 0]
+  set tie      [pin_net $tie_gate Y]
 
-  # Line A's issue term at the tie is the one that the winner's gate reads, and B's is the other
-  if {[same_signal [lindex $tie_issues 0] $issue_a]} {
-    lassign $tie_issues tie_issue_a tie_issue_b
-  } else {
-    lassign $tie_issues tie_issue_b tie_issue_a
+  # The tie reaches line B's duplicate count and drop through an OR with B's duplicate term, which also
+  # feeds B's wait timer. Its other loads are line B's take and the head state loaded on it, which stay as
+  # in the base, because B takes its head on every tie.
+  set tie_loss_b   {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])\$}
+  set line_b_state {^u_(ingress_b\.|merge\.(wait_count\[([89]|1[0-5])\]|wait_expired\[1\]|head_late\[1\]|head_earlier\[[01]\]))}
+  set duplicate_ors {}
+  foreach iterm [buffer_loads $tie] {
+    set reached [reached_from $iterm]
+    if {[lsearch -regexp $reached {^u_merge\.fragment_duplicate\[1\]\$}] >= 0} {
+      lappend duplicate_ors $iterm
+    } elseif {[llength [lsearch -all -not -regexp $reached $line_b_state]] > 0} {
+      utl::error FLW 1017 "[[$iterm getInst] getName] reads the tie [$tie_gate getName] outside line B's take and duplicate count"
+    }
   }
-  if {![same_signal $tie_issue_a $issue_a] || [same_signal $tie_issue_b $issue_a]} {
-    utl::error FLW 1017 "the tie [$tie_gate getName] does not read line A's issue term [$issue_a getName] once"
+  if {[llength $duplicate_ors] != 1 || ![string match OR2* [cell_of [lindex $duplicate_ors 0]]]} {
+    utl::error FLW 1017 "the tie [$tie_gate getName] does not reach line B's duplicate count through one OR2"
+  }
+  set duplicate_or   [[lindex $duplicate_ors 0] getInst]
+  set duplicate_term [lsearch -inline -not -exact [inputs_of $duplicate_or] [[lindex $duplicate_ors 0] getNet]]
+
+  # The loads of the OR that reach line B's duplicate count and drop alone take the tie that B loses
+  set loss_loads {}
+  foreach iterm [buffer_loads [pin_net $duplicate_or Y]] {
+    set reached [reached_from $iterm]
+    set losses  [llength [lsearch -all -regexp $reached $tie_loss_b]]
+    if {$losses > 0 && $losses == [llength $reached]} {
+      lappend loss_loads $iterm
+    } elseif {$losses > 0 || [llength [lsearch -all -not -regexp $reached $line_b_state]] > 0} {
+      utl::error FLW 1017 "[[$iterm getInst] getName] reads line B's duplicate term for a drop and for other state"
+    }
+  }
+  if {[llength $loss_loads] == 0} {
+    utl::error FLW 1017 "no load of [$duplicate_or getName] reaches line B's duplicate count and drop alone"
   }
 
-  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select_gate getName], key mismatch\
-    [$key_root getName], issue A [$issue_a getName], tie [$tie_gate getName]"
+  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select_gate getName], key equality\
+    [$key_root getName], tie [$tie_gate getName], duplicate term of line B [$duplicate_or getName]"
+
+  # The winner also feeds both lines' takes and the head state loaded on them, which stay as in the base,
+  # because both lines take their heads on every tie. Every repeater or gate below the winner that reaches
+  # the merge register and the sync state alone takes the winner with the tie rule.
+  set line_a_state  {^u_(ingress_a\.|merge\.(wait_count\[[0-7]\]|wait_expired\[0\]|head_late\[0\]|head_earlier\[[01]\]))}
+  set winner_loads  {}
+  set winner_tree   [list [list $winner_net 0]]
+  for {set index 0} {$index < [llength $winner_tree]} {incr index} {
+    lassign [lindex $winner_tree $index] net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set reached [reached_from $iterm]
+      set state   [llength [lsearch -all -regexp $reached $winner_state]]
+      if {$state == 0} {
+        if {[llength [lsearch -all -not -regexp $reached "($line_a_state)|($line_b_state)"]] > 0} {
+          utl::error FLW 1015 "the winner reaches [[$iterm getInst] getName] outside the merge register, the sync state and the takes"
+        }
+      } elseif {$state == [llength $reached]} {
+        lappend winner_loads [list $iterm $parity]
+      } elseif {[is_repeater $iterm]} {
+        lappend winner_tree [list [pin_net [$iterm getInst] Y] [expr {[is_inverter $iterm] ? 1 - $parity : $parity}]]
+      } else {
+        utl::error FLW 1016 "[[$iterm getInst] getName] reads the winner for the merge register and for a take"
+      }
+    }
+  }
+  if {[llength $winner_loads] == 0} {
+    utl::error FLW 1016 "no load of the winner [$winner_net getName] reaches the merge register alone"
+  }
 
   # Last winner, a spare flop that keeps its scan connection
   set winner_flop   [take_spare flop0 $root_gate]
   set last_winner_n [pin_net $winner_flop QN]
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
-  # A tie goes to B when B won last, so the turn terms count only on a key mismatch and the last winner
-  # on a key match. The loads of the select that reach the winner's state alone take the new select.
-  # Line A's take keeps the base select, because A takes its head on every tie, winning or losing.
-  set select       [pin_net $select_gate Y]
-  set select_loads {}
-  foreach entry [repeater_tree $select] {
-    lassign $entry net parity
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [is_repeater $iterm]} {
-        continue
-      }
-      set reached [reached_from $iterm]
-      if {[llength [lsearch -all -regexp $reached $winner_state]] == 0} {
-        continue
-      } elseif {[llength [lsearch -all -not -regexp $reached $winner_state]] > 0} {
-        utl::error FLW 1016 "[[$iterm getInst] getName] reads the select for the winner and for other state"
-      }
-      lappend select_loads [list $iterm $parity]
-    }
+  # A tie goes to the line issued last. The base winner is low on every tie, so the new winner is the base
+  # winner or the last winner on a tie.
+  set winner_new_n [spare_gate aoi0 $root_gate A1 $winner_net A2 $winner_net B1 $tie B2 $last_winner]
+  if {[llength [lsearch -all -index 1 $winner_loads 0]] > 0} {
+    set winner_new [spare_gate inv0 $root_gate A $winner_new_n]
   }
-  if {[lsearch -exact [lmap entry $select_loads {[lindex $entry 0] getInst}] $root_gate] < 0} {
-    utl::error FLW 1016 "the winner's gate [$root_gate getName] is not among the select's loads"
-  }
-  set select_new_n [spare_gate aoi0 $select_gate A1 $turn A2 $mismatch B1 $key_equal B2 $last_winner]
-  if {[llength [lsearch -all -index 1 $select_loads 1]] > 0} {
-    set select_new [spare_gate inv0 $select_gate A $select_new_n]
-  }
-  foreach entry $select_loads {
+  foreach entry $winner_loads {
     lassign $entry iterm parity
-    attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$parity ? $select_new : $select_new_n}]
-    utl::info FLW 1019 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the select with the tie\
+    attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$parity ? $winner_new_n : $winner_new}]
+    utl::info FLW 1019 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the winner with the tie\
       rule[expr {$parity ? ", inverted" : ""}]"
   }
 
-  # Line B loses a tie only when A won last. The new select is the inverted last winner on a key match,
-  # so the tie gate reads the key equality gated with it, and the late issue terms keep their base path.
-  set key_lost [spare_gate mux0 $tie_gate A1 $tie_key_net A2 $select_new_n]
-  attach $tie_gate [[$tie_key getMTerm] getName] $key_lost
+  # Line B loses a tie only when A won last. One spare gate rebuilds the OR with that tie.
+  set tie_lost_b [spare_gate mux0 $duplicate_or A1 $duplicate_term A2 $duplicate_term B1 $tie B2 $last_winner_n]
+  foreach iterm $loss_loads {
+    attach [$iterm getInst] [[$iterm getMTerm] getName] $tie_lost_b
+  }
 
-  # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset.
-  # Its tie is built from the same terms as B's, the early ones gated first, so that line B's late issue
-  # term passes one spare buffer and one gate to each flop.
+  # Line A loses a tie when B won last, and then counts a duplicate and drops the fragment, outside reset
   set merge_running [core_reset_near $root_gate low]
   set last_running  [spare_gate mux0 $root_gate A1 $last_winner A2 $merge_running]
-  set key_last      [spare_gate mux0 $tie_gate A1 $tie_key_net A2 $last_running]
-  set issue_a_last  [spare_gate mux0 $tie_gate A1 $tie_issue_a A2 $key_last]
-  set issue_far     [spare_gate buf0 $tie_gate A $tie_issue_b]
   foreach pattern {{u_merge.fragment_duplicate\[0\]$*} {u_ingress_a.merge_drop$*}} {
     set flop [find_inst $pattern]
     set data [pin_net $flop D]
-    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $issue_far B2 $issue_a_last]
+    attach $flop D [spare_gate mux0 $flop A1 $data A2 $data B1 $tie B2 $last_running]
   }
 
-  # Last winner follows the winner of every issue and holds otherwise, outside reset. The winner is low
-  # without an issue, and the issue valid flop's next state is the issue outside reset. The inverted
-  # winner comes from its first buffered copy, since the winner's own net to the line bit has no time to
-  # spare and the copy that drives the merge register comes a buffer later.
-  set winner_tap [buffered_copy [pin_net $root_gate Y]]
-  if {$winner_tap eq [pin_net $root_gate Y]} {
-    utl::error FLW 1018 "the inverted winner [$winner_tap getName] has no buffered copy"
-  }
+  # Last winner follows the new winner of every issue and holds otherwise, outside reset. The winner is low
+  # without an issue, and the issue valid flop's next state is the issue outside reset.
   if {[llength $core_reset_nets] > 0} {
     set merge_reset [core_reset_near $root_gate]
   } else {
@@ -731,7 +733,7 @@ if {[lsearch $parts merge] >= 0} {
   set issue_next [pin_net $valid_flop D]
   set held       [spare_gate nor0 $winner_flop A $last_winner_n B $issue_next]
   set held_n     [spare_gate inv0 $winner_flop A $held]
-  set next       [spare_gate aoi0 $winner_flop A1 $winner_tap A2 $held_n B1 $merge_reset B2 $merge_reset]
+  set next       [spare_gate aoi0 $winner_flop A1 $winner_new_n A2 $held_n B1 $merge_reset B2 $merge_reset]
   attach $winner_flop D $next
 }
 
