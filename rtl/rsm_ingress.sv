@@ -563,6 +563,7 @@ module rsm_ingress
   logic [DEPTH-1:0]             land_match;
   logic [DEPTH-1:0]             land_remaining;
   logic [DEPTH-1:0]             slot_demand;
+  logic                         store_open;
   logic [BANK_W-1:0]            entry_bank [DEPTH];
   logic [ROW_W-1:0]             entry_row [DEPTH];
   logic [DEPTH-1:0]             pick [2];
@@ -573,6 +574,13 @@ module rsm_ingress
 
   assign store_accepted = !allocate && (cur_accepted || (verdict_accept && cur_judged));
   assign store_slot     = cur_accepted ? cur_slot : verdict_slot;
+
+  // The gates of the entry at the tail open on every beat that may be stored,
+  // from registers alone. A store needs the header checks of the input
+  // register, which would otherwise have to reach the gate enables a gate
+  // delay before the registers' clock. The entry at the tail is free whenever
+  // there is room, so what it loads without a store is never read.
+  assign store_open = buffer_room && (in_valid || (mode == MODE_PAD));
 
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic                entry_clk;
@@ -587,6 +595,7 @@ module rsm_ingress
     logic [TAG_W-1:0]    tag_next;
     logic                judged_next;
     logic                judged;
+    logic                entry_open;
     logic                slot_load;
 
     assign store_here[e]  = store && (tail[POS_W-1:0] == POS_W'(e));
@@ -600,7 +609,11 @@ module rsm_ingress
     // rejected header leaves a stale slot, which is never used.
     assign tag_next       = store_here[e] ? store_tag : tag;
     assign judged_next    = verdict_valid_next && (tag_next == verdict_tag_next);
-    assign slot_load      = store_here[e] || (valid && !accepted && judged_next);
+    assign entry_open     = store_open && (tail[POS_W-1:0] == POS_W'(e));
+
+    // The entry being stored is not valid, so the verdict term of the slot
+    // gate reads the entry's own tag and not tag_next.
+    assign slot_load      = entry_open || (valid && !accepted && verdict_valid_next && (tag == verdict_tag_next));
     assign slot_demand[e] = slot_load;
 
     always_ff @(posedge own_clk) begin
@@ -627,11 +640,11 @@ module rsm_ingress
       assign land_remaining[e] = land_match[e] && !entry_done[e];
     end
 
-    // Payload, tag and beat number are written once, when the beat enters
+    // Payload, tag and beat number, loaded at the tail until a beat is stored
     rsm_clock_gate u_entry_gate (
       .clk       (unit_clk),
       .reset     (reset),
-      .enable    (store_here[e]),
+      .enable    (entry_open),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -989,6 +1002,7 @@ module rsm_ingress
                    || unit_enable);
 
   assert property (@(posedge clk) disable iff (reset) !(store && !buffer_room));
+  assert property (@(posedge clk) disable iff (reset) !store || store_open);
   assert property (@(posedge clk) disable iff (reset) !(s_accept && in_valid && !in_consume));
   assert property (@(posedge clk) disable iff (reset) !(allocate && frag_live[alloc_ptr]));
   assert property (@(posedge clk) disable iff (reset) !(allocate && !queue_room));
