@@ -59,12 +59,15 @@ Main's RTL has no finished layout yet (see the status below).
 ## Status
 
 Neither revision of main is signed off. Main's RTL is that of commit
-`a3a1ce5`, and it has not been laid out to GDS. Run 26 lays it out from
-synthesis with the flow of `f82a091` and was stopped in the setup repair
-after global route (`runs/26-main-base.rst`, and the open items below). On
-main's RTL, the function groups of `signoff` pass: bench 16 of 16 with line
-and egress at 115.21 Gb/s and a latency of 12 cycles, coverage of 100% of
-lines and 98.75% of branches, and mutants 27 of 30, one more proved
+`cdad2a4`, and it has not been laid out to GDS. Run 28 lays it out from
+synthesis with the flow of `f82a091` (`runs/28-main-base.rst`). Run 27, on
+the RTL of `fe6843b`, was stopped in the setup repair after global route at
+-49.8 ps on a line buffer entry gate's enable, which `cdad2a4` takes from
+registers (`runs/27-main-base.rst`). On main's RTL, the function groups of
+`signoff` pass: bench 16 of 16 with line and egress at 115.21 Gb/s and a
+latency of 12 cycles, and coverage of 100% of lines and 98.76% of branches
+with every extra bench, among them `lower_below_lower`, the test of a
+header below a lower synchronisation, and mutants 27 of 30, one more proved
 equivalent, and 19 of 20 control.
 
 The last base that reached GDS is run 22, laid out from the RTL of `46fb1e5`
@@ -81,23 +84,21 @@ passed DRC and LVS.
 below is given once.
 
 - Main's RTL has no finished layout, so neither revision of it has been
-  judged by `signoff`. Run 24 (RTL of `7472208`) stopped in the second
-  detailed routing of the repair on the routed database when its machine
-  was replaced, and run 25, on a draft of main's RTL, stopped at global
-  route with 5 single-track overflows (`runs/24-main-base.rst`,
-  `runs/25-main-base.rst`). Run 26, on main's RTL, routed globally with no
-  overflow and was stopped in the setup repair after it at -79.7 ps, on the
-  enable of a clone of line A's offer register gate, which the merge's take
-  drives. Run 22 ended the same repair pass at
-  +20.1 ps, so main's merge lengthens the take path, and it has not been
-  traced to the RTL. A finished base and respin of main, with their
-  sign-off, are the next work.
+  judged by `signoff`. Runs 24 to 27 stopped before detailed routing or in
+  it (`runs/24-main-base.rst` to `runs/27-main-base.rst`). Run 26 stalled
+  in the setup repair after global route at -79.7 ps on the enable of line
+  A's offer register gate, which the merge's take drove through the key
+  compares and issue terms that `a3a1ce5` lengthened. `fe6843b` loads the
+  offer registers through an input multiplexer, so the take ends at
+  register inputs, and run 27 then stalled at -49.8 ps on a line buffer
+  entry gate's enable, which `cdad2a4` takes from registers. The key
+  compares and issue terms themselves were not shortened.
 - The respin's script, `eco/eco.tcl`, finds the tie rule's gates in the
-  base's netlist by their structure. It has been proved on main's netlist
-  only without routing, on a copy of run 26's tree database: equivalence
-  with the patched RTL and the frozen check pass, with 0 cells added,
-  removed, resized or moved (commit `f364e29`). The routed respin of main
-  and its sign-off have not been made.
+  base's netlist by their structure. It was ported to run 27's netlist and
+  proved there only without routing, on a copy of run 27's tree database:
+  equivalence with the patched RTL and the frozen check pass, with 0 cells
+  added, removed, resized or moved (commit `db9fc49`). The routed respin of
+  main and its sign-off have not been made.
 - Run 22 fails DRC and LVS, and the layout check of its final database,
   because its repair on the routed database extracted the second routing
   before the fill cells in the same session, which rewrote the wires, and
@@ -187,6 +188,9 @@ changes live only in `eco/rtl.patch`.
 | `7472208` | a synchronisation issued in the cycle that decides it, with no hold after it, and the header queue back to five entries (design review, R35) |
 | `a22127f` | the merge's assertion on a lower synchronisation limited to the other line, as the review found (design review, R36); no change of logic |
 | `a3a1ce5` | a lower synchronisation also two or three cycles after a first one, a resynchronisation issued in the cycle that decides it, and egress picks held while the issue pointer lags `next_seq` (design review, R37 to R41) |
+| `dca4efe` | a lower header accepted only below a first synchronisation, since a header below a lower synchronisation synchronised the channel again and two messages shared a context (specification, section 4.2); extra bench run `lower_below_lower` |
+| `fe6843b` | each line's offer register loaded through an input multiplexer and its gate opened on `next_valid`, so that the merge's take ends at register inputs and not at a gate enable (`runs/27-main-base.rst`); no change of function |
+| `cdad2a4` | the entry and slot gates of the line buffer entry at the tail opened from registers, so that the header checks stay off their enables (`runs/27-main-base.rst`); no change at any port |
 
 ## Earlier ECO scripts
 
@@ -196,7 +200,8 @@ versions stay in `eco/former/`, outside the build and CI, each named by the
 commit at which it runs: `eco_c23d447.tcl` made run 13 on run 07 (release
 1.0), `eco_bfce81d.tcl` and `eco_77d9c2f.tcl` were proved without routing on
 run 16 and on run 19's tree database, `eco_f31d7f4.tcl` made run 21 on run
-20, and `eco_d19bd3f.tcl` made run 23 on run 22.
+20, `eco_d19bd3f.tcl` made run 23 on run 22, and `eco_f364e29.tcl` was
+proved without routing on run 26's tree database (RTL `a3a1ce5`).
 
 ## Using the repository
 
