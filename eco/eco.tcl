@@ -537,52 +537,52 @@ proc is_issue_term {net} {
 }
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the winner from an OA22 through buffers. One OR pair is line
-  # B's issue term. The other holds B's select, an AOI21 whose single input is the key equality of the two
-  # heads, so that B never wins a tie.
+  # The line bit of the merge register takes the inverted winner from a NAND2 through inverters and buffers.
+  # One input is line B's issue term. The other is B's pick, an AO21 whose single input is B's select, the
+  # inverted OR2 of B's turn and the key equality of the two heads, so that B never wins a tie.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
   lassign [logic_root [pin_net $line_flop D]] winner_net root_iterm winner_parity
   set root_gate [$root_iterm getInst]
-  if {![string match OA22* [[$root_gate getMaster] getName]] || $winner_parity != 0} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OA22 that drives the winner"
+  if {![string match NAND2* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not a NAND2 that drives the inverted winner"
   }
 
   set select_gate ""
-  foreach pin {A1 A2 B1 B2} pair {B B A A} {
+  foreach pin {A B} other {B A} {
     lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
-    if {$parity != 0 || ![string match AOI21* [cell_of $iterm]]} {
+    if {$parity != 0 || ![string match AO21* [cell_of $iterm]]} {
       continue
     }
-    lassign [logic_root [pin_net [$iterm getInst] B]] key_net key_driver key_parity
-    if {$key_parity == 0 && [reads_heads_alone $key_net]} {
-      set select_gate [$iterm getInst]
-      set key_root    $key_net
-      set key_iterm   $key_driver
-      set issue_pair  [list [pin_net $root_gate ${pair}1] [pin_net $root_gate ${pair}2]]
+    lassign [logic_root [pin_net [$iterm getInst] B]] select_net select_iterm select_parity
+    if {$select_parity != 1 || ![string match OR2* [cell_of $select_iterm]]} {
+      continue
+    }
+    foreach input [inputs_of [$select_iterm getInst]] {
+      lassign [logic_root $input] key_net key_driver key_parity
+      if {$key_parity == 0 && [reads_heads_alone $key_net]} {
+        set select_gate [$select_iterm getInst]
+        set key_root    $key_net
+        set key_iterm   $key_driver
+        set issue_b     [pin_net $root_gate $other]
+      }
     }
   }
   if {$select_gate eq ""} {
-    utl::error FLW 1012 "no OR input of [$root_gate getName] is an AOI21 of B's turn and a key equality of the two heads"
+    utl::error FLW 1012 "no input of [$root_gate getName] is an AO21 of B's select, an inverted OR2 of B's turn and a key equality of the two heads"
   }
 
-  # The issue valid flop's next state is the OR of the issue terms outside reset, and line B's pair is two of
-  # them
-  lassign [logic_root [pin_net $valid_flop D]] valid_root valid_iterm
-  set issue_terms {}
-  foreach net [inputs_of [$valid_iterm getInst]] {
-    lassign [logic_root $net] root iterm parity
-    if {$parity == 0 && [string match OR* [cell_of $iterm]]} {
-      set issue_terms [inputs_of [$iterm getInst]]
-    }
+  # The issue valid flop's next state is an OA21 of the issue terms and the running core, and line B's term
+  # is one of them
+  lassign [logic_root [pin_net $valid_flop D]] valid_root valid_iterm valid_parity
+  set valid_gate [$valid_iterm getInst]
+  if {$valid_parity != 0 || ![string match OA21* [cell_of $valid_iterm]]
+      || [lsearch -exact $core_running_nets [pin_net $valid_gate B]] < 0} {
+    utl::error FLW 1012 "the issue valid flop's next state [$valid_root getName] is not an OA21 of the issue terms outside reset"
   }
-  if {[llength $issue_terms] < 3} {
-    utl::error FLW 1012 "the issue valid flop's next state [$valid_root getName] is not an OR of the issue terms"
-  }
-  foreach net $issue_pair {
-    if {![is_issue_term $net]} {
-      utl::error FLW 1012 "[$net getName], line B's issue term at [$root_gate getName], does not reach the issue valid flop"
-    }
+  set issue_terms [list [pin_net $valid_gate A1] [pin_net $valid_gate A2]]
+  if {![is_issue_term $issue_b]} {
+    utl::error FLW 1012 "[$issue_b getName], line B's issue term at [$root_gate getName], does not reach the issue valid flop"
   }
 
   # The key equality is an AND or NOR gate
@@ -590,11 +590,26 @@ if {[lsearch $parts merge] >= 0} {
     utl::error FLW 1013 "[$key_root getName], the key equality, does not come from an AND or NOR gate"
   }
 
-  # The select reaches the winner's state through the winner's gate alone
+  # The select reaches the winner's state through B's picks alone, each an AO21 with the select as its single
+  # input or an AND2 of the select and B's issue term. A pick is low on every tie and high with the select
+  # while B issues.
   set winner_state {^u_merge\.(issue|issue_first|issue_sync|issue_sync_gap|sync_recent|resync)(\[\d+\])?\$}
-  foreach iterm [buffer_loads [pin_net $select_gate Y]] {
-    if {[$iterm getInst] ne $root_gate && [llength [lsearch -all -regexp [reached_from $iterm] $winner_state]] > 0} {
-      utl::error FLW 1015 "the select reaches the winner's state through [[$iterm getInst] getName]"
+  set picks {}
+  foreach entry [repeater_tree [pin_net $select_gate Y]] {
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_repeater $iterm]
+          || [llength [lsearch -all -regexp [reached_from $iterm] $winner_state]] == 0} {
+        continue
+      }
+      set gate  [$iterm getInst]
+      set other [lsearch -inline -not -exact [inputs_of $gate] $net]
+      if {$parity == 1 && (([string match AO21* [cell_of $iterm]] && [[$iterm getMTerm] getName] eq "B")
+                           || ([string match AND2* [cell_of $iterm]] && [same_signal $other $issue_b]))} {
+        lappend picks $gate
+      } else {
+        utl::error FLW 1015 "the select reaches the winner's state through [$gate getName]"
+      }
     }
   }
 
@@ -621,9 +636,9 @@ if {[lsearch $parts merge] >= 0} {
   set tie_gate [lindex $tie_gates 0]
   set tie      [pin_net $tie_gate Y]
 
-  # The tie reaches line B's duplicate count and drop through an OR with B's duplicate term, which also
-  # feeds B's wait timer. Its other loads are line B's take and the head state loaded on it, which stay as
-  # in the base, because B takes its head on every tie.
+  # The tie reaches line B's duplicate count and drop through an AOI21, the inverted OR of the tie and B's
+  # duplicate term, which also feeds B's wait timer. Its other loads are line B's take and the head state
+  # loaded on it, which stay as in the base, because B takes its head on every tie.
   set tie_loss_b   {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])\$}
   set line_b_state {^u_(ingress_b\.|merge\.(wait_count\[([89]|1[0-5])\]|wait_expired\[1\]|head_late\[1\]|head_earlier\[[01]\]))}
   set duplicate_ors {}
@@ -635,13 +650,14 @@ if {[lsearch $parts merge] >= 0} {
       utl::error FLW 1017 "[[$iterm getInst] getName] reads the tie [$tie_gate getName] outside line B's take and duplicate count"
     }
   }
-  if {[llength $duplicate_ors] != 1 || ![string match OR2* [cell_of [lindex $duplicate_ors 0]]]} {
-    utl::error FLW 1017 "the tie [$tie_gate getName] does not reach line B's duplicate count through one OR2"
+  if {[llength $duplicate_ors] != 1 || ![string match AOI21* [cell_of [lindex $duplicate_ors 0]]]
+      || [[[lindex $duplicate_ors 0] getMTerm] getName] ne "B"} {
+    utl::error FLW 1017 "the tie [$tie_gate getName] does not reach line B's duplicate count through one AOI21"
   }
   set duplicate_or   [[lindex $duplicate_ors 0] getInst]
-  set duplicate_term [lsearch -inline -not -exact [inputs_of $duplicate_or] [[lindex $duplicate_ors 0] getNet]]
+  set duplicate_term [list [pin_net $duplicate_or A1] [pin_net $duplicate_or A2]]
 
-  # The loads of the OR that reach line B's duplicate count and drop alone take the tie that B loses
+  # The loads of the AOI21 that reach line B's duplicate count and drop alone take the tie that B loses
   set loss_loads {}
   foreach iterm [buffer_loads [pin_net $duplicate_or Y]] {
     set reached [reached_from $iterm]
@@ -659,35 +675,40 @@ if {[lsearch $parts merge] >= 0} {
   utl::info FLW 1014 "winner gate [$root_gate getName], select [$select_gate getName], key equality\
     [$key_root getName], tie [$tie_gate getName], duplicate term of line B [$duplicate_or getName]"
 
-  # The winner also feeds both lines' takes and the head state loaded on them, which stay as in the base,
-  # because both lines take their heads on every tie. Every repeater or gate below the winner that reaches
-  # the merge register and the sync state alone takes the winner with the tie rule.
+  # The winner and the picks also feed both lines' takes and the head state loaded on them, which stay as in
+  # the base, because both lines take their heads on every tie. Every repeater or gate below the winner or a
+  # pick that reaches the merge register and the sync state alone takes it with the tie rule. The winner's
+  # gate itself keeps the base pick.
   set line_a_state  {^u_(ingress_a\.|merge\.(wait_count\[[0-7]\]|wait_expired\[0\]|head_late\[0\]|head_earlier\[[01]\]))}
-  set winner_loads  {}
-  set winner_tree   [list [list $winner_net 0]]
-  for {set index 0} {$index < [llength $winner_tree]} {incr index} {
-    lassign [lindex $winner_tree $index] net parity
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set reached [reached_from $iterm]
-      set state   [llength [lsearch -all -regexp $reached $winner_state]]
-      if {$state == 0} {
-        if {[llength [lsearch -all -not -regexp $reached "($line_a_state)|($line_b_state)"]] > 0} {
-          utl::error FLW 1015 "the winner reaches [[$iterm getInst] getName] outside the merge register, the sync state and the takes"
+  set winner_loads  [dict create]
+  foreach source [concat [list $root_gate] $picks] {
+    set loads {}
+    set tree  [list [list [pin_net $source Y] [expr {$source eq $root_gate ? $winner_parity : 0}]]]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+      lassign [lindex $tree $index] net parity
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getInst] eq $root_gate} {
+          continue
         }
-      } elseif {$state == [llength $reached]} {
-        lappend winner_loads [list $iterm $parity]
-      } elseif {[is_repeater $iterm]} {
-        lappend winner_tree [list [pin_net [$iterm getInst] Y] [expr {[is_inverter $iterm] ? 1 - $parity : $parity}]]
-      } else {
-        utl::error FLW 1016 "[[$iterm getInst] getName] reads the winner for the merge register and for a take"
+        set reached [reached_from $iterm]
+        set state   [llength [lsearch -all -regexp $reached $winner_state]]
+        if {$state == 0} {
+          if {[llength [lsearch -all -not -regexp $reached "($line_a_state)|($line_b_state)"]] > 0} {
+            utl::error FLW 1015 "[$source getName] reaches [[$iterm getInst] getName] outside the merge register, the sync state and the takes"
+          }
+        } elseif {$state == [llength $reached]} {
+          lappend loads [list $iterm $parity]
+        } elseif {[is_repeater $iterm]} {
+          lappend tree [list [pin_net [$iterm getInst] Y] [expr {[is_inverter $iterm] ? 1 - $parity : $parity}]]
+        } else {
+          utl::error FLW 1016 "[[$iterm getInst] getName] reads [$source getName] for the merge register and for a take"
+        }
       }
     }
-  }
-  if {[llength $winner_loads] == 0} {
-    utl::error FLW 1016 "no load of the winner [$winner_net getName] reaches the merge register alone"
+    if {[llength $loads] == 0} {
+      utl::error FLW 1016 "no load of [$source getName] reaches the merge register alone"
+    }
+    dict set winner_loads $source $loads
   }
 
   # Last winner, a spare flop that keeps its scan connection
@@ -695,21 +716,37 @@ if {[lsearch $parts merge] >= 0} {
   set last_winner_n [pin_net $winner_flop QN]
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
-  # A tie goes to the line issued last. The base winner is low on every tie, so the new winner is the base
-  # winner or the last winner on a tie.
-  set winner_new_n [spare_gate aoi0 $root_gate A1 $winner_net A2 $winner_net B1 $tie B2 $last_winner]
-  if {[llength [lsearch -all -index 1 $winner_loads 0]] > 0} {
+  # A tie goes to the line issued last. The base winner and every pick are low on every tie, so each becomes
+  # its base value or the last winner on a tie.
+  set winner       [spare_gate inv0 $root_gate A $winner_net]
+  set winner_new_n [spare_gate aoi0 $root_gate A1 $winner A2 $winner B1 $tie B2 $last_winner]
+  set winner_new   ""
+  if {[llength [lsearch -all -index 1 [dict get $winner_loads $root_gate] 0]] > 0} {
     set winner_new [spare_gate inv0 $root_gate A $winner_new_n]
   }
-  foreach entry $winner_loads {
-    lassign $entry iterm parity
-    attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$parity ? $winner_new_n : $winner_new}]
-    utl::info FLW 1019 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes the winner with the tie\
-      rule[expr {$parity ? ", inverted" : ""}]"
+  set new_nets [dict create $root_gate [list $winner_new $winner_new_n]]
+  foreach pick $picks {
+    set pick_new   [spare_gate mux0 $pick A1 [pin_net $pick Y] A2 [pin_net $pick Y] B1 $tie B2 $last_winner]
+    set pick_new_n ""
+    if {[llength [lsearch -all -index 1 [dict get $winner_loads $pick] 1]] > 0} {
+      set pick_new_n [spare_gate inv0 $pick A $pick_new]
+    }
+    dict set new_nets $pick [list $pick_new $pick_new_n]
+  }
+  dict for {source loads} $winner_loads {
+    lassign [dict get $new_nets $source] source_new source_new_n
+    foreach entry $loads {
+      lassign $entry iterm parity
+      attach [$iterm getInst] [[$iterm getMTerm] getName] [expr {$parity ? $source_new_n : $source_new}]
+      utl::info FLW 1019 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] takes\
+        [expr {$source eq $root_gate ? "the winner" : "the pick [$source getName]"}] with the tie\
+        rule[expr {$parity ? ", inverted" : ""}]"
+    }
   }
 
-  # Line B loses a tie only when A won last. One spare gate rebuilds the OR with that tie.
-  set tie_lost_b [spare_gate mux0 $duplicate_or A1 $duplicate_term A2 $duplicate_term B1 $tie B2 $last_winner_n]
+  # Line B loses a tie only when A won last. One spare gate rebuilds the AOI21 with that tie.
+  set tie_lost_b [spare_gate aoi0 $duplicate_or A1 [lindex $duplicate_term 0] A2 [lindex $duplicate_term 1] \
+                    B1 $tie B2 $last_winner_n]
   foreach iterm $loss_loads {
     attach [$iterm getInst] [[$iterm getMTerm] getName] $tie_lost_b
   }
