@@ -432,6 +432,7 @@ module rsm_complete
   logic                      c2_accepted;
 
   logic [CONTEXTS-1:0]       write_hit;
+  logic [CONTEXTS-1:0]       c1_hit;
   logic [CONTEXTS-1:0]       clear_hit;
   logic [CONTEXTS-1:0]       pick_hit;
   logic [CONTEXTS-1:0]       timeout_hit;
@@ -469,6 +470,7 @@ module rsm_complete
 
   always_comb begin
     for (int i = 0; i < CONTEXTS; i++) begin
+      c1_hit[i]       = c1_valid && c1_ctx_onehot[i];
       write_hit[i]    = accept && c1_ctx_onehot[i];
       clear_hit[i]    = clear_valid && clear_ctx == CTX_W'(i);
       pick_hit[i]     = pick_valid && pick_ctx == CTX_W'(i);
@@ -495,7 +497,11 @@ module rsm_complete
     logic [COUNT_W-1:0] outstanding;
     logic               error;
 
-    assign state_enable = write_hit[i] || clear_hit[i] || pick_hit[i] || timeout_hit[i]
+    // The context's gates open on C1's context, from registers, and the
+    // accept of the completion loop selects at the register inputs. The
+    // accept would otherwise have to reach 64 contexts' gate enables a gate
+    // delay before the registers' clock.
+    assign state_enable = c1_hit[i] || clear_hit[i] || pick_hit[i] || timeout_hit[i]
                        || freed_hit[i] || head_gap_hit[i] || land_hit[0][i] || land_hit[1][i];
     assign land_failed  = (land_hit[0][i] && land_error[0]) || (land_hit[1][i] && land_error[1]);
 
@@ -504,7 +510,7 @@ module rsm_complete
     rsm_clock_gate u_gate_mark (
       .clk       (unit_clk),
       .reset     (reset),
-      .enable    (write_hit[i] || clear_hit[i]),
+      .enable    (c1_hit[i] || clear_hit[i]),
       .scan_en   (scan_en),
       .gated_clk (mark_clk)
     );
@@ -512,7 +518,7 @@ module rsm_complete
     rsm_clock_gate u_gate_slot (
       .clk       (unit_clk),
       .reset     (reset),
-      .enable    (write_hit[i] && c1_first),
+      .enable    (c1_hit[i] && c1_first),
       .scan_en   (scan_en),
       .gated_clk (slot_clk)
     );
@@ -529,13 +535,15 @@ module rsm_complete
     always_ff @(posedge mark_clk) begin
       if (reset || clear_hit[i])
         received <= '0;
-      else
+      else if (write_hit[i])
         received <= received | c1_frag_onehot;
-      count <= c1_issue.header.count;
+      if (write_hit[i] || clear_hit[i])
+        count <= c1_issue.header.count;
     end
 
     always_ff @(posedge slot_clk) begin
-      slot0 <= free_head;
+      if (write_hit[i])
+        slot0 <= free_head;
     end
 
     // State, flags and outstanding landings
