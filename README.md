@@ -59,16 +59,18 @@ Main's RTL has no finished layout yet (see the status below).
 ## Status
 
 Neither revision of main is signed off. Main's RTL is that of commit
-`cdad2a4`, and it has not been laid out to GDS. Run 28 lays it out from
-synthesis with the flow of `f82a091` (`runs/28-main-base.rst`). Run 27, on
-the RTL of `fe6843b`, was stopped in the setup repair after global route at
--49.8 ps on a line buffer entry gate's enable, which `cdad2a4` takes from
-registers (`runs/27-main-base.rst`). On main's RTL, the function groups of
-`signoff` pass: bench 16 of 16 with line and egress at 115.21 Gb/s and a
-latency of 12 cycles, and coverage of 100% of lines and 98.76% of branches
-with every extra bench, among them `lower_below_lower`, the test of a
-header below a lower synchronisation, and mutants 27 of 30, one more proved
-equivalent, and 19 of 20 control.
+`29b0aed`, and it has not been laid out. Runs 27 and 28 laid out
+the RTL of `fe6843b` and `cdad2a4` from synthesis with the flow of
+`f82a091`, and both were stopped in the setup repair after global route,
+at -49.8 ps on a line buffer entry gate's enable and at -117.7 ps on the
+completion unit's mark gate enables (`runs/27-main-base.rst`,
+`runs/28-main-base.rst`). `cdad2a4` and `29b0aed` take those
+decisions off the gate enables. On main's RTL, the function groups of `signoff`
+pass: bench 16 of 16 with line and egress at 115.21 Gb/s and a latency of
+12 cycles, coverage of 100% of lines and 98.77% of branches with every
+extra bench, among them `lower_below_lower`, the test of a header below a
+lower synchronisation, and mutants 27 of 30 and 20 of 20 control, each
+with one more proved equivalent.
 
 The last base that reached GDS is run 22, laid out from the RTL of `46fb1e5`
 with the flow of `50128c7`, and run 23 is the respin made on it with `eco/`
@@ -84,21 +86,25 @@ passed DRC and LVS.
 below is given once.
 
 - Main's RTL has no finished layout, so neither revision of it has been
-  judged by `signoff`. Runs 24 to 27 stopped before detailed routing or in
-  it (`runs/24-main-base.rst` to `runs/27-main-base.rst`). Run 26 stalled
-  in the setup repair after global route at -79.7 ps on the enable of line
-  A's offer register gate, which the merge's take drove through the key
-  compares and issue terms that `a3a1ce5` lengthened. `fe6843b` loads the
-  offer registers through an input multiplexer, so the take ends at
-  register inputs, and run 27 then stalled at -49.8 ps on a line buffer
-  entry gate's enable, which `cdad2a4` takes from registers. The key
-  compares and issue terms themselves were not shortened.
+  judged by `signoff`. Runs 24 to 28 stopped before detailed routing or in
+  it (`runs/24-main-base.rst` to `runs/28-main-base.rst`). Each of runs 26
+  to 28 stalled in the setup repair after global route on a clock gate
+  enable that a long decision reached: line A's offer gate behind the
+  merge's take (-79.7 ps, run 26), a line buffer entry gate behind the
+  header checks (-49.8 ps, run 27), and the completion unit's context
+  gates behind the loop's accept (-117.7 ps when run 28 was stopped).
+  `fe6843b`, `cdad2a4` and `29b0aed` take those decisions off the gate
+  enables and select at the register inputs, with no change of function. `29b0aed` has not been laid out, and the key compares
+  and issue terms of the merge, which `a3a1ce5` lengthened, were not
+  shortened.
 - The respin's script, `eco/eco.tcl`, finds the tie rule's gates in the
-  base's netlist by their structure. It was ported to run 27's netlist and
-  proved there only without routing, on a copy of run 27's tree database:
-  equivalence with the patched RTL and the frozen check pass, with 0 cells
-  added, removed, resized or moved (commit `db9fc49`). The routed respin of
-  main and its sign-off have not been made.
+  base's netlist by their structure, which each synthesis changes. It was
+  ported to run 28's netlist and proved there only without routing, on a
+  copy of run 28's tree database: equivalence with the patched RTL and the
+  frozen check pass, with 0 cells added, removed, resized or moved, and 57
+  spare cells used. Main's RTL of `29b0aed` gives a new synthesis, on which
+  the script has not been run, and the routed respin of main, its timing
+  and its sign-off have not been made.
 - Run 22 fails DRC and LVS, and the layout check of its final database,
   because its repair on the routed database extracted the second routing
   before the fill cells in the same session, which rewrote the wires, and
@@ -150,12 +156,13 @@ below is given once.
   specification's minimum reset length is 48.9 ns, so its reset runs test
   shorter pulses than the stated minimum but never the minimum itself. The
   extra bench applies each reset at the specification's length.
-- Four mutants of main's RTL survive the benches: the egress unit gate's
-  enable held at 1 in two places, the clock of one line buffer slot gate
-  inverted, and the ring node's sample of the core reset inverted for its
-  write data (a control mutant). The first two only keep a clock gate
-  open, which changes power and no port, and no run has shown the other two
-  at a port. The test that
+- Three mutants of main's RTL survive the benches: the egress unit gate's
+  enable held at 1 in two places, and the clock of one line buffer slot
+  gate inverted. The first two only keep a clock gate open, which changes
+  power and no port, and no run has shown the third at a port. The draws
+  on earlier RTL also let a control mutant survive, the ring node's sample
+  of the core reset inverted for its write data, which the draw on main's
+  RTL did not pick and which no test has been added for. The test that
   catches the pipeline term of a disable hits its one-cycle window by
   sweeping the CONTROL write a cycle at a time, so a change of one cycle in
   the ring's latency to the core could let one channel's sweep miss it.
@@ -191,6 +198,7 @@ changes live only in `eco/rtl.patch`.
 | `dca4efe` | a lower header accepted only below a first synchronisation, since a header below a lower synchronisation synchronised the channel again and two messages shared a context (specification, section 4.2); extra bench run `lower_below_lower` |
 | `fe6843b` | each line's offer register loaded through an input multiplexer and its gate opened on `next_valid`, so that the merge's take ends at register inputs and not at a gate enable (`runs/27-main-base.rst`); no change of function |
 | `cdad2a4` | the entry and slot gates of the line buffer entry at the tail opened from registers, so that the header checks stay off their enables (`runs/27-main-base.rst`); no change at any port |
+| `29b0aed` | the mark, slot and state gates of each context opened on C1's context select, so that the completion loop's accept selects at register inputs (`runs/28-main-base.rst`); no change of function |
 
 ## Earlier ECO scripts
 
@@ -200,8 +208,9 @@ versions stay in `eco/former/`, outside the build and CI, each named by the
 commit at which it runs: `eco_c23d447.tcl` made run 13 on run 07 (release
 1.0), `eco_bfce81d.tcl` and `eco_77d9c2f.tcl` were proved without routing on
 run 16 and on run 19's tree database, `eco_f31d7f4.tcl` made run 21 on run
-20, `eco_d19bd3f.tcl` made run 23 on run 22, and `eco_f364e29.tcl` was
-proved without routing on run 26's tree database (RTL `a3a1ce5`).
+20, `eco_d19bd3f.tcl` made run 23 on run 22, and `eco_f364e29.tcl` and
+`eco_db9fc49.tcl` were proved without routing on the tree databases of runs
+26 and 27 (RTL `a3a1ce5` and `fe6843b`).
 
 ## Using the repository
 
