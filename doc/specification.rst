@@ -1248,9 +1248,8 @@ that the four flags share, and spare buffers on long new wires. The reserved bit
 already reach the read multiplexer as wires tied low, and the timeout events
 and the status write strobe already exist, so only spare connections change.
 Each flag's flop and set gates use the spares beside the ager's event gates,
-because the event nets also enable the context state gates of their channel,
-and a branch from them to the register block cost run 08 up to 175 ps on
-those enables. Only the flag's read wire, its clear data and the status write
+because a branch from the event nets to the register block cost run 08 up to
+175 ps. Only the flag's read wire, its clear data and the status write
 strobe, through one spare buffer, cross to the register block.
 
 14.3 Implementation

@@ -436,6 +436,7 @@ module rsm_complete
   logic [CONTEXTS-1:0]       clear_hit;
   logic [CONTEXTS-1:0]       pick_hit;
   logic [CONTEXTS-1:0]       timeout_hit;
+  logic [CONTEXTS-1:0]       timeout_request_hit;
   logic [CONTEXTS-1:0]       freed_hit;
   logic [CONTEXTS-1:0]       head_gap_hit;
   logic [LINES-1:0][CONTEXTS-1:0] land_hit;
@@ -475,6 +476,7 @@ module rsm_complete
       clear_hit[i]    = clear_valid && clear_ctx == CTX_W'(i);
       pick_hit[i]     = pick_valid && pick_ctx == CTX_W'(i);
       timeout_hit[i]  = timeout_accept && timeout_ctx == CTX_W'(i);
+      timeout_request_hit[i] = timeout_valid && timeout_ctx == CTX_W'(i);
       freed_hit[i]    = freed_valid && freed_ctx == CTX_W'(i);
       head_gap_hit[i] = head_gap_accept && head_ctx == CTX_W'(i);
       land_hit[0][i]  = land_valid[0] && land_ctx[0] == CTX_W'(i);
@@ -495,14 +497,16 @@ module rsm_complete
     logic               complete;
     logic               picked;
     logic [COUNT_W-1:0] outstanding;
+    logic [COUNT_W-1:0] outstanding_landed;
     logic               error;
 
-    // The context's gates open on C1's context, from registers, and the
-    // accept of the completion loop selects at the register inputs. The
-    // accept would otherwise have to reach 64 contexts' gate enables a gate
-    // delay before the registers' clock.
-    assign state_enable = c1_hit[i] || clear_hit[i] || pick_hit[i] || timeout_hit[i]
+    // The context's gates open on C1's context and on the ager's request,
+    // from registers, and the accept of the completion loop selects at the
+    // register inputs. The accept would otherwise have to reach 64 contexts'
+    // gate enables a gate delay before the registers' clock.
+    assign state_enable = c1_hit[i] || clear_hit[i] || pick_hit[i] || timeout_request_hit[i]
                        || freed_hit[i] || head_gap_hit[i] || land_hit[0][i] || land_hit[1][i];
+    assign outstanding_landed = outstanding - COUNT_W'(land_hit[0][i]) - COUNT_W'(land_hit[1][i]);
     assign land_failed  = (land_hit[0][i] && land_error[0]) || (land_hit[1][i] && land_error[1]);
 
     assign ctx_demand[i] = state_enable;
@@ -567,8 +571,7 @@ module rsm_complete
           picked <= 1'b1;
         if (land_failed)
           error <= 1'b1;
-        outstanding <= outstanding + COUNT_W'(write_hit[i])
-                     - COUNT_W'(land_hit[0][i]) - COUNT_W'(land_hit[1][i]);
+        outstanding <= write_hit[i] ? outstanding_landed + COUNT_W'(1) : outstanding_landed;
       end
     end
 

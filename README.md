@@ -199,6 +199,7 @@ changes live only in `eco/rtl.patch`.
 | `fe6843b` | each line's offer register loaded through an input multiplexer and its gate opened on `next_valid`, so that the merge's take ends at register inputs and not at a gate enable (`runs/27-main-base.rst`); no change of function |
 | `cdad2a4` | the entry and slot gates of the line buffer entry at the tail opened from registers, so that the header checks stay off their enables (`runs/27-main-base.rst`); no change at any port |
 | `29b0aed` | the mark, slot and state gates of each context opened on C1's context select, so that the completion loop's accept selects at register inputs (`runs/28-main-base.rst`); no change of function |
+| `NEXT` | each context's state gate opened on the ager's request and not on its accept, and the outstanding count selected by the accept at its register input, so that the completion loop ends at register inputs only (`runs/29-main-base.rst`); no change of function |
 
 ## Earlier ECO scripts
 
