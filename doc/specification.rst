@@ -1264,15 +1264,17 @@ added, removed, resized or moved. The respin is proved equivalent to the
 synthesised patched RTL and is signed off to the same limits as the base.
 
 The script finds the tie rule's gates in the base's netlist by their
-structure, from the winner's gate, line B's select and the key equality of
+structure, from the winner's gate, line B's select and the key mismatch of
 the two line heads, and classifies every load of the select by the
 registers that it reaches. The merge register and the synchronisation state
 take a new winner from a spare inverter and AOI22, in which a tie that B won
-last selects B, and their other loads of the select take a spare AO22 of the
-same rule. Both lines' takes keep the base's terms, since a line takes its
-head on every tie whether it wins or loses. Line B's tie term, which serves
-its duplicate count and its drop, comes from one spare AOI22 of the base's
-inputs, the tie and A's last win. Line A's duplicate count and drop add the
-tie when B won last. Two spare buffers in
-front of the first stage of the core reset synchroniser repair the base's hold
-miss on ``rst_core_n`` in shift and capture (26 ps at SS in run 07).
+last selects B. Their other loads of the select take line B's pick from a
+spare AO22 of the same rule, and line A's pick from a spare inverter and
+AOI22, which clear it on a tie that B won last. Both lines' takes keep the
+base's terms, since a line takes its head on every tie whether it wins or
+loses. Line B's tie term, which serves its duplicate count and its drop,
+comes from one spare AO22 of the base's duplicate term, the tie and A's last
+win. Line A's duplicate count and drop add the tie when B won last. Two
+spare buffers in front of the first stage of the core reset synchroniser
+repair the base's hold miss on ``rst_core_n`` in shift and capture (26 ps at
+SS in run 07).

@@ -413,11 +413,12 @@ if {!$skip_route} {
 # Common nets
 # ----------------------------------------------------------------------------
 
-# Core reset tree behind the synchroniser's last stage, its nets split by polarity
+# Core reset tree behind the synchroniser's last stage, its nets split by polarity. The last stage's scan
+# chain into a spare flop's scan input is no part of it.
 set stage2      [find_inst {u_core_reset.stage2*}]
 set reset_mux   ""
 foreach iterm [[pin_net $stage2 QN] getITerms] {
-  if {[$iterm isInputSignal] && ![is_repeater $iterm]} {
+  if {[$iterm isInputSignal] && ![is_repeater $iterm] && [[$iterm getMTerm] getName] ne "SI"} {
     set reset_mux [$iterm getInst]
   }
 }
@@ -537,40 +538,34 @@ proc is_issue_term {net} {
 }
 
 if {[lsearch $parts merge] >= 0} {
-  # The line bit of the merge register takes the inverted winner from a NAND2 through inverters and buffers.
-  # One input is line B's issue term. The other is B's pick, an AO21 whose single input is B's select, the
-  # inverted OR2 of B's turn and the key equality of the two heads, so that B never wins a tie.
+  # The line bit of the merge register takes the inverted winner from an OAI21 through inverters and buffers.
+  # Its AND input is line B's issue term. One OR input is A's no-issue term and the other B's select, an OA21
+  # of B's turn and the key mismatch of the two heads, so that B never wins a tie.
   set line_flop  [find_inst {u_merge.issue\[4\]$*}]
   set valid_flop [find_inst {u_merge.issue_valid$*}]
   lassign [logic_root [pin_net $line_flop D]] winner_net root_iterm winner_parity
   set root_gate [$root_iterm getInst]
-  if {![string match NAND2* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
-    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not a NAND2 that drives the inverted winner"
+  if {![string match OAI21* [[$root_gate getMaster] getName]] || $winner_parity != 1} {
+    utl::error FLW 1011 "the winner's gate [$root_gate getName] is not an OAI21 that drives the inverted winner"
   }
 
   set select_gate ""
-  foreach pin {A B} other {B A} {
-    lassign [logic_root [pin_net $root_gate $pin]] net iterm parity
-    if {$parity != 0 || ![string match AO21* [cell_of $iterm]]} {
+  foreach pin {A1 A2} {
+    lassign [logic_root [pin_net $root_gate $pin]] select_net select_iterm select_parity
+    if {$select_parity != 0 || ![string match OA21* [cell_of $select_iterm]]} {
       continue
     }
-    lassign [logic_root [pin_net [$iterm getInst] B]] select_net select_iterm select_parity
-    if {$select_parity != 1 || ![string match OR2* [cell_of $select_iterm]]} {
-      continue
-    }
-    foreach input [inputs_of [$select_iterm getInst]] {
-      lassign [logic_root $input] key_net key_driver key_parity
-      if {$key_parity == 0 && [reads_heads_alone $key_net]} {
-        set select_gate [$select_iterm getInst]
-        set key_root    $key_net
-        set key_iterm   $key_driver
-        set issue_b     [pin_net $root_gate $other]
-      }
+    lassign [logic_root [pin_net [$select_iterm getInst] B]] key_net key_driver key_parity
+    if {$key_parity == 0 && [reads_heads_alone $key_net]} {
+      set select_gate [$select_iterm getInst]
+      set key_root    $key_net
+      set key_iterm   $key_driver
     }
   }
   if {$select_gate eq ""} {
-    utl::error FLW 1012 "no input of [$root_gate getName] is an AO21 of B's select, an inverted OR2 of B's turn and a key equality of the two heads"
+    utl::error FLW 1012 "no OR input of [$root_gate getName] is an OA21 of B's turn and a key mismatch of the two heads"
   }
+  set issue_b [pin_net $root_gate B]
 
   # The issue valid flop's next state is an OA21 of the issue terms and the running core, and line B's term
   # is one of them
@@ -585,60 +580,68 @@ if {[lsearch $parts merge] >= 0} {
     utl::error FLW 1012 "[$issue_b getName], line B's issue term at [$root_gate getName], does not reach the issue valid flop"
   }
 
-  # The key equality is an AND or NOR gate
-  if {![regexp {^(AND|NOR)} [cell_of $key_iterm]]} {
-    utl::error FLW 1013 "[$key_root getName], the key equality, does not come from an AND or NOR gate"
+  # The key mismatch is an OR or NAND gate
+  if {![regexp {^(OR|NAND)} [cell_of $key_iterm]]} {
+    utl::error FLW 1013 "[$key_root getName], the key mismatch, does not come from an OR or NAND gate"
   }
 
-  # The select reaches the winner's state through B's picks alone, each an AO21 with the select as its single
-  # input or an AND2 of the select and B's issue term. A pick is low on every tie and high with the select
-  # while B issues.
+  # Besides the winner's gate, the select reaches the winner's state through picks alone, each reading the
+  # inverted select. B's pick is an AOI21 with it as its single input, low on every tie and high with the
+  # select while B issues. A's pick is an AND2 of it and A's issue term, high on every tie.
   set winner_state {^u_merge\.(issue|issue_first|issue_sync|issue_sync_gap|sync_recent|resync)(\[\d+\])?\$}
-  set picks {}
+  set picks   {}
+  set picks_a {}
   foreach entry [repeater_tree [pin_net $select_gate Y]] {
     lassign $entry net parity
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || [is_repeater $iterm]
+      if {![$iterm isInputSignal] || [is_repeater $iterm] || [$iterm getInst] eq $root_gate
           || [llength [lsearch -all -regexp [reached_from $iterm] $winner_state]] == 0} {
         continue
       }
       set gate  [$iterm getInst]
       set other [lsearch -inline -not -exact [inputs_of $gate] $net]
-      if {$parity == 1 && (([string match AO21* [cell_of $iterm]] && [[$iterm getMTerm] getName] eq "B")
-                           || ([string match AND2* [cell_of $iterm]] && [same_signal $other $issue_b]))} {
+      if {$parity == 1 && [string match AOI21* [cell_of $iterm]] && [[$iterm getMTerm] getName] eq "B"} {
         lappend picks $gate
+      } elseif {$parity == 1 && [string match AND2* [cell_of $iterm]]
+                && [is_issue_term $other] && ![same_signal $other $issue_b]} {
+        lappend picks   $gate
+        lappend picks_a $gate
       } else {
         utl::error FLW 1015 "the select reaches the winner's state through [$gate getName]"
       }
     }
   }
 
-  # The tie reads the key equality and every issue term. No other load of the key equality may reach the
-  # winner's state, a duplicate count or a drop.
+  # The tie is an AND of the inverted key mismatch and every issue term. No other load of the mismatch, in
+  # either polarity, may reach the winner's state, a duplicate count or a drop.
   set tie_state {^u_(ingress_[ab]\.merge_drop|merge\.(issue|issue_first|issue_sync|issue_sync_gap|sync_recent|resync|fragment_duplicate))(\[\d+\])?\$}
   set tie_gates {}
-  foreach iterm [buffer_loads $key_root] {
-    set gate [$iterm getInst]
-    if {$gate eq $select_gate} {
-      continue
-    }
-    set others [lsearch -all -inline -not -exact [inputs_of $gate] [$iterm getNet]]
-    set issues [lmap net $others {is_issue_term $net}]
-    if {![is_inverter $iterm] && [llength $others] == [llength $issue_terms] && [lsearch -exact $issues 0] < 0} {
-      lappend tie_gates $gate
-    } elseif {[llength [lsearch -all -regexp [reached_from $iterm] $tie_state]] > 0} {
-      utl::error FLW 1017 "[$gate getName] reads the key equality outside the select and the tie"
+  foreach entry [repeater_tree $key_root] {
+    lassign $entry net parity
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [is_repeater $iterm] || [$iterm getInst] eq $select_gate} {
+        continue
+      }
+      set gate   [$iterm getInst]
+      set others [lsearch -all -inline -not -exact [inputs_of $gate] $net]
+      set issues [lmap input $others {is_issue_term $input}]
+      if {$parity == 1 && [regexp {^AND} [cell_of $iterm]] && [llength $others] == [llength $issue_terms]
+          && [lsearch -exact $issues 0] < 0} {
+        lappend tie_gates $gate
+      } elseif {[llength [lsearch -all -regexp [reached_from $iterm] $tie_state]] > 0} {
+        utl::error FLW 1017 "[$gate getName] reads the key mismatch outside the select and the tie"
+      }
     }
   }
   if {[llength $tie_gates] != 1} {
-    utl::error FLW 1017 "[llength $tie_gates] tie gates found on the key equality, one expected"
+    utl::error FLW 1017 "[llength $tie_gates] tie gates found on the key mismatch, one expected"
   }
   set tie_gate [lindex $tie_gates 0]
   set tie      [pin_net $tie_gate Y]
 
-  # The tie reaches line B's duplicate count and drop through an AOI21, the inverted OR of the tie and B's
-  # duplicate term, which also feeds B's wait timer. Its other loads are line B's take and the head state
-  # loaded on it, which stay as in the base, because B takes its head on every tie.
+  # The tie reaches line B's duplicate count and drop through an OR2 with B's duplicate term. Any other load
+  # reaches line B's take and the head state loaded on it, which stay as in the base, because B takes its
+  # head on every tie.
   set tie_loss_b   {^u_(ingress_b\.merge_drop|merge\.fragment_duplicate\[1\])\$}
   set line_b_state {^u_(ingress_b\.|merge\.(wait_count\[([89]|1[0-5])\]|wait_expired\[1\]|head_late\[1\]|head_earlier\[[01]\]))}
   set duplicate_ors {}
@@ -650,14 +653,13 @@ if {[lsearch $parts merge] >= 0} {
       utl::error FLW 1017 "[[$iterm getInst] getName] reads the tie [$tie_gate getName] outside line B's take and duplicate count"
     }
   }
-  if {[llength $duplicate_ors] != 1 || ![string match AOI21* [cell_of [lindex $duplicate_ors 0]]]
-      || [[[lindex $duplicate_ors 0] getMTerm] getName] ne "B"} {
-    utl::error FLW 1017 "the tie [$tie_gate getName] does not reach line B's duplicate count through one AOI21"
+  if {[llength $duplicate_ors] != 1 || ![string match OR2* [cell_of [lindex $duplicate_ors 0]]]} {
+    utl::error FLW 1017 "the tie [$tie_gate getName] does not reach line B's duplicate count through one OR2"
   }
   set duplicate_or   [[lindex $duplicate_ors 0] getInst]
-  set duplicate_term [list [pin_net $duplicate_or A1] [pin_net $duplicate_or A2]]
+  set duplicate_term [lsearch -inline -not -exact [inputs_of $duplicate_or] [[lindex $duplicate_ors 0] getNet]]
 
-  # The loads of the AOI21 that reach line B's duplicate count and drop alone take the tie that B loses
+  # The loads of the OR2 that reach line B's duplicate count and drop alone take the tie that B loses
   set loss_loads {}
   foreach iterm [buffer_loads [pin_net $duplicate_or Y]] {
     set reached [reached_from $iterm]
@@ -672,7 +674,7 @@ if {[lsearch $parts merge] >= 0} {
     utl::error FLW 1017 "no load of [$duplicate_or getName] reaches line B's duplicate count and drop alone"
   }
 
-  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select_gate getName], key equality\
+  utl::info FLW 1014 "winner gate [$root_gate getName], select [$select_gate getName], key mismatch\
     [$key_root getName], tie [$tie_gate getName], duplicate term of line B [$duplicate_or getName]"
 
   # The winner and the picks also feed both lines' takes and the head state loaded on them, which stay as in
@@ -716,8 +718,9 @@ if {[lsearch $parts merge] >= 0} {
   set last_winner_n [pin_net $winner_flop QN]
   set last_winner   [spare_gate inv0 $root_gate A $last_winner_n]
 
-  # A tie goes to the line issued last. The base winner and every pick are low on every tie, so each becomes
-  # its base value or the last winner on a tie.
+  # A tie goes to the line issued last. The base winner and B's picks are low on every tie, so each becomes
+  # its base value or the last winner on a tie. A's picks are high on every tie and drop on a tie that B
+  # won last.
   set winner       [spare_gate inv0 $root_gate A $winner_net]
   set winner_new_n [spare_gate aoi0 $root_gate A1 $winner A2 $winner B1 $tie B2 $last_winner]
   set winner_new   ""
@@ -726,7 +729,12 @@ if {[lsearch $parts merge] >= 0} {
   }
   set new_nets [dict create $root_gate [list $winner_new $winner_new_n]]
   foreach pick $picks {
-    set pick_new   [spare_gate mux0 $pick A1 [pin_net $pick Y] A2 [pin_net $pick Y] B1 $tie B2 $last_winner]
+    if {[lsearch -exact $picks_a $pick] >= 0} {
+      set pick_n   [spare_gate inv0 $pick A [pin_net $pick Y]]
+      set pick_new [spare_gate aoi0 $pick A1 $pick_n A2 $pick_n B1 $tie B2 $last_winner]
+    } else {
+      set pick_new [spare_gate mux0 $pick A1 [pin_net $pick Y] A2 [pin_net $pick Y] B1 $tie B2 $last_winner]
+    }
     set pick_new_n ""
     if {[llength [lsearch -all -index 1 [dict get $winner_loads $pick] 1]] > 0} {
       set pick_new_n [spare_gate inv0 $pick A $pick_new]
@@ -744,9 +752,8 @@ if {[lsearch $parts merge] >= 0} {
     }
   }
 
-  # Line B loses a tie only when A won last. One spare gate rebuilds the AOI21 with that tie.
-  set tie_lost_b [spare_gate aoi0 $duplicate_or A1 [lindex $duplicate_term 0] A2 [lindex $duplicate_term 1] \
-                    B1 $tie B2 $last_winner_n]
+  # Line B loses a tie only when A won last. One spare gate rebuilds the OR2 with that tie.
+  set tie_lost_b [spare_gate mux0 $duplicate_or A1 $duplicate_term A2 $duplicate_term B1 $tie B2 $last_winner_n]
   foreach iterm $loss_loads {
     attach [$iterm getInst] [[$iterm getMTerm] getName] $tie_lost_b
   }

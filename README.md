@@ -199,7 +199,7 @@ changes live only in `eco/rtl.patch`.
 | `fe6843b` | each line's offer register loaded through an input multiplexer and its gate opened on `next_valid`, so that the merge's take ends at register inputs and not at a gate enable (`runs/27-main-base.rst`); no change of function |
 | `cdad2a4` | the entry and slot gates of the line buffer entry at the tail opened from registers, so that the header checks stay off their enables (`runs/27-main-base.rst`); no change at any port |
 | `29b0aed` | the mark, slot and state gates of each context opened on C1's context select, so that the completion loop's accept selects at register inputs (`runs/28-main-base.rst`); no change of function |
-| `NEXT` | each context's state gate opened on the ager's request and not on its accept, and the outstanding count selected by the accept at its register input, so that the completion loop ends at register inputs only (`runs/29-main-base.rst`); no change of function |
+| `49f4c93` | each context's state gate opened on the ager's request and not on its accept, and the outstanding count selected by the accept at its register input, so that the completion loop ends at register inputs only (`runs/29-main-base.rst`); no change of function |
 
 ## Earlier ECO scripts
 
@@ -209,9 +209,10 @@ versions stay in `eco/former/`, outside the build and CI, each named by the
 commit at which it runs: `eco_c23d447.tcl` made run 13 on run 07 (release
 1.0), `eco_bfce81d.tcl` and `eco_77d9c2f.tcl` were proved without routing on
 run 16 and on run 19's tree database, `eco_f31d7f4.tcl` made run 21 on run
-20, `eco_d19bd3f.tcl` made run 23 on run 22, and `eco_f364e29.tcl` and
-`eco_db9fc49.tcl` were proved without routing on the tree databases of runs
-26 and 27 (RTL `a3a1ce5` and `fe6843b`).
+20, `eco_d19bd3f.tcl` made run 23 on run 22, and `eco_f364e29.tcl`,
+`eco_db9fc49.tcl` and `eco_c442ae6.tcl` were proved without routing on the
+tree databases of runs 26, 27 and 28 (RTL `a3a1ce5`, `fe6843b` and
+`cdad2a4`). The current script runs on the netlist of `29b0aed` (run 29).
 
 ## Using the repository
 
