@@ -31,10 +31,11 @@ stopped in the routed repair when its machine was replaced, so its figures
 are the repair's own (``runs/24-main-base.rst``). Run 25 lays out a draft of
 ``a3a1ce5``'s merge and stopped at global route (``runs/25-main-base.rst``).
 Run 26 lays out the RTL of ``a3a1ce5`` with the flow of ``f82a091``
-(``runs/26-main-base.rst``), and runs 27 and 28 the RTL of ``fe6843b`` and
-``cdad2a4`` with the same flow (``runs/27-main-base.rst``,
-``runs/28-main-base.rst``). The figures of runs 26 to 28 are the
-resizer's own at the point where each was stopped.
+(``runs/26-main-base.rst``), and runs 27 to 29 the RTL of ``fe6843b``,
+``cdad2a4`` and ``29b0aed`` with the same flow (``runs/27-main-base.rst``
+to ``runs/29-main-base.rst``). The figures of runs 26 to 29 are the
+resizer's own at the point where each was stopped, with the TNS of its
+endpoints.
 
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============
 Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Overflow   DRC        Area (um2)
@@ -67,4 +68,5 @@ Run   Commit      Stage reached              WNS (ps)   TNS (ns)    Hold      Ov
 26    f82a091     route repair, stopped      -79.7      -46.2       n/a       0          n/a        n/a
 27    fe6843b     route repair, stopped      -49.8      -8.0        n/a       0          n/a        n/a
 28    cdad2a4     route repair, stopped      -117.7     -36.4       n/a       0          n/a        n/a
+29    29b0aed     route repair, stopped      -67.0      -13.2       n/a       0          n/a        n/a
 ====  ==========  =========================  =========  ==========  ========  =========  =========  ============

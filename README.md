@@ -59,18 +59,19 @@ Main's RTL has no finished layout yet (see the status below).
 ## Status
 
 Neither revision of main is signed off. Main's RTL is that of commit
-`29b0aed`, and it has not been laid out. Runs 27 and 28 laid out
-the RTL of `fe6843b` and `cdad2a4` from synthesis with the flow of
-`f82a091`, and both were stopped in the setup repair after global route,
-at -49.8 ps on a line buffer entry gate's enable and at -117.7 ps on the
-completion unit's mark gate enables (`runs/27-main-base.rst`,
-`runs/28-main-base.rst`). `cdad2a4` and `29b0aed` take those
-decisions off the gate enables. On main's RTL, the function groups of `signoff`
-pass: bench 16 of 16 with line and egress at 115.21 Gb/s and a latency of
-12 cycles, coverage of 100% of lines and 98.77% of branches with every
-extra bench, among them `lower_below_lower`, the test of a header below a
-lower synchronisation, and mutants 27 of 30 and 20 of 20 control, each
-with one more proved equivalent.
+`49f4c93`, and it has not been laid out. Runs 27 to 29 laid out the RTL of
+`fe6843b`, `cdad2a4` and `29b0aed` from synthesis with the flow of
+`f82a091`, and each was stopped in the setup repair after global route, at
+-49.8 ps on a line buffer entry gate's enable, at -117.7 ps on the
+completion unit's mark gate enables, and at -67.0 ps on its state gate
+enables (`runs/27-main-base.rst` to `runs/29-main-base.rst`). `cdad2a4`,
+`29b0aed` and `49f4c93` take those decisions off the gate enables. On
+main's RTL, the function groups of `signoff` pass: bench 16 of 16 with line
+and egress at 115.21 Gb/s and a latency of 12 cycles, coverage of 100% of
+lines and 98.78% of branches with every extra bench, among them
+`lower_below_lower`, the test of a header below a lower synchronisation,
+and mutants 27 of 30 and 20 of 20 control, each with one more proved
+equivalent.
 
 The last base that reached GDS is run 22, laid out from the RTL of `46fb1e5`
 with the flow of `50128c7`, and run 23 is the respin made on it with `eco/`
@@ -86,25 +87,29 @@ passed DRC and LVS.
 below is given once.
 
 - Main's RTL has no finished layout, so neither revision of it has been
-  judged by `signoff`. Runs 24 to 28 stopped before detailed routing or in
-  it (`runs/24-main-base.rst` to `runs/28-main-base.rst`). Each of runs 26
-  to 28 stalled in the setup repair after global route on a clock gate
+  judged by `signoff`. Runs 24 to 29 stopped before detailed routing or in
+  it (`runs/24-main-base.rst` to `runs/29-main-base.rst`). Each of runs 26
+  to 29 stalled in the setup repair after global route on a clock gate
   enable that a long decision reached: line A's offer gate behind the
   merge's take (-79.7 ps, run 26), a line buffer entry gate behind the
-  header checks (-49.8 ps, run 27), and the completion unit's context
-  gates behind the loop's accept (-117.7 ps when run 28 was stopped).
-  `fe6843b`, `cdad2a4` and `29b0aed` take those decisions off the gate
-  enables and select at the register inputs, with no change of function. `29b0aed` has not been laid out, and the key compares
-  and issue terms of the merge, which `a3a1ce5` lengthened, were not
-  shortened.
+  header checks (-49.8 ps, run 27), the completion unit's mark gates behind
+  the loop's accept (-117.7 ps when run 28 was stopped), and its state gates
+  behind the ager's accept, which holds the loop's accept (-67.0 ps when
+  run 29 was stopped). `fe6843b`, `cdad2a4`, `29b0aed` and `49f4c93` take
+  those decisions off the gate enables and select at the register inputs,
+  with no change of function. `49f4c93` has not been laid out. Egress's
+  unit gate enable behind the core reset tree, its read bank and row
+  behind the pick of ready contexts, and the key compares and issue terms
+  of the merge, which `a3a1ce5` lengthened, were not shortened, and they
+  were among run 29's worst endpoints at the tree step (-30 to -53 ps).
 - The respin's script, `eco/eco.tcl`, finds the tie rule's gates in the
   base's netlist by their structure, which each synthesis changes. It was
-  ported to run 28's netlist and proved there only without routing, on a
-  copy of run 28's tree database: equivalence with the patched RTL and the
-  frozen check pass, with 0 cells added, removed, resized or moved, and 57
-  spare cells used. Main's RTL of `29b0aed` gives a new synthesis, on which
-  the script has not been run, and the routed respin of main, its timing
-  and its sign-off have not been made.
+  ported to run 29's netlist (`29b0aed`) and proved there only without
+  routing, on a copy of run 29's tree database: equivalence with the
+  patched RTL and the frozen check pass, with 0 cells added, removed,
+  resized or moved, and 46 spare cells used. Main's RTL of `49f4c93` gives
+  a new synthesis, on which the script has not been run, and the routed
+  respin of main, its timing and its sign-off have not been made.
 - Run 22 fails DRC and LVS, and the layout check of its final database,
   because its repair on the routed database extracted the second routing
   before the fill cells in the same session, which rewrote the wires, and
@@ -129,9 +134,11 @@ below is given once.
   but the two lines', which `ready_q` holds open, as the specification,
   section 9.3, intends, and the clock tree below the unit gates and the
   trunk with the always-open group take most of it (`runs/22-main-base.rst`).
-- The starting utilisation of main's RTL reads 54.10% of the frozen
-  outline against 53% within 0.5, and the specification's die area of at
-  most 61,600 um2 leaves no room to grow the outline.
+- The starting utilisation of `29b0aed` reads 54.46% of the frozen
+  outline against 53% within 0.5 (run 29), and the specification's die
+  area of at most 61,600 um2 leaves no room to grow the outline. The
+  selects at the register inputs of the context registers add about
+  290 um2 of cells.
 - A session's first message that only the other line brings is used when it
   reaches the merge up to three cycles after the leading line's next
   message of the channel, with no other header of the channel issued in
