@@ -356,6 +356,8 @@ Each context holds the state below in flops.
      - Fragments of the message
    * - outstanding
      - Fragments accepted and not yet landed
+   * - pending
+     - Outstanding count not zero, loaded with the count
    * - complete, picked, error
      - All fragments received, taken by egress, a fragment padded or cut
    * - slot0

@@ -367,7 +367,6 @@ module rsm_complete
   for (genvar i = 0; i < CONTEXTS; i++) begin : g_flags
     assign ctx_occupied[i] = ctx_state[i] != CTX_EMPTY;
     assign ctx_gap[i]      = ctx_state[i][1];
-    assign ctx_landed[i]   = ctx_outstanding[i] == '0;
     assign ctx_ready[i]    = !ctx_picked[i]
                           && ((ctx_state[i] == CTX_OPEN && ctx_complete[i] && ctx_landed[i])
                            || ctx_state[i] == CTX_GAP_READY);
@@ -498,6 +497,7 @@ module rsm_complete
     logic               picked;
     logic [COUNT_W-1:0] outstanding;
     logic [COUNT_W-1:0] outstanding_landed;
+    logic               pending;
     logic               error;
 
     // The context's gates open on C1's context and on the ager's request,
@@ -557,6 +557,7 @@ module rsm_complete
         complete    <= 1'b0;
         picked      <= 1'b0;
         outstanding <= '0;
+        pending     <= 1'b0;
         error       <= 1'b0;
       end else begin
         if (write_hit[i]) begin
@@ -572,6 +573,8 @@ module rsm_complete
         if (land_failed)
           error <= 1'b1;
         outstanding <= write_hit[i] ? outstanding_landed + COUNT_W'(1) : outstanding_landed;
+        // Nonzero count kept as a flag, so that egress's pick starts at a register
+        pending     <= write_hit[i] ? outstanding_landed != '1 : outstanding_landed != '0;
       end
     end
 
@@ -582,6 +585,7 @@ module rsm_complete
     assign ctx_complete[i]    = complete;
     assign ctx_picked[i]      = picked;
     assign ctx_outstanding[i] = outstanding;
+    assign ctx_landed[i]      = !pending;
     assign ctx_error[i]       = error;
   end
 
@@ -788,6 +792,7 @@ module rsm_complete
       for (int i = 0; i < CONTEXTS; i++) begin
         assert (ctx_outstanding[i] + COUNT_W'(write_hit[i])
                 >= COUNT_W'(land_hit[0][i]) + COUNT_W'(land_hit[1][i]));
+        assert (ctx_landed[i] == (ctx_outstanding[i] == '0));
       end
 
       assert ((synced & floor_held) == '0);
