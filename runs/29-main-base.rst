@@ -115,11 +115,37 @@ count take the landings first and the accept last, as a select at its
 register input. The registers load the same values in the same cycles, and
 the function groups of ``signoff`` pass on it (bench 16 of 16, coverage
 100% of lines and 98.78% of branches, mutants 27 of 30 and 20 of 20
-control). No layout has this change yet (run 30).
+control). No layout has this change.
 
-The egress endpoints (the unit gate enable behind the core reset tree and
-the demand OR, and the read bank and row behind the pick of ready contexts)
-and the merge's key compare were not changed.
+Egress's read bank, row and first-stage slot, and its unit gate enable,
+read the ready contexts, whose landed term was a compare of the five-bit
+outstanding count (an AND5 and an inverter, about 100 ps at the start of
+the read bank's path). ``f8f2a3a`` keeps a flag of the nonzero count, loaded
+with the count (the accept selects between its two compares at the
+register input), and the ready contexts then start at registers. An
+assertion holds the flag equal to the compare in every run. The merge's
+key compare and line B's bank choice were not changed.
+
+Main's RTL of ``f8f2a3a``, with both changes, was synthesised and placed at
+eight threads as CI makes it (``make place``, ``make early`` and ``make
+check-layout`` passed). It gave 31,761.2 um2 of cells and a starting
+utilisation of 54.55%. The repair on the legal placement, with ideal clocks,
+read as below against run 29.
+
+==========================  ==============================  ==============================
+Figure                      Run 29 (``29b0aed``)            ``f8f2a3a``
+==========================  ==============================  ==============================
+Start of the repair         -151.6 ps, 928 ends             -257.4 ps, 2723 ends
+Worst endpoint at start     ``u_ingress_b.ready_q``         ``g_ctx[45].outstanding[4]``
+End of the repair           +1.3 ps                         +0.6 ps
+Read bank after repair      +68.2 ps                        +87.1 ps
+==========================  ==============================  ==============================
+
+In that netlist the accept still passes five gates of the outstanding
+count's adder after its buffer tree (OR2, AOI21, AND4, OAI21, AOI21), so the
+select that ``49f4c93`` writes at the count's register input does not
+stand after synthesis, and the outstanding counts lead the repair's start.
+The tree step and global route of ``f8f2a3a`` were not run.
 
 5. Respin script
 ================

@@ -59,19 +59,20 @@ Main's RTL has no finished layout yet (see the status below).
 ## Status
 
 Neither revision of main is signed off. Main's RTL is that of commit
-`49f4c93`, and it has not been laid out. Runs 27 to 29 laid out the RTL of
+`f8f2a3a`, and it has been laid out only to placement. Runs 27 to 29 laid out the RTL of
 `fe6843b`, `cdad2a4` and `29b0aed` from synthesis with the flow of
 `f82a091`, and each was stopped in the setup repair after global route, at
 -49.8 ps on a line buffer entry gate's enable, at -117.7 ps on the
 completion unit's mark gate enables, and at -67.0 ps on its state gate
 enables (`runs/27-main-base.rst` to `runs/29-main-base.rst`). `cdad2a4`,
-`29b0aed` and `49f4c93` take those decisions off the gate enables. On
-main's RTL, the function groups of `signoff` pass: bench 16 of 16 with line
-and egress at 115.21 Gb/s and a latency of 12 cycles, coverage of 100% of
-lines and 98.78% of branches with every extra bench, among them
+`29b0aed` and `49f4c93` take those decisions off the gate enables, and
+`f8f2a3a` starts egress's pick of ready contexts at a register. On main's
+RTL, the function groups of `signoff` pass: bench 16 of 16 with line and
+egress at 115.21 Gb/s and a latency of 12 cycles, coverage of 100% of
+lines and 98.79% of branches with every extra bench, among them
 `lower_below_lower`, the test of a header below a lower synchronisation,
-and mutants 27 of 30 and 20 of 20 control, each with one more proved
-equivalent.
+and mutants 27 of 30 with one more proved equivalent and 20 of 20 control
+with two more proved equivalent.
 
 The last base that reached GDS is run 22, laid out from the RTL of `46fb1e5`
 with the flow of `50128c7`, and run 23 is the respin made on it with `eco/`
@@ -97,17 +98,23 @@ below is given once.
   behind the ager's accept, which holds the loop's accept (-67.0 ps when
   run 29 was stopped). `fe6843b`, `cdad2a4`, `29b0aed` and `49f4c93` take
   those decisions off the gate enables and select at the register inputs,
-  with no change of function. `49f4c93` has not been laid out. Egress's
-  unit gate enable behind the core reset tree, its read bank and row
-  behind the pick of ready contexts, and the key compares and issue terms
-  of the merge, which `a3a1ce5` lengthened, were not shortened, and they
-  were among run 29's worst endpoints at the tree step (-30 to -53 ps).
+  with no change of function, and `f8f2a3a` starts egress's pick of ready
+  contexts at a register. Main's RTL has been placed only, as CI places it
+  (`runs/29-main-base.rst`, section 4): the repair on the legal placement
+  started at -257.4 ps on 2,723 endpoints, worst an outstanding count of
+  the completion unit, against -151.6 ps on 928 in run 29, and ended at
+  +0.6 ps. In that netlist the accept still passes five gates of the
+  count's adder after its buffer tree, so the select that `49f4c93` writes
+  at the count's register input does not stand after synthesis. Egress's unit gate enable behind the core reset
+  tree and the key compares and issue terms of the merge, which `a3a1ce5`
+  lengthened, were not shortened; they were among run 29's worst endpoints
+  at the tree step (-31 to -53 ps).
 - The respin's script, `eco/eco.tcl`, finds the tie rule's gates in the
   base's netlist by their structure, which each synthesis changes. It was
   ported to run 29's netlist (`29b0aed`) and proved there only without
   routing, on a copy of run 29's tree database: equivalence with the
   patched RTL and the frozen check pass, with 0 cells added, removed,
-  resized or moved, and 46 spare cells used. Main's RTL of `49f4c93` gives
+  resized or moved, and 46 spare cells used. Main's RTL of `f8f2a3a` gives
   a new synthesis, on which the script has not been run, and the routed
   respin of main, its timing and its sign-off have not been made.
 - Run 22 fails DRC and LVS, and the layout check of its final database,
@@ -134,11 +141,11 @@ below is given once.
   but the two lines', which `ready_q` holds open, as the specification,
   section 9.3, intends, and the clock tree below the unit gates and the
   trunk with the always-open group take most of it (`runs/22-main-base.rst`).
-- The starting utilisation of `29b0aed` reads 54.46% of the frozen
-  outline against 53% within 0.5 (run 29), and the specification's die
-  area of at most 61,600 um2 leaves no room to grow the outline. The
-  selects at the register inputs of the context registers add about
-  290 um2 of cells.
+- The starting utilisation of main's RTL reads 54.55% of the frozen
+  outline against 53% within 0.5 (54.46% for `29b0aed` in run 29), and the
+  specification's die area of at most 61,600 um2 leaves no room to grow the
+  outline. The selects at the register inputs of the context registers add
+  about 290 um2 of cells, and `49f4c93` and `f8f2a3a` about 56 um2.
 - A session's first message that only the other line brings is used when it
   reaches the merge up to three cycles after the leading line's next
   message of the channel, with no other header of the channel issued in
@@ -207,6 +214,7 @@ changes live only in `eco/rtl.patch`.
 | `cdad2a4` | the entry and slot gates of the line buffer entry at the tail opened from registers, so that the header checks stay off their enables (`runs/27-main-base.rst`); no change at any port |
 | `29b0aed` | the mark, slot and state gates of each context opened on C1's context select, so that the completion loop's accept selects at register inputs (`runs/28-main-base.rst`); no change of function |
 | `49f4c93` | each context's state gate opened on the ager's request and not on its accept, and the outstanding count selected by the accept at its register input, so that the completion loop ends at register inputs only (`runs/29-main-base.rst`); no change of function |
+| `f8f2a3a` | a flag of each context's nonzero outstanding count, loaded with the count, so that egress's pick of ready contexts and its unit gate enable start at a register and not at the count's compare (`runs/29-main-base.rst`); no change of function |
 
 ## Earlier ECO scripts
 
