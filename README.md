@@ -59,9 +59,9 @@ Main's RTL has no finished layout yet (see the status below).
 ## Status
 
 Neither revision of main is signed off. Main's RTL is that of commit
-`f8f2a3a`, and it has been laid out only to placement. Runs 27 to 29 laid out the RTL of
-`fe6843b`, `cdad2a4` and `29b0aed` from synthesis with the flow of
-`f82a091`, and each was stopped in the setup repair after global route, at
+`f8f2a3a`, and it has been laid out only to placement. Runs 27 to 29 laid
+out the RTL of `fe6843b`, `cdad2a4` and `29b0aed` from synthesis with the
+flow of `f82a091`, and each was stopped in the setup repair after global route, at
 -49.8 ps on a line buffer entry gate's enable, at -117.7 ps on the
 completion unit's mark gate enables, and at -67.0 ps on its state gate
 enables (`runs/27-main-base.rst` to `runs/29-main-base.rst`). `cdad2a4`,
@@ -105,10 +105,11 @@ below is given once.
   the completion unit, against -151.6 ps on 928 in run 29, and ended at
   +0.6 ps. In that netlist the accept still passes five gates of the
   count's adder after its buffer tree, so the select that `49f4c93` writes
-  at the count's register input does not stand after synthesis. Egress's unit gate enable behind the core reset
-  tree and the key compares and issue terms of the merge, which `a3a1ce5`
-  lengthened, were not shortened; they were among run 29's worst endpoints
-  at the tree step (-31 to -53 ps).
+  at the count's register input does not stand after synthesis. Egress's
+  unit gate enable behind the core reset tree and the key compares and
+  issue terms of the merge, which `a3a1ce5` lengthened, were not shortened,
+  and they were among run 29's worst endpoints at the tree step (-31 to
+  -53 ps).
 - The respin's script, `eco/eco.tcl`, finds the tie rule's gates in the
   base's netlist by their structure, which each synthesis changes. It was
   ported to run 29's netlist (`29b0aed`) and proved there only without
