@@ -156,7 +156,10 @@ select. ``b50d6ec`` ports it. On a copy of this run's tree database, without
 routing (``ECO_SKIP_ROUTE=1``), it used 46 spare cells on 88 nets, and
 ``signoff run signoff/rsm_respin.toml --only equiv,frozen`` passed both
 groups (6 of 6 equivalence items, 12,606 of 12,606 register next states;
-7 of 7 frozen items, 0 cells added, removed, resized or moved).
+7 of 7 frozen items, 0 cells added, removed, resized or moved). Run
+without routing on the placed database of ``f8f2a3a`` (section 4), the same
+script stops at ``FLW-1011`` on the winner's gate ``_081378_``, which is not
+an OAI21 there, so main's RTL needs another port.
 
 6. What was not run
 ===================

@@ -115,9 +115,11 @@ below is given once.
   ported to run 29's netlist (`29b0aed`) and proved there only without
   routing, on a copy of run 29's tree database: equivalence with the
   patched RTL and the frozen check pass, with 0 cells added, removed,
-  resized or moved, and 46 spare cells used. Main's RTL of `f8f2a3a` gives
-  a new synthesis, on which the script has not been run, and the routed
-  respin of main, its timing and its sign-off have not been made.
+  resized or moved, and 46 spare cells used. On the placed synthesis of
+  main's RTL of `f8f2a3a` it stops at `FLW-1011`, since the merge's winner
+  there comes from another gate than the OAI21 that it looks for, so it
+  needs another port. The routed respin of main, its timing and its
+  sign-off have not been made.
 - Run 22 fails DRC and LVS, and the layout check of its final database,
   because its repair on the routed database extracted the second routing
   before the fill cells in the same session, which rewrote the wires, and
